@@ -1,0 +1,382 @@
+Alabaster-PCG interface
+=======================
+
+This document gives what you see at the ports and registers of
+``alabaster_pcg``, enough to drive and check the block. The function, number
+formats and schedule are in *Alabaster-PCG specification*.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 8 12 32
+
+   * - Edge
+     - Port
+     - Dir
+     - Clock
+     - Use
+   * - west
+     - ``step_strobe``
+     - in
+     - clk_core
+     - Start of a 50 us step
+   * - west
+     - ``s_axis_tdata[63:0]``, ``s_axis_tvalid``, ``s_axis_tlast``
+     - in
+     - clk_core
+     - Input packet
+   * - west
+     - ``s_axis_tready``
+     - out
+     - clk_core
+     - From a register
+   * - east
+     - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tlast``
+     - out
+     - clk_core
+     - Node voltages, from registers
+   * - east
+     - ``m_axis_tready``
+     - in
+     - clk_core
+     -
+   * - south
+     - ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``, ``hwrite``,
+       ``hsize[2:0]``, ``hready``, ``hwdata[31:0]``
+     - in
+     - hclk
+     - AHB-Lite slave
+   * - south
+     - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     - hclk
+     -
+   * - south
+     - ``clk_core``, ``hclk``
+     - in
+     -
+     - Clocks, asynchronous to each other
+   * - south
+     - ``rst_core_n``, ``hresetn``
+     - in
+     -
+     - Active-low resets, asynchronous assertion
+   * - south
+     - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``
+     - in
+     - both
+     - Chains 0 to 6 on clk_core, chain 7 on hclk
+   * - south
+     - ``scan_out[7:0]``
+     - out
+     - both
+     -
+
+In functional operation ``scan_en`` and ``scan_mode`` are held low.
+
+Port timing
+~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay, base revision
+     - ECO revision
+   * - west stream, ``step_strobe``
+     - clk_core
+     - 2.9 ns
+     - 3.65 ns
+   * - east stream
+     - clk_core
+     - 3.3 ns
+     - 4.0 ns
+   * - AHB
+     - hclk
+     - 5.6 ns
+     - 5.6 ns
+   * - scan, mode shift
+     - chain's clock at 40 ns
+     - 10 ns
+     - 10 ns
+
+Step strobe
+-----------
+
+A strobe is a clk_core cycle in which ``step_strobe`` is sampled high after it
+was sampled low in the cycle before (the register holding the previous sample
+is reset to 0). Its edge is edge 0 of a step. A strobe starts a step when the
+solver is enabled, the model is valid and no step is in progress. Otherwise
+the strobe starts nothing and its packet is discarded; a strobe that meets a
+step in progress also sets ``STROBE_REFUSED``. A step is in progress from its
+strobe up to and including the edge at which its last output beat is
+accepted, or its patch walk ends, whichever is later.
+
+Input packet
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Content
+   * - 0
+     - Switch states, switch ``k`` in bit ``k`` (1 is closed)
+   * - 1 to 64
+     - Beat ``1 + k``: source of node ``2k`` in [23:0], of node ``2k+1`` in
+       [55:32]; other bits are ignored
+   * - 64
+     - ``s_axis_tlast`` high on this beat only
+
+Packets are taken in the order of their strobes. The packet of a step is
+accepted from its strobe on. A packet that arrives before its strobe waits
+(``s_axis_tready`` low) unless it is to be discarded. With no discard pending,
+the first beat of a step's packet can be accepted at edge 2 at the earliest,
+and ``s_axis_tready`` then stays high until the packet's ``tlast`` is accepted
+or edge ``D``. A packet presented without gaps from edge 2 therefore ends at
+``L = 66``.
+
+- **Discard.** Every strobe that starts no step adds one to a discard count.
+  While the count is not zero, the input unit accepts and drops the next
+  packet through its ``tlast``, then lowers the count. The count holds up to
+  255.
+- **Late packet.** If a step's packet has not ended by edge ``D = F - 8``, the
+  step sets ``LATE_INPUT`` and streams the stored solution. The packet is
+  dropped through its ``tlast``: a packet that had begun is dropped from where
+  it stands, and one that had not begun is counted as a discard. If the packet
+  ends in time but the warm start no longer fits (rule 2 of the schedule), the
+  packet is good, its switch changes are applied, ``LATE_INPUT`` is set and the
+  solve is skipped.
+- **Malformed packet.** A ``tlast`` before beat 64 ends the packet there. A beat
+  64 without ``tlast`` makes the input unit drop beats through the next
+  ``tlast``. Either way ``PACKET_ERROR`` is set, no switch change is applied and
+  the step streams the stored solution.
+- **After a core reset**, beats that arrive before the first strobe are
+  dropped, and a packet being dropped at that strobe is dropped through its
+  ``tlast``. This removes the remainder of a packet that the reset cut.
+
+``s_axis_tready`` is low from edge ``D`` until the output unit has read its
+last word from store A, during any core reset, and whenever no packet is due.
+
+Output
+------
+
+64 beats, beat ``k`` with ``x(2k)`` in [31:0] and ``x(2k+1)`` in [63:32], each
+sign-extended from 24 bits. ``m_axis_tlast`` is high on beat 63. The first beat
+is valid at edge ``F`` of every step, whether or not the solve ran or
+converged; later beats follow as ``m_axis_tready`` allows. A step whose solve
+was skipped streams the solution stored at its start.
+
+Registers
+---------
+
+The AHB window is 64 KB. Only 32-bit transfers (``hsize = 2``) to aligned
+addresses are supported; any other transfer, and any address not listed,
+receives an ERROR response. All registers reside in the clk_core domain.
+Configuration registers may be written at any time and are sampled at each
+strobe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 66
+
+   * - Address
+     - Name
+     - Access
+     - Fields (reset value)
+   * - 0x0000
+     - ``CTRL``
+     - RW
+     - [0] ``ENABLE`` (0); [11:8] ``QSHIFT`` (0); [16] ``LOAD_DONE``, write 1
+       to clear ``MODEL_INVALID``, reads 0
+   * - 0x0004
+     - ``FIRST_BEAT``
+     - RW
+     - [12:0] first-beat time ``F`` in clk_core cycles (6400); a write below 64
+       stores 64
+   * - 0x0008
+     - ``ITER_LIMIT``
+     - RW
+     - [3:0] most iterations in a step (8)
+   * - 0x000C
+     - ``THRESH_LO``
+     - RW
+     - [31:0] convergence threshold, bits 31 to 0 (0)
+   * - 0x0010
+     - ``THRESH_HI``
+     - RW
+     - [15:0] threshold bits 47 to 32 (0)
+   * - 0x0014
+     - ``SWITCH_LO``
+     - RW, stopped
+     - [31:0] switch-state register, switches 0 to 31 (0)
+   * - 0x0018
+     - ``SWITCH_HI``
+     - RW, stopped
+     - [31:0] switches 32 to 63 (0)
+   * - 0x001C
+     - ``STATUS``
+     - R, W1C
+     - see below
+   * - 0x0020
+     - ``STEP_INFO``
+     - R
+     - [3:0] iterations started in the last step; [8] converged; [9] solve
+       skipped; [31:16] steps started, modulo 2^16 (all 0)
+   * - 0x0024
+     - ``CYCLES``
+     - R
+     - [15:0] length of the last complete iteration; [31:16] edge at which
+       the last solve's flush ended (0)
+   * - 0x0028
+     - ``LANES``
+     - R
+     - [2:0] lane count
+   * - 0x1000 + 0x400 l + 4 w
+     - bank ``l``
+     - RW, stopped
+     - word ``w`` of lane ``l``'s matrix bank
+   * - 0x2000 + 0x400 l + 4 w
+     - gather ``l``
+     - RW, stopped
+     - word ``w`` of lane ``l``'s gather copy
+   * - 0x3000 + 8 w (+ 4)
+     - store A
+     - RW, stopped
+     - word ``w``, bits [31:0] (at +4, bits [63:32])
+   * - 0x3800 + 8 w (+ 4)
+     - store B
+     - RW, stopped
+     - as store A
+
+"Stopped" means ``ENABLE`` is 0 and no step is in progress. A memory access or
+a switch-state write while the solver is not stopped receives an ERROR
+response and has no effect. Lanes beyond ``LANES`` are not mapped.
+
+A 64-bit store word is written in two transfers, low half first: the low half
+is held, and the write of the high half writes the whole word. A read of
+either half reads the word. ``STATUS`` bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Kind
+     - Set by
+   * - 0
+     - ``MODEL_INVALID``
+     - read only
+     - core reset; cleared by ``LOAD_DONE``
+   * - 1
+     - ``BUSY``
+     - read only
+     - a step in progress
+   * - 2
+     - ``LATE_INPUT``
+     - sticky
+     - a late packet, or a warm start that no longer fits
+   * - 3
+     - ``STROBE_REFUSED``
+     - sticky
+     - a strobe during a step
+   * - 4
+     - ``PACKET_ERROR``
+     - sticky
+     - an early or missing ``tlast``
+   * - 5
+     - ``BREAKDOWN``
+     - sticky
+     - ``pq <= 0``
+   * - 6
+     - ``OVERFLOW``
+     - sticky
+     - a saturated value in a solve
+   * - 7
+     - ``MODEL_ERROR``
+     - sticky
+     - a diagonal that is not positive, a first entry off the diagonal, or a
+       row count other than 128
+   * - 8
+     - ``DISCARD_PENDING``
+     - read only
+     - a packet still to be dropped
+
+Writing 1 to a sticky bit clears it; if hardware sets the bit in the same
+cycle, it stays set.
+
+Loading a model
+~~~~~~~~~~~~~~~
+
+With ``ENABLE`` at 0, write every lane's bank (slots and patch words), the
+solution ``x`` into store A words 0 to 63 and into words 128 to 255 of every
+gather copy, and the switch-state register with the state that the banks
+hold. Then write ``CTRL`` with ``LOAD_DONE``, the step settings and ``ENABLE``.
+After a core reset every memory must be loaded again in full: the reset can
+interrupt a patch walk or cut a write in progress, so no memory content is
+kept.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - Memory or switch-state access while a step runs or the solver is
+       enabled
+     - ERROR response, no effect
+   * - Write of ``ENABLE`` in the same clk_core cycle as a strobe
+     - The strobe sees the old value
+   * - Configuration write during a step
+     - Takes effect at the next strobe
+   * - Strobe during a step
+     - Refused, ``STROBE_REFUSED`` set, its packet discarded
+   * - Packet before its strobe
+     - Waits with ``s_axis_tready`` low, unless a discard is pending
+   * - Output backpressure across the next strobe
+     - The step is still in progress, so that strobe is refused and its
+       packet discarded; the strobe after it starts a step that uses its own
+       packet
+   * - Strobe while stopped or with the model invalid
+     - Starts nothing; its packet is discarded
+   * - Sticky-bit clear and hardware set in one cycle
+     - The bit stays set
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously inside the
+block. Both clocks must run during a reset. Each must be held low for at least
+four hclk cycles (50 ns in functional operation), which lets the other
+domain's synchronizer see it.
+
+- ``rst_core_n`` alone returns every clk_core register to its reset value
+  (registers, step state, discard count), sets ``MODEL_INVALID`` and leaves
+  every memory's content undefined. ``s_axis_tready`` and ``m_axis_tvalid`` are
+  low during the reset. An AHB access that is pending when the reset asserts,
+  or that starts while the hclk side still sees the core in reset (up to
+  about three hclk cycles after the core's logic leaves reset), ends with an
+  ERROR response; a write that meets the reset may or may not have taken
+  effect. After the reset the core acts on a request only once it has seen the
+  request low, so no access is performed twice.
+- ``hresetn`` alone returns the AHB slave and the hclk half of the handshake to
+  idle; the core's registers and any step keep going. A write that meets the
+  reset is performed once or not at all. The first access after the reset
+  waits until the core's half of the handshake is idle.
+- After either reset, an access in the first cycle is accepted and completes
+  normally once the handshake is idle (for a core reset, after the ERROR window
+  above).
+
+AHB timing
+~~~~~~~~~~
+
+Every access inserts wait states while it crosses into clk_core and back,
+about eight hclk cycles. An ERROR response follows the two-cycle AHB-Lite form.

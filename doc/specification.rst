@@ -1,0 +1,468 @@
+Alabaster-PCG specification
+===========================
+
+Alabaster-PCG solves the nodal equations ``G v = i`` of a converter and
+microgrid model of up to 128 nodes once in every 50 us simulation step of the
+hardware-in-the-loop chip. It runs preconditioned conjugate gradients with a
+Jacobi preconditioner, warm-started from the previous step's voltages, in
+24-bit fixed point with 48-bit accumulation. The block is hardened flat in
+IHP SG13G2 as one level, ``alabaster_pcg``, on a 137 MHz core clock
+(``clk_core``) with an AHB-Lite slave on the 80 MHz fabric clock (``hclk``).
+The chip carries one solver.
+
+What you see at the ports and registers is given in *Alabaster-PCG interface*.
+This document gives the function, the number formats, the storage layout, the
+step schedule, the clocking and the floorplan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Module
+     - Job
+   * - Input unit
+     - ``pcg_input``
+     - Input stream sink with a skid buffer, step strobe, packet check,
+       switch-state register and patch start
+   * - Product lane (x LANES)
+     - ``pcg_lane``
+     - Matrix bank, gather copy, 18 x 24 multiplier, patch walk
+   * - Reduction
+     - ``pcg_reduce``
+     - Segmented adder tree over the lanes, row accumulator, q rounding,
+       diagonal reciprocal, p.q dot product
+   * - Vector unit
+     - ``pcg_vector``
+     - Stores A and B, the vector passes, r.z dot product
+   * - Scalar unit
+     - ``pcg_scalar``
+     - Serial divider for alpha and beta, convergence test
+   * - Sequencer
+     - ``pcg_sequencer``
+     - Fixed step and iteration schedule, guards, first-beat time
+   * - Output unit
+     - ``pcg_output``
+     - Output stream source with a prefetch buffer
+   * - Bus interface
+     - ``pcg_ahb``, ``pcg_bridge``, ``pcg_regs``
+     - AHB-Lite slave on hclk, request and acknowledge bridge into clk_core,
+       registers and memory access
+   * - Wrappers
+     - ``sram_256x32``, ``sram_256x64``, ``clock_gate``, ``sync_bit``,
+       ``reset_sync``
+     - Kit macros and cells
+
+``LANES`` is the top's sizing parameter, 3 or 4. It is set from the first
+synthesis to come nearest 30,000 cells (see the run records). At four lanes the
+block has ten SRAMs, at three lanes eight.
+
+Number formats
+--------------
+
+All values are two's-complement integers. The model loader chooses the units,
+so the hardware never needs to know them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Matrix coefficient ``a``, patch delta
+     - 18-bit signed
+   * - Vectors ``x``, ``b``, ``q``, ``r``, ``z``, ``p``
+     - 24-bit signed
+   * - Row sum, dot products ``pq`` and ``rz``
+     - 48-bit signed
+   * - Inverse diagonal
+     - 18-bit mantissa ``y`` and 5-bit exponent ``e``
+   * - Step lengths alpha and beta
+     - 24-bit unsigned mantissa ``m`` and signed exponent ``k``,
+       value ``m * 2^k``
+
+The following functions are used below. ``sat(v)`` clips ``v`` to the 24-bit
+range ``[-2^23, 2^23 - 1]``. ``rnd(v, s)`` for ``s >= 1`` is
+``floor((v + 2^(s-1)) / 2^s)``, that is a right shift that rounds half up, and
+``rnd(v, 0) = v``. ``scale(m, k, v)`` is ``sat(floor(m * v * 2^k + 1/2))``,
+exactly; for ``k >= 0`` it is ``sat(m * v * 2^k)``. Because ``|m * v| < 2^46``,
+a right shift of 47 or more gives 0, and a left shift of 24 or more saturates
+every non-zero product. Every use of ``sat`` that changes its argument sets the
+step's overflow flag.
+
+The solver scales the matrix by ``2^-QSHIFT`` (``QSHIFT`` 0 to 15, from the
+control register), so it solves ``(A * 2^-QSHIFT) x = b``.
+
+- Product: ``q_i = sat(rnd(sum_j a_ij x_j, QSHIFT))``, the sum taken exactly in
+  48 bits.
+- Inverse diagonal of row ``i`` with ``d = a_ii``, computed by table seed and one
+  Newton-Raphson step. ``e`` is the index of the leading one of ``d`` (0 to 16),
+  ``n = d * 2^(16 - e)`` (17 bits, ``2^16 <= n < 2^17``), ``t = n[15:10]``
+  (6 bits), ``y0 = floor(2^15 / (129 + 2t) + 1/2)`` (129 to 254),
+  ``u = 2^25 - n * y0``, ``y = floor(y0 * u / 2^16)``. The pair ``(y, e)``
+  represents ``2^QSHIFT / d ~ y * 2^(QSHIFT - e - 16)``. A diagonal that is not
+  positive gives ``y = 0``, ``e = 0`` and sets the model-error status bit.
+- Preconditioner: ``z_i = sat(rnd(r_i * y_i, 16 + e_i - QSHIFT))``. The shift
+  is 1 to 32.
+- Dot products: ``pq = sum_i floor(p_i * q_i / 2^7)`` and
+  ``rz = sum_i floor(r_i * z_i / 2^7)``, over all 128 nodes. A term is at most
+  ``2^39`` in size, so 128 terms cannot leave 48 bits. Every ``r_i z_i`` is zero
+  or positive, so ``rz >= 0``.
+- Division (alpha = rz / pq, beta = rz_new / rz_old), for positive 48-bit
+  ``num`` and ``den``: ``ln`` and ``ld`` are the indices of their leading ones,
+  ``N = num * 2^(46 - ln)`` and ``D = den * 2^(46 - ld)``, and
+  ``m = floor(N * 2^22 / D)`` (``2^21 < m < 2^23``, found by a restoring
+  radix-2 division of 23 quotient bits), ``k = ln - ld - 22``. ``k`` is
+  clipped to ``[-48, 24]``, which changes no result of ``scale``.
+- The unit step for pass R0 is ``m = 2^22``, ``k = -22``, so that
+  ``scale(m, k, v) = v``. A suppressed update uses ``m = 0``.
+
+Storage
+-------
+
+Matrix packing
+~~~~~~~~~~~~~~
+
+The matrix, with the diagonal first in each row and the other entries in any
+order, is packed densely in row order across the lanes. Entry ``n`` of the
+sequence sits in lane ``n mod LANES`` of slot ``n / LANES`` (integer division).
+The last entry of each row carries the row-end flag. A slot may hold the end
+of one row and the start of the next, but at most one row end, so the loader
+inserts zero entries (coefficient 0, column 0, no row end) where two row ends
+would share a slot. Slots after the last row hold zero entries. A model fits
+when its entries, padding included, take at most 192 slots: 768 nonzeros at
+four lanes and 576 at three, with 128 rows.
+
+The solver always handles 128 rows. A model of fewer nodes is padded by the
+loader with rows whose only entry is a diagonal of 1, and sources of 0. The
+sparsity pattern must hold every position that some switch changes, with a
+zero coefficient where the switch leaves it empty.
+
+Patch lists
+~~~~~~~~~~~
+
+A switch closing adds a fixed delta to a set of coefficients, and opening
+subtracts it. Each such coefficient has one patch entry, stored in the lane
+whose bank holds the coefficient's slot. A lane has 64 patch words, so the
+block holds at most ``64 x LANES`` entries. A switch between two nodes changes
+four coefficients (two diagonals, two off-diagonals), a switch to ground one.
+The supported count is therefore 64 two-node switches at four lanes and 48 at
+three lanes (all 64 switch bits are usable at three lanes if some switches go
+to ground), provided the loader places the rows so that no lane's list
+overflows. The model loader checks both fits and refuses a load that does not
+fit.
+
+Memory layout
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Memory
+     - Words
+     - Content
+   * - Matrix bank (each lane, 256 x 32)
+     - 0 to 191
+     - Slots: coefficient [17:0], column [24:18], row end [25], [31:26] zero
+   * -
+     - 192 to 255
+     - Patch entries: switch [31:26], slot [25:18] (255 marks an empty
+       entry), delta [17:0]
+   * - Gather copy (each lane, 256 x 32)
+     - 0 to 127
+     - Search direction ``p``, node ``i`` in word ``i``
+   * -
+     - 128 to 255
+     - Solution ``x``, node ``i`` in word ``128 + i``
+   * - Store A (256 x 64)
+     - 0 / 64 / 128 / 192 + k
+     - ``x``, ``b``, ``r``, inverse diagonal of nodes 2k and 2k+1
+   * - Store B (256 x 64)
+     - 0 / 64 / 128 / 192 + k
+     - ``q``, inverse diagonal, ``p`` of even iterations, ``p`` of odd
+       iterations
+
+In a 64-bit store word node 2k sits in [31:0] and node 2k+1 in [63:32]. A
+24-bit value is stored sign-extended to 32 bits, in the stores and in the
+gather copies. An inverse diagonal is stored as ``y`` in [17:0] and ``e`` in
+[22:18], with [31:23] zero. The residual and a copy of the inverse diagonal
+are in store A, and ``p`` in store B, so that no pass touches either
+single-port store more than twice for each pair of nodes.
+
+Step schedule
+-------------
+
+Cycle numbers count clk_core rising edges from the edge at which the step
+strobe is sampled (edge 0). ``L`` is the edge at which the input packet's last
+beat is accepted at the port, and ``F`` the programmed first-beat time. Every
+phase has a fixed length, so the schedule depends only on ``L``, ``F``, the
+iteration limit and the data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Phase
+     - Cycles
+     - Work
+   * - Packet
+     - 65 or more
+     - Beat 0 to the new switch state, beats 1 to 64 to ``b`` in store A
+   * - Patch walk
+     - ``T_PATCH`` = 328
+     - Every lane walks its 64 patch words, 5 cycles each, and applies the
+       entries of changed switches
+   * - Warm product ``q = A x0``
+     - ``T_SPMV`` = 224
+     - 192 slots; writes ``q`` and both inverse-diagonal copies
+   * - Pass R0
+     - ``T_PASS`` = 160
+     - ``r = b - q``, ``z``, ``rz``
+   * - Pass P0
+     - ``T_PASS`` = 160
+     - ``p0 = z`` to store B and the gathers
+   * - Iteration k: product ``q = A p_k``, deferred update
+     - ``T_SPMV`` = 224
+     - ``pq``; ``x += alpha p`` if an update is pending
+   * - Divide
+     - ``T_DIV`` = 32
+     - ``alpha = rz / pq``
+   * - Pass 1
+     - ``T_PASS`` = 160
+     - ``r -= alpha q``, ``z``, ``rz_new``
+   * - Test and divide
+     - ``T_DIV`` = 32
+     - convergence test, ``beta = rz_new / rz``
+   * - Pass 2
+     - ``T_PASS`` = 160
+     - ``p_(k+1) = z + beta p_k`` to store B and the gathers
+   * - Flush
+     - ``T_FLUSH`` = 160
+     - ``x += alpha p`` if pending, ``x`` to the gathers
+   * - Output
+     - 64 or more
+     - 64 beats, the first at edge ``F``
+
+An iteration takes ``T_ITER = 224 + 32 + 160 + 32 + 160 = 608`` cycles, against
+the specification's limit of ``460 + 768 / LANES`` (652 at four lanes, 716 at
+three). The warm start takes ``T_WARM = 224 + 160 + 160 = 544`` cycles.
+
+The output unit reads store A from ``D = F - 8`` on (``PREFETCH = 8``), so every
+phase that uses store A ends by ``D``. The sequencer applies these rules.
+
+1. The patch walk starts after a good packet, and the warm start is due at
+   ``W = L + T_PATCH``.
+2. The warm start begins at ``W`` only if ``W + T_WARM + T_FLUSH <= D``.
+   Otherwise the solve is skipped and the late-input bit is set.
+3. If ``rz <= THRESH`` after pass R0, the solve has converged and the flush
+   starts at ``W + 384``.
+4. Iteration ``k`` (``k = 0, 1, ...``) is due at ``I_k = W + 544 + 608 k``. It
+   starts only if ``k < ITER_LIMIT`` and ``I_k + T_ITER + T_FLUSH <= D``;
+   otherwise the flush starts at ``I_k``.
+5. If ``pq <= 0`` the solve ends with the breakdown bit set and the flush
+   starts at ``I_k + 256``.
+6. If ``rz_new <= THRESH`` after pass 1 the solve has converged and the flush
+   starts at ``I_k + 448``.
+7. The first beat leaves at ``F`` whether or not a solve ran.
+
+With a prompt packet (``L = 66``) and ``F = 6400``, ``W = 394``, ``D = 6392``,
+iterations 0 to 7 start and the flush ends at 5,962, so a step fits eight
+iterations. The last beat then leaves at about 6,463, inside the 6,850-cycle
+step.
+
+Solve
+~~~~~
+
+The model's ``solve`` is the schedule above with this arithmetic. ``pending``
+is cleared at the strobe. ``alpha`` is kept with the store-B slot ``s`` of the
+``p`` that it belongs to.
+
+.. code-block:: none
+
+   q = A x                      (warm product; inverse diagonals)
+   r = sat(b - q); z; rz        (pass R0)
+   if rz <= THRESH: converged, flush
+   p0 = z  -> slot 0            (pass P0)
+   for k = 0, 1, ...  (while rule 4 allows)
+       q = A p_k                (product; pq)
+       if pending: x = sat(x + scale(alpha, p_s)); pending = 0
+       if pq <= 0: breakdown, flush
+       alpha = div(rz, pq); s = k mod 2; pending = 1
+       r = sat(r - scale(alpha, q)); z; rz_new      (pass 1)
+       if rz_new <= THRESH: converged, flush
+       beta = div(rz_new, rz); rz = rz_new
+       p_(k+1) = sat(z + scale(beta, p_k)) -> slot (k+1) mod 2   (pass 2)
+   flush: if pending: x = sat(x + scale(alpha, p_s)); pending = 0
+          gathers x = x
+
+Suppressing the update while no alpha is pending covers iteration 0 (where
+alpha and store B still hold the previous step's values), a solve that ends on
+breakdown after the product already applied the last update, and a solve that
+is cut short by rule 4 before any alpha exists. A solve that saturated any
+value reports no convergence.
+
+Patch walk
+~~~~~~~~~~
+
+The changed mask is the packet's switch state XOR the switch-state register.
+Each lane visits its patch words 192 to 255 in order, one every 5 cycles (read
+the entry, wait, read the slot, wait, write the slot). An entry applies when
+its switch is in the changed mask and its slot is not 255; the slot's
+coefficient then becomes ``(a + delta) mod 2^18`` if the switch closes and
+``(a - delta) mod 2^18`` if it opens, and the column and row-end bits are
+kept. The loader keeps every coefficient in range in every reachable switch
+state. The switch-state register takes the packet's state when the walk ends.
+
+Product datapath
+~~~~~~~~~~~~~~~~
+
+Each lane reads its bank at one slot a cycle, reads its gather copy at the
+slot's column (``p`` region in an iteration, ``x`` region in the warm
+product), and forms the 42-bit product. The tree is segmented: in a slot with
+a row end in lane ``l``, it gives the sum of lanes 0 to ``l``, which closes the
+row with the accumulator, and the sum of the rest, which opens the next row.
+So the accumulator takes one addition a cycle and emits at most one ``q`` a
+cycle. The row's first entry (its diagonal) supplies ``p_i`` for ``pq``, and in
+the warm product the diagonal for the reciprocal. The reduction checks that
+there are exactly 128 row ends, that every row's first entry has column ``i``,
+and that every diagonal is positive; a failure sets the model-error bit and
+the solve is skipped after the warm product.
+
+Vector passes
+~~~~~~~~~~~~~
+
+A pass handles a node pair every two cycles. On the even cycle it reads the
+first operand from store A and the second from store B; on the odd cycle it
+reads the inverse diagonal (from store B in R0 and pass 1, from store A in P0
+and pass 2) or writes a result pair. The deferred update during an iteration's
+product uses store B on even cycles only; the product's ``q`` words are written
+on the odd cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Store A
+     - Store B
+     - Gathers
+   * - R0
+     - read b, write r
+     - read q, inverse diagonal
+     -
+   * - P0
+     - read r, inverse diagonal
+     - write p (slot 0)
+     - write p
+   * - 1
+     - read r, write r
+     - read q, inverse diagonal
+     -
+   * - 2
+     - read r, inverse diagonal
+     - read p_k, write p_(k+1)
+     - write p
+   * - Update (in a product)
+     - read x, write x
+     - read p_s
+     -
+   * - Flush
+     - read x, write x
+     - read p_s
+     - write x
+
+Clocking and resets
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+     - Uncertainty hold / setup
+   * - ``clk_core``
+     - ``clk_core``
+     - 7.299 ns
+     - 40 ns
+     - 0.05 / 0.22 ns
+   * - ``hclk``
+     - ``hclk``
+     - 12.5 ns
+     - 40 ns
+     - 0.38 / 0.38 ns
+
+The clocks are asynchronous. Every AHB access crosses by a four-phase request
+and acknowledge handshake whose address and data are held stable while the
+request is high. Each domain has its own active-low reset (``rst_core_n``,
+``hresetn``), asserted asynchronously and released through ``reset_sync``; the
+hclk side sees the core's reset through a two-stage synchronizer. The reset
+rules that you see at the ports are given in *Alabaster-PCG interface*,
+section *Resets*.
+
+In mode ``shift`` both clock ports run at 25 MHz. There are eight scan chains,
+``scan_in[6:0]`` to ``scan_out[6:0]`` on clk_core registers and chain 7 on hclk
+registers, so no chain crosses a domain. ``scan_mode`` makes the clock gates
+transparent and takes the resets straight from their ports. Clock gates
+(``sg13g2_slgcp_1`` behind ``clock_gate``) sit on the lanes, the vector unit's
+pass registers, the divider and the bus registers. SRAM clocks are not gated;
+their ``A_MEN`` pins serve that purpose.
+
+Clock-tree targets are an insertion delay of at most 3.0 ns (2.7 ns at three
+lanes) and a skew of at most 0.6 ns over every register and SRAM clock pin.
+The SRAM clock pins may be taken from an earlier branch of the tree within
+that skew. Port budgets count from the mean clock arrival at the core
+registers, so the stream-port registers must clock within 300 ps of that mean.
+
+Memories
+--------
+
+All memories are single-port kit macros, ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+(416.6 x 118.8 um) and ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (784.5 x 118.8 um).
+At the slow corner a read takes 5.15 ns of the 7.30 ns period, so every output
+bit goes straight into a register inside the wrapper, with no logic between.
+A read therefore returns its data two cycles after the address is presented.
+Inputs have up to 1.05 ns of hold at the slow corner. ``A_DLY`` is tied to 1,
+the BIST pins are tied off, and ``A_BM`` is all ones because every write is a
+whole word.
+
+Floorplan
+---------
+
+.. code-block:: none
+
+    north +--------------------------------------------------------------+
+          | bank0 (R0)   | bank1 (R0)   |  store A (R0)          | east  |
+          |  lane 0      |  lane 1      |  vector channel        | column|
+          | gather0 (MX) | gather1 (MX) |  store B (MX)          |       |
+    west  | input  -->  reduction, sequencer  -->  scalar, regs   | output| east
+          | gather2 (R0) | gather3 (R0) |                        |       |
+          |  lane 2      |  lane 3      |  bus interface         |       |
+          | bank2 (MX)   | bank3 (MX)   |                        |       |
+    south +--------------------------------------------------------------+
+                                          clocks, resets, AHB, scan
+
+Data flows from west to east. Each lane's bank and gather copy face each
+other across the lane's channel, with their pins (on the macro's bottom edge
+in R0) towards it, so that the column index runs about 150 um from bank output
+to gather address. The north lane channels line up with the vector channel
+between stores A and B, so the ``p`` broadcast follows one horizontal channel.
+The reduction sits between the four lanes. The south edge east of the lanes
+is free of macros for the AHB, clock, reset and scan pins, and a column about
+150 um wide along the east edge stays free so that the ECO revision can move
+the output pins to the northern third of that edge.
+
+The outline is a rectangle about twice as wide as tall at 53% utilization,
+counted as standard-cell plus macro area over the core area. The macros take
+582,335 um2 (eight of 49,492 um2 and two of 93,199 um2). The standard-cell
+area and the resulting outline are measured at the first synthesis and
+recorded in the run records.
+
+The power grid uses Metal1 rails, Metal5 horizontal stripes and TopMetal1
+vertical stripes, with the block's supply pins on TopMetal1. Each SRAM's
+Metal4 supply pins are crossed by Metal5 stripes. Signals use Metal1 to
+Metal5, and TopMetal2 is left to the top level. Static IR drop is at most 3%
+per rail.
