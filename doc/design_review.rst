@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the requirements and the plan. They worked concrete cases
+through it and reported only faults that they could show. Rows R1 to R8 come
+from that round. Rows R9 to R14 come from a second reading of the plan against
+the requirements, and R15 from writing the specification. The fix of each row
+is part of *Alabaster-PCG specification* or *Alabaster-PCG interface*; the last
+column names the bench run or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 32 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One row per slot needs the sum of ceil(n_i / LANES) slots: 128 rows of
+       5 entries at four lanes need 256 slots for 640 nonzeros, more than 192
+     - high
+     - Dense packing across lanes, a row-end flag, at most one row end per
+       slot, and a segmented tree
+     - bench ``workload`` (768 entries at four lanes, 576 at three, rows of 2
+       to 8)
+   * - R2
+     - With every diagonal in lane 0, 33 two-node switches need 66 of lane 0's
+       64 patch words
+     - high
+     - Dense packing puts each diagonal where its row starts; patch capacity
+       and supported switch count stated; the loader refuses a load that
+       overflows a lane
+     - bench ``patch_max``; model check of a refused load
+   * - R3
+     - Two full-scale r.z terms exceed 2^47 - 1, so rz wraps negative and the
+       step diverges
+     - medium
+     - q rounded to 24 bits; each term shifted right by 7; normalizing
+       divider; a non-positive p.q ends the solve with ``BREAKDOWN``
+     - bench ``full_scale``
+   * - R4
+     - Iteration 0's deferred update would add the previous step's alpha times
+       p to x0
+     - medium
+     - The update runs only while an alpha is pending, and the pending flag is
+       cleared at the strobe
+     - bench ``parity``
+   * - R5
+     - A late packet lets the warm start run past the first-beat time, so the
+       output and the passes collide on store A
+     - high
+     - Every phase, the warm start included, starts only if it and the flush
+       end by ``F - 8``; otherwise the stored x is streamed with
+       ``LATE_INPUT``
+     - bench ``late`` (late packet, packet at the first-beat time, ``F = 64``)
+   * - R6
+     - A refused strobe leaves its packet waiting, so every later step uses
+       the packet before its own
+     - medium
+     - The packet of every strobe that starts no step is accepted and dropped;
+       malformed packets are dropped to the next ``tlast`` and flagged
+     - bench ``strobes``
+   * - R7
+     - A core reset clears the switch-state register while the banks keep the
+       patched matrix
+     - medium
+     - A core reset sets ``MODEL_INVALID``; no step starts until the host
+       reloads and writes ``LOAD_DONE``
+     - bench reset runs with the ``reload`` case
+   * - R8
+     - The ECO's 4.0 ns output budget timed from the clock port leaves no time
+       after a 3.0 ns insertion (not a fault as stated)
+     - high, as raised
+     - Budgets count from the mean clock arrival at the registers;
+       stream-port registers within 300 ps of it; the ECO budgets are timed on
+       the base database before it is frozen
+     - routed-database timing with the ECO budgets (open)
+   * - R9
+     - The solve ends on a non-positive p.q after the product already applied
+       alpha(k-1); the flush would add alpha(k-1) times p(k) again. A late
+       packet with room for the warm start but no iteration adds the previous
+       step's alpha times p0
+     - high
+     - Pending flag set by each alpha and cleared by the update that uses it;
+       the flush adds nothing when it is clear
+     - bench ``breakdown``
+   * - R10
+     - A core reset in the middle of a patch walk leaves half of a switch's
+       entries applied, which no switch state describes; a reset can also cut
+       an SRAM write
+     - high
+     - After a core reset every memory must be reloaded in full; writing the
+       switch-state register alone no longer clears ``MODEL_INVALID``
+     - bench core-reset run with the ``reload`` case
+   * - R11
+     - Patching from beat 0 applies a dropped packet's changes, and the next
+       good packet applies them again
+     - high
+     - The patch walk starts only after a correct ``tlast``; a dropped packet
+       changes nothing and the step streams the stored x; the walk's 328
+       cycles are part of the schedule
+     - bench ``strobes`` (early and missing ``tlast``)
+   * - R12
+     - Packets sent while the solver is stopped wait at the port, so every
+       later step takes the packet of the strobe before it
+     - high
+     - Every strobe that starts no step, and every late step, adds to a
+       discard count; after a core reset, beats before the first strobe are
+       dropped
+     - bench ``strobes`` and core-reset run
+   * - R13
+     - 24-bit updates wrap: b = 6,000,000 and q = -3,000,000 give r =
+       9,000,000, stored as -7,777,216, and CG converges to a wrong answer
+     - high
+     - Saturation of q, r, z, p, x and of every scaled term, with a sticky
+       ``OVERFLOW`` that prevents a converged report
+     - bench ``full_scale``
+   * - R14
+     - An AHB access that meets a core reset has no defined outcome; an
+       acknowledge cleared by the reset can make the core repeat a write
+     - medium
+     - The hclk side sees the core's reset through a synchronizer and ends
+       such accesses with ERROR; after a reset the core acts only on a request
+       that it has seen low; minimum reset length four hclk cycles
+     - bench reset runs (reset in each cycle of a transfer)
+   * - R15
+     - A slot can hold two row starts (lane 0 after a row end in the last lane
+       of the slot before, and the lane after this slot's row end), so a tap
+       of every row start would need two reciprocals and two p.q terms in one
+       cycle
+     - medium
+     - The diagonal and p of a row are taken when the row closes, from the
+       open-row register or from this slot's lane 0; one row closes per slot
+     - bench ``workload`` (rows of 2 to 8 entries)
