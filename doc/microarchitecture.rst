@@ -155,3 +155,114 @@ Every SRAM output goes straight into the wrapper's register. Multipliers of
 18 x 24 and 24 x 24 bits take two register stages (two partial products, then
 their sum), so that no path holds more than one multiplier half or one 48-bit
 adder.
+
+Datapath ports
+--------------
+
+The lanes, the reduction, the vector unit and the scalar unit connect to the
+sequencer, the input and output units and the register block with the signals
+below, in addition to the datapath control signals above. Every module also
+has ``clk`` (clk_core) and ``rst_n`` (the synchronized core reset), and the
+lanes, the vector unit and the scalar unit have ``scan_mode`` for their clock
+gates. Cycle ``c`` is the cycle in which a pulse or request is high.
+
+A lane takes the parameter ``INDEX`` (0 to 3), which only sets the values of
+``host_select`` that it answers. The reduction takes ``LANES``, and its lane
+buses are packed with lane ``n`` at ``[W*n +: W]`` for a field of width ``W``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``spmv_start``, ``spmv_warm``, ``patch_start``, ``patch_changed[63:0]``,
+       ``patch_state[63:0]``
+     - lane in
+     - As under *Datapath control*. The patch walk keeps the pace of one word
+       every 5 cycles, and its last write reaches the bank in cycle
+       ``c + 322`` because of the bank's input registers.
+   * - ``gather_we``, ``gather_addr[7:0]``, ``gather_data[23:0]``
+     - lane in
+     - Gather broadcast from the vector unit (all lanes), written to the
+       gather copy one cycle later, sign-extended to 32 bits
+   * - ``host_req``, ``host_write``, ``host_select[3:0]``,
+       ``host_address[7:0]``, ``host_write_data[31:0]``
+     - lane in
+     - Host port, low half of ``host_write_data``. The lane answers
+       ``host_select`` = ``INDEX`` (bank) and ``4 + INDEX`` (gather copy).
+   * - ``bank_read_data[31:0]``, ``gather_read_data[31:0]``
+     - lane out
+     - The two wrappers' ``read_data``
+   * - ``lane_valid``, ``lane_product[41:0]``, ``lane_coef[17:0]``,
+       ``lane_value[23:0]``, ``lane_column[6:0]``, ``lane_row_end``
+     - lane out, reduction in
+     - One slot per cycle: the product ``a * v``, the coefficient, the
+       gathered value, the column and the row-end flag. Slot ``s`` is valid in
+       cycle ``c + 8 + s`` after ``spmv_start``.
+   * - ``step_start``, ``spmv_start``, ``spmv_warm``, ``qshift[3:0]``
+     - reduction in
+     - As under *Datapath control*
+   * - ``row_valid``, ``row_index[6:0]``, ``row_q[23:0]``,
+       ``row_dinv[22:0]``
+     - reduction out, vector in
+     - Pulse per closed row (rows 0 to 127 only) with ``q`` and the inverse
+       diagonal ``{e, y}``; ``row_dinv`` is meaningful in a warm product only
+   * - ``pq[47:0]``
+     - reduction out, scalar in
+     - Cleared at ``spmv_start``, final within 224 cycles, held until the
+       next product
+   * - ``model_error``, ``overflow``
+     - reduction out
+     - Sticky since ``step_start``
+   * - ``step_start``, ``qshift[3:0]``, ``spmv_start``, ``spmv_warm``,
+       ``pass_start``, ``pass_kind[2:0]``, ``pass_read_slot``,
+       ``pass_write_slot``, ``pass_m[23:0]``, ``pass_k[7:0]``
+     - vector in
+     - As under *Datapath control*. A pass starts its first read on the next
+       even cycle of the vector unit's own cycle parity.
+   * - ``b_we``, ``b_index[5:0]``, ``b_data[63:0]``
+     - vector in
+     - Write of ``b`` pair ``b_index`` to store A word ``64 + b_index``,
+       performed in cycle ``c + 1``
+   * - ``x_re``, ``x_index[5:0]``, ``x_data[63:0]``
+     - vector in, ``x_data`` out
+     - Read of store A word ``x_index``. The word is on ``x_data`` from cycle
+       ``c + 3`` until store A's next read, one cycle later than the wrapper
+       alone because the address is registered beside the macro.
+   * - ``gather_we``, ``gather_addr[7:0]``, ``gather_data[23:0]``
+     - vector out
+     - Gather broadcast, from registers
+   * - ``host_req``, ``host_write``, ``host_select[3:0]``,
+       ``host_address[7:0]``, ``host_write_data[63:0]``
+     - vector in
+     - Host port; store A answers ``host_select`` = 8 and store B 9
+   * - ``store_a_read_data[63:0]``, ``store_b_read_data[63:0]``
+     - vector out
+     - The two wrappers' ``read_data``
+   * - ``rz[47:0]``
+     - vector out, scalar in
+     - Cleared when pass R0 or pass 1 starts, final 150 cycles after
+       ``pass_start``, held until the next R0 or pass 1
+   * - ``overflow``
+     - vector out
+     - Sticky since ``step_start``
+   * - ``div_start``, ``div_beta``, ``rz_first``, ``rz_next``,
+       ``thresh[47:0]``
+     - scalar in
+     - As under *Datapath control*; ``thresh`` is ``THRESH`` as sampled at
+       the strobe, compared as a signed 48-bit value
+   * - ``converged``, ``pq_bad``, ``alpha_m[23:0]``, ``alpha_k[7:0]``,
+       ``beta_m[23:0]``, ``beta_k[7:0]``
+     - scalar out
+     - ``converged`` is valid from cycle ``c + 2`` after ``rz_first`` or
+       ``rz_next``, ``pq_bad`` two cycles after ``pq`` settles, and the
+       division results within 32 cycles of ``div_start``. All are held
+       until they are next computed.
+
+A host request is a one-cycle pulse with its address and data valid in the
+same cycle. The addressed memory is accessed in cycle ``c + 1`` and a read's
+word is on that memory's ``read_data`` from cycle ``c + 3`` until the next
+read of that memory, so the register block samples it three cycles after the
+request.
