@@ -151,11 +151,11 @@ class Network:
 
 
 def microgrid(seed, nodes, lanes, converters, target=None, qshift=13, dc=0.50, ac=0.30,
-              numbers=None):
+              stubs=0):
     """Feeders from a grid source, converters with legs as switches, loads to ground."""
     rng = random.Random(seed)
     net = Network(nodes, qshift, rng)
-    buses = nodes - 4 * converters
+    buses = nodes - 4 * converters - stubs
     feeders = 4
     per_feeder = [(buses - 1) // feeders + (1 if f < (buses - 1) % feeders else 0)
                   for f in range(feeders)]
@@ -167,12 +167,13 @@ def microgrid(seed, nodes, lanes, converters, target=None, qshift=13, dc=0.50, a
     stride = max(1, len(order) // converters)
     for index in range(converters):
         hosts.add(order[min(len(order) - 1, stride // 2 + stride * index)])
+    taps = set(rng.sample([place for place in order if place not in hosts], stubs))
 
     # numbering follows the feeders, a converter's nodes right after its bus
     next_node = 1
     bus_nodes = [0]
     leg_number = 0
-    switch_numbers = numbers or list(range(pcg.SWITCHES))
+    switch_numbers = rng.sample(range(pcg.SWITCHES), 6 * converters)
     net.source(0, 6000, ac * FULL_SCALE, 0.0)
     net.capacitor(0, 1200)
     for f in range(feeders):
@@ -186,6 +187,14 @@ def microgrid(seed, nodes, lanes, converters, target=None, qshift=13, dc=0.50, a
             if rng.random() < 0.5:
                 net.load(bus, rng.randint(200, 900), rng.uniform(0.02, 0.06) * FULL_SCALE * 1000)
             previous = bus
+
+            # a load on its own service line: a row of two entries
+            if (f, position) in taps:
+                stub = next_node
+                next_node += 1
+                net.line(bus, stub, 2000)
+                net.load(stub, 1500, rng.uniform(0.02, 0.06) * FULL_SCALE * 1000)
+                net.capacitor(stub, 800)
             if (f, position) in hosts:
                 dc_node = next_node
                 next_node += 1
@@ -300,11 +309,23 @@ def plant_steps(network, states, previous):
     return sequence
 
 
+def two_start_slots(network, lanes):
+    """Slots where one row starts in lane 0 and another after this slot's row end."""
+    rows, _ = pcg.layout_rows(network.lengths(), lanes)
+    count = 0
+    for row in rows:
+        start = row["diagonal"]
+        if start % lanes == 0 and row["last"] // lanes == start // lanes and \
+                row["last"] % lanes < lanes - 1:
+            count += 1
+    return count
+
+
 def workload(lanes):
-    # first seed whose couplings fill the banks exactly
-    for seed in range(100, 200):
-        network = microgrid(seed, 128, lanes, converters=6, target=pcg.SLOTS)
-        if network is not None:
+    # first seed whose couplings fill the banks exactly, with two row starts in some slots
+    for seed in range(100, 300):
+        network = microgrid(seed, 128, lanes, converters=6, target=pcg.SLOTS, stubs=8)
+        if network is not None and two_start_slots(network, lanes) >= 3:
             break
     else:
         raise ValueError("no seed fills the banks")
@@ -341,7 +362,9 @@ def workload(lanes):
         f"{len(toggles)} back-to-back steps {STEP_PERIOD} cycles apart, packets at S = 2, "
         "converter legs switching in most steps, F = 6400. THRESH is the smallest value "
         "at which some steps converge before the iteration limit while most run eight.")
-    case.notes.append(f"network seed {seed}, six converters (18 legs, 36 switches), four feeders")
+    case.notes.append(f"network seed {seed}, six converters (18 legs, 36 switches), four feeders, "
+                      f"eight loads on service lines (rows of two entries), "
+                      f"{two_start_slots(network, lanes)} slots with two row starts")
     return case
 
 
@@ -673,6 +696,9 @@ def check_case(case):
     if case.name == "workload":
         covered &= fit.slots == pcg.SLOTS and len(results) >= 8
         covered &= iterations.count(8) > len(results) // 2 and min(iterations) < 8
+        lengths = case.network.lengths()
+        covered &= min(lengths) == 2 and max(lengths) == 8
+        covered &= two_start_slots(case.network, fit.lanes) >= 3
     if case.name == "patch_max":
         covered &= fit.patch_use == [pcg.PATCH_WORDS] * fit.lanes
         covered &= iterations[0] == 0 and results[0].converged

@@ -696,6 +696,7 @@ class Solver:
 
         flags = Flags()
         rows = self.rows()
+        thresh = signed(settings.thresh, 48)
 
         # warm product
         q = self.product(rows, self.x, flags)
@@ -722,7 +723,7 @@ class Solver:
         alpha_slot = 0
 
         # rule 3: converged at the warm start
-        if rz <= settings.thresh:
+        if rz <= thresh:
             result.converged = True
             flush_start = warm + T_SPMV + T_PASS
         else:
@@ -766,7 +767,7 @@ class Solver:
                 result.largest_dot = max(result.largest_dot, rz_new)
 
                 # rule 6: converged
-                if rz_new <= settings.thresh:
+                if rz_new <= thresh:
                     result.converged = True
                     flush_start = start + T_SPMV + T_DIV + T_PASS + T_DIV
                     break

@@ -211,17 +211,29 @@ def test_schedule_example():
 def test_cg_converges():
     network = well_conditioned()
     image = pcg.load_model(network.circuit, 4)
-    solver = pcg.Solver(image, pcg.Settings(13, 15, 0))
+    solver = pcg.Solver(image, pcg.Settings(13, 15, 128))
     b, exact = network.sources(0, network.circuit.state, [0.0] * pcg.NODES)
-    errors = []
-    for _ in range(6):
-        solver.solve(b, 66, 8191)
-        errors.append(max(abs(x - v) for x, v in zip(solver.x, exact)))
+    history = []
+    for _ in range(5):
+        result = solver.solve(b, 66, 8191)
+        history.append((result.iterations, result.converged,
+                        max(abs(x - v) for x, v in zip(solver.x, exact))))
 
-    # residuals below one LSB leave z at 0, so some tens of LSB of error remain
-    assert errors[-1] <= 64, errors
-    assert errors[0] > errors[-1]
+    # converged at the warm start within a few steps, to about 1e-4 of the largest voltage
+    assert history[-1][:2] == (0, True), history
+    assert history[-1][2] <= 256 and history[0][2] > history[-1][2], history
     assert max(abs(v) for v in exact) > 1 << 20
+
+
+def test_negative_threshold():
+    # THRESH is compared as a signed 48-bit value, so bit 47 set never converges
+    network = well_conditioned()
+    image = pcg.load_model(network.circuit, 4)
+    b, _ = network.sources(0, network.circuit.state, [0.0] * pcg.NODES)
+    wide = pcg.Solver(image, pcg.Settings(13, 8, (1 << 47) - 1)).solve(b, 66, 6400)
+    negative = pcg.Solver(image, pcg.Settings(13, 8, 1 << 47)).solve(b, 66, 6400)
+    assert wide.converged and wide.iterations == 0
+    assert not negative.converged and negative.iterations == 8
 
 
 def test_model_error_skips_solve():
