@@ -206,7 +206,8 @@ strobe.
    * - 0x000C
      - ``THRESH_LO``
      - RW
-     - [31:0] convergence threshold, bits 31 to 0 (0)
+     - [31:0] convergence threshold, bits 31 to 0 (0); the 48-bit threshold
+       is compared with ``rz`` as a signed number
    * - 0x0010
      - ``THRESH_HI``
      - RW
@@ -227,12 +228,13 @@ strobe.
      - ``STEP_INFO``
      - R
      - [3:0] iterations started in the last step; [8] converged; [9] solve
-       skipped; [31:16] steps started, modulo 2^16 (all 0)
+       skipped (late or malformed packet, no room for the warm start, or a
+       model error); [31:16] steps started, modulo 2^16 (all 0)
    * - 0x0024
      - ``CYCLES``
      - R
      - [15:0] length of the last complete iteration; [31:16] edge at which
-       the last solve's flush ended (0)
+       the last solve's flush ended, kept through steps without a solve (0)
    * - 0x0028
      - ``LANES``
      - R

@@ -95,8 +95,9 @@ step's overflow flag.
 The solver scales the matrix by ``2^-QSHIFT`` (``QSHIFT`` 0 to 15, from the
 control register), so it solves ``(A * 2^-QSHIFT) x = b``.
 
-- Product: ``q_i = sat(rnd(sum_j a_ij x_j, QSHIFT))``, the sum taken exactly in
-  48 bits.
+- Product: ``q_i = sat(rnd(sum_j a_ij x_j, QSHIFT))``, the sum taken modulo
+  2^48. A row of distinct columns cannot leave 48 bits, since each product is
+  at most 2^40 in size.
 - Inverse diagonal of row ``i`` with ``d = a_ii``, computed by table seed and one
   Newton-Raphson step. ``e`` is the index of the leading one of ``d`` (0 to 16),
   ``n = d * 2^(16 - e)`` (17 bits, ``2^16 <= n < 2^17``), ``t = n[15:10]``
@@ -113,7 +114,7 @@ control register), so it solves ``(A * 2^-QSHIFT) x = b``.
 - Division (alpha = rz / pq, beta = rz_new / rz_old), for positive 48-bit
   ``num`` and ``den``: ``ln`` and ``ld`` are the indices of their leading ones,
   ``N = num * 2^(46 - ln)`` and ``D = den * 2^(46 - ld)``, and
-  ``m = floor(N * 2^22 / D)`` (``2^21 < m < 2^23``, found by a restoring
+  ``m = floor(N * 2^22 / D)`` (``2^21 <= m < 2^23``, found by a restoring
   radix-2 division of 23 quotient bits), ``k = ln - ld - 22``. ``k`` is
   clipped to ``[-48, 24]``, which changes no result of ``scale``.
 - The unit step for pass R0 is ``m = 2^22``, ``k = -22``, so that
@@ -129,9 +130,12 @@ The matrix, with the diagonal first in each row and the other entries in any
 order, is packed densely in row order across the lanes. Entry ``n`` of the
 sequence sits in lane ``n mod LANES`` of slot ``n / LANES`` (integer division).
 The last entry of each row carries the row-end flag. A slot may hold the end
-of one row and the start of the next, but at most one row end, so the loader
-inserts zero entries (coefficient 0, column 0, no row end) where two row ends
-would share a slot. Slots after the last row hold zero entries. A model fits
+of one row and the start of the next, but at most one row end. Where two row
+ends would share a slot, the loader pads the later row with zero entries
+(coefficient 0, column 0) placed just before its last entry, so the row still
+starts with its diagonal. A row whose only entry is its diagonal is padded
+with a zero entry after the diagonal, and that entry carries the row end.
+Slots after the last row hold zero entries without a row end. A model fits
 when its entries, padding included, take at most 192 slots: 768 nonzeros at
 four lanes and 576 at three, with 128 rows.
 
