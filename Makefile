@@ -1,0 +1,135 @@
+# Alabaster-PCG implementation flow
+
+include tools/tools.mk
+
+DESIGN_JSON ?= design.json
+FLOW_DIR := build/flow
+THREADS := 8
+
+design = $(shell python3 flow/design.py $(DESIGN_JSON) $(1))
+DESIGN_TOP := $(call design,top)
+RTL_FILES := $(call design,files)
+RTL_INCLUDES := $(shell python3 flow/design.py $(DESIGN_JSON) inc 2>/dev/null)
+ifeq ($(DESIGN_TOP),)
+$(error no design in $(DESIGN_JSON))
+endif
+
+# Kit views
+PDK_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MASTERS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(PDK_REF)/sg13g2_sram/lef/$(master).lef)
+STDCELL_LIB := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIBS := $(foreach master,$(SRAM_MASTERS),$(PDK_REF)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
+SLOW_LIBS := $(STDCELL_LIB) $(SRAM_LIBS)
+LEFS := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)
+
+# Constraints and layout scripts
+FUNC_SDC := constraints/alabaster_pcg_func.sdc
+SHIFT_SDC := constraints/alabaster_pcg_shift.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+LAYOUT_COMMON := flow/settings.tcl flow/common.tcl
+SCAN := openroad -python -exit flow/scan.py $(foreach lef,$(LEFS),--lef $(lef))
+
+export DESIGN_TOP FLOW_DIR THREADS
+export STDCELL_LIB TECH_LEF STDCELL_LEF RTL_FILES RTL_INCLUDES
+export SYNTH_DIR := $(FLOW_DIR)
+export MACRO_LIBS := $(SRAM_LIBS)
+export MACRO_LEFS := $(SRAM_LEFS)
+export SYNTH_SDC := $(FUNC_SDC)
+export FLOW_SDC := $(FUNC_SDC)
+
+# A stamp holds the digests of its inputs, and its date moves only when their content does
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F:.stamp=) changed"; fi
+endef
+
+# Run a step with its log, and show the log's end when it fails
+logged = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+
+.PHONY: synth floorplan place timing flow-ci eqcheck clean-flow FORCE
+
+synth: $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_2_scan.def
+place: $(FLOW_DIR)/3_place.def
+timing: $(FLOW_DIR)/3_timing_func.rpt $(FLOW_DIR)/3_timing_shift.rpt
+flow-ci: place timing
+	@cat $(FLOW_DIR)/1_synth.stats.json $(FLOW_DIR)/2_1_floorplan.rpt
+	@head -3 $(FLOW_DIR)/3_timing_func.rpt $(FLOW_DIR)/3_timing_shift.rpt
+eqcheck: $(FLOW_DIR)/4_eqcheck.pass
+
+# Synthesis
+$(FLOW_DIR)/1_synth.stamp: $(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(LEFS) $(SLOW_LIBS) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(DESIGN_TOP) $(THREADS))
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp
+	rm -rf $(FLOW_DIR)/stages
+	$(call logged,$(run_synth),$(FLOW_DIR)/1_synth.log)
+	python3 flow/cell_stats.py $@ $(foreach lef,$(STDCELL_LEF) $(SRAM_LEFS),--lef $(lef)) \
+	    $(foreach master,$(SRAM_MASTERS),--macro $(master)) > $(FLOW_DIR)/1_synth.stats.json
+	@cat $(FLOW_DIR)/1_synth.stats.json
+
+# Floorplan, pins and power grid
+$(FLOW_DIR)/2_1_floorplan.stamp: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(LEFS) $(SLOW_LIBS) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(FLOW_DIR)/2_1_floorplan.def: $(FLOW_DIR)/2_1_floorplan.stamp
+	$(call logged,$(call run_pnr,flow/floorplan.tcl),$(FLOW_DIR)/2_1_floorplan.log)
+	@cat $(FLOW_DIR)/2_1_floorplan.rpt
+
+# Scan flop swap
+$(FLOW_DIR)/2_2_scan.stamp: $(FLOW_DIR)/2_1_floorplan.def flow/scan.py $(LEFS) FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/2_2_scan.def: $(FLOW_DIR)/2_2_scan.stamp
+	$(call logged,$(SCAN) swap --def-in $(FLOW_DIR)/2_1_floorplan.def --def-out $@ --report $(FLOW_DIR)/2_2_scan.json,$(FLOW_DIR)/2_2_scan.log)
+	@grep '^scan:' $(FLOW_DIR)/2_2_scan.log
+
+# Global placement
+$(FLOW_DIR)/3_1_global.stamp: $(FLOW_DIR)/2_2_scan.def flow/global_place.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(LEFS) $(SLOW_LIBS) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(FLOW_DIR)/3_1_global.def: $(FLOW_DIR)/3_1_global.stamp
+	$(call logged,$(call run_pnr,flow/global_place.tcl),$(FLOW_DIR)/3_1_global.log)
+
+# Scan stitching by location
+$(FLOW_DIR)/3_2_stitch.stamp: $(FLOW_DIR)/3_1_global.def flow/scan.py $(LEFS) FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/3_2_stitch.def: $(FLOW_DIR)/3_2_stitch.stamp
+	$(call logged,$(SCAN) stitch --def-in $(FLOW_DIR)/3_1_global.def --def-out $@ --report $(FLOW_DIR)/3_2_stitch.json,$(FLOW_DIR)/3_2_stitch.log)
+	@grep '^scan:' $(FLOW_DIR)/3_2_stitch.log
+
+# Port buffers, scan_en tree, repair and legalization
+$(FLOW_DIR)/3_3_resize.stamp: $(FLOW_DIR)/3_2_stitch.def flow/resize.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(LEFS) $(SLOW_LIBS) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_3_resize.stamp
+	$(call logged,$(call run_pnr,flow/resize.tcl),$(FLOW_DIR)/3_3_resize.log)
+	python3 flow/cell_stats.py $(FLOW_DIR)/3_place.v $(foreach lef,$(STDCELL_LEF) $(SRAM_LEFS),--lef $(lef)) \
+	    $(foreach master,$(SRAM_MASTERS),--macro $(master)) > $(FLOW_DIR)/3_place.stats.json
+
+# Placement-level timing in each mode
+$(FLOW_DIR)/3_timing.stamp: $(FLOW_DIR)/3_place.def flow/timing.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(LEFS) $(SLOW_LIBS) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(FLOW_DIR)/3_timing_%.rpt: $(FLOW_DIR)/3_timing.stamp
+	$(call logged,TIMING_MODE=$* TIMING_SDC=constraints/alabaster_pcg_$*.sdc $(call run_pnr,flow/timing.tcl),$(FLOW_DIR)/3_timing_$*.log)
+
+# Equivalence of the stitched netlist with the RTL
+EQUIV_DIR = $(realpath build)/flow/eqcheck
+
+$(FLOW_DIR)/4_eqcheck.stamp: $(FLOW_DIR)/3_place.def $(RTL_FILES) tools/tools.mk tools/equiv_job.py tools/remove_ports.py FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(FLOW_DIR)/4_eqcheck.pass: $(FLOW_DIR)/4_eqcheck.stamp
+	rm -f $@
+	$(call run_equiv,$(EQUIV_DIR),$(FLOW_DIR)/3_place.v,$(FLOW_DIR)/stages)
+	cp $(EQUIV_DIR)/eqcheck.out $@
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/[0-9]_* $(FLOW_DIR)/stages $(FLOW_DIR)/eqcheck

@@ -1,0 +1,55 @@
+# Layout settings
+
+set thread_count 8
+
+# Libraries
+set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The layout takes the flow platform's technology and cell LEF, which sign-off reads the DEF with;
+# the kit's own technology LEF names other via rules
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set stdcell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set sram_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set sram_lefs [lmap master $sram_masters { string cat $pdk_ref/sg13g2_sram/lef/$master.lef }]
+set slow_libs [list $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $sram_masters { lappend slow_libs $pdk_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }
+set rc_script $platform_dir/setRC.tcl
+set dont_use_cells {sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_dfrbp_2}
+
+# Floorplan
+set site CoreSite
+set utilization 0.53
+set aspect_ratio 0.5
+set core_margin_x 9.6
+set core_margin_y 7.56
+set east_column 150.0
+set lane_channel 150.0
+set macro_halo 20.0
+set middle_band_min 120.0
+
+# Pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set pin_pitch_side 2.52
+set pin_pitch_south 4.8
+
+# Power grid
+set rail_width 0.44
+set tm1_width 3.2
+set tm1_pitch 50.4
+set tm1_offset 12.6
+set m5_width 2.0
+set m5_pitch 52.92
+set m5_offset 3.78
+set sram_m5_width 2.0
+set sram_m5_pitch 20.0
+set sram_m5_offset 8.0
+
+# Routing
+set signal_layers Metal2-Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Placement
+set place_density 0.60
+set scan_buffer sg13g2_buf_4
