@@ -180,9 +180,11 @@ buses are packed with lane ``n`` at ``[W*n +: W]`` for a field of width ``W``.
    * - ``spmv_start``, ``spmv_warm``, ``patch_start``, ``patch_changed[63:0]``,
        ``patch_state[63:0]``
      - lane in
-     - As under *Datapath control*. The patch walk keeps the pace of one word
-       every 5 cycles, and its last write reaches the bank in cycle
-       ``c + 322`` because of the bank's input registers.
+     - As under *Datapath control*. ``patch_changed`` and ``patch_state``
+       must be held until the walk ends. The walk keeps the pace of one word
+       every 5 cycles (entry read in cycle ``c + 1 + 5w``), and the last
+       slot write reaches the bank in cycle ``c + 322`` because of the bank's
+       input registers.
    * - ``gather_we``, ``gather_addr[7:0]``, ``gather_data[23:0]``
      - lane in
      - Gather broadcast from the vector unit (all lanes), written to the
@@ -208,7 +210,9 @@ buses are packed with lane ``n`` at ``[W*n +: W]`` for a field of width ``W``.
        ``row_dinv[22:0]``
      - reduction out, vector in
      - Pulse per closed row (rows 0 to 127 only) with ``q`` and the inverse
-       diagonal ``{e, y}``; ``row_dinv`` is meaningful in a warm product only
+       diagonal ``{e, y}``; ``row_dinv`` is meaningful in a warm product
+       only. A row that ends in slot ``s`` is on ``row_valid`` in cycle
+       ``c + 19 + s`` after ``spmv_start``.
    * - ``pq[47:0]``
      - reduction out, scalar in
      - Cleared at ``spmv_start``, final within 224 cycles, held until the
@@ -221,7 +225,9 @@ buses are packed with lane ``n`` at ``[W*n +: W]`` for a field of width ``W``.
        ``pass_write_slot``, ``pass_m[23:0]``, ``pass_k[7:0]``
      - vector in
      - As under *Datapath control*. A pass starts its first read on the next
-       even cycle of the vector unit's own cycle parity.
+       even cycle of the vector unit's own cycle parity, 3 or 4 cycles after
+       ``pass_start``. Its first write follows 20 or 21 cycles after
+       ``pass_start`` and its last by cycle 147.
    * - ``b_we``, ``b_index[5:0]``, ``b_data[63:0]``
      - vector in
      - Write of ``b`` pair ``b_index`` to store A word ``64 + b_index``,
@@ -258,8 +264,8 @@ buses are packed with lane ``n`` at ``[W*n +: W]`` for a field of width ``W``.
      - scalar out
      - ``converged`` is valid from cycle ``c + 2`` after ``rz_first`` or
        ``rz_next``, ``pq_bad`` two cycles after ``pq`` settles, and the
-       division results within 32 cycles of ``div_start``. All are held
-       until they are next computed.
+       division results from cycle ``c + 28`` after ``div_start``. All are
+       held until they are next computed.
 
 A host request is a one-cycle pulse with its address and data valid in the
 same cycle. The addressed memory is accessed in cycle ``c + 1`` and a read's
