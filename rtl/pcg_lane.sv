@@ -163,6 +163,10 @@ module pcg_lane #(
 
   // Bank input registers
   logic        bank_select;
+  logic        bank_next_enable;
+  logic        bank_next_write;
+  logic [7:0]  bank_next_address;
+  logic [31:0] bank_next_data;
   logic        bank_enable;
   logic        bank_write;
   logic [7:0]  bank_address;
@@ -170,34 +174,43 @@ module pcg_lane #(
 
   assign bank_select = host_req & (host_select == 4'(INDEX));
 
+  // Choose the access of the next cycle, the product first
+  always_comb begin
+    bank_next_enable = 1'b1;
+    bank_next_write = 1'b0;
+    bank_next_address = host_address;
+    bank_next_data = host_write_data;
+    if (product_issue) begin
+      bank_next_address = product_slot;
+    end else if (patch_entry_issue) begin
+      bank_next_address = 8'(PATCH_BASE) + {2'b00, patch_entry_word};
+    end else if (patch_slot_issue) begin
+      bank_next_enable = entry_apply;
+      bank_next_address = entry_slot;
+    end else if (patch_write_issue) begin
+      bank_next_enable = patch_apply;
+      bank_next_write = 1'b1;
+      bank_next_address = patch_slot;
+      bank_next_data = {bank_read_data[31:18], patched_coef};
+    end else begin
+      bank_next_enable = bank_select;
+      bank_next_write = host_write;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_enable <= 1'b0;
       bank_write <= 1'b0;
     end else begin
-      bank_enable <= product_issue | patch_entry_issue | (patch_slot_issue & entry_apply) | (patch_write_issue & patch_apply) | bank_select;
-      bank_write <= ~product_issue & ~patch_entry_issue & ~patch_slot_issue & (patch_write_issue | (bank_select & host_write));
+      bank_enable <= bank_next_enable;
+      bank_write <= bank_next_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (product_issue) begin
-      bank_address <= product_slot;
-    end else if (patch_entry_issue) begin
-      bank_address <= 8'(PATCH_BASE) + {2'b00, patch_entry_word};
-    end else if (patch_slot_issue) begin
-      bank_address <= entry_slot;
-    end else if (patch_write_issue) begin
-      bank_address <= patch_slot;
-    end else begin
-      bank_address <= host_address;
-    end
-
-    if (patch_write_issue) begin
-      bank_write_data <= {bank_read_data[31:18], patched_coef};
-    end else begin
-      bank_write_data <= host_write_data;
-    end
+    bank_address <= bank_next_address;
+    bank_write_data <= bank_next_data;
   end
 
   sram_256x32 u_bank (
@@ -212,6 +225,10 @@ module pcg_lane #(
   // Gather input registers
   logic        gather_select;
   logic        gather_read;
+  logic        gather_next_enable;
+  logic        gather_next_write;
+  logic [7:0]  gather_next_address;
+  logic [31:0] gather_next_data;
   logic        gather_enable;
   logic        gather_write;
   logic [7:0]  gather_address;
@@ -220,30 +237,37 @@ module pcg_lane #(
   assign gather_select = host_req & (host_select == 4'(4 + INDEX));
   assign gather_read = slot_valid[2];
 
+  // Choose the access of the next cycle: column reads, broadcast writes, host
+  always_comb begin
+    gather_next_enable = 1'b1;
+    gather_next_write = 1'b0;
+    gather_next_address = host_address;
+    gather_next_data = host_write_data;
+    if (gather_read) begin
+      gather_next_address = {warm, bank_read_data[24:18]};
+    end else if (gather_we) begin
+      gather_next_write = 1'b1;
+      gather_next_address = gather_addr;
+      gather_next_data = {{8{gather_data[23]}}, gather_data};
+    end else begin
+      gather_next_enable = gather_select;
+      gather_next_write = host_write;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gather_enable <= 1'b0;
       gather_write <= 1'b0;
     end else begin
-      gather_enable <= gather_read | gather_we | gather_select;
-      gather_write <= ~gather_read & (gather_we | (gather_select & host_write));
+      gather_enable <= gather_next_enable;
+      gather_write <= gather_next_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (gather_read) begin
-      gather_address <= {warm, bank_read_data[24:18]};
-    end else if (gather_we) begin
-      gather_address <= gather_addr;
-    end else begin
-      gather_address <= host_address;
-    end
-
-    if (gather_we) begin
-      gather_write_data <= {{8{gather_data[23]}}, gather_data};
-    end else begin
-      gather_write_data <= host_write_data;
-    end
+    gather_address <= gather_next_address;
+    gather_write_data <= gather_next_data;
   end
 
   sram_256x32 u_gather (
