@@ -246,7 +246,7 @@ module datapath_tb;
   int last_alpha_change = 0;
   logic [47:0] pq_seen = 48'd0;
   logic [47:0] rz_seen = 48'd0;
-  logic [31:0] step_seen = 32'd0;
+  logic [63:0] step_seen = 64'd0;
   logic        any_bank_enable;
   logic        any_gather_enable;
   logic [LANES-1:0] bank_enables;
@@ -296,8 +296,8 @@ module datapath_tb;
     if (rz !== rz_seen) begin
       last_rz_change <= cycle;
     end
-    step_seen <= {alpha_m, alpha_k} ^ {beta_m, beta_k};
-    if (({alpha_m, alpha_k} ^ {beta_m, beta_k}) !== step_seen) begin
+    step_seen <= {alpha_m, alpha_k, beta_m, beta_k};
+    if ({alpha_m, alpha_k, beta_m, beta_k} !== step_seen) begin
       last_alpha_change <= cycle;
     end
   end
@@ -424,7 +424,7 @@ module datapath_tb;
           tick(T_PATCH - 1);
           if (first_patch_latency < 0) begin
             first_patch_latency = last_bank_access - phase_start;
-            $display("patch walk: last bank write in cycle %0d after patch_start", first_patch_latency);
+            $display("patch walk: last bank access in cycle %0d after patch_start", first_patch_latency);
           end
           expect_at_most("patch walk", last_bank_access - phase_start, 322);
         end

@@ -206,6 +206,11 @@ class Model:
             while len(lane_list) < PATCH_WORDS:
                 # Empty entry: slot 255 with any switch and delta
                 lane_list.insert(rng.randrange(len(lane_list) + 1), (rng.randrange(64) << 26) | (0xFF << 18) | rng.randrange(1 << 18))
+            # Keep a real entry in the last word, so the walk's last write is exercised
+            real = [word for word in lane_list if (word >> 18) & 0xFF != 0xFF]
+            if real:
+                lane_list.remove(real[-1])
+                lane_list.append(real[-1])
             words.append(lane_list)
         return words
 
