@@ -289,10 +289,11 @@ def check_banks(writer, banks):
             writer.host_check(lane, word, words[word])
 
 
-def scenario(lanes, edge, seed_value):
+def scenario(lanes, edge, seed_value, qshift=None):
     rng = random.Random(seed_value)
     model = Model(rng, lanes, edge)
-    qshift = 0 if edge else 6
+    if qshift is None:
+        qshift = 0 if edge else 6
     x_range = (1 << 22) if edge else (1 << 13)
     b_range = (1 << 23) if edge else (1 << 21)
 
@@ -530,11 +531,12 @@ def main():
     parser.add_argument("--lanes", type=int, choices=(3, 4), default=4)
     parser.add_argument("--edge", action="store_true", help="corner values and saturation")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--qshift", type=int, choices=range(16), help="QSHIFT in place of the case's own")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
-    writer, coverage = scenario(args.lanes, args.edge, args.seed)
+    writer, coverage = scenario(args.lanes, args.edge, args.seed, args.qshift)
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
-    title = "lanes %d, %s, seed %d" % (args.lanes, "edge" if args.edge else "solve", args.seed)
+    title = "lanes %d, %s, seed %d, QSHIFT %s" % (args.lanes, "edge" if args.edge else "solve", args.seed, args.qshift)
     writer.save(args.out, title)
     print("wrote %s: %d commands; %s" % (args.out, len(writer.words) // 4, coverage))
 

@@ -40,10 +40,13 @@ for lanes in 4 3; do
     -DFUNCTIONAL -GLANES="$lanes" --top-module datapath_tb -Mdir "$out/obj_lanes$lanes" \
     "${sources[@]}" > "$out/build_lanes$lanes.log" 2>&1 || { echo "FAIL: build, see $out/build_lanes$lanes.log"; exit 1; }
 
-  for case in solve edge; do
+  for case in solve edge edge_qshift15; do
     # Write the commands and run them
-    flag=""
-    [ "$case" = edge ] && flag="--edge"
+    case $case in
+      solve) flag="" ;;
+      edge) flag="--edge" ;;
+      edge_qshift15) flag="--edge --qshift 15" ;;
+    esac
     python3 "$root/tests/unit/datapath_vectors.py" --lanes "$lanes" $flag --out "$out/${case}_lanes$lanes.hex"
     if "$out/obj_lanes$lanes/Vdatapath_tb" +commands="$out/${case}_lanes$lanes.hex" ${PLUSARGS:-} > "$out/${case}_lanes$lanes.log" 2>&1 \
         && grep -q "datapath_tb PASSED" "$out/${case}_lanes$lanes.log"; then
