@@ -166,12 +166,14 @@ class Model:
         self.position = {}
         for i, columns in enumerate(self.coefficient_sequence()):
             row = [(i, c) for c in columns]
-            # Move the row end out of a slot that already ends a row
+            # Pad just before the last entry until the row end leaves a slot
+            # that already ends a row; a lone diagonal hands the row end to
+            # the zero entry after it
             while True:
                 last = len(entries) + len(row) - 1
                 if last // self.lanes not in row_end_slots:
                     break
-                row.insert(1, None)
+                row.insert(max(1, len(row) - 1), None)
             for n, item in enumerate(row):
                 is_end = n == len(row) - 1
                 if item is None:
