@@ -1,0 +1,264 @@
+// Input unit
+
+module pcg_input (
+  // clock and reset
+  input  logic        clk,
+  input  logic        rst_n,
+  // west ports
+  input  logic        step_strobe,
+  input  logic [63:0] s_axis_tdata,
+  input  logic        s_axis_tvalid,
+  input  logic        s_axis_tlast,
+  output logic        s_axis_tready,
+  // sequencer
+  output logic        strobe,
+  input  logic        step_accept,
+  input  logic        input_close,
+  input  logic        input_deadline,
+  input  logic        walk_end,
+  output logic        packet_good,
+  output logic        packet_bad,
+  output logic        packet_late,
+  // output unit
+  input  logic        read_done,
+  // store A
+  output logic        b_we,
+  output logic [5:0]  b_index,
+  output logic [63:0] b_data,
+  // lanes
+  output logic        patch_start,
+  output logic [63:0] patch_changed,
+  output logic [63:0] patch_state,
+  // switch-state register
+  input  logic [1:0]  switch_write,
+  input  logic [31:0] switch_write_data,
+  output logic [63:0] switch_state,
+  // status
+  output logic        discard_pending
+);
+
+  localparam logic [6:0] LAST_BEAT = 7'd64;
+  localparam logic [7:0] COUNT_MAX = 8'd255;
+
+  typedef enum logic [1:0] {
+    NONE,
+    STEP,
+    DROP_COUNTED,
+    DROP_FREE
+  } role_t;
+
+  // Detect the strobe
+  logic strobe_sample;
+  logic strobe_previous;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe_sample <= 1'b0;
+      strobe_previous <= 1'b0;
+    end else begin
+      strobe_sample <= step_strobe;
+      strobe_previous <= strobe_sample;
+    end
+  end
+
+  assign strobe = strobe_sample & !strobe_previous;
+
+  // Packet state
+  logic       resync;
+  logic       in_packet;
+  role_t      role;
+  logic [6:0] beat_index;
+  logic       due;
+  logic [7:0] ahead;
+  logic [7:0] discard_count;
+  logic       hold;
+
+  // Role of the next packet to begin
+  role_t next_role;
+
+  always_comb begin
+    if (resync) begin
+      next_role = DROP_FREE;
+    end else if (due & (ahead == 8'd0)) begin
+      next_role = STEP;
+    end else if (discard_count != 8'd0) begin
+      next_role = DROP_COUNTED;
+    end else begin
+      next_role = NONE;
+    end
+  end
+
+  // Take the beat that crosses the port at the next edge
+  logic       transfer;
+  role_t      beat_role;
+  logic [6:0] beat_number;
+  logic       step_beat;
+  logic       step_good;
+  logic       step_early;
+  logic       step_missing;
+  logic       drop_done;
+
+  assign transfer = s_axis_tvalid & s_axis_tready;
+  assign beat_role = in_packet ? role : next_role;
+  assign beat_number = in_packet ? beat_index : 7'd0;
+  assign step_beat = transfer & (beat_role == STEP);
+  assign step_good = step_beat & s_axis_tlast & (beat_number == LAST_BEAT);
+  assign step_early = step_beat & s_axis_tlast & (beat_number != LAST_BEAT);
+  assign step_missing = step_beat & !s_axis_tlast & (beat_number == LAST_BEAT);
+  assign drop_done = transfer & s_axis_tlast & (beat_role == DROP_COUNTED);
+
+  // A step packet that has not ended at the deadline is dropped from where it
+  // stands, or counted as a discard if it has not begun.
+  logic late;
+  logic late_begun;
+  logic refused;
+
+  assign late = input_deadline & due;
+  assign late_begun = late & in_packet & (role == STEP);
+  assign refused = strobe & !step_accept;
+
+  // Count the discards, saturating at 255. Both outcomes of a dropped
+  // packet's end are formed from registers first, so that the port only
+  // selects between them.
+  logic [9:0] count_raised;
+  logic [7:0] count_kept;
+  logic [7:0] count_lowered;
+  logic [7:0] count_next;
+  logic       count_next_nonzero;
+  logic       ahead_drop;
+  logic [7:0] ahead_next;
+
+  assign count_raised = 10'(discard_count) + 10'(refused) + 10'(late & !late_begun);
+  assign count_kept = (count_raised > 10'(COUNT_MAX)) ? COUNT_MAX : count_raised[7:0];
+  assign count_lowered = (count_raised > 10'(COUNT_MAX) + 10'd1) ? COUNT_MAX : 8'(count_raised - 10'd1);
+  assign count_next = drop_done ? count_lowered : count_kept;
+  assign count_next_nonzero = drop_done ? (count_raised > 10'd1) : (count_raised != 10'd0);
+  assign ahead_drop = drop_done & due & (ahead != 8'd0);
+  assign ahead_next = step_accept ? count_next : ahead - 8'(ahead_drop);
+
+  // Next packet state
+  logic       resync_next;
+  logic       in_packet_next;
+  role_t      role_next;
+  logic       due_next;
+  logic       hold_next;
+
+  assign resync_next = resync & !strobe;
+  assign in_packet_next = transfer ? !s_axis_tlast : in_packet;
+  assign due_next = step_accept | (due & !(step_good | step_early | step_missing | late));
+  assign hold_next = (hold | input_close) & !read_done;
+
+  always_comb begin
+    role_next = role;
+    if (transfer) begin
+      role_next = step_missing ? DROP_FREE : beat_role;
+    end else if (late_begun) begin
+      role_next = DROP_FREE;
+    end
+  end
+
+  // The ready decision looks at the beat crossing now, so that tready falls
+  // at the very edge that takes a packet's last wanted beat. Discards ahead
+  // of a due step packet are part of the count, so a due packet or a non-zero
+  // count both mean that a packet is wanted.
+  logic strobe_coming;
+  logic ready_next;
+
+  // While dropping after a core reset, tready also falls for the cycle after
+  // the strobe's edge, so that no beat is taken before the strobe is seen.
+  assign strobe_coming = resync & step_strobe & !strobe_sample;
+  assign ready_next = !hold_next & !strobe_coming & (in_packet_next | resync_next | due_next | count_next_nonzero);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resync <= 1'b1;
+      in_packet <= 1'b0;
+      role <= NONE;
+      beat_index <= 7'd0;
+      due <= 1'b0;
+      ahead <= 8'd0;
+      discard_count <= 8'd0;
+      hold <= 1'b0;
+      s_axis_tready <= 1'b0;
+    end else begin
+      resync <= resync_next;
+      in_packet <= in_packet_next;
+      role <= role_next;
+      due <= due_next;
+      ahead <= ahead_next;
+      discard_count <= count_next;
+      hold <= hold_next;
+      s_axis_tready <= ready_next;
+      if (transfer) begin
+        beat_index <= (beat_number == LAST_BEAT) ? beat_number : beat_number + 7'd1;
+      end
+    end
+  end
+
+  assign discard_pending = (discard_count != 8'd0) | (in_packet & (role != STEP));
+
+  // Register the beat at the boundary
+  logic state_load;
+
+  always_ff @(posedge clk) begin
+    b_data <= s_axis_tdata;
+    b_index <= 6'(beat_number - 7'd1);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_we <= 1'b0;
+      state_load <= 1'b0;
+      packet_good <= 1'b0;
+      packet_bad <= 1'b0;
+      packet_late <= 1'b0;
+      patch_start <= 1'b0;
+    end else begin
+      b_we <= step_beat & (beat_number != 7'd0);
+      state_load <= step_beat & (beat_number == 7'd0);
+      packet_good <= step_good;
+      packet_bad <= step_early | step_missing;
+      packet_late <= late;
+      patch_start <= packet_good;
+    end
+  end
+
+  // Keep the packet's switch state for the walk
+  logic [63:0] new_state;
+
+  always_ff @(posedge clk) begin
+    if (state_load) begin
+      new_state <= b_data;
+    end
+  end
+
+  assign patch_state = new_state;
+  assign patch_changed = new_state ^ switch_state;
+
+  // Switch-state register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      switch_state <= 64'd0;
+    end else if (walk_end) begin
+      switch_state <= new_state;
+    end else begin
+      if (switch_write[0]) begin
+        switch_state[31:0] <= switch_write_data;
+      end
+      if (switch_write[1]) begin
+        switch_state[63:32] <= switch_write_data;
+      end
+    end
+  end
+
+  // Check the port rules
+  no_beat_in_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    hold |-> !s_axis_tready);
+
+  b_writes_before_deadline: assert property (@(posedge clk) disable iff (!rst_n)
+    b_we |-> !$past(hold));
+
+  walk_while_stopped_writes: assert property (@(posedge clk) disable iff (!rst_n)
+    !(walk_end & (switch_write != 2'd0)));
+
+endmodule
