@@ -29,12 +29,26 @@
   ],
   "bench": {
     "top": "alabaster_pcg_tb",
-    "files": ["tb/alabaster_pcg_tb.sv"],
+    "files": ["tb/axis_rules.sv", "tb/ahb_lite_rules.sv", "tb/alabaster_pcg_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=patch_max",
+      "+test=full_scale",
+      "+test=parity",
+      "+test=late",
+      "+test=strobes",
+      "+test=breakdown",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=registers",
+      "+test=late +seed=7 +verilator+rand+reset+2",
+      "+test=reset_sweep +seed=5"
+    ]
   },
+
   "spec": "doc/specification.rst",
   "model": "model/pcg_model.py",
   "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],

@@ -81,8 +81,8 @@ module alabaster_pcg_tb;
   // clocks and resets
   logic clk_core = 1'b0;
   logic hclk = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic hresetn = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic hresetn = 1'b1;
 
   // block ports
   logic        step_strobe = 1'b0;
@@ -1934,10 +1934,25 @@ module alabaster_pcg_tb;
              core_period_ns, bus_period_ns, bus_phase_ns);
 
     fork
-      forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+      // edges at exact multiples of the half period, so that rounding to
+      // the time precision does not lengthen the period
       begin
-        #(bus_phase_ns);
-        forever #(bus_period_ns / 2.0) hclk = ~hclk;
+        real edge_time;
+        edge_time = core_period_ns / 2.0;
+        forever begin
+          #(edge_time - $realtime);
+          clk_core = ~clk_core;
+          edge_time += core_period_ns / 2.0;
+        end
+      end
+      begin
+        real edge_time;
+        edge_time = bus_phase_ns;
+        forever begin
+          #(edge_time - $realtime);
+          hclk = ~hclk;
+          edge_time += bus_period_ns / 2.0;
+        end
       end
       begin
         // watchdog
@@ -1946,6 +1961,12 @@ module alabaster_pcg_tb;
         finish_run();
       end
     join_none
+
+    // Assert both resets with an edge before the first clock edge, so that
+    // every asynchronous reset acts at once, whatever the start state.
+    #1.0;
+    rst_core_n = 1'b0;
+    hresetn = 1'b0;
 
     case (test_name)
       "workload", "patch_max", "full_scale", "parity", "late", "strobes", "breakdown", "reload":
