@@ -29,7 +29,9 @@ module alabaster_pcg #(
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        hclk,
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        hresetn,
+  /* verilator lint_on SYNCASYNCNET */
   // scan
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_en,

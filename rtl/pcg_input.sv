@@ -71,7 +71,19 @@ module pcg_input (
   logic       due;
   logic [7:0] ahead;
   logic [7:0] discard_count;
+  logic       drop_seen;
   logic       hold;
+
+  // The end of a dropped packet is registered first and counted a cycle
+  // later, so that no arithmetic follows the port. The settled counts below
+  // include it.
+  logic       ahead_taken;
+  logic [7:0] count_settled;
+  logic [7:0] ahead_settled;
+
+  assign ahead_taken = drop_seen & due & (ahead != 8'd0);
+  assign count_settled = discard_count - 8'(drop_seen);
+  assign ahead_settled = ahead - 8'(ahead_taken);
 
   // Role of the next packet to begin
   role_t next_role;
@@ -79,9 +91,9 @@ module pcg_input (
   always_comb begin
     if (resync) begin
       next_role = DROP_FREE;
-    end else if (due & (ahead == 8'd0)) begin
+    end else if (due & (ahead_settled == 8'd0)) begin
       next_role = STEP;
-    end else if (discard_count != 8'd0) begin
+    end else if (count_settled != 8'd0) begin
       next_role = DROP_COUNTED;
     end else begin
       next_role = NONE;
@@ -117,24 +129,18 @@ module pcg_input (
   assign late_begun = late & in_packet & (role == STEP);
   assign refused = strobe & !step_accept;
 
-  // Count the discards, saturating at 255. Both outcomes of a dropped
-  // packet's end are formed from registers first, so that the port only
-  // selects between them.
-  logic [9:0] count_raised;
-  logic [7:0] count_kept;
-  logic [7:0] count_lowered;
+  // Count the discards, saturating at 255
+  logic [9:0] count_sum;
   logic [7:0] count_next;
   logic       count_next_nonzero;
-  logic       ahead_drop;
+  logic       count_next_several;
   logic [7:0] ahead_next;
 
-  assign count_raised = 10'(discard_count) + 10'(refused) + 10'(late & !late_begun);
-  assign count_kept = (count_raised > 10'(COUNT_MAX)) ? COUNT_MAX : count_raised[7:0];
-  assign count_lowered = (count_raised > 10'(COUNT_MAX) + 10'd1) ? COUNT_MAX : 8'(count_raised - 10'd1);
-  assign count_next = drop_done ? count_lowered : count_kept;
-  assign count_next_nonzero = drop_done ? (count_raised > 10'd1) : (count_raised != 10'd0);
-  assign ahead_drop = drop_done & due & (ahead != 8'd0);
-  assign ahead_next = step_accept ? count_next : ahead - 8'(ahead_drop);
+  assign count_sum = 10'(count_settled) + 10'(refused) + 10'(late & !late_begun);
+  assign count_next = (count_sum > 10'(COUNT_MAX)) ? COUNT_MAX : count_sum[7:0];
+  assign count_next_nonzero = count_sum != 10'd0;
+  assign count_next_several = count_sum > 10'd1;
+  assign ahead_next = step_accept ? count_next : ahead_settled;
 
   // Next packet state
   logic       resync_next;
@@ -167,7 +173,8 @@ module pcg_input (
   // While dropping after a core reset, tready also falls for the cycle after
   // the strobe's edge, so that no beat is taken before the strobe is seen.
   assign strobe_coming = resync & step_strobe & !strobe_sample;
-  assign ready_next = !hold_next & !strobe_coming & (in_packet_next | resync_next | due_next | count_next_nonzero);
+  assign ready_next = !hold_next & !strobe_coming
+                      & (in_packet_next | resync_next | due_next | (drop_done ? count_next_several : count_next_nonzero));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -178,6 +185,7 @@ module pcg_input (
       due <= 1'b0;
       ahead <= 8'd0;
       discard_count <= 8'd0;
+      drop_seen <= 1'b0;
       hold <= 1'b0;
       s_axis_tready <= 1'b0;
     end else begin
@@ -187,6 +195,7 @@ module pcg_input (
       due <= due_next;
       ahead <= ahead_next;
       discard_count <= count_next;
+      drop_seen <= drop_done;
       hold <= hold_next;
       s_axis_tready <= ready_next;
       if (transfer) begin
@@ -195,7 +204,7 @@ module pcg_input (
     end
   end
 
-  assign discard_pending = (discard_count != 8'd0) | (in_packet & (role != STEP));
+  assign discard_pending = (count_settled != 8'd0) | (in_packet & (role != STEP));
 
   // Register the beat at the boundary
   logic state_load;

@@ -28,16 +28,33 @@ module pcg_output (
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam logic [2:0] RELEASE_WAIT = 3'd6;
 
+  // A beat taken at the port is registered first and settles the buffer a
+  // cycle later, so that m_axis_tready only gates the final step before its
+  // fan-out. The settled values below include it.
+  localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(DEPTH - 1);
+
+  logic                    take;
+  logic                    take_seen;
+  logic [2:0]              fill;
+  logic [2:0]              fill_settled;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] read_settled;
+  logic [6:0]              loaded;
+  logic [6:0]              loaded_settled;
+
+  assign fill_settled = fill - 3'(take_seen);
+  assign read_settled = !take_seen ? read_pointer : (read_pointer == LAST_ENTRY) ? '0 : read_pointer + 1'b1;
+  assign loaded_settled = loaded + 7'(take_seen);
+
   // Read store A from D on
   logic       reading;
   logic [2:0] in_flight;
   logic       arrive;
-  logic [2:0] fill;
   logic [3:0] outstanding;
   logic       issue;
 
   assign arrive = in_flight[2];
-  assign outstanding = 4'(fill) + 4'(x_re) + 4'(in_flight[0]) + 4'(in_flight[1]) + 4'(in_flight[2]);
+  assign outstanding = 4'(fill_settled) + 4'(x_re) + 4'(in_flight[0]) + 4'(in_flight[1]) + 4'(in_flight[2]);
   assign issue = reading & (outstanding < 4'(DEPTH));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -67,8 +84,6 @@ module pcg_output (
   // Prefetch buffer of the 24-bit node pairs
   logic [47:0]             buffer [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic                    take;
 
   always_ff @(posedge clk) begin
     if (arrive) begin
@@ -76,39 +91,37 @@ module pcg_output (
     end
   end
 
+  // Hold the first beat back until the edge before F
+  logic       waiting;
+  logic [2:0] wait_count;
+  logic       released;
+  logic       accept;
+  logic       advance;
+  logic       ready_to_take;
+
+  assign accept = m_axis_tvalid & m_axis_tready;
+  assign advance = !m_axis_tvalid | m_axis_tready;
+  assign ready_to_take = released & (loaded_settled != 7'd64) & (fill_settled != 3'd0);
+  assign take = advance & ready_to_take;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       fill <= 3'd0;
-    end else begin
-      if (arrive) begin
-        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-      end
-      if (take) begin
-        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-      end
-      fill <= fill + 3'(arrive) - 3'(take);
-    end
-  end
-
-  // Hold the first beat back until the edge before F
-  logic       waiting;
-  logic [2:0] wait_count;
-  logic       released;
-  logic [6:0] loaded;
-  logic       accept;
-
-  assign accept = m_axis_tvalid & m_axis_tready;
-  assign take = released & (loaded != 7'd64) & (fill != 3'd0) & (!m_axis_tvalid | m_axis_tready);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+      take_seen <= 1'b0;
+      loaded <= 7'd0;
       waiting <= 1'b0;
       wait_count <= 3'd0;
       released <= 1'b0;
-      loaded <= 7'd0;
     end else begin
+      if (arrive) begin
+        write_pointer <= (write_pointer == LAST_ENTRY) ? '0 : write_pointer + 1'b1;
+      end
+      read_pointer <= read_settled;
+      fill <= fill_settled + 3'(arrive);
+      take_seen <= take;
+      loaded <= loaded_settled;
       if (output_start) begin
         waiting <= 1'b1;
         wait_count <= RELEASE_WAIT;
@@ -121,16 +134,13 @@ module pcg_output (
           released <= 1'b1;
         end
       end
-      if (take) begin
-        loaded <= loaded + 7'd1;
-      end
     end
   end
 
   // Stream the beats from registers
   logic [47:0] head;
 
-  assign head = buffer[read_pointer];
+  assign head = (read_settled <= LAST_ENTRY) ? buffer[read_settled] : 48'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -141,7 +151,7 @@ module pcg_output (
       last_accepted <= accept & m_axis_tlast;
       if (take) begin
         m_axis_tvalid <= 1'b1;
-        m_axis_tlast <= loaded == 7'd63;
+        m_axis_tlast <= loaded_settled == 7'd63;
       end else if (m_axis_tready) begin
         m_axis_tvalid <= 1'b0;
         m_axis_tlast <= 1'b0;
@@ -152,7 +162,7 @@ module pcg_output (
   logic [47:0] beat;
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (advance) begin
       beat <= head;
     end
   end
@@ -164,6 +174,6 @@ module pcg_output (
     outstanding <= 4'(DEPTH));
 
   first_beat_ready: assert property (@(posedge clk) disable iff (!rst_n)
-    released & $rose(released) |-> fill != 3'd0);
+    $rose(released) |-> fill != 3'd0);
 
 endmodule

@@ -162,7 +162,6 @@ module pcg_sequencer (
   logic [15:0] steps;
   logic        walk_pending;
   logic        output_done;
-  logic [12:0] iteration_start;
   logic [15:0] iteration_length;
   logic [15:0] flush_end;
   source_t     step_source;
@@ -218,7 +217,6 @@ module pcg_sequencer (
       steps <= 16'd0;
       walk_pending <= 1'b0;
       output_done <= 1'b0;
-      iteration_start <= 13'd0;
       iteration_length <= 16'd0;
       flush_end <= 16'd0;
       step_source <= STEP_NONE;
@@ -256,6 +254,9 @@ module pcg_sequencer (
       set_model_error <= 1'b0;
       set_refused <= strobe & step_active;
       phase_count <= phase_count + 10'd1;
+      if (step_start) begin
+        steps <= steps + 16'd1;
+      end
 
       // Start a step: sample the settings and clear the step's results
       if (step_accept) begin
@@ -270,7 +271,6 @@ module pcg_sequencer (
         converged_seen <= 1'b0;
         step_converged <= 1'b0;
         step_skipped <= 1'b0;
-        steps <= steps + 16'd1;
         walk_pending <= 1'b0;
         output_done <= 1'b0;
         flush_end <= 16'd0;
@@ -379,7 +379,7 @@ module pcg_sequencer (
                 step_source <= STEP_BETA;
               end
             end else if (phase_count == ITERATION_LAST) begin
-              iteration_length <= 16'(cycle) + 16'd1 - 16'(iteration_start);
+              iteration_length <= 16'(phase_count) + 16'd1;
             end
           end
 
@@ -403,7 +403,6 @@ module pcg_sequencer (
           phase_count <= 10'd0;
           iterations <= iterations + 4'd1;
           parity <= iterations[0];
-          iteration_start <= cycle + 13'd1;
           spmv_start <= 1'b1;
           spmv_warm <= 1'b0;
           pass_start <= 1'b1;
