@@ -50,6 +50,7 @@ module alabaster_pcg_tb;
   localparam int T_PATCH  = 328;
   localparam int PREFETCH = 8;
   localparam int FIRST_BEAT_RESET = 6400;
+  localparam longint NEVER = 64'd1 << 60;
 
   localparam logic [15:0] UNMAPPED [9] = '{16'h002C, 16'h0030, 16'h0100, 16'h0FFC, 16'h4000, 16'h7FFC,
                                            16'h8000, 16'hC000, 16'hFFFC};
@@ -1036,11 +1037,11 @@ module alabaster_pcg_tb;
     longint at_edge;
     at_edge = rec_strobe_edge[r] + 2;
     if (rec_output[r]) begin
-      if (!rec_done[r]) return 64'h7FFF_FFFF_FFFF_FFFF;
+      if (!rec_done[r]) return NEVER;
       if (rec_last_edge[r] > at_edge) at_edge = rec_last_edge[r];
     end
     if (rec_has_packet[r]) begin
-      if (!rec_packet_sent[r]) return 64'h7FFF_FFFF_FFFF_FFFF;
+      if (!rec_packet_sent[r]) return NEVER;
       if (rec_packet_end[r] + 2 > at_edge) at_edge = rec_packet_end[r] + 2;
     end
     return at_edge;
@@ -1050,7 +1051,7 @@ module alabaster_pcg_tb;
   function automatic void busy_window(input int r, output longint busy_until, output longint doubt_from,
                                       output longint doubt_until);
     longint walk_end;
-    busy_until = rec_output[r] ? (rec_done[r] ? rec_last_edge[r] : 64'h7FFF_FFFF_FFFF_FFFF)
+    busy_until = rec_output[r] ? (rec_done[r] ? rec_last_edge[r] : NEVER)
                                : rec_strobe_edge[r];
     doubt_from = busy_until;
     doubt_until = busy_until;
@@ -1058,7 +1059,7 @@ module alabaster_pcg_tb;
     if (rec_has_packet[r] && !rec_flags[r][FLAG_PACKET_ERROR] && rec_tlast_edge[r] >= 0 &&
         rec_tlast_edge[r] - rec_strobe_edge[r] < rec_first_beat[r] - PREFETCH)
       walk_end = rec_tlast_edge[r] + T_PATCH;
-    if (rec_has_packet[r] && rec_packet_sent[r] == 1'b0) walk_end = 64'h7FFF_FFFF_FFFF_FFFF;
+    if (rec_has_packet[r] && rec_packet_sent[r] == 1'b0) walk_end = NEVER;
     if (walk_end >= 0 && walk_end + 16 > busy_until) begin
       doubt_from = (walk_end - 40 < busy_until) ? walk_end - 40 : busy_until;
       doubt_until = walk_end + 16;
@@ -1184,7 +1185,7 @@ module alabaster_pcg_tb;
       if (settle_edge(r) < core_edge) last_settled = r;
       else quiet = 1'b0;
     end
-    next_strobe = strobe_plan_edge.size() != 0 ? strobe_plan_edge[0] : 64'h7FFF_FFFF_FFFF_FFFF;
+    next_strobe = strobe_plan_edge.size() != 0 ? strobe_plan_edge[0] : NEVER;
     if (!quiet || next_strobe < core_edge + 60 || bits == 0) return;
     bus_write(STATUS_ADDRESS, bits);
     cleared_through = last_settled;
@@ -1694,6 +1695,53 @@ module alabaster_pcg_tb;
     check_after_step(r, 1'b0);
   endtask
 
+  task automatic late_behind_discard(input int first_beat);
+    int refused;
+    int r;
+    longint strobe;
+    longint deadline;
+    @(posedge hclk);
+    strobe = core_edge + 300;
+    refused = new_record();
+    rec_case_step[refused] = 2;
+    rec_strobe_edge[refused] = strobe - 200;
+    rec_beats[refused] = 65;
+    rec_tlast_beat[refused] = 64;
+    for (int b = 0; b < 72; b++) rec_packet[refused][b] = {random_next(), random_next()};
+    plan_strobe(strobe - 200, 2);
+    queue_packet(refused, strobe + first_beat - PREFETCH - 20);
+    r = new_record();
+    rec_case_step[r] = 3;
+    rec_strobe_edge[r] = strobe;
+    rec_first_beat[r] = first_beat;
+    rec_started[r] = 1'b1;
+    rec_output[r] = 1'b1;
+    rec_flags[r] = 8'h86;
+    rec_expected_l[r] = 16'hFFFF;
+    rec_beats[r] = 65;
+    rec_tlast_beat[r] = 64;
+    rec_packet[r][0] = 64'h0;
+    for (int b = 1; b < 65; b++) rec_packet[r][b] = {random_next(), random_next()};
+    for (int k = 0; k < output_beats; k++) rec_expect[r][k] = {solution_word(2 * k + 1), solution_word(2 * k)};
+    started_since_reset++;
+    rec_started_number[r] = started_since_reset;
+    plan_strobe(strobe, 2);
+    queue_packet(r, strobe + first_beat - PREFETCH + 40);
+    // the first strobe meets the solver stopped, the second finds it enabled
+    wait_core_then_bus(strobe - 190);
+    bus_write(CTRL_ADDRESS, CTRL_ENABLE);
+    wait (rec_done[r]);
+    @(posedge hclk);
+    check_after_step(r, 1'b0);
+    deadline = core_edge + 2000;
+    while (!packets_drained() && core_edge < deadline) @(posedge clk_core);
+    if (!packets_drained())
+      fail($sformatf("late step behind a discarded packet: %s packet was never taken",
+                     rec_packet_sent[refused] ? "its own" : "the discarded"));
+    @(posedge hclk);
+    progress("late step behind a discarded packet checked");
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] status;
@@ -1893,6 +1941,14 @@ module alabaster_pcg_tb;
     check_memory("SWITCH_LO once stopped", SWITCH_LO_ADDRESS, 32'h0);
     bus_check(STEP_INFO_ADDRESS, 32'h0002_0200, 32'hFFFF_030F, "STEP_INFO after two steps");
     progress("model error steps, refused strobe and stopped access checked");
+
+    // a step whose packet waits behind a discarded one that spans D: late,
+    // and its own packet is dropped as a discard
+    bus_write(STATUS_ADDRESS, STICKY_BITS);
+    cleared_through = record_count - 1;
+    late_behind_discard(1200);
+    bus_check(STATUS_ADDRESS, 32'h004, 32'h1FF, "STATUS after a late step behind a discarded packet");
+    bus_check(STEP_INFO_ADDRESS, 32'h0003_0200, 32'hFFFF_030F, "STEP_INFO after the late step");
     finish_run();
   endtask
 
@@ -1955,8 +2011,8 @@ module alabaster_pcg_tb;
         end
       end
       begin
-        // watchdog
-        #(test_name == "workload" ? 3.0e6 : 6.0e6);
+        // watchdog, at about twice the longest run seen
+        #(test_name == "resets" ? 2.5e6 : test_name == "reset_sweep" ? 0.4e6 : 1.5e6);
         fail($sformatf("watchdog: test %s still running at %0t", test_name, $realtime));
         finish_run();
       end

@@ -8,7 +8,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BUILD_DIR:-build/bench}
 design=${DESIGN_JSON:-design.json}
 cpus=${CPUS:-0-3}
 mkdir -p "$build/logs"
