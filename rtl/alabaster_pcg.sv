@@ -1,7 +1,7 @@
 // Alabaster-PCG solver block
 
 module alabaster_pcg #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   // west edge
   input  logic        step_strobe,
@@ -340,10 +340,8 @@ module alabaster_pcg #(
     .cycles          (cycles)
   );
 
-  // Product lanes. The lanes are plain instances so that their memories sit
-  // at u_lane_<n>.u_bank.u_macro; at three lanes u_lane_3 is held idle and
-  // its outputs are left unread, so synthesis removes it with its memories.
-  localparam logic LANE_3_USED = LANES > 3;
+  // Product lanes. Lanes 0 to 2 are plain instances so that their memories
+  // sit at u_lane_<n>.u_bank.u_macro; lane 3 exists only at four lanes.
 
   logic        gather_we;
   logic [7:0]  gather_addr;
@@ -444,34 +442,46 @@ module alabaster_pcg #(
     .lane_row_end     (lane_row_end[2])
   );
 
-  pcg_lane #(
-    .INDEX (3)
-  ) u_lane_3 (
-    .clk              (clk_core),
-    .rst_n            (core_rst_n),
-    .scan_mode        (scan_mode),
-    .spmv_start       (spmv_start & LANE_3_USED),
-    .spmv_warm        (spmv_warm),
-    .patch_start      (patch_start & LANE_3_USED),
-    .patch_changed    (patch_changed),
-    .patch_state      (patch_state),
-    .gather_we        (gather_we & LANE_3_USED),
-    .gather_addr      (gather_addr),
-    .gather_data      (gather_data),
-    .host_req         (host_req & LANE_3_USED),
-    .host_write       (host_write),
-    .host_select      (host_select),
-    .host_address     (host_address),
-    .host_write_data  (host_write_data[31:0]),
-    .bank_read_data   (lane_bank_data[3]),
-    .gather_read_data (lane_gather_data[3]),
-    .lane_valid       (lane_valid[3]),
-    .lane_product     (lane_product[3]),
-    .lane_coef        (lane_coef[3]),
-    .lane_value       (lane_value[3]),
-    .lane_column      (lane_column[3]),
-    .lane_row_end     (lane_row_end[3])
-  );
+  if (LANES > 3) begin : g_lane_3
+    pcg_lane #(
+      .INDEX (3)
+    ) u_lane_3 (
+      .clk              (clk_core),
+      .rst_n            (core_rst_n),
+      .scan_mode        (scan_mode),
+      .spmv_start       (spmv_start),
+      .spmv_warm        (spmv_warm),
+      .patch_start      (patch_start),
+      .patch_changed    (patch_changed),
+      .patch_state      (patch_state),
+      .gather_we        (gather_we),
+      .gather_addr      (gather_addr),
+      .gather_data      (gather_data),
+      .host_req         (host_req),
+      .host_write       (host_write),
+      .host_select      (host_select),
+      .host_address     (host_address),
+      .host_write_data  (host_write_data[31:0]),
+      .bank_read_data   (lane_bank_data[3]),
+      .gather_read_data (lane_gather_data[3]),
+      .lane_valid       (lane_valid[3]),
+      .lane_product     (lane_product[3]),
+      .lane_coef        (lane_coef[3]),
+      .lane_value       (lane_value[3]),
+      .lane_column      (lane_column[3]),
+      .lane_row_end     (lane_row_end[3])
+    );
+  end
+  else begin : g_no_lane_3
+    assign lane_bank_data[3] = '0;
+    assign lane_gather_data[3] = '0;
+    assign lane_valid[3] = 1'b0;
+    assign lane_product[3] = '0;
+    assign lane_coef[3] = '0;
+    assign lane_value[3] = '0;
+    assign lane_column[3] = '0;
+    assign lane_row_end[3] = 1'b0;
+  end
 
   // Pack the lanes in use for the reduction and the registers
   logic [LANES-1:0]    lane_valid_bus;
