@@ -1,10 +1,5 @@
 #!/usr/bin/env bash
 # Testbench build and runs
-#
-#   tb/run.sh            every run of the bench list in design.json
-#   tb/run.sh NAME ...   the runs whose test is NAME (workload, resets, ...)
-#
-# Runs go four at a time, each pinned to its own core of CPUS (default 0-3).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -67,7 +62,7 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIO
 fi
 awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { printf "built in %.0f s\n", b - a }'
 
-# pick the runs
+# pick the runs: all, or those of the tests named
 selected=()
 if [ $# -eq 0 ] || [ "$1" = all ]; then
   selected=("${runs[@]}")
@@ -84,7 +79,7 @@ if [ ${#selected[@]} -eq 0 ]; then
   exit 1
 fi
 
-# cores to pin the runs to
+# pin each worker to one core of CPUS, so that run times repeat
 cores=()
 IFS=, read -ra ranges <<< "$cpus"
 for range in "${ranges[@]}"; do
