@@ -97,20 +97,39 @@ proc check_supplies {{stage ""}} {
 }
 
 # Make the SDC's object queries fail on a pattern that matches nothing, so that a stale name stops the stage
-proc read_constraints {sdc} {
-    foreach query {get_ports get_pins get_cells get_nets get_clocks} {
-        rename ::$query ::plain_$query
-        proc ::$query {args} [string map [list QUERY $query] {
-            set found [plain_QUERY {*}$args]
-            if {![llength $found] && "-quiet" ni $args && "-of_objects" ni $args} {
-                error "constraints: QUERY $args matches nothing"
-            }
-            return $found
-        }]
+proc strict_query {query args} {
+    set options {}
+    set patterns {}
+    for {set i 0} {$i < [llength $args]} {incr i} {
+        set word [lindex $args $i]
+        if {$word in {-filter -of_objects}} {
+            lappend options $word [lindex $args [incr i]]
+        } elseif {[string match -* $word]} {
+            lappend options $word
+        } else {
+            lappend patterns {*}$word
+        }
     }
-    read_sdc $sdc
-    foreach query {get_ports get_pins get_cells get_nets get_clocks} {
-        rename ::$query {}
+    if {"-quiet" ni $options && "-of_objects" ni $options} {
+        foreach pattern $patterns {
+            if {![llength [plain_$query {*}$options -quiet [list $pattern]]]} {
+                error "constraints: $query $pattern matches nothing"
+            }
+        }
+    }
+    plain_$query {*}$args
+}
+
+proc read_constraints {sdc} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks}
+    foreach query $queries {
+        rename ::$query ::plain_$query
+        interp alias {} ::$query {} strict_query $query
+    }
+    set failed [catch {read_sdc $sdc} message]
+    foreach query $queries {
+        interp alias {} ::$query {}
         rename ::plain_$query ::$query
     }
+    if {$failed} { error $message }
 }

@@ -83,16 +83,56 @@ def flop_domains(block, masters):
     return domains
 
 
+def cone_sources(net, depth):
+    """The flops, ties and ports that reach a net through at most depth gates."""
+    found, nets = [], [(net, 0)]
+    while nets:
+        net, level = nets.pop()
+        source = driver(net)
+        if source is None:
+            continue
+        if isinstance(source, odb.dbBTerm):
+            found.append(source)
+            continue
+        inst = source.getInst()
+        master = inst.getMaster()
+        if master.isBlock() or master.getName() in CLOCK_GATES or "CLK" in [m.getName() for m in master.getMTerms()]:
+            found.append(inst)
+        elif master.getName() in TIE_CELLS:
+            found.append(inst)
+        elif level < depth:
+            nets.extend((iterm.getNet(), level + 1) for iterm in inst.getITerms() if iterm.isInputSignal())
+    return found
+
+
+def single_stage_load(inst):
+    """The one D pin that a flop's Q feeds, through buffers and inverters, or None."""
+    net, loads = inst.findITerm("Q").getNet(), []
+    for _ in range(3):
+        if net is None or net.getBTerms():
+            return None
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        if len(loads) != 1:
+            return None
+        master = loads[0].getInst().getMaster().getName()
+        if not (master.startswith("sg13g2_buf_") or master.startswith("sg13g2_inv_")):
+            break
+        net = loads[0].getInst().findITerm("X" if master.startswith("sg13g2_buf_") else "Y").getNet()
+    return loads[0] if loads and loads[0].getMTerm().getName() == "D" else None
+
+
 def first_stage(inst, domains):
-    """A synchronizer's first stage loads a constant or another clock's flop straight into D."""
-    source = driver(inst.findITerm("D").getNet())
-    if source is None or isinstance(source, odb.dbBTerm):
-        return False
-    master = source.getInst().getMaster().getName()
-    if master in TIE_CELLS:
-        return True
-    other = domains.get(source.getInst().getName())
-    return other is not None and other[0] != domains[inst.getName()][0]
+    """A synchronizer's first stage takes a constant or another clock's flop into D through at most a few
+    gates, and feeds only the D pin of the next stage, a flop of its own clock."""
+    name = inst.getName()
+    clock = domains[name][0]
+    sources = cone_sources(inst.findITerm("D").getNet(), 3)
+    foreign = any(
+        isinstance(source, odb.dbInst) and (source.getMaster().getName() in TIE_CELLS or
+                                            domains.get(source.getName(), (clock,))[0] != clock)
+        for source in sources)
+    stage = single_stage_load(inst) if foreign else None
+    return stage is not None and domains.get(stage.getInst().getName(), (None,))[0] == clock
 
 
 def swap(db, block, report):

@@ -28,11 +28,21 @@ foreach {side check} {max setup min hold} {
     }
 }
 
-# Count the endpoints that no constraint reaches
+# Count the endpoints that no constraint reaches. check_setup also lists endpoints that only a
+# set_max_delay from an asynchronous port times, so keep those that have a timed path.
 with_output_to_variable setup_check { check_setup -verbose -unconstrained_endpoints }
-puts $report "\n$setup_check"
+set loose {}
+foreach name [lmap line [split $setup_check "\n"] { string trim $line }] {
+    if {$name eq "" || [string match Warning* $name]} continue
+    set pin [sta::find_pin $name]
+    set endpoint [expr {$pin ne "NULL" ? $pin : [get_ports -quiet $name]}]
+    set paths [find_timing_paths -to $endpoint -path_delay max]
+    if {![llength $paths] || [get_property [lindex $paths 0] slack] > 1e6} { lappend loose $name }
+}
+puts $report "\nunconstrained endpoints: [llength $loose]"
+foreach name $loose { puts $report "  $name" }
 close $report
 report_checks -path_delay max -group_path_count 1 -sort_by_slack -fields {slew capacitance fanout} -digits 3 >> $file
 report_checks -path_delay min -group_path_count 1 -sort_by_slack -fields {slew capacitance fanout} -digits 3 >> $file
 puts "timing: mode $mode setup wns [format %.3f [worst_slack -max]] hold wns [format %.3f [worst_slack -min]]"
-if {[regexp -nocase {unconstrained} $setup_check]} { error "timing: unconstrained endpoints in mode $mode" }
+if {[llength $loose]} { error "timing: [llength $loose] unconstrained endpoints in mode $mode" }
