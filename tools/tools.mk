@@ -30,3 +30,6 @@ python3 tools/equiv_job.py --top $(DESIGN_TOP) --clocks "$(EQUIV_CLOCKS)" --cons
 cd $(1) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -5 $(1)/eqcheck.out; \
     echo "equivalence exit $$status"; test $$status -eq 0
 endef
+
+# Excerpts of the tools' logs, kept in the repository
+write_log_excerpts = tools/log_excerpts.sh $(1) > tools/log_excerpts.txt
