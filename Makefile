@@ -51,7 +51,7 @@ endef
 # Run a step with its log, and show the log's end when it fails
 logged = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
-.PHONY: synth floorplan place timing flow-ci eqcheck clean-flow FORCE
+.PHONY: synth floorplan place timing flow-ci eqcheck early log-excerpts clean-flow FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_2_scan.def
@@ -61,6 +61,10 @@ flow-ci: place timing
 	@cat $(FLOW_DIR)/1_synth.stats.json $(FLOW_DIR)/2_1_floorplan.rpt
 	@head -3 $(FLOW_DIR)/3_timing_func.rpt $(FLOW_DIR)/3_timing_shift.rpt
 eqcheck: $(FLOW_DIR)/4_eqcheck.pass
+
+# Sign-off's constraint checks on the placed layout
+early: $(FLOW_DIR)/3_place.def
+	signoff run signoff/alabaster_pcg.toml --early $<
 
 # Synthesis
 $(FLOW_DIR)/1_synth.stamp: $(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(LEFS) $(SLOW_LIBS) FORCE
@@ -130,6 +134,9 @@ $(FLOW_DIR)/4_eqcheck.pass: $(FLOW_DIR)/4_eqcheck.stamp
 	rm -f $@
 	$(call run_equiv,$(EQUIV_DIR),$(FLOW_DIR)/3_place.v,$(FLOW_DIR)/stages)
 	cp $(EQUIV_DIR)/eqcheck.out $@
+
+log-excerpts: $(FLOW_DIR)/4_eqcheck.pass
+	$(call write_log_excerpts,$(FLOW_DIR))
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/[0-9]_* $(FLOW_DIR)/stages $(FLOW_DIR)/eqcheck
