@@ -62,18 +62,25 @@ proc sram_size {master} {
     set macro [[ord::get_db] findMaster $master]
     list [expr {double([$macro getWidth]) / $::dbu}] [expr {double([$macro getHeight]) / $::dbu}]
 }
-lassign [sram_size RM_IHPSG13_1P_256x32_c2_bm_bist] lane_sram_width sram_height
-lassign [sram_size RM_IHPSG13_1P_256x64_c2_bm_bist] vector_sram_width vector_sram_height
+set lane_sram RM_IHPSG13_1P_256x32_c2_bm_bist
+set vector_sram RM_IHPSG13_1P_256x64_c2_bm_bist
+lassign [sram_size $lane_sram] lane_sram_width sram_height
+lassign [sram_size $vector_sram] vector_sram_width
 set lanes {}
 for {set lane 0} {[dict exists $srams u_lane_$lane.u_bank.u_macro]} {incr lane} { lappend lanes $lane }
 set planned {}
-foreach lane $lanes { lappend planned u_lane_$lane.u_bank.u_macro u_lane_$lane.u_gather.u_macro }
-lappend planned u_vector.u_store_a.u_macro u_vector.u_store_b.u_macro
-foreach name $planned {
+foreach lane $lanes {
+    dict set planned u_lane_$lane.u_bank.u_macro $lane_sram
+    dict set planned u_lane_$lane.u_gather.u_macro $lane_sram
+}
+dict set planned u_vector.u_store_a.u_macro $vector_sram
+dict set planned u_vector.u_store_b.u_macro $vector_sram
+dict for {name master} $planned {
     if {![dict exists $srams $name]} { error "floorplan: no SRAM $name in the netlist" }
+    if {[dict get $srams $name] ne $master} { error "floorplan: $name is a [dict get $srams $name], the plan has a $master" }
 }
 foreach name [dict keys $srams] {
-    if {$name ni $planned} { error "floorplan: SRAM $name has no place in the plan" }
+    if {![dict exists $planned $name]} { error "floorplan: SRAM $name has no place in the plan" }
 }
 
 # Columns: two lane columns and the vector column, with the east column left free
@@ -187,7 +194,7 @@ puts $report "macros: [dict size $srams], [format %.1f $macro_area] um2"
 puts $report "core: [format %.2f $core_width] x [format %.2f $core_height] um, die: [format %.2f $die_width] x [format %.2f $die_height] um"
 puts $report "utilization: [format %.2f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]] %"
 puts $report "lane gap: [format %.2f $gap] um, middle band: [format %.2f $middle_band] um"
-foreach name $planned {
+foreach name [dict keys $planned] {
     set inst [$block findInst $name]
     set box [$inst getBBox]
     puts $report [format "%-30s %-4s %9.2f %9.2f %9.2f %9.2f" $name [$inst getOrient] \
