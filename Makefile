@@ -52,6 +52,7 @@ endef
 logged = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
 .PHONY: synth floorplan place timing flow-ci eqcheck early log-excerpts clean-flow FORCE
+.PHONY: ci model-test cases bench bench-ci floorplan-check
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_2_scan.def
@@ -140,3 +141,25 @@ log-excerpts: $(FLOW_DIR)/4_eqcheck.pass
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/[0-9]_* $(FLOW_DIR)/stages $(FLOW_DIR)/eqcheck
+
+# Reference model, its own checks and the generated cases
+model-test:
+	python3 model/test_model.py
+
+cases:
+	python3 model/make_cases.py
+
+# Testbench runs in the simulator of the sign-off command
+bench:
+	tb/run.sh
+
+# Lock, design, bench, coverage and mutants, as CI runs them
+bench-ci:
+	signoff run signoff/alabaster_pcg.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff-ci
+
+# Floorplan and scan targets of the placed design
+floorplan-check: $(FLOW_DIR)/3_place.def
+	python3 checks/floorplan_targets.py --def $(FLOW_DIR)/3_place.def --scan $(FLOW_DIR)/3_2_stitch.json
+
+# Everything that CI runs
+ci: model-test bench-ci flow-ci eqcheck early floorplan-check

@@ -272,7 +272,7 @@ module pcg_reduce #(
 
   always_ff @(posedge clk) begin
     q_shifted <= closed_sum >>> shift;
-    q_round <= (shift != 4'd0) & closed_sum[6'(shift) - 6'd1];
+    q_round <= (shift != 4'd0) & closed_sum[4'(shift - 4'd1)];
   end
 
   always_ff @(posedge clk) begin
