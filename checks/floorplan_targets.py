@@ -1,0 +1,649 @@
+#!/usr/bin/env python3
+# Floorplan and scan-chain targets of the placed design
+
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_db import (DEF_TO_ORIENT, CheckError, Design, Library, area_figures, flow_settings, grow,  # noqa: E402
+                       overlap)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# The floorplan sizes the core for 53% on the synthesized cells. Placement adds the scan flops' extra
+# area (14.5 um2 a flop, about 5 points here) and the port and repair buffers, so the placed figure
+# sits a few points above 53%. Above 60% the tree and the repairs still to come (15 to 20% of cell
+# area) would leave the router too little room; below 45% the core is a fifth larger than the cells
+# need, which only lengthens the lane and broadcast wires.
+UTILIZATION_PLAN = 0.53
+UTILIZATION_BAND = (0.45, 0.60)
+ASPECT_BAND = (1.8, 2.2)
+EAST_COLUMN_MIN = 145.0
+CHANNEL_TOLERANCE = 0.1
+TOP_SIGNAL_LAYER = "Metal5"
+CHAIN_CLOCKS = {**{chain: "clk_core" for chain in range(7)}, 7: "hclk"}
+CLOCK_GATES = {"sg13g2_slgcp_1": "CLK", "sg13g2_lgcp_1": "CLK"}
+SYNC_MODULES = ("sync_bit", "reset_sync")
+SETTINGS = ["site", "tech_lef", "stdcell_lef", "sram_lefs", "utilization", "aspect_ratio", "core_margin_x", "core_margin_y",
+            "east_column", "lane_channel", "macro_halo", "pin_layer_horizontal", "pin_layer_vertical", "signal_layers"]
+
+
+class Findings:
+    def __init__(self):
+        self.failures = []
+
+    def group(self, name):
+        print(f"-- {name}", flush=True)
+
+    def note(self, text):
+        print(f"   {text}", flush=True)
+
+    def ok(self, text):
+        print(f"   ok: {text}", flush=True)
+
+    def fail(self, text):
+        self.failures.append(text)
+        print(f"   FAIL: {text}", flush=True)
+
+    def expect(self, condition, good, bad):
+        if condition:
+            self.ok(good)
+        else:
+            self.fail(bad)
+
+
+def plain_name(name):
+    return name.replace("\\", "")
+
+
+def is_buffer(master):
+    return master.startswith(("sg13g2_buf_", "sg13g2_dlygate"))
+
+
+def is_inverter(master):
+    return master.startswith("sg13g2_inv_")
+
+
+class Netlist:
+    """Connectivity of the DEF: driver and loads of each net, and the net on each pin."""
+
+    def __init__(self, design, library):
+        self.design, self.library = design, library
+        self.pin_net = {}
+        self.port_net = {}
+        for net, connections in design.nets.items():
+            for component, pin in connections:
+                if component == "PIN":
+                    self.port_net[pin] = net
+                else:
+                    self.pin_net[(component, pin)] = net
+
+    def direction(self, component, pin):
+        master = self.library.master(self.design.components[component].master)
+        if pin not in master.pins:
+            raise CheckError(f"{master.name} has no pin {pin} ({component})")
+        return master.pins[pin]["direction"]
+
+    def driver(self, net):
+        for component, pin in self.design.nets.get(net, []):
+            if component == "PIN":
+                port = self.design.pins.get(pin)
+                if port is not None and port.direction == "INPUT":
+                    return ("PIN", pin)
+            elif self.direction(component, pin) == "OUTPUT":
+                return (component, pin)
+        return None
+
+    def loads(self, net):
+        for component, pin in self.design.nets.get(net, []):
+            if component == "PIN":
+                port = self.design.pins.get(pin)
+                if port is not None and port.direction == "OUTPUT":
+                    yield ("PIN", pin)
+            elif self.direction(component, pin) == "INPUT":
+                yield (component, pin)
+
+    def master(self, component):
+        return self.design.components[component].master
+
+    def clock_root(self, component, pin="CLK"):
+        """Port behind a clock pin through buffers, inverters and clock gates, and whether it arrives inverted."""
+        net, inverted = self.pin_net.get((component, pin)), False
+        for _ in range(256):
+            source = self.driver(net) if net else None
+            if source is None:
+                return None, inverted
+            if source[0] == "PIN":
+                return source[1], inverted
+            master = self.master(source[0])
+            if master in CLOCK_GATES:
+                net = self.pin_net.get((source[0], CLOCK_GATES[master]))
+            elif is_buffer(master) or is_inverter(master):
+                inverted ^= is_inverter(master)
+                net = self.pin_net.get((source[0], "A"))
+            else:
+                return None, inverted
+        return None, inverted
+
+    def buffered_root(self, component, pin):
+        """Port behind an input pin through buffers only."""
+        net = self.pin_net.get((component, pin))
+        for _ in range(256):
+            source = self.driver(net) if net else None
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return source[1]
+            if not is_buffer(self.master(source[0])):
+                return None
+            net = self.pin_net.get((source[0], "A"))
+        return None
+
+    def scan_successors(self, net):
+        """Scan inputs and scan outputs that a net reaches through buffers and inverters, with the inversion."""
+        found, queue, seen = [], [(net, False)], set()
+        while queue:
+            net, inverted = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for component, pin in self.loads(net):
+                if component == "PIN":
+                    if pin.startswith("scan_out["):
+                        found.append(("PIN", pin, inverted))
+                    continue
+                master = self.master(component)
+                if pin == "SCD" and self.library.master(master).is_scan_flop:
+                    found.append((component, pin, inverted))
+                elif (is_buffer(master) or is_inverter(master)) and pin == "A":
+                    output = self.pin_net.get((component, "Y" if is_inverter(master) else "X"))
+                    if output:
+                        queue.append((output, inverted ^ is_inverter(master)))
+        return found
+
+
+def source_text(paths):
+    text = []
+    for path in paths:
+        full = os.path.join(ROOT, path)
+        if not os.path.isfile(full):
+            raise CheckError(f"no source {path}")
+        with open(full) as source:
+            text.append(source.read())
+    return "\n".join(text)
+
+
+def design_sources():
+    path = os.path.join(ROOT, "design.json")
+    if not os.path.isfile(path):
+        raise CheckError("no design.json")
+    with open(path) as source:
+        design = json.load(source)
+    return design["top"], design["files"]
+
+
+def rtl_lanes(top, files):
+    text = source_text(files)
+    match = re.search(r"module\s+" + re.escape(top) + r"\s*#\s*\(\s*parameter\s+(?:int\s+)?LANES\s*=\s*(\d+)", text)
+    if not match:
+        raise CheckError(f"no LANES parameter on module {top}")
+    return int(match.group(1))
+
+
+def synchronizer_instances(files):
+    """Instance names of the synchronizer modules in the RTL."""
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", source_text(files), flags=re.S)
+    pattern = r"\b(?:" + "|".join(SYNC_MODULES) + r")\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*(\w+)\s*\("
+    names = set(re.findall(pattern, text))
+    if not names:
+        raise CheckError("no synchronizer instances found in the RTL")
+    return names
+
+
+def is_first_stage(name, sync_names):
+    parts = plain_name(name).split("$")[0].split(".")
+    return len(parts) >= 2 and parts[-1] == "first_stage" and parts[-2] in sync_names
+
+
+def layer_range(text):
+    parts = text.split("-")
+    if len(parts) != 2:
+        raise CheckError(f"unread layer range {text}")
+    return parts
+
+
+def check_settings(findings, settings, library, settings_path):
+    findings.group("settings")
+    utilization = float(settings["utilization"])
+    findings.expect(abs(utilization - UTILIZATION_PLAN) < 0.005,
+                    f"floorplan sized for {utilization:.0%} utilization",
+                    f"floorplan sized for {utilization:.1%}, the plan's figure is {UTILIZATION_PLAN:.0%}")
+    aspect = 1 / float(settings["aspect_ratio"])
+    findings.expect(ASPECT_BAND[0] <= aspect <= ASPECT_BAND[1], f"aspect ratio setting {aspect:.2f}:1",
+                    f"aspect ratio setting {aspect:.2f}:1 is outside {ASPECT_BAND[0]} to {ASPECT_BAND[1]}")
+    findings.expect(float(settings["east_column"]) >= EAST_COLUMN_MIN, f"east column {settings['east_column']} um",
+                    f"east column setting {settings['east_column']} um is under {EAST_COLUMN_MIN} um")
+    findings.expect(float(settings["macro_halo"]) > 0, f"macro halo {settings['macro_halo']} um", "no macro halo is set")
+
+    top = library.layer_index(TOP_SIGNAL_LAYER)
+    bottom, highest = layer_range(settings["signal_layers"])
+    findings.expect(library.layer_index(highest) <= top and library.layer_index(bottom) <= library.layer_index(highest),
+                    f"signal routing on {settings['signal_layers']}",
+                    f"signal routing on {settings['signal_layers']} goes above {TOP_SIGNAL_LAYER}")
+    for name in ("pin_layer_horizontal", "pin_layer_vertical"):
+        findings.expect(library.layer_index(settings[name]) <= top, f"{name} {settings[name]}",
+                        f"{name} {settings[name]} is above {TOP_SIGNAL_LAYER}")
+
+    # The layout scripts may name TopMetal1 for the grid, never TopMetal2
+    folder = os.path.dirname(os.path.abspath(settings_path))
+    named = []
+    for name in sorted(os.listdir(folder)):
+        if name.endswith(".tcl"):
+            with open(os.path.join(folder, name)) as script:
+                if "TopMetal2" in script.read():
+                    named.append(name)
+    findings.expect(not named, "no layout script names TopMetal2", f"TopMetal2 is named in {', '.join(named)}")
+
+
+def check_outline(findings, design, library, settings):
+    findings.group("outline and utilization")
+    core = design.core(library)
+    width, height = design.um(core[2] - core[0]), design.um(core[3] - core[1])
+    die = design.die
+    findings.note(f"die {design.um(die[2] - die[0]):.2f} x {design.um(die[3] - die[1]):.2f} um, "
+                  f"core {width:.2f} x {height:.2f} um")
+    margins = (design.um(core[0] - die[0]), design.um(core[1] - die[1]),
+               design.um(die[2] - core[2]), design.um(die[3] - core[3]))
+    margin_x, margin_y = float(settings["core_margin_x"]), float(settings["core_margin_y"])
+    findings.expect(all(abs(m - e) < 0.01 for m, e in zip(margins, (margin_x, margin_y, margin_x, margin_y))),
+                    f"core margins {margin_x} and {margin_y} um as set",
+                    f"core margins {margins} um differ from the settings' {margin_x} and {margin_y} um")
+    aspect = width / height
+    findings.expect(ASPECT_BAND[0] <= aspect <= ASPECT_BAND[1], f"aspect ratio {aspect:.3f}:1",
+                    f"aspect ratio {aspect:.3f}:1 is outside {ASPECT_BAND[0]} to {ASPECT_BAND[1]}")
+    figures = area_figures(design, library)
+    findings.note(f"standard cells {figures['cells']}, {figures['cell_area']:.0f} um2; macros {figures['macros']}, "
+                  f"{figures['macro_area']:.0f} um2; core {figures['core_area']:.0f} um2")
+    utilization = figures["utilization"]
+    findings.expect(UTILIZATION_BAND[0] <= utilization <= UTILIZATION_BAND[1],
+                    f"utilization {utilization:.1%} (band {UTILIZATION_BAND[0]:.0%} to {UTILIZATION_BAND[1]:.0%})",
+                    f"utilization {utilization:.1%} is outside {UTILIZATION_BAND[0]:.0%} to {UTILIZATION_BAND[1]:.0%}")
+    return core
+
+
+def planned_macros(lanes):
+    """Instance, orientation and side of each SRAM in the plan: north lanes have the bank above, south lanes below."""
+    plan = {}
+    for lane in range(lanes):
+        north = lane < 2
+        plan[f"u_lane_{lane}.u_bank.u_macro"] = ("R0" if north else "MX", lane)
+        plan[f"u_lane_{lane}.u_gather.u_macro"] = ("MX" if north else "R0", lane)
+    plan["u_vector.u_store_a.u_macro"] = ("R0", None)
+    plan["u_vector.u_store_b.u_macro"] = ("MX", None)
+    return plan
+
+
+def check_macros(findings, design, library, settings, core, lanes):
+    findings.group("SRAM placement")
+    um = design.um
+    macros = {name: c for name, c in design.components.items() if library.master(c.master).is_block}
+    plan = planned_macros(lanes)
+    findings.expect(set(macros) == set(plan), f"{len(plan)} SRAMs for {lanes} lanes",
+                    f"SRAMs {sorted(set(macros) ^ set(plan))} differ from the plan for {lanes} lanes")
+    boxes = {}
+    for name, (orientation, _) in plan.items():
+        if name not in macros:
+            continue
+        component = macros[name]
+        box = design.box(component, library)
+        boxes[name] = box
+        placed = DEF_TO_ORIENT.get(component.orient, component.orient)
+        if component.status not in ("FIXED", "COVER"):
+            findings.fail(f"{name} is {component.status}, not fixed")
+        if placed != orientation:
+            findings.fail(f"{name} is placed {placed}, the plan has {orientation}")
+        if not (core[0] <= box[0] and core[1] <= box[1] and box[2] <= core[2] and box[3] <= core[3]):
+            findings.fail(f"{name} lies outside the core")
+        findings.note(f"{name:28s} {placed:3s} ({um(box[0]):8.2f} {um(box[1]):8.2f}) ({um(box[2]):8.2f} {um(box[3]):8.2f})")
+    if len(boxes) != len(plan):
+        return boxes
+
+    # Lanes: bank and gather face each other across the channel, in two columns
+    channel = float(settings["lane_channel"])
+    row = library.sites[settings["site"]][1] if settings["site"] in library.sites else 0.0
+    before = len(findings.failures)
+    for lane in range(lanes):
+        bank, gather = boxes[f"u_lane_{lane}.u_bank.u_macro"], boxes[f"u_lane_{lane}.u_gather.u_macro"]
+        north = lane < 2
+        gap = um(bank[1] - gather[3]) if north else um(gather[1] - bank[3])
+        if abs(gap - channel) > CHANNEL_TOLERANCE * channel:
+            findings.fail(f"lane {lane} channel is {gap:.1f} um, the plan has about {channel:.0f} um")
+        if bank[0] != gather[0]:
+            findings.fail(f"lane {lane} bank and gather are not in one column")
+        if lane >= 2:
+            above = boxes[f"u_lane_{lane - 2}.u_bank.u_macro"]
+            if above[0] != bank[0]:
+                findings.fail(f"lane {lane} is not in the column of lane {lane - 2}")
+        if north and um(core[3] - bank[3]) > 2 * row + 1e-6:
+            findings.fail(f"lane {lane} bank is not against the north edge")
+        if not north and um(bank[1] - core[1]) > 2 * row + 1e-6:
+            findings.fail(f"lane {lane} bank is not against the south edge")
+    if lanes >= 2:
+        first, second = boxes["u_lane_0.u_bank.u_macro"], boxes["u_lane_1.u_bank.u_macro"]
+        if not first[2] <= second[0]:
+            findings.fail("lane 0 is not west of lane 1")
+
+    # Stores: east of the lanes, their channel in line with the north lane channels
+    lane_east = max(box[2] for name, box in boxes.items() if name.startswith("u_lane_"))
+    store_a, store_b = boxes["u_vector.u_store_a.u_macro"], boxes["u_vector.u_store_b.u_macro"]
+    if min(store_a[0], store_b[0]) < lane_east:
+        findings.fail("the vector stores are not east of the lanes")
+    north_bank, north_gather = boxes["u_lane_0.u_bank.u_macro"], boxes["u_lane_0.u_gather.u_macro"]
+    if abs(um(store_a[1] - north_bank[1])) > row + 1e-6 or abs(um(store_b[3] - north_gather[3])) > row + 1e-6:
+        findings.fail("the vector channel is not in line with the north lane channels")
+    if len(findings.failures) == before:
+        findings.ok("orientations, columns, channels and the vector channel follow the plan")
+
+    # South edge east of the lanes and the east column stay free of macros
+    middle = (core[1] + core[3]) / 2
+    south_east = [name for name, box in boxes.items() if box[1] < middle and box[2] > lane_east]
+    findings.expect(not south_east, "no macro on the south edge east of the lanes",
+                    f"macros on the south edge east of the lanes: {', '.join(south_east)}")
+    column = um(core[2] - max(box[2] for box in boxes.values()))
+    findings.expect(column >= EAST_COLUMN_MIN, f"east column {column:.2f} um free of macros",
+                    f"east column is {column:.2f} um, under {EAST_COLUMN_MIN} um")
+    return boxes
+
+
+def check_halo(findings, design, library, settings, boxes):
+    findings.group("macro halo")
+    halo = round(float(settings["macro_halo"]) * design.dbu)
+    zones = {name: grow(box, halo - 1) for name, box in boxes.items()}
+    for name, component in design.components.items():
+        if component.halo and name in boxes:
+            left, bottom, right, top = component.halo
+            box = boxes[name]
+            zones[name] = (box[0] - left + 1, box[1] - bottom + 1, box[2] + right - 1, box[3] + top - 1)
+    rows = [box for box in design.row_boxes(library) if any(overlap(box, zone) for zone in zones.values())]
+    findings.expect(not rows, f"no row within {halo / design.dbu:g} um of a macro",
+                    f"{len(rows)} rows reach into a macro halo")
+    intruders = []
+    for name, component in design.components.items():
+        master = library.master(component.master)
+        if master.is_block or component.x is None:
+            continue
+        box = design.box(component, library)
+        for macro, zone in zones.items():
+            if overlap(box, zone):
+                intruders.append(f"{name} in the halo of {macro}")
+        for blockage in design.blockages:
+            if overlap(box, blockage):
+                intruders.append(f"{name} on a placement blockage")
+    for text in intruders[:10]:
+        findings.fail(text)
+    if len(intruders) > 10:
+        findings.fail(f"{len(intruders) - 10} more cells in macro halos")
+    if not intruders:
+        findings.ok("no standard cell in a macro halo or on a placement blockage")
+
+
+def port_side(design, pin):
+    x0, y0, x1, y1 = design.die
+    tolerance = 2 * design.dbu
+    if pin.x - x0 <= tolerance:
+        return "west"
+    if x1 - pin.x <= tolerance:
+        return "east"
+    if pin.y - y0 <= tolerance:
+        return "south"
+    if y1 - pin.y <= tolerance:
+        return "north"
+    return "inside"
+
+
+def planned_side(name):
+    if name == "step_strobe" or name.startswith("s_axis_"):
+        return "west"
+    if name.startswith("m_axis_"):
+        return "east"
+    return "south"
+
+
+def check_pins(findings, design, boxes):
+    findings.group("pins")
+    y0, y1 = design.die[1], design.die[3]
+    third = (y1 - y0) / 3
+    lane_east = max((box[2] for name, box in boxes.items() if name.startswith("u_lane_")), default=design.die[0])
+    counts = {}
+    wrong = []
+    for name, pin in sorted(design.pins.items()):
+        if pin.use in ("POWER", "GROUND"):
+            continue
+        if pin.x is None:
+            wrong.append(f"{name} is not placed")
+            continue
+        side, plan = port_side(design, pin), planned_side(name)
+        counts[plan] = counts.get(plan, 0) + 1
+        if side != plan:
+            wrong.append(f"{name} is on the {side} edge, the plan has {plan}")
+        elif plan in ("west", "east") and not (y0 + third <= pin.y <= y1 - third):
+            wrong.append(f"{name} is outside the middle third of the {plan} edge")
+        elif plan == "south" and pin.x < lane_east:
+            wrong.append(f"{name} is on the south edge under the lanes")
+    for text in wrong[:12]:
+        findings.fail(text)
+    if len(wrong) > 12:
+        findings.fail(f"{len(wrong) - 12} more pins off their planned place")
+    if not wrong:
+        findings.ok(f"west {counts.get('west', 0)} and east {counts.get('east', 0)} pins in the middle third, "
+                    f"south {counts.get('south', 0)} pins east of the lanes")
+
+
+def trace_chains(findings, netlist):
+    chains = {}
+    for number in sorted(CHAIN_CLOCKS):
+        port = f"scan_in[{number}]"
+        net = netlist.port_net.get(port)
+        members, inversions = [], 0
+        seen = set()
+        if net is None:
+            findings.fail(f"chain {number}: {port} drives nothing")
+            continue
+        while True:
+            successors = netlist.scan_successors(net)
+            where = members[-1] if members else port
+            if not successors:
+                findings.fail(f"chain {number} breaks after {plain_name(where)} ({len(members)} flops)")
+                break
+            if len(successors) > 1:
+                names = ", ".join(plain_name(s[1] if s[0] == "PIN" else s[0]) for s in successors[:4])
+                findings.fail(f"chain {number} forks after {plain_name(where)} into {names}")
+                break
+            component, pin, inverted = successors[0]
+            inversions += inverted
+            if component == "PIN":
+                if pin != f"scan_out[{number}]":
+                    findings.fail(f"chain {number} ends at {pin}")
+                    break
+                chains[number] = (members, inversions)
+                break
+            if component in seen:
+                findings.fail(f"chain {number} loops at {plain_name(component)}")
+                break
+            seen.add(component)
+            members.append(component)
+            net = netlist.pin_net.get((component, "Q"))
+            if net is None:
+                findings.fail(f"chain {number}: {plain_name(component)} has no Q net")
+                break
+    return chains
+
+
+def check_scan(findings, design, library, stitch_path, swap_path, sync_names):
+    findings.group("scan chains")
+    netlist = Netlist(design, library)
+    flops = {name for name, c in design.components.items() if library.master(c.master).is_flop}
+    first_stages = {name for name in flops if is_first_stage(name, sync_names)}
+    findings.note(f"{len(flops)} flops, {len(first_stages)} synchronizer first stages "
+                  f"({', '.join(sorted(plain_name(n) for n in first_stages))})")
+    if not first_stages:
+        findings.fail("no synchronizer first stage found in the netlist")
+
+    # The flow's own list of the stages it left out must agree with the RTL's synchronizers
+    with open(swap_path) as source:
+        swap = json.load(source)
+    listed = set(swap.get("synchronizer_first_stages", []))
+    findings.expect(listed == first_stages, "the scan swap left out exactly the synchronizer first stages",
+                    f"the scan swap's first stages differ from the RTL's: "
+                    f"{sorted(plain_name(n) for n in listed ^ first_stages)[:6]}")
+
+    chains = trace_chains(findings, netlist)
+    clocks = {name: netlist.clock_root(name) for name in flops}
+    unclocked = sorted(name for name, (port, _) in clocks.items() if port not in ("clk_core", "hclk"))
+    for name in unclocked[:5]:
+        findings.fail(f"{plain_name(name)} is clocked from {clocks[name][0]}, not from clk_core or hclk")
+
+    owner = {}
+    for number, (members, inversions) in sorted(chains.items()):
+        clock = CHAIN_CLOCKS[number]
+        foreign = [name for name in members if clocks[name][0] != clock]
+        domains = sorted({str(clocks[name][0]) for name in members})
+        if foreign:
+            findings.fail(f"chain {number} crosses from {clock} to {', '.join(d for d in domains if d != clock)} "
+                          f"at {plain_name(foreign[0])} ({len(foreign)} flops)")
+        rising_seen = False
+        for name in members:
+            if clocks[name][1] and rising_seen:
+                findings.fail(f"chain {number}: falling-edge {plain_name(name)} follows a rising-edge flop")
+                break
+            rising_seen |= not clocks[name][1]
+        if inversions % 2:
+            findings.fail(f"chain {number} inverts its data ({inversions} inverters)")
+        if members and members[-1] in first_stages:
+            findings.fail(f"chain {number} ends on the synchronizer first stage {plain_name(members[-1])}")
+        for name in members:
+            if name in owner:
+                findings.fail(f"{plain_name(name)} is on chains {owner[name]} and {number}")
+            owner[name] = number
+        findings.note(f"chain {number} on {clock}: {len(members)} flops, {plain_name(members[0]) if members else '-'} "
+                      f"to {plain_name(members[-1]) if members else '-'}")
+
+    in_chains = [name for name in first_stages if name in owner]
+    for name in in_chains:
+        findings.fail(f"synchronizer first stage {plain_name(name)} is on chain {owner[name]}")
+    missing = sorted(flops - set(owner) - first_stages)
+    for name in missing[:8]:
+        findings.fail(f"{plain_name(name)} is on no chain")
+    if len(missing) > 8:
+        findings.fail(f"{len(missing) - 8} more flops on no chain")
+    findings.expect(len(chains) == len(CHAIN_CLOCKS) and not missing and not in_chains,
+                    f"every flop but the {len(first_stages)} first stages on exactly one of {len(chains)} chains",
+                    "the chains do not hold every flop exactly once")
+
+    # Every scan enable comes from scan_en through buffers
+    loose = [name for name in owner if netlist.buffered_root(name, "SCE") != "scan_en"]
+    findings.expect(not loose, "every scan flop's SCE is driven from scan_en",
+                    f"{len(loose)} scan flops take SCE from elsewhere, e.g. {plain_name(loose[0]) if loose else ''}")
+
+    # The stitch report must describe the same chains
+    with open(stitch_path) as source:
+        stitch = json.load(source)
+    reported = {entry["chain"]: entry for entry in stitch.get("chains", [])}
+    findings.expect(sorted(reported) == sorted(CHAIN_CLOCKS), f"the stitch report lists chains 0 to {len(CHAIN_CLOCKS) - 1}",
+                    f"the stitch report lists chains {sorted(reported)}")
+    for number, entry in sorted(reported.items()):
+        planned = CHAIN_CLOCKS.get(number)
+        if entry.get("clock") != planned:
+            findings.fail(f"the stitch report puts chain {number} on {entry.get('clock')}, a crossing from {planned}")
+        if number in chains:
+            members = chains[number][0]
+            if entry.get("flops") != len(members):
+                findings.fail(f"the stitch report gives chain {number} {entry.get('flops')} flops, the netlist {len(members)}")
+            elif members and (entry.get("first") != members[0] or entry.get("last") != members[-1]):
+                findings.fail(f"the stitch report's ends of chain {number} differ from the netlist's")
+    return chains
+
+
+def run(args):
+    findings = Findings()
+    start = time.time()
+    try:
+        settings_path = os.path.abspath(args.settings)
+        print(f"floorplan targets: {args.def_file}", flush=True)
+        settings = flow_settings(settings_path, SETTINGS)
+        library = Library()
+        for lef in [settings["tech_lef"], settings["stdcell_lef"], *settings["sram_lefs"].split()]:
+            library.read(lef)
+        print(f"   read {len(library.masters)} LEF masters", flush=True)
+        design = Design(args.def_file)
+        print(f"   read {design.name}: {len(design.components)} components, {len(design.pins)} pins, "
+              f"{len(design.nets)} nets", flush=True)
+        top, files = design_sources()
+        lanes = args.lanes if args.lanes else rtl_lanes(top, files)
+        sync_names = synchronizer_instances(files)
+        for path in (args.stitch_json, args.swap_json):
+            if not os.path.isfile(path):
+                raise CheckError(f"no scan report {path}")
+
+        check_settings(findings, settings, library, settings_path)
+        core = check_outline(findings, design, library, settings)
+        boxes = check_macros(findings, design, library, settings, core, lanes)
+        check_halo(findings, design, library, settings, boxes)
+        check_pins(findings, design, boxes)
+        check_scan(findings, design, library, args.stitch_json, args.swap_json, sync_names)
+    except Exception as error:  # a crash is a failed check, reported like any other
+        findings.fail(f"check could not run: {type(error).__name__}: {error}")
+    print(f"floorplan targets: {len(findings.failures)} failures in {time.time() - start:.1f} s")
+    if findings.failures:
+        print("floorplan targets: FAIL")
+        return 1
+    print("floorplan targets: PASS")
+    return 0
+
+
+def self_test(args):
+    cases_dir = os.path.join(ROOT, "tests", "cases", "checks")
+    out = os.path.join(ROOT, "build", "checks", "floorplan_cases")
+    print(f"self-test: writing cases to {out}", flush=True)
+    result = subprocess.run([sys.executable, os.path.join(cases_dir, "make_floorplan_cases.py"),
+                             "--out", out, "--settings", os.path.abspath(args.settings)])
+    if result.returncode:
+        print("self-test: the case generator failed\nself-test: FAIL")
+        return 1
+    with open(os.path.join(out, "cases.json")) as source:
+        cases = json.load(source)
+    wrong = 0
+    for case in cases:
+        command = [sys.executable, os.path.abspath(__file__), *case["args"]]
+        result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
+        verdict = "PASS" if result.returncode == 0 and result.stdout.rstrip().endswith("PASS") else "FAIL"
+        said = case.get("says", "") in result.stdout
+        good = verdict == case["expect"] and said
+        wrong += not good
+        print(f"self-test: {case['name']:22s} expected {case['expect']}, got {verdict}"
+              + (f", says '{case['says']}'" if case.get("says") else "") + ("" if good else "  <-- WRONG"), flush=True)
+        if not good:
+            print("\n".join("    " + line for line in result.stdout.splitlines()[-25:]))
+    print(f"self-test: {len(cases) - wrong} of {len(cases)} cases as expected")
+    print("self-test: " + ("PASS" if not wrong else "FAIL"))
+    return 1 if wrong else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold the placed design to the floorplan and scan targets.")
+    parser.add_argument("def_file", nargs="?", default=os.path.join(ROOT, "build", "flow", "3_place.def"))
+    parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
+    parser.add_argument("--stitch-json", default=os.path.join(ROOT, "build", "flow", "3_2_stitch.json"))
+    parser.add_argument("--swap-json", default=os.path.join(ROOT, "build", "flow", "2_2_scan.json"))
+    parser.add_argument("--lanes", type=int, default=0, help="lane count; by default the RTL's LANES")
+    parser.add_argument("--self-test", action="store_true", help="run the check on the good and bad cases")
+    args = parser.parse_args()
+    sys.exit(self_test(args) if args.self_test else run(args))
+
+
+main()
