@@ -159,7 +159,8 @@ bench-ci:
 
 # Floorplan and scan targets of the placed design
 floorplan-check: $(FLOW_DIR)/3_place.def
-	python3 checks/floorplan_targets.py --def $(FLOW_DIR)/3_place.def --scan $(FLOW_DIR)/3_2_stitch.json
+	python3 checks/floorplan_targets.py --self-test
+	python3 checks/floorplan_targets.py $(FLOW_DIR)/3_place.def
 
 # Everything that CI runs
 ci: model-test bench-ci flow-ci eqcheck early floorplan-check
