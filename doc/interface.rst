@@ -234,7 +234,7 @@ strobe.
      - ``CYCLES``
      - R
      - [15:0] length of the last complete iteration; [31:16] edge at which
-       the last solve's flush ended, kept through steps without a solve (0)
+       the step's flush ended, 0 for a step without a solve (0)
    * - 0x0028
      - ``LANES``
      - R
