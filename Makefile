@@ -24,7 +24,12 @@ SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(PDK_REF)/sg13g2_sram/lef/$(maste
 STDCELL_LIB := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIBS := $(foreach master,$(SRAM_MASTERS),$(PDK_REF)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
 SLOW_LIBS := $(STDCELL_LIB) $(SRAM_LIBS)
+FAST_LIBS := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(foreach master,$(SRAM_MASTERS),$(PDK_REF)/sg13g2_sram/lib/$(master)_fast_1p32V_m55C.lib)
 LEFS := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)
+CELL_GDS := $(PDK_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach master,$(SRAM_MASTERS),$(PDK_REF)/sg13g2_sram/gds/$(master).gds)
+# The SRAMs' bit-cell kit holds cells that are drawn empty
+EMPTY_CELLS := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 # Constraints and layout scripts
 FUNC_SDC := constraints/alabaster_pcg_func.sdc
@@ -40,6 +45,7 @@ export MACRO_LIBS := $(SRAM_LIBS)
 export MACRO_LEFS := $(SRAM_LEFS)
 export SYNTH_SDC := $(FUNC_SDC)
 export FLOW_SDC := $(FUNC_SDC)
+export FUNC_SDC SHIFT_SDC
 
 # A stamp holds the digests of its inputs, and its date moves only when their content does
 define stamp
@@ -52,6 +58,7 @@ endef
 logged = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
 .PHONY: synth floorplan place timing flow-ci eqcheck early log-excerpts clean-flow FORCE
+.PHONY: cts route final gds layout-image
 .PHONY: ci model-test cases bench bench-ci floorplan-check
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -61,6 +68,10 @@ timing: $(FLOW_DIR)/3_timing_func.rpt $(FLOW_DIR)/3_timing_shift.rpt
 flow-ci: place timing
 	@cat $(FLOW_DIR)/1_synth.stats.json $(FLOW_DIR)/2_1_floorplan.rpt
 	@head -3 $(FLOW_DIR)/3_timing_func.rpt $(FLOW_DIR)/3_timing_shift.rpt
+cts: $(FLOW_DIR)/4_cts.def
+route: $(FLOW_DIR)/5_2_route.def
+final: $(FLOW_DIR)/6_final.def
+gds: $(FLOW_DIR)/6_final.gds
 eqcheck: $(FLOW_DIR)/4_eqcheck.pass
 
 # Sign-off's constraint checks on the placed layout
@@ -124,6 +135,60 @@ $(FLOW_DIR)/3_timing.stamp: $(FLOW_DIR)/3_place.def flow/timing.tcl $(LAYOUT_COM
 
 $(FLOW_DIR)/3_timing_%.rpt: $(FLOW_DIR)/3_timing.stamp
 	$(call logged,TIMING_MODE=$* TIMING_SDC=constraints/alabaster_pcg_$*.sdc $(call run_pnr,flow/timing.tcl),$(FLOW_DIR)/3_timing_$*.log)
+
+# Clock trees, the SRAMs' early branches and trees for small clocks
+$(FLOW_DIR)/4_1_tree.stamp: $(FLOW_DIR)/3_place.def flow/cts.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(LEFS) $(SLOW_LIBS) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(FLOW_DIR)/4_1_tree.odb: $(FLOW_DIR)/4_1_tree.stamp
+	$(call logged,$(call run_pnr,flow/cts.tcl),$(FLOW_DIR)/4_1_tree.log)
+	@grep '^clock tree:' $(FLOW_DIR)/4_1_tree.log
+
+# Setup and hold repair behind the trees, both modes at both corners
+$(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/4_1_tree.odb flow/cts_repair.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(LEFS) $(SLOW_LIBS) $(FAST_LIBS) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/4_cts.stamp
+	$(call logged,$(call run_pnr,flow/cts_repair.tcl),$(FLOW_DIR)/4_cts.log)
+	@head -4 $(FLOW_DIR)/4_cts.rpt
+	@cat $(FLOW_DIR)/4_cts.clock.rpt
+
+# Global routing with repair on its routes
+$(FLOW_DIR)/5_1_global.stamp: $(FLOW_DIR)/4_cts.def flow/global_route.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(LEFS) $(SLOW_LIBS) $(FAST_LIBS) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(FLOW_DIR)/5_1_global.def: $(FLOW_DIR)/5_1_global.stamp
+	$(call logged,$(call run_pnr,flow/global_route.tcl),$(FLOW_DIR)/5_1_global.log)
+	@grep '^Total  ' $(FLOW_DIR)/5_1_global.log | tail -1 | awk '{print "global route: overflow " $$NF " tracks"}'
+	@head -4 $(FLOW_DIR)/5_1_global.rpt
+
+# Fill and detailed routing
+$(FLOW_DIR)/5_2_route.stamp: $(FLOW_DIR)/5_1_global.def flow/detail_route.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(LEFS) $(SLOW_LIBS) $(FAST_LIBS) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(FLOW_DIR)/5_2_route.def: $(FLOW_DIR)/5_2_route.stamp
+	$(call logged,$(call run_pnr,flow/detail_route.tcl),$(FLOW_DIR)/5_2_route.log)
+
+# Extraction, routed repair and the final views
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_2_route.def flow/final.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(LEFS) $(SLOW_LIBS) $(FAST_LIBS) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/6_final.stamp
+	$(call logged,$(call run_pnr,flow/final.tcl),$(FLOW_DIR)/6_final.log)
+	@head -4 $(FLOW_DIR)/6_final.rpt
+	@cat $(FLOW_DIR)/6_final.clock.rpt $(FLOW_DIR)/6_final.summary
+
+# GDS from the final DEF and the kit's cell and SRAM layouts
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/gds.py $(LEFS) $(CELL_GDS)
+	$(call logged,$(PYTHON_EXE) flow/gds.py --def $< --top $(DESIGN_TOP) --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	    --map $(PLATFORM_DIR)/sg13g2.map $(foreach lef,$(LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
+	    --allow-empty '$(EMPTY_CELLS)' --out $@,$(FLOW_DIR)/6_final.gds.log)
+	@tail -1 $(FLOW_DIR)/6_final.gds.log
+
+# Picture of the routed block for the documents
+layout-image: $(FLOW_DIR)/6_final.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl > $(FLOW_DIR)/6_final.image.log 2>&1 || { tail -20 $(FLOW_DIR)/6_final.image.log; exit 1; }
+	cp $(FLOW_DIR)/6_final.png doc/layout.png
 
 # Equivalence of the stitched netlist with the RTL
 EQUIV_DIR = $(realpath build)/flow/eqcheck

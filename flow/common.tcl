@@ -7,6 +7,28 @@ proc read_libraries {} {
     foreach lib $::slow_libs { read_liberty $lib }
 }
 
+# Time both modes at both corners once the tree stands: a scene for each pair, made before the constraints
+# so that the port budgets find the tree's mean arrival at every corner
+proc read_modes {func_sdc shift_sdc} {
+    set ::clock_tree_built 1
+    set_mode func
+    set_mode shift
+    foreach mode {func shift} {
+        define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
+        define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
+    }
+    read_constraints $func_sdc func
+    read_constraints $shift_sdc shift
+    set_mode func
+}
+
+proc read_both_libraries {} {
+    read_lef $::tech_lef
+    read_lef $::stdcell_lef
+    foreach lef $::sram_lefs { read_lef $lef }
+    foreach lib [concat $::slow_libs $::fast_libs] { read_liberty $lib }
+}
+
 proc read_stage {def} {
     read_libraries
     read_def $def
@@ -120,16 +142,79 @@ proc strict_query {query args} {
     plain_$query {*}$args
 }
 
-proc read_constraints {sdc} {
+proc read_constraints {sdc {mode ""}} {
     set queries {get_ports get_pins get_cells get_nets get_clocks}
     foreach query $queries {
         rename ::$query ::plain_$query
         interp alias {} ::$query {} strict_query $query
     }
-    set failed [catch {read_sdc $sdc} message]
+    set options [expr {$mode eq "" ? {} : [list -mode $mode]}]
+    set failed [catch {read_sdc {*}$options $sdc} message]
     foreach query $queries {
         interp alias {} ::$query {}
         rename ::plain_$query ::$query
     }
     if {$failed} { error $message }
+}
+
+proc sram_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend names [$inst getName] }
+    }
+    return $names
+}
+
+# Midway clock arrival of each register and SRAM clock pin of a clock at a corner
+proc clock_arrivals {clock scene} {
+    set pins [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins]
+    foreach name [sram_names] { lappend pins [get_pins $name/A_CLK] }
+    set head "($clock ^) r "
+    set found {}
+    foreach pin $pins {
+        with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+        set at [string first $head $text]
+        if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+            dict set found [get_full_name $pin] [expr {($early + $late) / 2}]
+        }
+    }
+    return $found
+}
+
+# Insertion and skew of each clock over its registers and SRAMs, at each corner of the functional mode
+proc report_clock_arrivals {file} {
+    set report [open $file w]
+    puts $report [format "%-9s %-10s %6s %7s %7s %7s %7s %7s %7s" clock scene pins min mean max skew sram_min sram_max]
+    foreach clock {clk_core hclk} {
+        foreach scene {func_slow func_fast} {
+            set registers {}
+            set srams {}
+            dict for {pin time} [clock_arrivals $clock $scene] {
+                if {[string match */A_CLK $pin]} { lappend srams $time } else { lappend registers $time }
+            }
+            if {![llength $registers]} { error "clock report: $clock reaches no register in $scene" }
+            set all [concat $registers $srams]
+            set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+            set sram_range [expr {[llength $srams] ? [format "%7.3f %7.3f" [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams]] : [format "%7s %7s" - -]}]
+            puts $report [format "%-9s %-10s %6d %7.3f %7.3f %7.3f %7.3f %s" $clock $scene [llength $all] \
+                [tcl::mathfunc::min {*}$all] $mean [tcl::mathfunc::max {*}$all] \
+                [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] $sram_range]
+        }
+    }
+    close $report
+}
+
+# Worst setup and hold slack of each scene, and the worst paths
+proc report_timing_summary {file} {
+    set report [open $file w]
+    foreach scene {func_slow func_fast shift_slow shift_fast} {
+        puts $report [format "%-10s setup wns %7.3f tns %9.3f  hold wns %7.3f tns %9.3f" $scene \
+            [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+            [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    }
+    close $report
+    report_checks -path_delay max -group_path_count 3 -format end -scenes {func_slow func_fast shift_slow shift_fast} >> $file
+    report_checks -path_delay min -group_path_count 3 -format end -scenes {func_slow func_fast shift_slow shift_fast} >> $file
+    report_checks -path_delay max -scenes func_slow -fields {slew capacitance fanout} -digits 3 >> $file
+    report_checks -path_delay min -scenes func_fast -fields {slew capacitance fanout} -digits 3 >> $file
 }

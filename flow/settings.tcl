@@ -13,7 +13,10 @@ set sram_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bis
 set sram_lefs [lmap master $sram_masters { string cat $pdk_ref/sg13g2_sram/lef/$master.lef }]
 set slow_libs [list $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $sram_masters { lappend slow_libs $pdk_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }
+set fast_libs [list $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $sram_masters { lappend fast_libs $pdk_ref/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }
 set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
 set dont_use_cells {sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_dfrbp_2}
 
 # Floorplan
@@ -47,9 +50,31 @@ set sram_m5_offset 8.0
 
 # Routing
 set signal_layers Metal2-Metal5
+set bottom_signal_layer Metal2
+set top_signal_layer Metal5
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 
 # Placement
 set place_density 0.60
 set scan_buffer sg13g2_buf_4
+
+# Clock tree
+set cts_cluster_size 8
+set cts_buffer_distance 400.0
+set cts_max_skew 0.35
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set clock_buffer sg13g2_buf_8
+set sram_clock_lead 0.3
+set sram_clock_buffer_delay 0.15
+
+# Timing repair
+set setup_margin 0.05
+set hold_margin 0.03
+set sram_hold_margin 0.15
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}

@@ -1,0 +1,41 @@
+# Timing repair after the clock tree
+
+source flow/settings.tcl
+source flow/common.tcl
+set results $::env(FLOW_DIR)
+set_thread_count $thread_count
+
+# Read the tree and time both modes at both corners, with port budgets from the tree's mean arrival
+read_both_libraries
+read_db $results/4_1_tree.odb
+read_modes $::env(FUNC_SDC) $::env(SHIFT_SDC)
+set_layout_rc
+estimate_parasitics -placement
+report_timing_summary $results/4_2_before.rpt
+
+# Repair slew and load, then setup
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# Repair hold with the delay cells freed. The SRAM inputs get an extra margin through the uncertainty at their
+# clock pins, which only this session sees, since their hold at the slow corner is close to 1 ns.
+unset_dont_use $hold_cells
+foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold $sram_hold_margin [get_pins [lmap name [sram_names] { string cat $name /A_CLK }]]
+}
+set_mode func
+repair_timing -hold -hold_margin $hold_margin
+connect_supplies
+
+# Legalize and check
+detailed_placement
+check_placement
+check_macros
+check_supplies
+estimate_parasitics -placement
+report_timing_summary $results/4_cts.rpt
+report_clock_arrivals $results/4_cts.clock.rpt
+
+write_db $results/4_cts.odb
+write_def $results/4_cts.def
