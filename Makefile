@@ -58,7 +58,7 @@ endef
 logged = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
 .PHONY: synth floorplan place timing flow-ci eqcheck early log-excerpts clean-flow FORCE
-.PHONY: cts route final gds layout-image
+.PHONY: cts route final gds layout-image timing-eco-budgets
 .PHONY: ci model-test cases bench bench-ci floorplan-check
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -184,6 +184,12 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/gds.py $(LEFS) $(CELL_GDS)
 	    --map $(PLATFORM_DIR)/sg13g2.map $(foreach lef,$(LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
 	    --allow-empty '$(EMPTY_CELLS)' --out $@,$(FLOW_DIR)/6_final.gds.log)
 	@tail -1 $(FLOW_DIR)/6_final.gds.log
+
+# Routed timing against the ECO revision's stream budgets
+timing-eco-budgets: $(FLOW_DIR)/6_final.def flow/port_timing.tcl $(SDC_FILES)
+	$(call logged,STREAM_BUDGET=eco $(call run_pnr,flow/port_timing.tcl),$(FLOW_DIR)/6_timing_eco.log)
+	@head -4 $(FLOW_DIR)/6_timing_eco.rpt
+	@grep ' ports ' $(FLOW_DIR)/6_timing_eco.rpt
 
 # Picture of the routed block for the documents
 layout-image: $(FLOW_DIR)/6_final.def flow/image.tcl

@@ -62,6 +62,7 @@ set track_pitch_y 0.42
 # Placement
 set place_density 0.60
 set scan_buffer sg13g2_buf_4
+set port_buffer sg13g2_buf_4
 
 # Clock tree
 set cts_cluster_size 8
