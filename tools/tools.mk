@@ -6,7 +6,7 @@ EQUIV_TOOL := eqcheck
 TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; eqcheck --version)
 
 # Synthesis: the script reads its inputs from the environment
-run_synth = gatesyn tools/synth.tcl
+run_synth = tools/run_synth.sh
 
 # Layout: one Tcl script a run, exiting at its end
 run_pnr = laypnr -exit $(1)
