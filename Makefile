@@ -79,7 +79,7 @@ early: $(FLOW_DIR)/3_place.def
 	signoff run signoff/alabaster_pcg.toml --early $<
 
 # Synthesis
-$(FLOW_DIR)/1_synth.stamp: $(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(LEFS) $(SLOW_LIBS) FORCE
+$(FLOW_DIR)/1_synth.stamp: $(RTL_FILES) tools/synth.tcl tools/run_synth.sh $(SDC_FILES) $(LEFS) $(SLOW_LIBS) FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(DESIGN_TOP) $(THREADS))
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp

@@ -9,7 +9,7 @@ set_thread_count $thread_count
 read_libraries
 read_verilog $results/1_synth.v
 link_design $::env(DESIGN_TOP)
-read_sdc $::env(FLOW_SDC)
+read_constraints $::env(FLOW_SDC)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
