@@ -502,6 +502,32 @@ module alabaster_pcg_tb;
     end
   end
 
+  // The core's registers leave reset at the second clk_core edge after
+  // rst_core_n rises (reset synchronizer), so s_axis_tready can rise at the
+  // third edge at the earliest. A release in the time step of a clock edge is
+  // not judged, because the order of the two is open.
+  int  edges_after_release = 3;
+  bit  release_judged = 1'b0;
+  real release_time = -1.0;
+  real core_edge_time = -1.0;
+
+  always @(posedge rst_core_n) begin
+    edges_after_release = 0;
+    release_time = $realtime;
+    release_judged = (core_edge_time != $realtime);
+  end
+
+  always @(posedge clk_core) begin
+    core_edge_time = $realtime;
+    if (rst_core_n === 1'b1 && edges_after_release < 3) begin
+      if ($realtime == release_time) release_judged = 1'b0;
+      edges_after_release++;
+      if (edges_after_release >= 2 && release_judged && s_axis_tready !== 1'b0)
+        fail($sformatf("s_axis_tready high at clk_core edge %0d after rst_core_n rose, before the core left reset",
+                       edges_after_release - 1));
+    end
+  end
+
   function automatic void cancel_records();
     for (int r = 0; r < record_count; r++)
       if (!rec_done[r]) rec_cancelled[r] = 1'b1;
@@ -650,6 +676,7 @@ module alabaster_pcg_tb;
   logic [15:0] burst_address [$];
   logic [31:0] burst_data [$];
   bit          burst_sequential [$];
+  bit          burst_error [$];
   logic [31:0] burst_read_data [$];
 
   task automatic engine_burst(input string what);
@@ -683,9 +710,10 @@ module alabaster_pcg_tb;
       if (hready === 1'b1) begin
         waits = 0;
         if (in_data >= 0) begin
-          if (hresp !== 1'b0)
-            fail($sformatf("%s: %s of %h got an ERROR response", what,
-                           burst_write[in_data] ? "write" : "read", burst_address[in_data]));
+          if (hresp !== burst_error[in_data])
+            fail($sformatf("%s: %s of %h got hresp %b, expected %s", what,
+                           burst_write[in_data] ? "write" : "read", burst_address[in_data], hresp,
+                           burst_error[in_data] ? "ERROR" : "OKAY"));
           burst_read_data.push_back(hrdata);
           completed++;
           in_data = -1;
@@ -717,6 +745,7 @@ module alabaster_pcg_tb;
     burst_address.delete();
     burst_data.delete();
     burst_sequential.delete();
+    burst_error.delete();
   endtask
 
   // An always process, not an initial one, so that its <= are nonblocking in
@@ -790,11 +819,12 @@ module alabaster_pcg_tb;
   endtask
 
   function automatic void burst_add(input bit write, input logic [15:0] address, input logic [31:0] data,
-                                    input bit sequential = 1'b0);
+                                    input bit sequential = 1'b0, input bit error = 1'b0);
     burst_write.push_back(write);
     burst_address.push_back(address);
     burst_data.push_back(data);
     burst_sequential.push_back(sequential);
+    burst_error.push_back(error);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -864,6 +894,7 @@ module alabaster_pcg_tb;
   // case files
 
   int lanes = 0;
+  int loaded_from_record = 0;
   logic [63:0] steps_mem [1 + STEP_WORDS * MAX_STEPS];
   logic [47:0] load_mem [LOAD_WORDS];
   int current_first_beat = FIRST_BEAT_RESET;
@@ -930,6 +961,7 @@ module alabaster_pcg_tb;
     end
     start = $realtime;
     progress($sformatf("loading %s: %0d writes", path, count));
+    loaded_from_record = record_count;
     bus_write(CTRL_ADDRESS, 32'h0);
     for (int i = 0; i < count; i++) begin
       logic [15:0] address;
@@ -1334,7 +1366,58 @@ module alabaster_pcg_tb;
                          burst_read_data[128 + 128 * l + i], i, expected));
       end
     progress("stored solution in store A and every gather copy equals the last output");
+    check_stored_formats();
   endtask
+
+  // Every word that the solves since the load have written has the stored
+  // format: 24-bit values sign-extended to 32 bits, inverse diagonals with
+  // bits 31 to 23 zero. Only regions that some solve surely wrote are read.
+  task automatic check_stored_formats();
+    bit solved;
+    int most_iterations;
+    int n;
+    string halves [2] = '{"low", "high"};
+    solved = 1'b0;
+    most_iterations = 0;
+    for (int r = loaded_from_record; r < record_count; r++)
+      if (rec_started[r] && rec_done[r] && !rec_cancelled[r] && !rec_flags[r][FLAG_SKIPPED]) begin
+        solved = 1'b1;
+        if (rec_iterations[r] > most_iterations) most_iterations = rec_iterations[r];
+      end
+    if (!solved) return;
+
+    // store A b, r and inverse diagonals, store B q and inverse diagonals, p slot 0 and 1
+    for (int w = 64; w < 256; w++) begin
+      burst_add(1'b0, STORE_A_BASE + 16'(8 * w), '0);
+      burst_add(1'b0, STORE_A_BASE + 16'(8 * w + 4), '0, 1'b1);
+    end
+    for (int w = 0; w < (most_iterations >= 2 ? 256 : most_iterations >= 1 ? 192 : 128); w++) begin
+      burst_add(1'b0, STORE_B_BASE + 16'(8 * w), '0);
+      burst_add(1'b0, STORE_B_BASE + 16'(8 * w + 4), '0, 1'b1);
+    end
+    bus_burst("read back of the stored vectors");
+    n = 0;
+    for (int w = 64; w < 256; w++)
+      for (int half = 0; half < 2; half++) begin
+        check_format($sformatf("store A word %0d %s", w, halves[half]), burst_read_data[n], w >= 192);
+        n++;
+      end
+    for (int w = 0; n < burst_read_data.size(); w++)
+      for (int half = 0; half < 2; half++) begin
+        check_format($sformatf("store B word %0d %s", w, halves[half]), burst_read_data[n],
+                     w >= 64 && w < 128);
+        n++;
+      end
+    progress($sformatf("format of %0d stored words checked (store B up to word %0d)", n,
+                       (n - 384) / 2 - 1));
+  endtask
+
+  function automatic void check_format(input string what, input logic [31:0] data, input bit inverse_diagonal);
+    if (inverse_diagonal && data[31:23] !== 9'd0)
+      fail($sformatf("%s holds %h, an inverse diagonal with bits 31 to 23 not zero", what, data));
+    else if (!inverse_diagonal && data[31:24] !== {8{data[23]}})
+      fail($sformatf("%s holds %h, not a sign-extended 24-bit value", what, data));
+  endfunction
 
   // ---------------------------------------------------------------------------
   // tests
@@ -1515,6 +1598,7 @@ module alabaster_pcg_tb;
 
     // the block works after all of it
     load_model("reload");
+    late_behind_reset_drop(count);
     run_steps("reload", 0, count, -1, 1'b1);
     check_stored_solution(last_output_record());
     finish_run();
@@ -1742,6 +1826,72 @@ module alabaster_pcg_tb;
     progress("late step behind a discarded packet checked");
   endtask
 
+  // The first strobe after a core reset meets a packet that is still being
+  // dropped, and that drop spans D: the step is late, and its own packet,
+  // which has not begun, is counted as a discard and dropped after it.
+  task automatic late_behind_reset_drop(input int step_number);
+    int dropped;
+    int r;
+    longint strobe;
+    longint deadline;
+    logic [15:0] address;
+    bus_write(FIRST_BEAT_ADDRESS, 32'd64);
+    current_first_beat = 64;
+    @(posedge hclk);
+    strobe = core_edge + 100;
+
+    // the drop takes 72 beats from six edges before the strobe, past D = 56
+    dropped = new_record();
+    rec_case_step[dropped] = step_number;
+    rec_strobe_edge[dropped] = strobe;
+    rec_beats[dropped] = 72;
+    rec_tlast_beat[dropped] = 71;
+    for (int b = 0; b < 72; b++) rec_packet[dropped][b] = {random_next(), random_next()};
+    queue_packet(dropped, strobe - 6);
+
+    r = new_record();
+    rec_case_step[r] = step_number;
+    rec_strobe_edge[r] = strobe;
+    rec_first_beat[r] = 64;
+    rec_started[r] = 1'b1;
+    rec_output[r] = 1'b1;
+    rec_flags[r] = 8'h86;
+    rec_expected_l[r] = 16'hFFFF;
+    rec_beats[r] = 65;
+    rec_tlast_beat[r] = 64;
+    rec_packet[r][0] = 64'h0;
+    for (int b = 1; b < 65; b++) rec_packet[r][b] = {random_next(), random_next()};
+    started_since_reset++;
+    rec_started_number[r] = started_since_reset;
+
+    // the skipped step streams the solution that the load wrote into store A
+    for (int k = 0; k < output_beats; k++) rec_expect[r][k] = 'x;
+    for (int i = 0; i < LOAD_WORDS && load_mem[i] != 48'hFFFF_FFFF_FFFF; i++) begin
+      address = load_mem[i][47:32];
+      if (address >= STORE_A_BASE && address < STORE_A_BASE + 16'h200) begin
+        if (address[2]) rec_expect[r][(address - STORE_A_BASE) >> 3][63:32] = load_mem[i][31:0];
+        else rec_expect[r][(address - STORE_A_BASE) >> 3][31:0] = load_mem[i][31:0];
+      end
+    end
+    plan_strobe(strobe, 2);
+    queue_packet(r, strobe + 10);
+
+    wait (rec_done[r]);
+    @(posedge hclk);
+    check_after_step(r, 1'b0);
+    deadline = core_edge + 2000;
+    while (!packets_drained() && core_edge < deadline) @(posedge clk_core);
+    if (!packets_drained() && rec_packet_sent[dropped])
+      fail("late step behind the drop after a core reset: its own packet was never taken");
+    else if (!packets_drained())
+      fail("late step behind the drop after a core reset: the dropped packet was never taken");
+    @(posedge hclk);
+    bus_check(STATUS_ADDRESS, 32'h004, 32'h1FF, "STATUS after a late step behind the drop after a core reset");
+    bus_write(STATUS_ADDRESS, STICKY_BITS);
+    cleared_through = record_count - 1;
+    progress("late step behind the drop after a core reset checked");
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] status;
@@ -1836,6 +1986,21 @@ module alabaster_pcg_tb;
         burst_read_data[4][15:0] !== 16'hEDCB || burst_read_data[5] !== 32'h8421_F00D ||
         burst_read_data[10][2:0] !== 3'(lanes) || burst_read_data[0][11:8] !== 4'h5)
       fail("register burst read returned wrong values");
+
+    // The master goes on without cancelling after an ERROR response, so the
+    // transfer whose address phase meets the second ERROR cycle must be taken.
+    burst_add(1'b1, THRESH_LO_ADDRESS, 32'h0F1E_2D3C);
+    burst_add(1'b0, UNMAPPED[0], '0, 1'b0, 1'b1);
+    burst_add(1'b1, THRESH_LO_ADDRESS, 32'h4B5A_6978);
+    burst_add(1'b1, UNMAPPED[4], 32'hFFFF_FFFF, 1'b0, 1'b1);
+    burst_add(1'b0, THRESH_LO_ADDRESS, '0);
+    burst_add(1'b0, UNMAPPED[1], '0, 1'b0, 1'b1);
+    burst_add(1'b1, THRESH_LO_ADDRESS, 32'h5A5A_A5A5);
+    bus_burst("transfers behind ERROR responses");
+    if (burst_read_data[4] !== 32'h4B5A_6978)
+      fail($sformatf("read behind an ERROR response returned THRESH_LO %h, expected 4B5A6978", burst_read_data[4]));
+    bus_check(THRESH_LO_ADDRESS, 32'h5A5A_A5A5, 32'hFFFF_FFFF, "THRESH_LO written behind an ERROR response");
+    progress("transfers pipelined behind ERROR responses checked");
 
     // memories: fill every word, then read a spread of words back
     bus_write(CTRL_ADDRESS, 32'h0);
