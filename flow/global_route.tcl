@@ -37,7 +37,7 @@ connect_supplies
 detailed_placement
 check_placement
 
-# Route on Metal2 to Metal5 with less capacity on the crowded lower layers
+# Route on Metal2 to Metal5
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 

@@ -53,7 +53,10 @@ set signal_layers Metal2-Metal5
 set bottom_signal_layer Metal2
 set top_signal_layer Metal5
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
-set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+# No capacity is held back on any layer. With 0.4 on Metal2 and 0.1 on Metal4 a few gcell edges stayed over
+# capacity in the gaps between SRAMs, where the TopMetal1 via stacks take a third of the upright tracks,
+# and detailed routing here takes seconds without a reserve.
+set layer_adjustments {Metal2 0 Metal3 0 Metal4 0 Metal5 0}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set track_pitch_x 0.48
