@@ -18,5 +18,20 @@ echo
 echo "laypnr repair and legalization ($flow/3_3_resize.log)"
 grep -E "RSZ-00(27|28|38|39)|DPL-0009" "$flow/3_3_resize.log"
 echo
+echo "laypnr clock trees ($flow/4_1_tree.log)"
+grep -E "CTS-0(017|018|901)|^clock tree:" "$flow/4_1_tree.log"
+echo
+echo "laypnr repair behind the trees ($flow/4_cts.log)"
+grep -E "RSZ-00(32|38|40|51)|DPL-0009" "$flow/4_cts.log"
+echo
+echo "laypnr global routing ($flow/5_1_global.log)"
+grep -E "^antenna:|^Total  |GRT-(0018|9010)|RSZ-00(32|38)" "$flow/5_1_global.log"
+echo
+echo "laypnr detailed routing ($flow/5_2_route.log)"
+grep -E "DRT-0199|^Total wire length =|ANT-000[12]|DRT-9905" "$flow/5_2_route.log" | tail -5
+echo
+echo "laypnr extraction and routed repair ($flow/6_final.log)"
+grep -E "RCX-0910|RSZ-00(32|38)" "$flow/6_final.log"
+echo
 echo "eqcheck ($flow/eqcheck/eqcheck.out)"
 grep Verdict "$flow/eqcheck/eqcheck.out" | sed 's/^\[[^]]*\] \[info\] \[eqcheck\] //'
