@@ -1,0 +1,87 @@
+Run records
+===========
+
+Each decisive run of the implementation has a record here, with its cause,
+its fix and what stayed open. The table gives the main figures of each run.
+Setup and hold are the worst slack of the functional mode at the slow and fast
+corners (ns), as the flow's own timing reads them unless the stage is
+sign-off. TNS is the total negative setup slack over every mode and corner.
+Overflow is that of the last global route (tracks), markers are those of the
+router's checker or, for sign-off, of the kit's DRC decks, and area is the
+standard-cell area without fill (um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup slow / fast
+     - TNS
+     - Hold slow / fast
+     - Overflow
+     - Markers
+     - Area
+   * - 001
+     - e8cd991
+     - synthesis, estimate
+     - 0.18 / not timed
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 653,982
+   * - 002
+     - df7a26f
+     - placement, ideal clocks
+     - 0.488 / not timed
+     - 0
+     - -0.654 / not timed
+     - not routed
+     - not routed
+     - 788,767
+   * - 003
+     - c8987cc
+     - clock trees and repair
+     - 0.868 / 2.672
+     - 0
+     - 0.211 / 0.032
+     - not routed
+     - not routed
+     - not recorded
+   * - 004 (reserve 0.4 on Metal2)
+     - 731929b
+     - routed, extracted
+     - 0.565 / 2.686
+     - 0
+     - 0.241 / 0.057
+     - 6
+     - 0
+     - 835,553
+   * - 004 (no reserve)
+     - fbd7c4d
+     - routed, extracted, GDS
+     - 0.735 / 2.792
+     - 0
+     - 0.271 / 0.053
+     - 0
+     - 0
+     - 836,268
+   * - 005 (first)
+     - c676613
+     - sign-off of 731929b's layout
+     - 0.425 / not kept
+     - 0
+     - not kept / 0.053
+     - 6
+     - 0
+     - 835,553
+   * - 005 (second)
+     - 5d4996e
+     - sign-off of fbd7c4d's layout
+     - 0.450 / 2.855
+     - 0
+     - 0.300 / 0.050
+     - 0
+     - 0
+     - 836,268
