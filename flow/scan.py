@@ -163,6 +163,32 @@ def swap(db, block, report):
     report["synchronizer_first_stages"] = sorted(kept)
 
 
+def resettable(inst):
+    """Whether a flop's reset pin comes from logic rather than a tie cell, through buffers and inverters."""
+    net = inst.findITerm("RESET_B").getNet()
+    for _ in range(64):
+        source = driver(net)
+        if source is None:
+            return False
+        if isinstance(source, odb.dbBTerm):
+            return True
+        master = source.getInst().getMaster().getName()
+        if not master.startswith(("sg13g2_buf_", "sg13g2_inv_")):
+            return master not in TIE_CELLS
+        net = source.getInst().findITerm("A").getNet()
+    return False
+
+
+def end_on_reset(flops, domains):
+    """Move the chain's last resettable flop of the final edge to its end, so that scan_out is known after reset."""
+    edge = domains[flops[-1].getName()][1]
+    for index in range(len(flops) - 1, -1, -1):
+        inst = flops[index]
+        if domains[inst.getName()][1] == edge and resettable(inst):
+            return flops[:index] + flops[index + 1:] + [inst]
+    sys.exit(f"scan: no resettable flop to end the chain at {flops[-1].getName()}")
+
+
 def serpentine(insts, band):
     """Order cells in horizontal bands, left to right and back, so that neighbours in the list sit close."""
     def key(inst):
@@ -232,7 +258,7 @@ def stitch(db, block, report, band, buffer_master):
         for index, number in enumerate(numbers):
             start = index * len(ordered) // len(numbers)
             end = (index + 1) * len(ordered) // len(numbers)
-            chains.append((number, port, ordered[start:end]))
+            chains.append((number, port, end_on_reset(ordered[start:end], domains)))
 
     for number, port, flops in sorted(chains):
         _, previous = port_net(block, f"scan_in[{number}]")
