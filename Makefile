@@ -59,7 +59,7 @@ logged = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
 .PHONY: synth floorplan place timing flow-ci eqcheck early log-excerpts clean-flow FORCE
 .PHONY: cts route final gds layout-image timing-eco-budgets
-.PHONY: ci model-test cases bench bench-ci floorplan-check
+.PHONY: ci model-test cases bench bench-ci floorplan-check signoff own-checks handoff
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_2_scan.def
@@ -236,3 +236,38 @@ floorplan-check: $(FLOW_DIR)/3_place.def
 
 # Everything that CI runs
 ci: model-test bench-ci flow-ci eqcheck early floorplan-check
+
+# The whole sign-off of the routed block, then the project's own checks
+SIGNOFF_OUT := build/signoff/alabaster_pcg
+
+signoff: gds
+	signoff run signoff/alabaster_pcg.toml -j $(THREADS) --out $(SIGNOFF_OUT)
+	$(MAKE) own-checks
+
+own-checks:
+	@failed=0; passed=0; \
+	for check in "python3 checks/floorplan_targets.py $(FLOW_DIR)/3_place.def" \
+	    "python3 checks/utilization.py --run final $(FLOW_DIR)/3_place.def $(FLOW_DIR)/6_final.def" \
+	    "python3 checks/scan_shift.py $(FLOW_DIR)/6_final.v" \
+	    "tools/poppy_xcheck.sh" \
+	    "tools/poppy_xcheck.sh --netlist $(FLOW_DIR)/6_final.v" \
+	    "env CLOCK_TREE_DEF=$(FLOW_DIR)/6_final.def CLOCK_TREE_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef CLOCK_TREE_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef openroad -no_init -exit checks/clock_tree.tcl"; do \
+	  echo "=== $$check"; \
+	  if $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== FAILED: $$check"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Hand-off views of the base revision: LEF, Liberty by corner, netlist, SPEF, SDC, GDS and pin order
+HANDOFF_DIR := build/handoff
+
+handoff: gds
+	mkdir -p $(HANDOFF_DIR)
+	for corner in slow typ fast; do \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner $(call run_pnr,flow/handoff.tcl) > $(HANDOFF_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	done
+	python3 flow/pin_order.py $(FLOW_DIR)/6_final.def $(HANDOFF_DIR)/alabaster_pcg.pins
+	cp $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.def $(HANDOFF_DIR)/
+	cp constraints/*.sdc $(HANDOFF_DIR)/
+	cp $(SIGNOFF_OUT)/parasitics/*.spef $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
