@@ -77,7 +77,8 @@ column names the bench run or flow run that covers it.
      - Budgets count from the mean clock arrival at the registers;
        stream-port registers within 300 ps of it; the ECO budgets are timed on
        the base database before it is frozen
-     - routed-database timing with the ECO budgets (open)
+     - run 005: the routed base layout meets 3.65 ns west and 4.0 ns east
+       with 0.55 ns and 0.65 ns of setup slack at the slow corner
    * - R9
      - The solve ends on a non-positive p.q after the product already applied
        alpha(k-1); the flush would add alpha(k-1) times p(k) again. A late

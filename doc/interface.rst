@@ -79,7 +79,9 @@ In functional operation ``scan_en`` and ``scan_mode`` are held low.
 Port timing
 ~~~~~~~~~~~
 
-Budgets count from the mean clock arrival at the block's registers.
+Budgets count from the mean clock arrival at the block's registers. Every
+input is taken as driven by an ``sg13g2_buf_4`` and every output as loading
+6 fF.
 
 .. list-table::
    :header-rows: 1
@@ -104,6 +106,10 @@ Budgets count from the mean clock arrival at the block's registers.
      - chain's clock at 40 ns
      - 10 ns
      - 10 ns
+   * - scan, mode func
+     - chain's clock
+     - 1.8 ns
+     - 1.8 ns
 
 Step strobe
 -----------

@@ -6,6 +6,14 @@ The block is verified against *Alabaster-PCG specification* and
 top-level testbench written from those documents, the sign-off command's
 function checks, and the project's own checks in ``checks/``.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit df7a26f, the last commit that changes ``rtl/``.
+The routed timing, the sign-off runs, the bench and the review called for no
+later change. A later RTL change needs a reason from a report, a review or a
+failing test, and a run record.
+
 Reference model
 ---------------
 
