@@ -9,12 +9,13 @@ Views
 -----
 
 ``make handoff`` builds the hand-off views of the base revision into
-``build/handoff/`` from a clean checkout: the routed database, GDS, LEF
-abstract, Liberty models at the slow, typical and fast corners, the netlist,
-SPEF and the SDC of each mode. The ECO revision's views come from
-``make handoff-eco``. The pin order of each revision is written with its LEF.
-Which views exist at a given commit, and whether they are signed off, is in
-the README.
+``build/handoff/`` from a clean checkout: the routed DEF, GDS, LEF abstract,
+Liberty models at the slow, typical and fast corners (each written in a
+session of its own), the netlist, the SPEF of each corner from the sign-off
+extraction, the SDC of each mode, and the pin order by edge
+(``alabaster_pcg.pins``). The ECO revision, which moves the output stream's
+pins to the northern third of the east edge, is not built yet. Whether the
+views of a given commit are signed off is in the README.
 
 Placement at the top
 --------------------
