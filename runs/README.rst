@@ -85,3 +85,12 @@ standard-cell area without fill (um2).
      - 0
      - 0
      - 836,268
+   * - 006
+     - 8d93431
+     - sign-off of 8ebf49c's layout
+     - 0.815 / 2.883
+     - 0
+     - 0.330 / 0.055
+     - 0
+     - 0
+     - 838,888
