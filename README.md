@@ -18,27 +18,45 @@ south-west: lane 2's gather copy and bank).
 
 ## Targets and results
 
-Figures come from the runs named, at the commit given in `runs/README.rst`.
+Figures come from the whole sign-off of run 006 (`runs/006_scan_end_signoff.rst`)
+on the layout of commit 8ebf49c, from the bench's workload run, and from the
+project's own checks in `checks/`, unless the row names another run.
 
-| Target (the specification's) | Limit | Measured | Run |
+| Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow, 1.08 V, 125 C, 5% OCV | 7.299 ns, 0.22 ns uncertainty | WNS SETUP_SLOW | 005 (sign-off) |
-| Hold at slow and fast | 0.05 ns uncertainty | WNS HOLD_MIN | 005 (sign-off) |
-| Fabric clock | 12.5 ns, 0.38 ns | met | 005 (sign-off) |
-| Scan shift mode | 40 ns | met | 005 (sign-off) |
-| Clock insertion (three lanes) | at most 2.7 ns | 1.64 ns slow (clk_core) | 004, `checks/clock_tree.tcl` |
-| Clock skew | at most 0.6 ns | 0.49 ns slow (clk_core) | 004, `checks/clock_tree.tcl` |
-| Outline | about 2:1 at 53% | core 2068.8 x 1035.7 um; 53.0% at synthesis, 61.6% routed | 002, 004 |
-| Cells | about 30,000 (lanes 3 to 4) | 40,461 at synthesis, 48,725 routed | 001, 004 |
+| Core clock, setup at slow (1.08 V, 125 C), 5% OCV | 7.299 ns, 0.22 ns uncertainty | slack +0.815 ns | sign-off, run 006 |
+| Hold at slow and fast | 0.05 ns uncertainty | slack +0.330 ns slow, +0.055 ns fast | sign-off, run 006 |
+| Fabric clock, scan shift mode | 12.5 ns; 40 ns | met in both modes at both corners | sign-off, run 006 |
+| Stream budgets, ECO revision (timed on the base layout) | 3.65 ns west, 4.0 ns east | met, 0.55 and 0.65 ns of slack | run 005 |
+| Clock insertion (three lanes) | at most 2.7 ns | 1.89 ns slow, 0.88 ns fast | `checks/clock_tree.tcl`, run 006 |
+| Clock skew over every register and SRAM clock pin | at most 0.6 ns | 0.658 ns slow (miss), 0.354 ns fast | `checks/clock_tree.tcl`, run 006 |
+| Stream-port registers from the mean clock arrival | within 300 ps | 46 ps | `checks/clock_tree.tcl`, run 006 |
+| Outline | about 2:1 at 53% | core 2068.8 x 1035.7 um; 53.0% on the synthesized netlist, 61.7% routed | runs 002, 006 |
+| Cells | about 30,000, three to four lanes | 40,297 synthesized, 49,266 placed and routed, three lanes | runs 001, 006 |
 | Iteration length | at most 460 + 768 / 3 = 716 cycles | 608 | bench `workload` |
 | First beat | at most 6,400 cycles | 6,400 | bench `workload` |
 | Step | at most 6,850 cycles | 6,463 | bench `workload` |
-| Static IR drop | at most 3% per rail | IR_DROP | 005 (sign-off) |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed | 004 |
+| Static IR drop, block's share | at most 3% per rail | 0.05% | sign-off, run 006 |
+| Layers | signals Metal1 to Metal5, supply on Metal5 and TopMetal1, no TopMetal2 | signals on Metal2 to Metal5 | sign-off, run 006 |
+| DRC, LVS, antennas, router markers | none | none | sign-off, run 006 |
+
+Power on the workload is 51.3 mW at the typical corner.
 
 ## Status
 
-STATUS_TEXT
+The whole sign-off gives SIGNOFF PASS on the routed base revision (run 006),
+but the block is not signed off, because one of the project's own checks
+fails: the clock skew over every register and SRAM clock pin is 0.658 ns at
+the slow corner against the specification's 0.6 ns (the SRAMs are clocked
+from an earlier branch of the tree). The final utilization of 61.7% against
+the specification's 53% is listed in `signoff/pending`. The RTL is frozen at
+commit df7a26f. The ECO revision is not built yet.
+
+Open weaknesses, each written down in the run records or `doc/verification.rst`:
+215 vector-unit registers are compared by random cycles rather than by proof
+(`[[retimed]]`); a second mutant draw catches 25 of 30, one under the bar; the
+four-state run of `patch_max` in the team's simulator streams unknown values
+from never-written store words; no metal fill or density check is drawn.
 
 ## Tools
 
