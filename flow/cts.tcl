@@ -47,11 +47,6 @@ proc late_arrival {pin} {
     if {![regexp {\(clk_core \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} { error "clock tree: no clk_core arrival at $pin" }
     return $late
 }
-# Take only a branch with room for one more load, since the library's fanout limit binds the tree too. Where
-# every branch that keeps the lead is full, the first one above it with room serves.
-proc sink_count {net} {
-    llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-}
 set dbu [$block getDbUnitsPerMicron]
 foreach name [sram_names] {
     set inst [$block findInst $name]
@@ -64,12 +59,8 @@ foreach name [sram_names] {
         set net [[[$driver getInst] findITerm A] getNet]
         set upstream [$net getFirstOutput]
         if {$upstream eq "NULL"} break
-        set leads [expr {[late_arrival [[$upstream getInst] getName]/[[$upstream getMTerm] getName]] < $target}]
-        if {$leads && $branch ne ""} break
-        if {[sink_count $net] < $cts_cluster_size} {
-            set branch $net
-            if {$leads} break
-        }
+        if {[late_arrival [[$upstream getInst] getName]/[[$upstream getMTerm] getName]] < $target} break
+        set branch $net
     }
     if {$branch eq ""} { error "clock tree: no branch leads $name by $sram_clock_lead ns" }
     lassign [[[$branch getFirstOutput] getInst] getLocation] x y

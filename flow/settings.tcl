@@ -74,7 +74,7 @@ set cts_max_skew 0.35
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set clock_buffer sg13g2_buf_8
-set sram_clock_lead 0.15
+set sram_clock_lead 0.3
 set sram_clock_buffer_delay 0.15
 
 # Timing repair
