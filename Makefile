@@ -238,7 +238,7 @@ floorplan-check: $(FLOW_DIR)/3_place.def
 ci: model-test bench-ci flow-ci eqcheck early floorplan-check
 
 # The whole sign-off of the routed block, then the project's own checks
-SIGNOFF_OUT := build/signoff/alabaster_pcg
+SIGNOFF_OUT ?= build/signoff/alabaster_pcg
 
 signoff: gds
 	signoff run signoff/alabaster_pcg.toml -j $(THREADS) --out $(SIGNOFF_OUT)

@@ -94,3 +94,21 @@ standard-cell area without fill (um2).
      - 0
      - 0
      - 838,888
+   * - 007
+     - 178e76c
+     - routed; sign-off stopped (electrical FAIL)
+     - 0.775 / 2.907
+     - 0
+     - 0.298 / 0.056
+     - 0
+     - not run
+     - 836,736
+   * - 008
+     - ceb8e45
+     - routed; electrical PASS, skew check FAIL
+     - 0.720 / 2.874
+     - 0
+     - 0.309 / 0.058
+     - 0
+     - not run
+     - 840,661
