@@ -48,7 +48,8 @@ The whole sign-off gives SIGNOFF PASS on the routed base revision (run 006),
 but the block is not signed off, because one of the project's own checks
 fails: the clock skew over every register and SRAM clock pin is 0.658 ns at
 the slow corner against the specification's 0.6 ns (the SRAMs are clocked
-from an earlier branch of the tree). The final utilization of 61.7% against
+from an earlier branch of the tree); runs 007 and 008 tried a shorter lead and
+are recorded with the next fix. The final utilization of 61.7% against
 the specification's 53% is listed in `signoff/pending`. The RTL is frozen at
 commit df7a26f. The ECO revision is not built yet.
 
