@@ -33,5 +33,5 @@ echo
 echo "laypnr extraction and routed repair ($flow/6_final.log)"
 grep -E "RCX-0910|RSZ-00(32|38)" "$flow/6_final.log"
 echo
-echo "eqcheck ($flow/eqcheck/eqcheck.out)"
-grep Verdict "$flow/eqcheck/eqcheck.out" | sed 's/^\[[^]]*\] \[info\] \[eqcheck\] //'
+echo "eqcheck ($flow/equivalence/eqcheck.out)"
+grep Verdict "$flow/equivalence/eqcheck.out" | sed 's/^\[[^]]*\] \[info\] \[eqcheck\] //'
