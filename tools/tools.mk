@@ -17,6 +17,7 @@ EQUIV_REMOVED_PORTS := scan_out
 EQUIV_CONSTANTS := {scan_en: 0}
 EQUIV_CLOCKS := ['clk_core', 'hclk']
 EQUIV_BUDGET_S := 3600
+EQUIV_LOG := eqcheck.out
 
 define run_equiv
 rm -rf $(1) && mkdir -p $(1)/in
