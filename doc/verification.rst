@@ -36,7 +36,7 @@ Testbench
 first-beat edge, the ``tlast`` edge of each packet where the case gives it,
 ``STEP_INFO``, ``STATUS`` and ``CYCLES``. Two checker modules hold the ports to
 the AHB-Lite and AXI4-Stream rules in every run. ``tb/run.sh`` runs the list in
-``design.json`` in Verilator, and ``tools/poppy_bench.sh`` runs it in the
+``design.json`` in Verilator, and ``tools/bench_four_state.sh`` runs it in the
 team's four-state simulator.
 
 .. list-table::
@@ -119,7 +119,7 @@ Known misses
   step: that step converges at the warm start, and the flush multiplies store
   B words that were never written by a zero step length, which four-state
   arithmetic keeps unknown. The two-state run of the same test passes. The
-  miss stays in ``tools/poppy_bench.sh`` as a failing run.
+  miss stays in ``tools/bench_four_state.sh`` as a failing run.
 - Not driven from the ports: an ``ENABLE`` write in the same clk_core cycle
   as a strobe, and a sticky-bit clear in the same cycle as a hardware set.
   Their outcomes are stated in the interface and follow from the RTL's

@@ -28,7 +28,7 @@ Every other check passed: slack (setup 0.425 ns, hold 0.053 ns), clocks,
 electrical, crossings, placement, routing, antenna, grid, power, ir, drc, lvs,
 equiv, gatesim, mutants and goals. The 215 registers are the vector unit's
 store ports, pass flags and ``rz``. equiv (final netlist against synthesis)
-passed, and eqcheck, which does not pair registers one to one, proves the
+passed, and the equivalence checker, which does not pair registers one to one, proves the
 stitched netlist equal to the RTL, so the difference lies in how the proof
 pairs these registers, not in the layout. They are listed under
 ``[[retimed]]`` and rest on the random runs; the cause in synthesis is not

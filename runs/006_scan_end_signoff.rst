@@ -1,7 +1,7 @@
 Run 006: chains ending on reset flops, and the whole sign-off again
 ===================================================================
 
-The four-state check of the placed netlist (``tools/poppy_xcheck.sh
+The four-state check of the placed netlist (``tools/xcheck.sh
 --netlist build/flow/3_place.v``) found ``scan_out`` unknown after both resets
 on seven of the eight chains, with ``scan_en`` low:
 

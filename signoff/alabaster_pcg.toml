@@ -128,4 +128,4 @@ registers = ["u_vector.a_address", "u_vector.a_enable", "u_vector.a_write", "u_v
              "u_vector.b_address", "u_vector.b_enable", "u_vector.b_write", "u_vector.b_write_data",
              "u_vector.gather_we", "u_vector.node_valid", "u_vector.overflow", "u_vector.row_dinv_a_pending",
              "u_vector.row_dinv_b_pending", "u_vector.row_q_pending", "u_vector.rz"]
-reason = "the proof that pairs registers by name finds the next states of these vector-unit registers different, while eqcheck, which does not pair registers one to one, proves the stitched netlist equal to the RTL (make eqcheck); they rest on the random runs until the cause in synthesis is found"
+reason = "the proof that pairs registers by name finds the next states of these vector-unit registers different, while the equivalence checker, which does not pair registers one to one, proves the stitched netlist equal to the RTL (make equivalence); they rest on the random runs until the cause in synthesis is found"
