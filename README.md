@@ -78,7 +78,9 @@ bench, coverage and mutant checks, the flow through global placement with its
 checks, the equivalence of the placed netlist with the RTL, the early
 sign-off run on the placed layout, and the floorplan and scan check. `make
 signoff` builds every stage to GDS from a clean checkout and runs the whole
-sign-off and the project's own checks.
+sign-off and the project's own checks. `make handoff` writes the hand-off
+views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC and the pin
+order) into `build/handoff/`; `doc/integration.rst` describes them.
 
 ## Layout of the repository
 
