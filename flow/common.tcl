@@ -218,3 +218,19 @@ proc report_timing_summary {file} {
     report_checks -path_delay max -scenes func_slow -fields {slew capacitance fanout} -digits 3 >> $file
     report_checks -path_delay min -scenes func_fast -fields {slew capacitance fanout} -digits 3 >> $file
 }
+
+# Repair slew and load, then setup, then hold with the delay cells freed. The SRAM inputs get an extra margin
+# through the uncertainty at their clock pins, which only the repairing session sees, since their hold at the
+# slow corner is close to 1 ns.
+proc repair_setup_and_hold {} {
+    repair_design
+    repair_timing -setup -setup_margin $::setup_margin
+    unset_dont_use $::hold_cells
+    foreach mode {func shift} {
+        set_mode $mode
+        set_clock_uncertainty -hold $::sram_hold_margin [get_pins [lmap name [sram_names] { string cat $name /A_CLK }]]
+    }
+    set_mode func
+    repair_timing -hold -hold_margin $::hold_margin
+    connect_supplies
+}

@@ -13,20 +13,8 @@ set_layout_rc
 estimate_parasitics -placement
 report_timing_summary $results/4_2_before.rpt
 
-# Repair slew and load, then setup
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-
-# Repair hold with the delay cells freed. The SRAM inputs get an extra margin through the uncertainty at their
-# clock pins, which only this session sees, since their hold at the slow corner is close to 1 ns.
-unset_dont_use $hold_cells
-foreach mode {func shift} {
-    set_mode $mode
-    set_clock_uncertainty -hold $sram_hold_margin [get_pins [lmap name [sram_names] { string cat $name /A_CLK }]]
-}
-set_mode func
-repair_timing -hold -hold_margin $hold_margin
-connect_supplies
+# Repair slew, load, setup and hold
+repair_setup_and_hold
 
 # Legalize and check
 detailed_placement

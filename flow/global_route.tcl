@@ -46,16 +46,7 @@ global_route -congestion_report_file $results/5_1_congestion.rpt -congestion_ite
 # Repair timing on the global routes, then fold the changes into the routes
 estimate_parasitics -global_routing
 report_timing_summary $results/5_1_before.rpt
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-foreach mode {func shift} {
-    set_mode $mode
-    set_clock_uncertainty -hold $sram_hold_margin [get_pins [lmap name [sram_names] { string cat $name /A_CLK }]]
-}
-set_mode func
-repair_timing -hold -hold_margin $hold_margin
-connect_supplies
+repair_setup_and_hold
 detailed_placement
 global_route -congestion_report_file $results/5_1_congestion.rpt -congestion_iterations 100 -verbose
 
