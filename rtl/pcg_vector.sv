@@ -124,6 +124,7 @@ module pcg_vector (
   logic writes_gathers;
   logic sums_rz;
   logic reads_b;
+  logic scales_b;
 
   assign uses_q = (kind == KIND_R0) | (kind == KIND_PASS1);
   assign dinv_in_b = uses_q;
@@ -134,6 +135,11 @@ module pcg_vector (
   assign writes_gathers = precondition_first | (kind == KIND_FLUSH);
   assign sums_rz = uses_q;
   assign reads_b = (kind != KIND_P0);
+
+  // An update or flush with no step pending has m = 0 and reads a p slot that
+  // may never have been written. Its operand is taken as zero, so that the
+  // product stays known and the pass leaves x as it was.
+  assign scales_b = reads_b & (step_m != 24'd0);
 
   // Pass sequencing
   logic       pass_wait;
@@ -253,9 +259,9 @@ module pcg_vector (
   always_ff @(posedge pass_clk) begin
     if (operand_delay[2]) begin
       node_a <= store_a_read_data[23:0];
-      node_v <= reads_b ? store_b_read_data[23:0] : 24'd0;
+      node_v <= scales_b ? store_b_read_data[23:0] : 24'd0;
       hold_a <= store_a_read_data[55:32];
-      hold_b <= reads_b ? store_b_read_data[55:32] : 24'd0;
+      hold_b <= scales_b ? store_b_read_data[55:32] : 24'd0;
     end else begin
       node_a <= hold_a;
       node_v <= hold_b;
