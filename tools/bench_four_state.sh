@@ -3,16 +3,15 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-work=build/poppy
+work=${WORK_DIR:-build/poppy}
 files=$work/files.f
-cpus=${CPUS:-0-5}
+cpus=${CPUS:-0-3}
 mkdir -p "$work/logs"
 
-# Runs that fail in four-state simulation for a known reason. They stay
-# four-state and count as failed; a known miss that passes is reported.
-declare -A known_miss=(
-  ["+test=patch_max"]="step 0 streams X: the flush multiplies store-B words that were never written by a zero step, and X times 0 is X in four states; it passes with --two-state=random:7 --two-state-module alabaster_pcg"
-)
+# Runs that fail in four-state simulation for a known reason, as
+# ["plusargs"]="reason". They stay four-state and count as failed; a known
+# miss that passes is reported.
+declare -A known_miss=()
 
 # List the design's sources, the bench, and the kit's SRAM and cell models
 ref=$PDK_ROOT/ihp-sg13g2/libs.ref
