@@ -15,13 +15,15 @@ from layout_db import (DEF_TO_ORIENT, CheckError, Design, Library, area_figures,
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# The floorplan sizes the core for 53% on the synthesized cells. Placement adds the scan flops' extra
-# area (14.5 um2 a flop, about 5 points here) and the port and repair buffers, so the placed figure
-# sits a few points above 53%. Above 60% the tree and the repairs still to come (15 to 20% of cell
-# area) would leave the router too little room; below 45% the core is a fifth larger than the cells
-# need, which only lengthens the lane and broadcast wires.
-UTILIZATION_PLAN = 0.53
-UTILIZATION_BAND = (0.45, 0.60)
+# The core is sized for 52.5% of the routed block, with the synthesized cell area grown by 1.283 (653,982 um2
+# in synthesis to 838,888 um2 routed, runs 001 and 006). Placement holds the scan flops and the port and
+# repair buffers but not yet the clock trees and their repair, which added 50,121 um2 from run 002 (788,767
+# um2 placed) to run 006, two points of this core. So the placed block lands near 50.5%, and the band keeps
+# the routed base between 52% and 53%, which leaves the ECO revision its point below 54%.
+UTILIZATION_PLAN = 0.525
+GROWTH_PLAN = 1.283
+PLACEMENT_BAND = (0.50, 0.51)
+TREE_AND_REPAIR = 838888 / 788767
 ASPECT_BAND = (1.8, 2.2)
 EAST_COLUMN_MIN = 145.0
 CHANNEL_TOLERANCE = 0.1
@@ -29,8 +31,8 @@ TOP_SIGNAL_LAYER = "Metal5"
 CHAIN_CLOCKS = {**{chain: "clk_core" for chain in range(7)}, 7: "hclk"}
 CLOCK_GATES = {"sg13g2_slgcp_1": "CLK", "sg13g2_lgcp_1": "CLK"}
 SYNC_MODULES = ("sync_bit", "reset_sync")
-SETTINGS = ["site", "tech_lef", "stdcell_lef", "sram_lefs", "utilization", "aspect_ratio", "core_margin_x", "core_margin_y",
-            "east_column", "lane_channel", "macro_halo", "pin_layer_horizontal", "pin_layer_vertical", "signal_layers"]
+SETTINGS = ["site", "tech_lef", "stdcell_lef", "sram_lefs", "utilization", "routed_cell_growth", "aspect_ratio",
+            "core_margin_x", "core_margin_y", "east_column", "lane_channel", "macro_halo", "pin_layer_horizontal", "pin_layer_vertical", "signal_layers"]
 
 
 class Findings:
@@ -220,9 +222,12 @@ def layer_range(text):
 def check_settings(findings, settings, library, settings_path):
     findings.group("settings")
     utilization = float(settings["utilization"])
-    findings.expect(abs(utilization - UTILIZATION_PLAN) < 0.005,
-                    f"floorplan sized for {utilization:.0%} utilization",
-                    f"floorplan sized for {utilization:.1%}, the plan's figure is {UTILIZATION_PLAN:.0%}")
+    findings.expect(abs(utilization - UTILIZATION_PLAN) < 0.001,
+                    f"floorplan sized for {utilization:.1%} of the routed block",
+                    f"floorplan sized for {utilization:.1%}, the plan's figure is {UTILIZATION_PLAN:.1%}")
+    growth = float(settings["routed_cell_growth"])
+    findings.expect(abs(growth - GROWTH_PLAN) < 0.01, f"synthesized cell area grown by {growth:.3f} for the routed block",
+                    f"synthesized cell area grown by {growth:.3f}, the runs' figure is {GROWTH_PLAN:.3f}")
     aspect = 1 / float(settings["aspect_ratio"])
     findings.expect(ASPECT_BAND[0] <= aspect <= ASPECT_BAND[1], f"aspect ratio setting {aspect:.2f}:1",
                     f"aspect ratio setting {aspect:.2f}:1 is outside {ASPECT_BAND[0]} to {ASPECT_BAND[1]}")
@@ -270,9 +275,12 @@ def check_outline(findings, design, library, settings):
     findings.note(f"standard cells {figures['cells']}, {figures['cell_area']:.0f} um2; macros {figures['macros']}, "
                   f"{figures['macro_area']:.0f} um2; core {figures['core_area']:.0f} um2")
     utilization = figures["utilization"]
-    findings.expect(UTILIZATION_BAND[0] <= utilization <= UTILIZATION_BAND[1],
-                    f"utilization {utilization:.1%} (band {UTILIZATION_BAND[0]:.0%} to {UTILIZATION_BAND[1]:.0%})",
-                    f"utilization {utilization:.1%} is outside {UTILIZATION_BAND[0]:.0%} to {UTILIZATION_BAND[1]:.0%}")
+    band = f"{PLACEMENT_BAND[0]:.1%} to {PLACEMENT_BAND[1]:.1%}"
+    findings.expect(PLACEMENT_BAND[0] <= utilization <= PLACEMENT_BAND[1],
+                    f"placed utilization {utilization:.2%} (band {band})",
+                    f"placed utilization {utilization:.2%} is outside {band}")
+    routed = (figures["cell_area"] * TREE_AND_REPAIR + figures["macro_area"]) / figures["core_area"]
+    findings.note(f"routed block expected near {routed:.1%} after the clock trees and repair")
     return core
 
 

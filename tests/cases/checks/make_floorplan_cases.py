@@ -13,11 +13,11 @@ sys.path.insert(0, os.path.join(ROOT, "checks"))
 from layout_db import Library, flow_settings  # noqa: E402
 
 DBU = 1000
-CORE_WIDTH = 2069.76
-CORE_HEIGHT = 1035.72
+CORE_WIDTH = 2243.52
+CORE_HEIGHT = 1122.66
 LANES = 3
 FILL_MASTER = "sg13g2_buf_16"
-TARGET_UTILIZATION = 0.55
+TARGET_UTILIZATION = 0.505
 SETTINGS = ["site", "tech_lef", "stdcell_lef", "sram_lefs", "core_margin_x", "core_margin_y", "east_column",
             "lane_channel", "macro_halo"]
 
@@ -277,6 +277,11 @@ def variants(base, settings_text):
             if index % 5:
                 del case.components[name]
 
+    def crowded(case):
+        for index, name in enumerate([n for n in case.components if n.startswith("fill_")]):
+            if index % 10 == 0:
+                case.components[f"{name}_twin"] = list(case.components[name])
+
     def tall(case):
         top = max(y for _, y, _ in case.rows)
         extra = [(x, y + dbu(300), sites) for x, y, sites in case.rows if y > top - dbu(50)]
@@ -309,6 +314,7 @@ def variants(base, settings_text):
         case.extra_lines.append("REGIONZ 1 ;")
 
     layers = settings_text.replace("set signal_layers Metal2-Metal5", "set signal_layers Metal2-TopMetal1")
+    synthesized = re.sub(r"(?m)^set utilization \S+", "set utilization 0.53", settings_text)
     return [
         ("good", base, "PASS", "", None),
         ("gather_orientation", changed(turn("u_lane_0.u_gather.u_macro", "N")), "FAIL",
@@ -321,7 +327,9 @@ def variants(base, settings_text):
         ("east_column", changed(east_column), "FAIL", "east column is 90.", None),
         ("east_pins_north", changed(north_third), "FAIL", "m_axis_tdata[0] is outside the middle third of the east edge", None),
         ("pin_wrong_side", changed(wrong_side), "FAIL", "s_axis_tready is on the south edge, the plan has west", None),
-        ("low_utilization", changed(sparse), "FAIL", "is outside 45% to 60%", None),
+        ("low_utilization", changed(sparse), "FAIL", "is outside 50.0% to 51.0%", None),
+        ("high_utilization", changed(crowded), "FAIL", "is outside 50.0% to 51.0%", None),
+        ("sized_for_53", base, "FAIL", "floorplan sized for 53.0%, the plan's figure is 52.5%", synthesized),
         ("tall_core", changed(tall), "FAIL", "is outside 1.8 to 2.2", None),
         ("routing_layers", base, "FAIL", "goes above Metal5", layers),
         ("report_crossing", changed(json_crossing), "FAIL", "puts chain 3 on hclk, a crossing from clk_core", None),
