@@ -459,11 +459,49 @@ is free of macros for the AHB, clock, reset and scan pins, and a column about
 150 um wide along the east edge stays free so that the ECO revision can move
 the output pins to the northern third of that edge.
 
-The outline is a rectangle about twice as wide as tall at 53% utilization,
-counted as standard-cell plus macro area over the core area. The macros take
-582,335 um2 (eight of 49,492 um2 and two of 93,199 um2). The standard-cell
-area and the resulting outline are measured at the first synthesis and
-recorded in the run records.
+The outline is a rectangle twice as wide as tall. Its utilization is counted
+on the routed block as the standard-cell area without fill and decap cells,
+plus the SRAM area, over the core area. Scan flops, clock trees and timing
+repair grow the cell area well beyond the synthesized netlist's, so the core is
+sized for the routed area. From synthesis (run 001) to the routed block (run
+006) the cell area grew by a factor of 1.283, and the core takes 52.5% of the
+routed block. The floorplan stage applies that factor to the synthesized area
+of the netlist it is given, so the outline follows the netlist by a few
+microns. At three lanes the eight SRAMs take 483,292 um2 (six of 49,488 um2
+and two of 93,181 um2). At four lanes the ten SRAMs take 582,269 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cell area, synthesized (run 001)
+     - 653,982 um2
+   * - Cell area, placed (run 002)
+     - 788,767 um2
+   * - Cell area, routed (run 006)
+     - 838,888 um2
+   * - Routed block, cells and SRAMs
+     - 1,322,180 um2
+   * - Core area at 52.5%
+     - 2,518,438 um2
+   * - Core, on whole rows (3.78 um) and sites (0.48 um)
+     - 2,243.52 x 1,122.66 um
+   * - Die, with margins of 9.6 and 7.56 um
+     - 2,262.72 x 1,137.78 um, 2.57 mm2
+
+The die area must stay between 2.47 and 2.63 mm2 from RTL freeze on.
+
+The base and the ECO revision share one outline. The ECO may touch up to 3%
+of the base revision's standard cells (about 1,480 cells and 25,000 um2), which
+adds about one point of utilization. The base is therefore sized near 52.5%,
+and both revisions must lie between 52% and 54% on their routed layouts.
+
+The placed block, before the clock trees and their repair, holds less cell
+area. From run 002 to run 006 the trees and repair grew the cells by a factor
+of 1.064, two points on this core, so the base is placed near 50.5% and must
+lie between 50% and 51% at placement. Below 50% it would route under 52%, and
+above 51% it would leave the ECO less than its point below 54%.
 
 The power grid uses Metal1 rails, Metal5 horizontal stripes and TopMetal1
 vertical stripes, with the block's supply pins on TopMetal1. Each SRAM's
