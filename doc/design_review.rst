@@ -5,9 +5,14 @@ The plan was reviewed before design work by reviewers who had no part in it
 and read only the requirements and the plan. They worked concrete cases
 through it and reported only faults that they could show. Rows R1 to R8 come
 from that round. Rows R9 to R14 come from a second reading of the plan against
-the requirements, and R15 from writing the specification. The fix of each row
-is part of *Alabaster-PCG specification* or *Alabaster-PCG interface*; the last
-column names the bench run or flow run that covers it.
+the requirements, and R15 from writing the specification. Rows R16 to R18 come
+from a later round at RTL freeze, when the outline was regrown for the routed
+block and the ECO revision was planned. A reviewer who had no part in that
+change read the requirements, the plan and the measured base revision, looking
+for faults against the budgets. The fix of each row is part of *Alabaster-PCG
+specification* or *Alabaster-PCG interface*, except R18's, which is a goal in
+the ECO revision's own limits. The last column names the bench run or flow run
+that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +141,40 @@ column names the bench run or flow run that covers it.
      - The diagonal and p of a row are taken when the row closes, from the
        open-row register or from this slot's lane 0; one row closes per slot
      - bench ``workload`` (rows of 2 to 8 entries)
+   * - R16
+     - The 0.6 ns skew is not divided between the register spread and the
+       SRAM lead. Run 006's layout, extracted at the slow corner, clocks the
+       registers up to 1.887 ns and the SRAMs from 1.229 ns, 0.658 ns of skew.
+       The registers alone spread 0.35 to 0.4 ns, and more on a larger core,
+       so no lead above about 0.2 ns fits; run 008's fallback one branch level
+       up led by about 0.6 ns and gave 0.688 ns
+     - high
+     - The skew is split on extracted wires at both corners: the registers
+       spread at most about 0.4 ns, the SRAM lead is at most what remains
+       (about 0.15 ns), and delay cells on the SRAM inputs take the rest of
+       their hold
+     - run 009: ``checks/clock_tree.tcl`` on the sign-off extraction at the
+       slow and fast corners after the new tree, and sign-off hold at both
+       corners
+   * - R17
+     - A base sized at 53.0% of its routed area reaches 54.0% when the ECO
+       uses its whole 3% (about 1,478 cells, 25,000 um2), so one shared
+       outline cannot give both revisions 53%
+     - medium
+     - The base is sized near 52.5% of the routed block; both revisions must
+       lie between 52% and 54% on their routed layouts, inside the die-area
+       window of 2.47 to 2.63 mm2; the placed base must lie between 50% and
+       51%
+     - ``checks/utilization.py`` on both revisions' routed DEFs, the base's
+       from run 009 and the ECO revision's from its own run
+   * - R18
+     - Nothing holds the ECO to its 3% cell budget. The frozen check only
+       reports ``cells_added``, ``cells_resized`` and ``cells_moved``, so an
+       ECO that resizes 2,000 cells (4.1%) passes, while freezing the
+       placement outright would fail every move the ECO is allowed
+     - medium
+     - A goal in the ECO revision's own limits file holds ``cells_added +
+       cells_resized + cells_moved`` to at most 3% of the base revision's
+       standard cells without fill
+     - the ECO revision's whole sign-off, with the goal's result in its
+       report
