@@ -171,6 +171,7 @@ module alabaster_pcg_tb;
   int note_count = 0;
   bit finishing = 1'b0;
   longint core_edge = 0;
+  bit beat_log = 1'b0;
 
   function automatic void fail(input string message);
     error_count++;
@@ -242,6 +243,39 @@ module alabaster_pcg_tb;
     if (core_edge < at_edge) wait (core_edge >= at_edge);
     @(posedge hclk);
   endtask
+
+  // ---------------------------------------------------------------------------
+  // beat log: with +beat_log, every accepted output beat, counted in clk_core
+  // edges from the last core reset release. The lines go to the run's output
+  // behind the tag "beat_log: ", because a sign-off bench writes no files.
+
+  longint reset_end_edge = 0;
+  int     log_step = 0;
+  int     log_beat = 0;
+
+  always @(posedge rst_core_n) reset_end_edge = core_edge;
+
+  // a packet cut by a core reset closes its step number
+  always @(negedge rst_core_n)
+    if (log_beat != 0) begin
+      log_step++;
+      log_beat = 0;
+    end
+
+  always @(posedge clk_core) begin
+    if (beat_log && rst_core_n === 1'b1 && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+      longint cycle;
+      cycle = core_edge - reset_end_edge;
+      if (log_beat == 0) $display("beat_log: step %0d first_beat %0d", log_step, cycle);
+      $display("beat_log: step %0d beat %0d cycle %0d data %h", log_step, log_beat, cycle, m_axis_tdata);
+      log_beat++;
+      if (m_axis_tlast === 1'b1 || log_beat == 64) begin
+        $display("beat_log: step %0d end %0d", log_step, cycle);
+        log_step++;
+        log_beat = 0;
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // step records: one for every strobe the bench gives
@@ -2148,6 +2182,7 @@ module alabaster_pcg_tb;
     seed = int'(name_hash % 1000);
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    beat_log = $test$plusargs("beat_log");
     random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0) random_state = 1;
     bus_phase_ns = 0.2 + 0.001 * random_range(0, 12000);
