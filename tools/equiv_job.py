@@ -9,6 +9,7 @@ parser.add_argument("--constants", required=True)
 parser.add_argument("--budget", required=True)
 parser.add_argument("--lib", action="append", required=True)
 parser.add_argument("--findings", required=True)
+parser.add_argument("--threads", type=int, default=8)
 args = parser.parse_args()
 
 # Where the reference holds x (reads past an end, undriven nets, full or parallel cases), the netlist
@@ -32,6 +33,6 @@ control_rule: off
 constants: {args.constants}
 hints: ['in/stages']
 budget_wall_s: {args.budget}
-threads: 8
+threads: {args.threads}
 report_json: report.json
 log_file: eqcheck.log""")

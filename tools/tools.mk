@@ -27,7 +27,8 @@ gatesyn ref --top $(DESIGN_TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(forea
 python3 tools/remove_ports.py $(2) $(1)/in/net.v $(EQUIV_REMOVED_PORTS)
 cp -r $(3) $(1)/in/stages
 python3 tools/equiv_job.py --top $(DESIGN_TOP) --clocks "$(EQUIV_CLOCKS)" --constants "$(EQUIV_CONSTANTS)" \
-    --budget $(EQUIV_BUDGET_S) --findings $(1)/in/ref.findings $(foreach lib,$(SLOW_LIBS),--lib $(lib)) > $(1)/job.yaml
+    --budget $(EQUIV_BUDGET_S) --threads $(THREADS) --findings $(1)/in/ref.findings $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+    > $(1)/job.yaml
 cd $(1) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -5 $(1)/eqcheck.out; \
     echo "equivalence exit $$status"; test $$status -eq 0
 endef
