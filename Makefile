@@ -142,7 +142,7 @@ $(FLOW_DIR)/4_1_tree.stamp: $(FLOW_DIR)/3_place.def flow/cts.tcl $(LAYOUT_COMMON
 
 $(FLOW_DIR)/4_1_tree.odb: $(FLOW_DIR)/4_1_tree.stamp
 	$(call logged,$(call run_pnr,flow/cts.tcl),$(FLOW_DIR)/4_1_tree.log)
-	@grep '^clock tree:' $(FLOW_DIR)/4_1_tree.log
+	@grep -e '^clock tree:' -e 'CTS-0901' $(FLOW_DIR)/4_1_tree.log
 
 # Setup and hold repair behind the trees, both modes at both corners
 $(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/4_1_tree.odb flow/cts_repair.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(LEFS) $(SLOW_LIBS) $(FAST_LIBS) FORCE
@@ -271,3 +271,6 @@ handoff: gds
 	cp constraints/*.sdc $(HANDOFF_DIR)/
 	cp $(SIGNOFF_OUT)/parasitics/*.spef $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
+
+# ECO revision
+include eco/eco.mk

@@ -34,7 +34,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_area [expr {($cell_area * $routed_cell_growth + $macro_area) / $utilization}]
 set core_height [snap_up [expr {sqrt($core_area * $aspect_ratio)}] $row_height]
 set core_width [snap_up [expr {$core_area / $core_height}] $site_width]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
@@ -84,11 +84,10 @@ foreach name [dict keys $srams] {
 }
 
 # Columns: two lane columns and the vector column, with the east column left free
-set spare [expr {$core_width - $east_column - 2 * $lane_sram_width - $vector_sram_width}]
-if {$spare < 3 * 2 * $macro_halo} { error "floorplan: core of $core_width um is too narrow for the SRAM columns" }
-set gap [expr {$spare / 3}]
-set column_x [list [expr {$core_x0 + $gap}] [expr {$core_x0 + 2 * $gap + $lane_sram_width}]]
-set vector_x [expr {$core_x1 - $east_column - $vector_sram_width}]
+set column_x [list [expr {$core_x0 + $west_gap}] [expr {$core_x0 + $west_gap + $lane_sram_width + $lane_gap}]]
+set vector_x [expr {[lindex $column_x 1] + $lane_sram_width + $vector_gap}]
+set east_width [expr {$core_x1 - $vector_x - $vector_sram_width}]
+if {$east_width < $east_column} { error "floorplan: east column of $east_width um is under $east_column um" }
 
 # Rows: banks against the north and south edges, gather copies across each lane channel
 set north_bank_y [snap_row [expr {$core_y1 - $sram_height}] down]
@@ -192,8 +191,8 @@ set report [open $results/2_1_floorplan.rpt w]
 puts $report "standard cells: $cell_count, [format %.1f $cell_area] um2"
 puts $report "macros: [dict size $srams], [format %.1f $macro_area] um2"
 puts $report "core: [format %.2f $core_width] x [format %.2f $core_height] um, die: [format %.2f $die_width] x [format %.2f $die_height] um"
-puts $report "utilization: [format %.2f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]] %"
-puts $report "lane gap: [format %.2f $gap] um, middle band: [format %.2f $middle_band] um"
+puts $report "utilization: [format %.2f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]] %, routed block planned at [format %.1f [expr {100 * $utilization}]] %"
+puts $report "gaps: [format %.2f $west_gap], [format %.2f $lane_gap], [format %.2f $vector_gap] um, east column: [format %.2f $east_width] um, middle band: [format %.2f $middle_band] um"
 foreach name [dict keys $planned] {
     set inst [$block findInst $name]
     set box [$inst getBBox]

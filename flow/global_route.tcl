@@ -37,8 +37,8 @@ connect_supplies
 detailed_placement
 check_placement
 
-# Route on Metal2 to Metal5
-set_routing_layers -signal $signal_layers
+# Route on Metal2 to Metal5, with the clock trunks on Metal4 and Metal5
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 
 global_route -congestion_report_file $results/5_1_congestion.rpt -congestion_iterations 100 -verbose

@@ -21,12 +21,22 @@ set dont_use_cells {sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* 
 
 # Floorplan
 set site CoreSite
-set utilization 0.53
+# The core is sized for the routed block. Scan flops, clock trees and repair grew the standard-cell area
+# from 653,982 um2 in synthesis to 838,888 um2 routed (runs 001 and 006), and the ECO may add up to one
+# point, so the base aims at 52.5% of the routed block.
+set utilization 0.525
+set routed_cell_growth 1.283
 set aspect_ratio 0.5
 set core_margin_x 9.6
 set core_margin_y 7.56
+# Gaps west of lane 0, between the lane columns and east of lane 1. Run 006's only congested gcells lay
+# in the 100 um gap between lane 1 and the vector stores, where the lanes' sums and the p broadcast meet
+# the vector unit, so that gap is the widest; the east column takes the rest.
+set west_gap 100.0
+set lane_gap 120.0
+set vector_gap 200.0
 set east_column 150.0
-set lane_channel 150.0
+set lane_channel 165.0
 set macro_halo 20.0
 set middle_band_min 120.0
 
@@ -70,12 +80,12 @@ set port_buffer sg13g2_buf_4
 # Clock tree
 set cts_cluster_size 8
 set cts_buffer_distance 400.0
-set cts_max_skew 0.35
+set cts_max_skew 0.25
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set clock_buffer sg13g2_buf_8
-set sram_clock_lead 0.3
-set sram_clock_buffer_delay 0.15
+# Trunks above the cells' and SRAMs' own metal, where a micron has a third of Metal2's resistance
+set clock_trunk_layers Metal4-Metal5
 
 # Timing repair
 set setup_margin 0.05
