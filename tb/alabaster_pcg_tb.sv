@@ -2148,6 +2148,9 @@ module alabaster_pcg_tb;
     late_behind_discard(1200);
     bus_check(STATUS_ADDRESS, 32'h004, 32'h1FF, "STATUS after a late step behind a discarded packet");
     bus_check(STEP_INFO_ADDRESS, 32'h0003_0200, 32'hFFFF_030F, "STEP_INFO after the late step");
+
+    // ENABLE and STATUS writes swept across a strobe and a status set
+    register_races();
     finish_run();
   endtask
 
@@ -2169,6 +2172,230 @@ module alabaster_pcg_tb;
     logic [31:0] data;
     bus_read(address, data);
     check_word(what, data, expected);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // register writes in the cycle of a strobe or of a status set
+  //
+  // Every access below starts at an hclk edge RACE_PHASE_NS after a clk_core
+  // edge, so that it reaches the core registers the same number of cycles
+  // after that edge. At 0.5 ns this edge and the next six hclk edges stay at
+  // least 0.4 ns clear of a clk_core edge. The strobe is moved one clk_core
+  // cycle at a time against the access. A STATUS read at each position finds
+  // the cycle of the event: the first position whose read no longer sees it
+  // is the one where the access and the event share a cycle.
+
+  localparam real RACE_PHASE_NS  = 0.5;
+  localparam int  RACE_POSITIONS = 24;
+  localparam int  RACE_FIRST_BEAT = 64;
+
+  int race_discards = 0;
+  int race_steps = 0;
+
+  task automatic align_to_core();
+    real offset;
+    do begin
+      @(posedge hclk);
+      offset = $realtime - core_edge_time;
+    end while (offset < RACE_PHASE_NS - 0.1 || offset > RACE_PHASE_NS + 0.1);
+  endtask
+
+  // a late step without a packet: it streams the stored solution at F
+  function automatic int late_record(input longint strobe, input int position);
+    int r;
+    r = new_record();
+    rec_case_step[r] = position;
+    rec_strobe_edge[r] = strobe;
+    rec_first_beat[r] = RACE_FIRST_BEAT;
+    rec_started[r] = 1'b1;
+    rec_output[r] = 1'b1;
+    rec_flags[r] = 8'h86;
+    for (int k = 0; k < output_beats; k++) rec_expect[r][k] = {solution_word(2 * k + 1), solution_word(2 * k)};
+    return r;
+  endfunction
+
+  // the first position whose read no longer sees the event, or -1
+  function automatic int same_cycle_position(input bit seen [RACE_POSITIONS], input string what);
+    int position;
+    position = -1;
+    for (int d = 2; d <= RACE_POSITIONS; d++)
+      if (seen[d - 2] && !seen[d - 1]) begin
+        if (position >= 0) fail($sformatf("%s: the read sees the event again after position %0d", what, position));
+        position = d;
+      end
+    if (position < 0)
+      fail($sformatf("%s: no position puts the access in the cycle of the event (first read %b, last %b)", what,
+                     seen[0], seen[RACE_POSITIONS - 1]));
+    return position;
+  endfunction
+
+  function automatic string bits_text(input bit seen [RACE_POSITIONS]);
+    string text;
+    text = "";
+    for (int d = 0; d < RACE_POSITIONS; d++) text = {text, seen[d] ? "1" : "0"};
+    return text;
+  endfunction
+
+  // the solution that late steps stream, and the settings of the sweeps
+  task automatic race_setup();
+    bus_write(CTRL_ADDRESS, 32'h0);
+    for (int w = 0; w < output_beats; w++) begin
+      burst_add(1'b1, STORE_A_BASE + 16'(8 * w), solution_word(2 * w));
+      burst_add(1'b1, STORE_A_BASE + 16'(8 * w + 4), solution_word(2 * w + 1));
+    end
+    bus_burst("stored solution for the sweeps");
+    bus_write(FIRST_BEAT_ADDRESS, 32'(RACE_FIRST_BEAT));
+    current_first_beat = RACE_FIRST_BEAT;
+    bus_write(CTRL_ADDRESS, CTRL_LOAD_DONE);
+    bus_write(STATUS_ADDRESS, STICKY_BITS);
+  endtask
+
+  // ENABLE written in the strobe's cycle: the strobe sees the old value
+  task automatic enable_race();
+    bit busy_seen [RACE_POSITIONS];
+    logic [31:0] data;
+    int same_cycle;
+    int accepted;
+    int hits;
+
+    // find the strobe's cycle with the solver enabled
+    bus_write(CTRL_ADDRESS, CTRL_ENABLE);
+    for (int d = 1; d <= RACE_POSITIONS; d++) begin
+      longint base;
+      int r;
+      align_to_core();
+      base = core_edge;
+      r = late_record(base + d, d);
+      plan_strobe(base + d, 1);
+      bus_read(STATUS_ADDRESS, data);
+      busy_seen[d - 1] = data[BUSY];
+      race_steps++;
+      race_discards++;
+      wait (rec_done[r]);
+    end
+    same_cycle = same_cycle_position(busy_seen, "ENABLE sweep");
+    progress($sformatf("ENABLE sweep: BUSY seen by the read %s", bits_text(busy_seen)));
+    if (same_cycle < 0) return;
+
+    // write ENABLE at each position; it starts only a strobe after its cycle
+    bus_write(CTRL_ADDRESS, 32'h0);
+    accepted = 0;
+    hits = 0;
+    for (int d = 1; d <= RACE_POSITIONS; d++) begin
+      longint base;
+      int r;
+      bit starts;
+      starts = d > same_cycle;
+      align_to_core();
+      base = core_edge;
+      if (starts) r = late_record(base + d, d);
+      plan_strobe(base + d, 1);
+      bus_write(CTRL_ADDRESS, CTRL_ENABLE);
+      if (starts) wait (rec_done[r]);
+      else wait_core_then_bus(base + d + RACE_FIRST_BEAT + 8);
+      bus_read(STEP_INFO_ADDRESS, data);
+      if (data[31:16] !== 16'(race_steps)) accepted++;
+      if (starts) race_steps++;
+      race_discards++;
+      if (data[31:16] !== 16'(race_steps)) begin
+        fail($sformatf("ENABLE sweep position %0d: STEP_INFO counts %0d steps, expected %0d (strobe %s)", d,
+                       data[31:16], 16'(race_steps), d == same_cycle ? "in the write's cycle must see the old ENABLE" :
+                       starts ? "after the write must start a step" : "before the write must start nothing"));
+        race_steps = int'(data[31:16]);
+      end
+      if (d == same_cycle) hits++;
+      bus_write(CTRL_ADDRESS, 32'h0);
+    end
+    progress($sformatf("probe: ENABLE write in the strobe's cycle at position %0d of %0d, run %0d time(s); %0d strobes started a step",
+                       same_cycle, RACE_POSITIONS, hits, accepted));
+    if (hits == 0) fail("ENABLE sweep: the write never met the strobe in one cycle");
+  endtask
+
+  // STROBE_REFUSED cleared in the cycle that sets it: the bit stays set
+  task automatic clear_race();
+    bit set_seen [RACE_POSITIONS];
+    logic [31:0] data;
+    int same_cycle;
+    int kept;
+    int hits;
+
+    bus_write(CTRL_ADDRESS, CTRL_ENABLE);
+    for (int pass = 0; pass < 2; pass++) begin
+      kept = 0;
+      hits = 0;
+      for (int d = 1; d <= RACE_POSITIONS; d++) begin
+        longint base;
+        int r;
+        align_to_core();
+        base = core_edge;
+        r = late_record(base + 2, d);
+        plan_strobe(base + 2, 1);
+        plan_strobe(base + 3 + d, 1);
+        if (pass == 0) bus_read(STATUS_ADDRESS, data);
+        else bus_write(STATUS_ADDRESS, 32'h1 << STROBE_REFUSED);
+        if (pass == 0) set_seen[d - 1] = data[STROBE_REFUSED];
+        race_steps++;
+        race_discards += 2;
+        wait (rec_done[r]);
+        @(posedge hclk);
+        bus_read(STATUS_ADDRESS, data);
+        if (pass == 1) begin
+          bit stays;
+          stays = d >= same_cycle;
+          if (data[STROBE_REFUSED] !== stays)
+            fail($sformatf("STATUS clear sweep position %0d: STROBE_REFUSED %b after a clear %s", d,
+                           data[STROBE_REFUSED], d == same_cycle ? "in the cycle of its set, expected 1" :
+                           stays ? "before its set, expected 1" : "after its set, expected 0"));
+          if (data[STROBE_REFUSED] === 1'b1) kept++;
+          if (d == same_cycle) hits++;
+        end else if (data[STROBE_REFUSED] !== 1'b1) begin
+          fail($sformatf("STATUS clear sweep position %0d: STROBE_REFUSED not set by a strobe in a step", d));
+        end
+        bus_write(STATUS_ADDRESS, STICKY_BITS);
+      end
+      if (pass == 0) begin
+        same_cycle = same_cycle_position(set_seen, "STATUS clear sweep");
+        progress($sformatf("STATUS clear sweep: STROBE_REFUSED seen by the read %s", bits_text(set_seen)));
+        if (same_cycle < 0) return;
+      end
+    end
+    progress($sformatf("probe: STROBE_REFUSED cleared in the cycle of its set at position %0d of %0d, run %0d time(s); the bit stayed set at %0d positions",
+                       same_cycle, RACE_POSITIONS, hits, kept));
+    if (hits == 0) fail("STATUS clear sweep: the clear never met the set in one cycle");
+  endtask
+
+  // every refused strobe and every late step without a packet drops one packet
+  task automatic drain_discards(input int count);
+    logic [31:0] data;
+    longint deadline;
+    int r;
+    r = new_record();
+    rec_beats[r] = 65;
+    rec_tlast_beat[r] = 64;
+    for (int b = 0; b < 72; b++) rec_packet[r][b] = {random_next(), random_next()};
+    for (int n = 0; n < count; n++) begin
+      queue_packet(r, core_edge + 4);
+      if (n >= count - 2) begin
+        deadline = core_edge + 100 * count;
+        while (!packets_drained() && core_edge < deadline) @(posedge clk_core);
+        @(posedge hclk);
+        bus_read(STATUS_ADDRESS, data);
+        if (data[DISCARD_PENDING] !== (n == count - 2))
+          fail($sformatf("DISCARD_PENDING %b after %0d of %0d dropped packets", data[DISCARD_PENDING], n + 1, count));
+      end
+    end
+    progress($sformatf("%0d packets dropped for the sweeps' discards", count));
+  endtask
+
+  task automatic register_races();
+    logic [31:0] data;
+    bus_read(STEP_INFO_ADDRESS, data);
+    race_steps = int'(data[31:16]);
+    race_discards = 0;
+    race_setup();
+    enable_race();
+    clear_race();
+    drain_discards(race_discards);
   endtask
 
   // ---------------------------------------------------------------------------
