@@ -262,8 +262,8 @@ def plan_cases(text, base):
     return good, [
         ("good", None, lambda eco: None),
         ("sram_moved", "sram", lambda eco: edit(eco, "COMPONENTS", srams[0], lambda s: shift(s, 10 * SITE, 0))),
-        ("sram_turned", "sram", lambda eco: edit(eco, "COMPONENTS", srams[0],
-                                                 lambda s: s.rstrip(" ;").rsplit(" ", 1)[0] + f" {turned.get(sram_orient, 'N')} ;")),
+        ("sram_turned", "sram", lambda eco: edit(eco, "COMPONENTS", srams[0], lambda s: PLACE.sub(
+            lambda m: f"+ {m.group(1)} ( {m.group(2)} {m.group(3)} ) {turned.get(sram_orient, 'N')}", s, count=1))),
         ("sram_missing", "sram", sram_missing),
         ("grid_wire_moved", "grid", grid_wire),
         ("grid_via_removed", "grid", grid_via),
