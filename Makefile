@@ -257,20 +257,85 @@ own-checks:
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Hand-off views of the base revision: LEF, Liberty by corner, netlist, SPEF, SDC, GDS and pin order
-HANDOFF_DIR := build/handoff
+# Hand-off views of each revision, from its final files and sign-off folder. make handoff builds both;
+# make handoff-base or handoff-eco builds one, and HANDOFF_FINAL and HANDOFF_SIGNOFF can point it elsewhere.
+REVISION ?= base
+HANDOFF_DIR ?= build/handoff
+HANDOFF_OUT := $(HANDOFF_DIR)/$(REVISION)
+HANDOFF_THREADS := 4
+ifeq ($(REVISION),base)
+HANDOFF_FINAL ?= $(FLOW_DIR)
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
+else ifeq ($(REVISION),eco)
+HANDOFF_FINAL ?= build/eco
+HANDOFF_SIGNOFF ?= build/signoff/alabaster_pcg_eco
+else
+$(error REVISION is base or eco, not $(REVISION))
+endif
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+handoff_spef_slow := slow_1p08V_125C
+handoff_spef_typ := typ_1p20V_25C
+handoff_spef_fast := fast_1p32V_m40C
+HANDOFF_VIEWS := $(foreach suffix,odb def gds lef v pins,$(HANDOFF_OUT)/alabaster_pcg.$(suffix)) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/alabaster_pcg_$(corner).lib $(HANDOFF_OUT)/alabaster_pcg_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/alabaster_pcg_$(mode).sdc)
+# The views take the final files by their absolute paths, which no flow rule names, so that a hand-off never
+# reruns the flow: make gds builds the base revision's final files and the ECO's own rules the ECO's.
+HANDOFF_FROM := $(abspath $(HANDOFF_FINAL))
+HANDOFF_SOURCES := $(HANDOFF_FROM)/6_final.def $(HANDOFF_FROM)/6_final.odb flow/handoff.tcl $(LAYOUT_COMMON)
+handoff_session = HANDOFF_FINAL=$(HANDOFF_FINAL) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+    HANDOFF_VIEW=$(1) $(2) $(call run_pnr,flow/handoff.tcl)
 
-handoff: gds
-	mkdir -p $(HANDOFF_DIR)
-	for corner in slow typ fast; do \
-	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner $(call run_pnr,flow/handoff.tcl) > $(HANDOFF_DIR)/$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
-	done
-	python3 flow/pin_order.py $(FLOW_DIR)/6_final.def $(HANDOFF_DIR)/alabaster_pcg.pins
-	cp $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.def $(HANDOFF_DIR)/
-	cp constraints/*.sdc $(HANDOFF_DIR)/
-	cp $(SIGNOFF_OUT)/parasitics/*.spef $(HANDOFF_DIR)/
-	ls -l $(HANDOFF_DIR)
+.PHONY: handoff-base handoff-eco handoff-views
+
+handoff: handoff-base handoff-eco
+
+handoff-base handoff-eco: handoff-%:
+	$(MAKE) --no-print-directory handoff-views REVISION=$*
+
+# Check every view, then list them with their sources
+handoff-views: $(HANDOFF_VIEWS)
+	python3 checks/handoff_views.py $(HANDOFF_OUT) --revision $(REVISION) --router "$(run_pnr)"
+	python3 flow/handoff_list.py $(HANDOFF_OUT) --final $(HANDOFF_FINAL) > $(HANDOFF_OUT)/views.txt
+	@cat $(HANDOFF_OUT)/views.txt
+
+# Copy the routed database, DEF and GDS
+$(addprefix $(HANDOFF_OUT)/alabaster_pcg.,def odb gds): $(HANDOFF_OUT)/alabaster_pcg.%: $(HANDOFF_FROM)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# LEF abstract and the netlist without fill
+$(HANDOFF_OUT)/alabaster_pcg.lef $(HANDOFF_OUT)/alabaster_pcg.v &: $(HANDOFF_SOURCES)
+	@mkdir -p $(HANDOFF_OUT)/work
+	$(call logged,$(call handoff_session,abstract),$(HANDOFF_OUT)/work/abstract.log)
+
+# Constraints of each mode written flat, with the models' copy beside them
+$(HANDOFF_OUT)/alabaster_pcg_%.sdc $(HANDOFF_OUT)/work/alabaster_pcg_%_model.sdc: $(HANDOFF_SOURCES) $(SDC_FILES)
+	@mkdir -p $(HANDOFF_OUT)/work
+	$(call logged,$(call handoff_session,constraints,HANDOFF_MODE=$* HANDOFF_STREAM_BUDGET=$(REVISION)),$(HANDOFF_OUT)/work/$*.log)
+
+# Parasitics and Liberty model of each corner, in a session of its own. Sign-off's parasitics serve only where
+# its report names the digest of this revision's final DEF; otherwise the router extracts them.
+$(HANDOFF_OUT)/alabaster_pcg_%.lib $(HANDOFF_OUT)/alabaster_pcg_%.spef: $(HANDOFF_SOURCES) $(HANDOFF_OUT)/work/alabaster_pcg_func_model.sdc \
+    $(wildcard $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_SIGNOFF)/parasitics/*.spef)
+	rm -f $(HANDOFF_OUT)/alabaster_pcg_$*.spef
+	if grep -qs $$(sha256sum < $(HANDOFF_FROM)/6_final.def | cut -c1-64) $(HANDOFF_SIGNOFF)/report.json \
+	    && cp $(HANDOFF_SIGNOFF)/parasitics/$(handoff_spef_$*).spef $(HANDOFF_OUT)/alabaster_pcg_$*.spef 2>/dev/null; then \
+	  parasitics=signoff; echo "copied from sign-off, $(HANDOFF_SIGNOFF)/parasitics/$(handoff_spef_$*).spef"; \
+	else \
+	  parasitics=extract; echo "extracted by the router from $(HANDOFF_FINAL)/6_final.odb"; \
+	fi > $(HANDOFF_OUT)/work/alabaster_pcg_$*.parasitics; \
+	$(call logged,$(call handoff_session,model,HANDOFF_CORNER=$* HANDOFF_PARASITICS=$$parasitics),$(HANDOFF_OUT)/work/$*.log)
+	@echo "$* parasitics: $$(cat $(HANDOFF_OUT)/work/alabaster_pcg_$*.parasitics)"
+
+# Pin order by edge
+$(HANDOFF_OUT)/alabaster_pcg.pins: $(HANDOFF_FROM)/6_final.def flow/pin_order.py
+	@mkdir -p $(@D)
+	python3 flow/pin_order.py $< $@
+
+$(HANDOFF_FROM)/6_final.%:
+	@echo "handoff: $@ is missing, so the $(REVISION) revision is not built"; exit 1
 
 # ECO revision
 include eco/eco.mk
