@@ -5,17 +5,194 @@ These notes are for the chip's top level. The block is ``alabaster_pcg``,
 hardened flat in IHP SG13G2 with three product lanes and eight SRAMs. Its
 ports, registers and reset rules are in *Alabaster-PCG interface*.
 
+Revisions
+---------
+
+The block is delivered in two revisions. They share the RTL, the clock tree,
+the SRAM placement, the power grid and every pin except those of the output
+stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Output stream pins (``m_axis_*``)
+     - Stream budgets, west and east
+     - Final files
+   * - base
+     - middle of the east edge
+     - 2.9 ns and 3.3 ns
+     - ``build/flow/6_final.*`` (``make gds``)
+   * - ECO
+     - northern third of the east edge
+     - 3.65 ns and 4.0 ns
+     - ``build/eco/6_final.*`` (``make eco-gds``)
+
+Take the base revision. It ships on today's pins, and it stays the one to use
+while the top-level revision that moves the DAC interface block awaits
+approval. The ECO revision serves that moved floorplan, in which both stream
+routes at the top are longer: its output pins face the DAC interface block's
+new place, and its ports meet the larger input and output delays that the
+longer routes leave.
+
 Views
 -----
 
-``make handoff`` builds the hand-off views of the base revision into
-``build/handoff/`` from a clean checkout: the routed DEF, GDS, LEF abstract,
-Liberty models at the slow, typical and fast corners (each written in a
-session of its own), the netlist, the SPEF of each corner from the sign-off
-extraction, the SDC of each mode, and the pin order by edge
-(``alabaster_pcg.pins``). The ECO revision, which moves the output stream's
-pins to the northern third of the east edge, is not built yet. Whether the
-views of a given commit are signed off is in the README.
+``make handoff`` writes the views of both revisions, ``make handoff-base`` or
+``make handoff-eco`` those of one, into ``build/handoff/base/`` and
+``build/handoff/eco/``. They are made from the revision's final files as they
+are, and never rerun the flow. When those files are missing, the target stops
+and names them. Every view is then checked as the top level reads it (see
+*Project checks*, section *Hand-off views*), and ``views.txt`` lists each file
+with its size, digest and source, and the clock latency of each model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+   * - ``alabaster_pcg.odb``
+     - routed database, which only the router reads
+   * - ``alabaster_pcg.def``
+     - routed DEF
+   * - ``alabaster_pcg.gds``
+     - GDS, with the kit's cell and SRAM layouts merged in
+   * - ``alabaster_pcg.lef``
+     - LEF abstract
+   * - ``alabaster_pcg.v``
+     - netlist, without the fill cells
+   * - ``alabaster_pcg_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Liberty model of each corner
+   * - ``alabaster_pcg_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics of each corner
+   * - ``alabaster_pcg_func.sdc``, ``alabaster_pcg_shift.sdc``
+     - constraints of each mode
+   * - ``alabaster_pcg.pins``
+     - pin order
+
+The abstract has a pin for every port, on Metal3 at the west and east edges
+and on Metal4 at the south edge, VDD and VSS as TopMetal1 stripes, and
+obstructions on Metal1 to TopMetal1 over the block's own shapes. Route over
+the block on TopMetal2 only.
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - Corner
+     - Cell library
+     - SRAM library
+     - Sign-off parasitics
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - ``slow_1p08V_125C.spef``
+   * - typ
+     - ``sg13g2_stdcell_typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - ``typ_1p20V_25C.spef``
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - ``fast_1p32V_m40C.spef``
+
+Liberty models
+--------------
+
+Each model is one cell, ``alabaster_pcg``, in a library named
+``alabaster_pcg_slow``, ``_typ`` or ``_fast``. The router writes it with
+``write_timing_model`` in a session of its own, with only that corner's cell
+and SRAM libraries loaded, because a session with several corners gives the
+fast model the slow corner's delays. The session reads the routed database, the
+corner's parasitics below and the functional constraints written for the
+hand-off, with one change: the clock ports have no driving cell, so that no
+arc carries the delay of a driver. Your top level adds its own.
+
+The models carry the block's clock latency. ``clk_core`` and ``hclk`` each
+have a ``min_clock_tree_path`` and a ``max_clock_tree_path`` table, the early
+and late delay from the port to the block's registers and SRAMs by the input
+transition at the port. Every setup, hold and clock-to-output arc counts from
+the clock port, so it includes this delay. Do not add the block's insertion
+delay again, and balance the top's clock at the block's clock pins with this
+latency in view. The base layout gave these figures on the router's own
+extraction, for a rising edge at zero input transition. Each revision's
+``views.txt`` gives the figures of its own models.
+
+.. list-table:: Clock tree delay of the base revision's models (ns)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` early
+     - ``clk_core`` late
+     - ``hclk`` early
+     - ``hclk`` late
+   * - slow
+     - 1.234
+     - 1.506
+     - 0.660
+     - 0.703
+   * - typ
+     - 0.794
+     - 0.977
+     - 0.421
+     - 0.456
+   * - fast
+     - 0.543
+     - 0.673
+     - 0.292
+     - 0.313
+
+Parasitics
+----------
+
+Each corner's SPEF is copied from the revision's sign-off folder
+(``build/signoff/alabaster_pcg/parasitics/`` for the base revision and
+``build/signoff/alabaster_pcg_eco/parasitics/`` for the ECO) when that
+sign-off's report names the digest of the revision's final DEF. Sign-off
+scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the
+fast corner. Otherwise the router extracts the parasitics from the routed
+database with the flow's rules, which have a single nominal set, so the three
+files are alike. ``views.txt`` says which of the two each file is, and the
+models are timed on the same files.
+
+Constraints
+-----------
+
+``alabaster_pcg_func.sdc`` and ``alabaster_pcg_shift.sdc`` are the project's
+constraints of each mode, read by the router on the routed layout with the
+clocks propagated at all three corners and written out flat with
+``write_sdc``. They hold no variables and source no file, and they load alone
+on the netlist at any corner, because their driving cells name no library. The
+ECO revision's are read with its own stream budgets. The port budgets count
+from the mean clock arrival at the block's registers, so each port delay names
+as ``-reference_pin`` the register clock pin nearest that mean at every corner.
+
+Pin order
+---------
+
+``alabaster_pcg.pins`` lists every signal port exactly once, edge by edge. A
+line that starts with ``#`` is a comment. Every other line has six fields
+separated by spaces, for example
+``east 0 Metal3 2259.480 568.680 m_axis_tdata[0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - edge
+     - ``west``, ``east``, ``south`` or ``north``, the die edge nearest the pin
+   * - order
+     - place along the edge from 0, south to north on the west and east
+       edges, west to east on the south and north edges
+   * - layer
+     - metal layer of the pin
+   * - x, y
+     - centre of the pin shape in um from the die's lower-left corner
+   * - pin
+     - port name, one bit a line
+
+The supplies are not listed, since they are TopMetal1 stripes over the whole
+block (see the LEF abstract).
 
 Placement at the top
 --------------------
@@ -47,7 +224,7 @@ Clocks and resets
 ``clk_core`` runs at 137 MHz (7.299 ns) and ``hclk`` at 80 MHz (12.5 ns); they
 are asynchronous. The block's stream and AHB budgets count from the mean clock
 arrival at the block's registers, so the top must balance its own clock to
-that mean, which the block's Liberty model gives as the clock pin's latency.
+that mean, which the block's Liberty models give as the clock pins' latency.
 Each reset must be held low for at least four hclk cycles with both clocks
 running.
 
