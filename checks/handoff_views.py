@@ -353,14 +353,14 @@ def check_constraints(folder, revision, router, work, faults, cache):
         path = folder / f"alabaster_pcg_{mode}.sdc"
         text = path.read_text()
 
-        # Stand alone: no sourced file, variable or helper, and no library that one corner lacks
+        # Stand alone: no sourced file, variable or procedure, and no library that one corner lacks
         for number, line in enumerate(text.splitlines(), 1):
             # Names in braces may hold a dollar sign, as the synthesized registers' names do
             bare = re.sub(r"\{[^{}]*\}", "", line)
             if re.match(r"\s*(source|set|proc|namespace|package)\s", line) or "$" in bare or "[expr" in bare:
                 faults.add(view, f"line {number} needs more than itself: {line.strip()[:80]}")
             if re.search(r"-library\b|at_mean_arrival|mean_clock_arrival", line):
-                faults.add(view, f"line {number} names a library or a helper: {line.strip()[:80]}")
+                faults.add(view, f"line {number} names a library or a clock arrival procedure: {line.strip()[:80]}")
         for clock in CLOCKS:
             if not re.search(rf"^create_clock .*\[get_ports \{{{re.escape(clock)}\}}\]", text, re.M):
                 faults.add(view, f"no clock on {clock}")
@@ -540,7 +540,7 @@ def self_test_cases():
         ("lib_mixed_corners", "alabaster_pcg_fast.lib", None, "does not fall from slow to typ to fast"),
         ("sdc_sourced", "alabaster_pcg_func.sdc", sourced, "needs more than itself"),
         ("sdc_variable", "alabaster_pcg_shift.sdc", variable, "needs more than itself"),
-        ("sdc_library", "alabaster_pcg_func.sdc", library, "names a library or a helper"),
+        ("sdc_library", "alabaster_pcg_func.sdc", library, "names a library or a clock arrival procedure"),
         ("sdc_open_output", "alabaster_pcg_func.sdc", open_output, "that the project's constraints don't leave: m_axis_tvalid"),
         ("sdc_other_budget", "alabaster_pcg_shift.sdc", other_budget, "stream ports without the"),
         ("pins_duplicate", "alabaster_pcg.pins", duplicate, "listed more than once"),
