@@ -269,8 +269,6 @@ HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 else ifeq ($(REVISION),eco)
 HANDOFF_FINAL ?= build/eco
 HANDOFF_SIGNOFF ?= build/signoff/alabaster_pcg_eco
-else
-$(error REVISION is base or eco, not $(REVISION))
 endif
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
