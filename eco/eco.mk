@@ -1,0 +1,67 @@
+# ECO revision: the output stream's pins in the northern third of the east edge
+
+ECO_DIR := build/eco
+ECO_SIGNOFF_OUT := build/signoff/alabaster_pcg_eco
+
+.PHONY: eco eco-gds eco-signoff eco-own-checks eco-equivalence
+
+eco: $(ECO_DIR)/6_final.def
+eco-gds: $(ECO_DIR)/6_final.gds
+eco-equivalence: $(ECO_DIR)/equivalence.pass
+
+# Copy of the base revision's final views, which the ECO reads and never writes
+$(ECO_DIR)/base.stamp: $(FLOW_DIR)/6_final.def FORCE
+	$(call stamp)
+
+$(ECO_DIR)/base/6_final.odb: $(ECO_DIR)/base.stamp
+	rm -rf $(ECO_DIR)/base
+	mkdir -p $(ECO_DIR)/base
+	cp $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(ECO_DIR)/base/
+
+# Pins and port buffers moved, repair, incremental routing, fill and the final views
+$(ECO_DIR)/6_final.stamp: $(ECO_DIR)/base/6_final.odb eco/eco.tcl eco/eco_procs.tcl $(LAYOUT_COMMON) $(SDC_FILES) \
+    $(LEFS) $(SLOW_LIBS) $(FAST_LIBS) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(ECO_DIR)/6_final.def: $(ECO_DIR)/6_final.stamp
+	$(call logged,ECO_DIR=$(ECO_DIR) $(call run_pnr,eco/eco.tcl),$(ECO_DIR)/6_final.log)
+	@tail -8 $(ECO_DIR)/6_eco_final.rpt
+	@cat $(ECO_DIR)/6_final.summary
+
+# GDS from the ECO's final DEF, as for the base revision
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def flow/gds.py $(LEFS) $(CELL_GDS)
+	$(call logged,$(PYTHON_EXE) flow/gds.py --def $< --top $(DESIGN_TOP) --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	    --map $(PLATFORM_DIR)/sg13g2.map $(foreach lef,$(LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
+	    --allow-empty '$(EMPTY_CELLS)' --out $@,$(ECO_DIR)/6_final.gds.log)
+	@tail -1 $(ECO_DIR)/6_final.gds.log
+
+# Equivalence of the ECO netlist with the frozen RTL, with the base synthesis's stages as hints
+ECO_EQUIV_DIR = $(realpath $(ECO_DIR))/equivalence
+
+$(ECO_DIR)/equivalence.stamp: $(ECO_DIR)/6_final.def $(RTL_FILES) tools/tools.mk tools/equiv_job.py tools/remove_ports.py FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(ECO_DIR)/equivalence.pass: $(ECO_DIR)/equivalence.stamp
+	rm -f $@
+	$(call run_equiv,$(ECO_EQUIV_DIR),$(ECO_DIR)/6_final.v,$(FLOW_DIR)/stages)
+	cp $(ECO_EQUIV_DIR)/$(EQUIV_LOG) $@
+
+# The ECO's sign-off, then its own checks
+eco-signoff: eco-gds
+	signoff run signoff/alabaster_pcg_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT)
+	$(MAKE) eco-own-checks
+
+# Frozen parts and step latency against the base, then the base's checks that apply to a routed layout
+eco-own-checks:
+	@failed=0; passed=0; \
+	for check in "python3 checks/eco_frozen.py --self-test" \
+	    "python3 checks/eco_frozen.py --base $(FLOW_DIR)/6_final.def --eco $(ECO_DIR)/6_final.def" \
+	    "python3 checks/eco_latency.py --base $(FLOW_DIR)/6_final.v --eco $(ECO_DIR)/6_final.v" \
+	    "python3 checks/utilization.py --run eco $(ECO_DIR)/6_final.def" \
+	    "python3 checks/scan_shift.py $(ECO_DIR)/6_final.v" \
+	    "tools/xcheck.sh --netlist $(ECO_DIR)/6_final.v" \
+	    "env CLOCK_TREE_DEF=$(ECO_DIR)/6_final.def CLOCK_TREE_SPEF_SLOW=$(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef CLOCK_TREE_SPEF_FAST=$(ECO_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef openroad -no_init -exit checks/clock_tree.tcl"; do \
+	  echo "=== $$check"; \
+	  if $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== FAILED: $$check"; fi; \
+	done; \
+	echo "ECO own checks: $$passed passed, $$failed failed"; test $$failed -eq 0
