@@ -2188,6 +2188,7 @@ module alabaster_pcg_tb;
   localparam real RACE_PHASE_NS  = 0.5;
   localparam int  RACE_POSITIONS = 24;
   localparam int  RACE_FIRST_BEAT = 64;
+  localparam int  DISCARD_LIMIT = 255;
 
   int race_discards = 0;
   int race_steps = 0;
@@ -2384,18 +2385,29 @@ module alabaster_pcg_tb;
           fail($sformatf("DISCARD_PENDING %b after %0d of %0d dropped packets", data[DISCARD_PENDING], n + 1, count));
       end
     end
-    progress($sformatf("%0d packets dropped for the sweeps' discards", count));
+    progress($sformatf("%0d packets dropped, then DISCARD_PENDING fell", count));
   endtask
 
   task automatic register_races();
     logic [31:0] data;
+    longint base;
+    int extra;
     bus_read(STEP_INFO_ADDRESS, data);
     race_steps = int'(data[31:16]);
     race_discards = 0;
     race_setup();
     enable_race();
     clear_race();
-    drain_discards(race_discards);
+
+    // strobes while stopped take the discard count past its limit of 255
+    bus_write(CTRL_ADDRESS, 32'h0);
+    @(posedge hclk);
+    base = core_edge + 4;
+    extra = DISCARD_LIMIT + 5 - race_discards;
+    for (int n = 0; n < extra; n++) plan_strobe(base + 2 * n, 1);
+    wait_core_then_bus(base + 2 * extra + 2);
+    progress($sformatf("%0d discards from the sweeps and %0d strobes while stopped", race_discards, extra));
+    drain_discards(DISCARD_LIMIT);
   endtask
 
   // ---------------------------------------------------------------------------
