@@ -416,9 +416,13 @@ pass registers, the divider and the bus registers. SRAM clocks are not gated;
 their ``A_MEN`` pins serve that purpose.
 
 Clock-tree targets are an insertion delay of at most 3.0 ns (2.7 ns at three
-lanes) and a skew of at most 0.6 ns over every register and SRAM clock pin.
-The SRAM clock pins may be taken from an earlier branch of the tree within
-that skew. Port budgets count from the mean clock arrival at the core
+lanes) and a skew of at most 0.6 ns over every register and SRAM clock pin, on
+the sign-off extraction at the slow and fast corners. The skew is split
+between the registers, which may spread by about 0.4 ns, and an SRAM lead of
+at most what remains (about 0.15 ns). The SRAMs are sinks of the register
+tree with no branch of their own, so their lead is only what the tree gives
+them, and delay cells on the SRAM inputs take their hold of up to 1.05 ns at
+the slow corner. Port budgets count from the mean clock arrival at the core
 registers, so the stream-port registers must clock within 300 ps of that mean.
 
 Memories
