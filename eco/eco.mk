@@ -16,7 +16,8 @@ $(ECO_DIR)/base.stamp: $(FLOW_DIR)/6_final.def FORCE
 $(ECO_DIR)/base/6_final.odb: $(ECO_DIR)/base.stamp
 	rm -rf $(ECO_DIR)/base
 	mkdir -p $(ECO_DIR)/base
-	cp $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(ECO_DIR)/base/
+	cp $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/1_synth.v $(ECO_DIR)/base/
+	cp -r $(FLOW_DIR)/stages $(ECO_DIR)/base/stages
 
 # Pins and port buffers moved, repair, incremental routing, fill and the final views
 $(ECO_DIR)/6_final.stamp: $(ECO_DIR)/base/6_final.odb eco/eco.tcl eco/eco_procs.tcl $(LAYOUT_COMMON) $(SDC_FILES) \
@@ -43,7 +44,7 @@ $(ECO_DIR)/equivalence.stamp: $(ECO_DIR)/6_final.def $(RTL_FILES) tools/tools.mk
 
 $(ECO_DIR)/equivalence.pass: $(ECO_DIR)/equivalence.stamp
 	rm -f $@
-	$(call run_equiv,$(ECO_EQUIV_DIR),$(ECO_DIR)/6_final.v,$(FLOW_DIR)/stages)
+	$(call run_equiv,$(ECO_EQUIV_DIR),$(ECO_DIR)/6_final.v,$(ECO_DIR)/base/stages)
 	cp $(ECO_EQUIV_DIR)/$(EQUIV_LOG) $@
 
 # The ECO's sign-off, then its own checks

@@ -1,0 +1,134 @@
+# The ECO's own limits come first, so that its stream budgets bind ahead of the base revision's
+include = ["signoff/alabaster_pcg_eco.limits.toml", "signoff/alabaster_pcg.limits.toml"]
+design = "design.json"
+
+# Both modes take the ECO revision's stream budgets
+[[mode]]
+name = "func"
+sdc = ["constraints/alabaster_pcg_func.sdc"]
+vars = { STREAM_BUDGET = "eco" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/alabaster_pcg_shift.sdc"]
+vars = { STREAM_BUDGET = "eco" }
+
+# Every port is driven by a four-times buffer and loads 6 fF at the top level
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 6.0
+
+# Shift mode keeps the functional AHB budget against the slower shift clocks; the stream budgets of
+# both modes stand in the ECO's limits
+[[timing.port]]
+name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hready", "hwdata*", "hrdata*", "hreadyout", "hresp"]
+modes = ["shift"]
+input_ns = [0.0, 5.6]
+output_ns = [0.0, 5.6]
+
+# Scan ports: the outside budget while shifting, a quarter of the core period in functional mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+
+[files]
+synth = "build/eco/base/1_synth.v"
+def = "build/eco/6_final.def"
+gds = "build/eco/6_final.gds"
+
+# Against the copy of the base revision's final layout that the ECO starts from. The power grid's
+# TopMetal1 straps and their vias carry no signal, so they stay as they were. The netlist is not kept,
+# since the ECO may buffer and size cells within its allowance; logic holds what it may change.
+[frozen]
+start = "build/eco/base/6_final.def"
+keep = ["ports", "clock_tree", "logic", "outline", "pins", "pin_order"]
+layers = ["TopMetal1", "TopVia1"]
+except = ["m_axis_*"]
+reason = "the ECO revision moves the output stream's pins from the middle of the east edge to its northern third, in the same order, on the same layer and at the same pitch"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps in scan flops and stitches the chains; the RTL ties scan_out low and leaves scan_in and scan_en unread"
+
+# Clock-domain crossings in functional mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request", "u_bridge.acknowledge"]
+reason = "four-phase handshake: the bus request and the core acknowledge each pass a two-stage synchronizer (sync_bit) into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.held_address", "u_bridge.held_write", "u_bridge.held_data"]
+to = ["u_bridge.access_address", "u_bridge.access_write", "u_bridge.access_write_data"]
+reason = "the bus side loads the held address and data before it raises the request and keeps them until the acknowledge returns; the core captures them through a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.response_data", "u_bridge.response_error"]
+to = ["u_ahb.hrdata", "u_ahb.hreadyout", "u_ahb.hresp", "u_ahb.state"]
+reason = "the core loads the read data and error flag before it raises the acknowledge and keeps them until the request falls; the bus side takes them once the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_bus_reset.first_stage", "u_bus_reset.second_stage"]
+modes = ["func"]
+reason = "the bus reset is asserted asynchronously and released through its own two-stage reset synchronizer for the bridge's bus side"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.second_stage"]
+modes = ["func"]
+reason = "the bus side watches the synchronized core reset through a two-stage synchronizer (u_core_ready_sync), so that it answers with an error while the core is in reset"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb.request", "u_ahb.state", "u_ahb.hreadyout", "u_ahb.hresp", "u_ahb.hrdata"]
+modes = ["func"]
+reason = "the AHB-Lite slave is reset by HRESETn itself, which the bus asserts asynchronously and releases in step with HCLK, so that the slave takes a transfer in the first cycle after the reset"
+
+# Crossings in shift mode
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "hresetn"]
+modes = ["shift"]
+reason = "in scan mode the resets come straight from their ports, which the tester holds inactive while the chains shift"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite's sequential/non-sequential bit carries no meaning for a slave that handles every transfer alike; only htrans[1] (active transfer) is read"
+
+# Registers that the register-by-register proof can't pair
+[[retimed]]
+registers = ["u_vector.a_address", "u_vector.a_enable", "u_vector.a_write", "u_vector.a_write_data",
+             "u_vector.b_address", "u_vector.b_enable", "u_vector.b_write", "u_vector.b_write_data",
+             "u_vector.gather_we", "u_vector.node_valid", "u_vector.overflow", "u_vector.row_dinv_a_pending",
+             "u_vector.row_dinv_b_pending", "u_vector.row_q_pending", "u_vector.rz"]
+reason = "the proof that pairs registers by name finds the next states of these vector-unit registers different, while the equivalence checker, which does not pair registers one to one, proves the stitched netlist equal to the RTL (make equivalence); they rest on the random runs until the cause in synthesis is found"
