@@ -9,9 +9,11 @@ function checks, and the project's own checks in ``checks/``.
 RTL freeze
 ----------
 
-The RTL is frozen at commit df7a26f, the last commit that changes ``rtl/``.
-The routed timing, the sign-off runs, the bench and the review called for no
-later change. A later RTL change needs a reason from a report, a review or a
+The RTL was frozen at commit df7a26f. One change has been made since, for a
+failing test: commit 92e45ab makes the vector unit take its store-B operand as
+zero in a pass whose step is zero, because the four-state run of ``patch_max``
+streamed unknown values (see *Four-state runs*). Two-state results are the same
+as before. Any further RTL change needs a reason from a report, a review or a
 failing test, and a run record.
 
 Reference model
@@ -37,7 +39,8 @@ first-beat edge, the ``tlast`` edge of each packet where the case gives it,
 ``STEP_INFO``, ``STATUS`` and ``CYCLES``. Two checker modules hold the ports to
 the AHB-Lite and AXI4-Stream rules in every run. ``tb/run.sh`` runs the list in
 ``design.json`` in Verilator, and ``tools/bench_four_state.sh`` runs it in the
-team's four-state simulator.
+team's four-state simulator. The sign-off bench takes twelve runs at most, and
+all twelve are in use, so later checks are added to existing runs.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +73,9 @@ team's four-state simulator.
    * - ``reset_sweep`` (two hclk phases)
      - A core or bus reset in each cycle of an AHB transfer (R14)
    * - ``registers``
-     - Every register's reset value, fields, ERROR cases, AHB bursts
+     - Every register's reset value, fields, ERROR cases, AHB bursts; an
+       ``ENABLE`` write swept across a strobe and a ``STROBE_REFUSED`` clear
+       swept across its set (see below)
    * - ``late`` with a random start state
      - Random initial register values before reset
 
@@ -78,52 +83,159 @@ The workload run gives the figures that the specification's step goals read:
 three lanes, 608 cycles an iteration (limit 716), the first beat at 6,400
 cycles and the step at 6,463 cycles (limit 6,850).
 
+Writes that meet a hardware event
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface states two outcomes for a register write that lands in the
+clk_core cycle of a hardware event: a strobe sees the old ``ENABLE``, and a
+sticky bit cleared in the cycle that sets it stays set. The ``registers`` run
+places both. Every access of the two sweeps starts at an hclk edge 0.5 ns after
+a clk_core edge, so it reaches the core registers a fixed number of cycles
+later, and the strobe is moved one clk_core cycle at a time over 24 positions.
+A first pass reads ``STATUS`` at each position. The first position whose read
+no longer sees the event (``BUSY`` after the strobe, ``STROBE_REFUSED`` after
+the refused strobe) is the one where the access and the event share a cycle. A
+second pass writes at each position and checks the outcome: no step for a
+strobe at or before the write's cycle and a step for each later one, and
+``STROBE_REFUSED`` set after a clear at or before its set and cleared after a
+later one. The run prints the shared position as a probe line and fails if no
+position reaches it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Sweep
+     - Shared cycle
+     - Outcome over 24 positions
+   * - ``ENABLE`` write against a strobe
+     - position 7
+     - 17 strobes started a step; the strobe in the write's cycle did not
+   * - ``STROBE_REFUSED`` clear against its set
+     - position 3
+     - The bit stayed set at 22 positions, the shared one included
+
+The figures are the same in Verilator and in the four-state simulator. The
+refused strobes and late steps of the sweeps leave 144 discards, and 116
+strobes while stopped then take the count past its limit. The run sends 255
+packets and checks that ``DISCARD_PENDING`` is still set after 254 of them and
+falls with the last.
+Altered copies of the RTL, kept outside the project, were run to see these
+checks fail. A register block in which the clear wins over the set failed at
+position 3 of the clear sweep, one in which a strobe sees an ``ENABLE`` written
+in its own cycle failed at position 7 of the ``ENABLE`` sweep, and an input
+unit whose discard count wraps failed the drop check after 254 packets.
+
+Beat log
+~~~~~~~~
+
+With ``+beat_log`` the bench prints every accepted output beat on a line of its
+own behind the tag ``beat_log:``, so that two runs can be compared cycle by
+cycle, for example the RTL against a netlist.
+
+.. code-block:: none
+
+   beat_log: step 0 first_beat 31066
+   beat_log: step 0 beat 0 cycle 31066 data ffff83dcffffb755
+   ...
+   beat_log: step 0 end 31129
+
+``step`` counts output packets from 0, and ``cycle`` counts clk_core edges
+from the last release of ``rst_core_n``, on the bench's own edge counter. The
+bench writes no file, as the sign-off bench must not, so take the lines out of
+the run's output with ``sed -n 's/^beat_log: //p'``.
+The workload run gave the same 660 lines on the RTL and on the synthesized
+netlist in the four-state simulator.
+
 Coverage and mutants
 --------------------
 
 The sign-off command measures line and branch coverage over all runs and
-draws mutants of the RTL. At commit bbabcc1 (run in build/mutants/so) the runs reached 99.5% of lines
-and 98.1% of branches. The default draw caught 27 of 30 mutants and 19 of 20
-in control logic. A second draw (``--seed 2``) caught 25 of 30, one under the
-bar, and 18 of 20.
+draws mutants of the RTL. At commit d46cfcc the runs reached 99.5% of
+lines and 98.3% of branches. The default draw caught 27 of 30 mutants
+and 19 of 20 in control logic. A second draw (``--seed 2``) caught 25 of 30,
+one under the bar, and 18 of 20.
 
-Survivors of the default draw, each traced at the ports over all twelve runs:
+Each survivor of both draws was traced through the RTL and the runs. None
+changes what the ports show in a use that the interface allows, so none could
+be given a better test. A check of ``hrdata`` after a memory write would catch
+the first two rows, but it would fix a value that the interface leaves
+undefined. Assertions on the SRAM wrappers' ports do not help either, because
+the mutants are drawn in a netlist that carries no assertions.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 36 12 52
 
    * - Mutant
+     - Draw
      - Why no port shows it
    * - Store A's read enable high during writes
-     - The write becomes a write-through; every reader samples only in its
-       own read's data cycle, so only ``hrdata`` during a write's data phase
-       changes, which AHB-Lite leaves undefined
+     - default
+     - The write becomes a write-through. Every reader samples only in its
+       own read's data cycle, so only ``hrdata`` after a memory write
+       changes, which AHB-Lite leaves undefined for a write
+   * - Store B's read enable high during writes
+     - second
+     - As for store A
    * - The scalar unit takes ``rz`` in every cycle but the capture pulse
+     - default
      - ``rz`` is final six cycles before the pulse and held, so the same
        value is taken one cycle earlier
    * - Lane 2's patch entry register loads except at the slot read
+     - default
      - The entry stays on the bank's read data for two more cycles, so the
        register is reloaded with the same word before it is used
    * - Store B's pass accesses left out of its busy flag
-     - The fixed schedule never overlaps them with row writes
+     - default, control
+     - Pass reads fall on even cycles and ``q`` writes on odd ones, and the
+       passes that write store B (P0 and pass 2) never run beside a product
+   * - ``input_deadline`` in the sequencer without its reset
+     - second
+     - It is loaded from a reset register at every clk_core edge, and a core
+       reset spans several clk_core edges, so it is cleared before the reset
+       ends
+   * - ``pq_term_valid`` in the reduction without its reset
+     - second, control
+     - As for ``input_deadline``
+   * - The register block's response clock gate on the inverted clock
+     - second
+     - The response registers load the same values half a cycle early,
+       before the bridge samples them. Only timing could show it
+   * - ``pass_write_slot`` set to 1 at the warm phase's ``rz_first`` pulse
+     - second
+     - Pass P0 sets it again before any pass reads it, and a flush does not
+       use it
+   * - ``rz_first`` also pulsed 16 cycles early in the warm phase
+     - second
+     - The early take of a partial ``rz`` is replaced by the real pulse
+       before the convergence test reads it
+   * - The bridge's error flag loaded in every cycle but the response
+     - second, control
+     - The register block's error flag changes only at a response and is
+       held until the next access. After a core reset the value differs only
+       once the bus side has already answered with ERROR
 
-The seven survivors of the second draw show identical port traces in every
-run but one, which is the store-B twin of the first row above. They remain
-listed as a weakness of the bench against that draw.
+Four-state runs
+---------------
+
+``tools/bench_four_state.sh`` runs every run of ``design.json`` in four states,
+from unknown register and memory contents. Before commit 92e45ab ``patch_max``
+failed there: its first step converges at the warm start, and the flush
+multiplied store-B words that were never written by a zero step length, which
+four-state arithmetic keeps unknown, so every beat of that step was unknown.
+The two-state run of the same test passed. With the vector unit's change the
+run passes in place, and all twelve runs pass in four states.
 
 Known misses
 ------------
 
-- In four-state simulation ``patch_max`` streams unknown values in its first
-  step: that step converges at the warm start, and the flush multiplies store
-  B words that were never written by a zero step length, which four-state
-  arithmetic keeps unknown. The two-state run of the same test passes. The
-  miss stays in ``tools/bench_four_state.sh`` as a failing run.
-- Not driven from the ports: an ``ENABLE`` write in the same clk_core cycle
-  as a strobe, and a sticky-bit clear in the same cycle as a hardware set.
-  Their outcomes are stated in the interface and follow from the RTL's
-  priority, but no run places them.
+- The second draw of mutants is one under the bar, with the survivors listed
+  above.
+- The two write sweeps reach the shared cycle through the fixed phase of the
+  two clocks in zero-delay simulation. In silicon the synchronizers can take a
+  cycle more or less, so the shared cycle is met by chance there. The outcome
+  then follows from the register block's priorities, which the sweeps check.
 
 Project checks
 --------------
