@@ -112,3 +112,12 @@ standard-cell area without fill (um2).
      - 0
      - not run
      - 840,661
+   * - 010
+     - 28f321a, node_valid packed
+     - routed; rtl and equiv checks PASS
+     - 0.810 / 2.781
+     - 0
+     - 0.268 / 0.058
+     - 0
+     - 0
+     - 840,918
