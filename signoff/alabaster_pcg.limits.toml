@@ -2,7 +2,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size: twice the 30,000-cell estimate
+# planned size: twice the 30,000-cell estimate (about 40,000 synthesized at three lanes)
 cells = 60000
 
 [limits]
@@ -73,3 +73,10 @@ max = 6400
 [[goal]]
 figure = "bench_step_cycles"
 max = 6850
+
+# outline at RTL freeze: a 2:1 rectangle at 53% utilization of the routed block
+# (1,322,000 um2 of standard cells and SRAMs over a core of about 2,234 x 1,117 um)
+[[goal]]
+figure = "die_area_um2"
+min = 2470000
+max = 2630000
