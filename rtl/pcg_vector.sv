@@ -248,7 +248,7 @@ module pcg_vector (
   end
 
   // Split each operand pair into two nodes, low half first
-  logic        node_valid [14];
+  logic [13:0] node_valid;
   logic        node_high [14];
   logic [5:0]  node_pair [14];
   logic [23:0] hold_a;
