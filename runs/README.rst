@@ -112,6 +112,15 @@ standard-cell area without fill (um2).
      - 0
      - not run
      - 840,661
+   * - 009
+     - 151c061
+     - routed; slack, clocks, electrical PASS, skew check PASS
+     - 0.539 / 2.863 (sign-off)
+     - 0
+     - 0.331 / 0.046 (sign-off)
+     - 0
+     - 0
+     - 836,252
    * - 010
      - 28f321a, node_valid packed
      - routed; rtl and equiv checks PASS
