@@ -130,3 +130,12 @@ standard-cell area without fill (um2).
      - 0
      - 0
      - 840,918
+   * - 020 (ECO)
+     - 839d3e3
+     - ECO routed; frozen and timing sign-off PASS
+     - 0.331 / 2.122
+     - 0
+     - 0.314 / 0.055
+     - 0
+     - 0
+     - 840,918

@@ -1,0 +1,141 @@
+ECO revision
+============
+
+The ECO revision of ``alabaster_pcg`` moves the output stream's pins
+(``m_axis_tdata[63:0]``, ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``)
+from the middle of the east edge into its northern third, and meets the
+tighter stream budgets of that revision: 3.65 ns on ``s_axis_*`` and
+``step_strobe``, 4.0 ns on ``m_axis_*``. The RTL, the constraints and the
+layout scripts of the base revision stay as they are. The ECO is a script that
+works on a copy of the base revision's routed database, so ``make`` rebuilds
+both revisions from one checkout.
+
+Building it
+-----------
+
+The targets are in ``eco/eco.mk``, which the ``Makefile`` includes. ``make eco``
+builds the base revision first if its inputs have changed.
+
+========================= ================================================================
+Target                    Result
+========================= ================================================================
+``make eco``              ``build/eco/6_final.odb``, ``.def`` and ``.v``, with the reports
+                          ``6_eco_base.rpt``, ``6_eco_moved.rpt``, ``6_eco_final.rpt`` and
+                          ``6_final.summary``
+``make eco-gds``          ``build/eco/6_final.gds``, merged as for the base revision
+``make eco-equivalence``  the ECO netlist against the RTL, in ``build/eco/equivalence``
+``make eco-signoff``      ``signoff/alabaster_pcg_eco.toml`` into
+                          ``build/signoff/alabaster_pcg_eco``, then ``make eco-own-checks``
+``make eco-own-checks``   the frozen-part and step-latency checks against the base, and the
+                          base's utilization, scan shift, four-state and clock tree checks
+                          on the ECO's files
+========================= ================================================================
+
+``make eco`` first copies the base revision's ``6_final.odb``, ``.def``,
+``.v``, its synthesis netlist and the synthesis stages into
+``build/eco/base/``. The ECO reads only that copy, and sign-off compares the
+ECO with it. The files in ``build/eco/`` carry the same names as the base
+revision's in ``build/flow/``, so that the hand-off and the checks can point
+at either folder.
+
+What the stage does
+-------------------
+
+``eco/eco.tcl`` runs in the router, in one session, with both modes timed at
+both corners against the ECO budgets:
+
+#. It times the base copy on extracted wires and writes the stream ports'
+   slacks to ``6_eco_base.rpt``.
+#. It opens an incremental global routing session and places the 67 east
+   pins in the base order, on Metal3 at the base pitch of 2.52 um, centred on
+   five sixths of the die height. The stage stops if the row of pins does not
+   fit in the northern third.
+#. It moves the buffer on each port net to the core's east edge, in the row
+   of its new pin, and removes the fill at the new places. Every other cell is
+   set ``LOCKED`` for ``detailed_placement`` and back to ``PLACED`` after it.
+#. It destroys the wires of every net on a moved cell or pin, closes the
+   incremental session and routes in detail. It then extracts the wires and
+   writes ``6_eco_moved.rpt``.
+#. It runs ``repair_design`` and a setup repair that only sizes and buffers,
+   in a second incremental session, with the clock tree marked
+   ``dont_touch``. Any cell that they add or resize is legalized and its nets
+   are routed again in the same way.
+#. It fills the gaps, checks routing, antennas, placement and supplies,
+   writes the views, extracts again and writes ``6_final.rpt``,
+   ``6_final.clock.rpt``, ``6_eco_final.rpt`` and ``6_final.summary``.
+
+The stage fails on a router marker, an antenna or wiring fault, or more
+touched cells than 3% of the base revision's standard cells.
+
+Boundary paths
+--------------
+
+Port budgets count from the mean clock arrival at the core registers, so each
+path has, at the slow corner, the period less the budget and the 0.22 ns setup
+uncertainty, with every cell and wire delay derated by 5%:
+
+================================ ============================================
+Path                             Time from the mean arrival, slow corner
+================================ ============================================
+Register to ``m_axis_*`` output  7.299 - 4.0 - 0.22 = 3.079 ns
+``m_axis_tready`` to registers   7.299 - 4.0 - 0.22 = 3.079 ns, less setup
+``s_axis_*``, ``step_strobe``    7.299 - 3.65 - 0.22 = 3.429 ns, less setup
+================================ ============================================
+
+The stream registers clock between 0.030 ns before and 0.028 ns after the
+mean arrival, so their offset costs at most 0.03 ns. On the base layout the
+worst output path leaves 2.04 ns of its 3.079 ns, ``m_axis_tready`` leaves
+0.69 ns and ``s_axis_tvalid`` 0.36 ns.
+
+Moving the pins north lengthens each output net by about 297 um. On Metal3
+(1.54 ohm/um and 0.183 fF/um in the platform's values) that is 457 ohm and
+54 fF. The wire's own delay is about 12 ps, and a one-times buffer driving the
+extra load adds about 0.25 ns at the slow corner. The routed layout shows
+0.14 ns on ``m_axis_tready`` and 0.18 to 0.73 ns on the outputs, the most on
+the sign-extension bits, whose register drives nine port buffers. Against
+2.04 ns of slack on the worst output path and 0.69 ns on ``m_axis_tready``,
+buffering is enough and the output registers stay where they are. The buffers already on the port nets move to the new pins, which
+keeps the top level's load at the port short. A register would have to move
+only if a path lost its whole slack, about three times what the longer route
+costs on the sign-extension bits. Hold improves, since the longer route only adds delay. The west ports
+and their cells are not touched.
+
+The figures below were measured on the base layout with the 2261.76 x
+1137.78 um die, in the flow's own extraction (``6_eco_base.rpt`` and
+``6_eco_final.rpt``, worst slack in ns).
+
+================== ============ ============ ============ ============
+Ports              Setup, slow  Setup, fast  Hold, slow   Hold, fast
+================== ============ ============ ============ ============
+west, base         0.355        2.127        0.392        0.121
+west, ECO          0.355        2.127        0.392        0.121
+east, base         0.693        2.081        0.349        0.097
+east, ECO          0.555        2.024        0.501        0.170
+================== ============ ============ ============ ============
+
+Cell budget
+-----------
+
+The base revision has 49,168 standard cells without fill, so the ECO may
+add, resize or move at most 1,475. It moved 67 (the buffer on each port net),
+added none and resized none, which is 0.14%. The repair round found nothing
+to do. The count is taken from the base's final DEF, as every component that
+is neither a fill cell nor an SRAM, and ``signoff/alabaster_pcg_eco.limits.toml``
+holds it. When the base revision's cell count changes, you must update that
+figure.
+
+Sign-off
+--------
+
+``signoff/alabaster_pcg_eco.toml`` has the base configuration's settings, with
+the files in ``build/eco/``. It includes ``signoff/alabaster_pcg_eco.limits.toml``
+ahead of the locked limits, so that the ECO's stream budgets bind first in
+both modes, and both modes set ``STREAM_BUDGET`` to ``eco`` for the SDC. The
+ECO's own goals hold the sum of ``cells_added``, ``cells_resized`` and
+``cells_moved`` to the budget above, and the bench's step, first-beat and
+iteration cycles to the base revision's recorded figures.
+
+The ``[frozen]`` table compares the final layout with ``build/eco/base/6_final.def``.
+It keeps the ports, the clock tree, the logic, the outline, the pins and
+their order along each edge, and the TopMetal1 straps of the power grid with
+their vias. The ``m_axis_*`` pins are excepted, since the ECO moves them.
