@@ -124,11 +124,3 @@ reason = "in scan mode the resets come straight from their ports, which the test
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "AHB-Lite's sequential/non-sequential bit carries no meaning for a slave that handles every transfer alike; only htrans[1] (active transfer) is read"
-
-# Registers that the register-by-register proof can't pair
-[[retimed]]
-registers = ["u_vector.a_address", "u_vector.a_enable", "u_vector.a_write", "u_vector.a_write_data",
-             "u_vector.b_address", "u_vector.b_enable", "u_vector.b_write", "u_vector.b_write_data",
-             "u_vector.gather_we", "u_vector.node_valid", "u_vector.overflow", "u_vector.row_dinv_a_pending",
-             "u_vector.row_dinv_b_pending", "u_vector.row_q_pending", "u_vector.rz"]
-reason = "the proof that pairs registers by name finds the next states of these vector-unit registers different, while the equivalence checker, which does not pair registers one to one, proves the stitched netlist equal to the RTL (make equivalence); they rest on the random runs until the cause in synthesis is found"
