@@ -47,10 +47,12 @@ $(ECO_DIR)/equivalence.pass: $(ECO_DIR)/equivalence.stamp
 	$(call run_equiv,$(ECO_EQUIV_DIR),$(ECO_DIR)/6_final.v,$(ECO_DIR)/base/stages)
 	cp $(ECO_EQUIV_DIR)/$(EQUIV_LOG) $@
 
-# The ECO's sign-off, then its own checks
+# The ECO's sign-off, then its own checks, which run even when the sign-off fails
 eco-signoff: eco-gds
-	signoff run signoff/alabaster_pcg_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT)
-	$(MAKE) eco-own-checks
+	@status=0; \
+	signoff run signoff/alabaster_pcg_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	exit $$status
 
 # Frozen parts and step latency against the base, then the base's checks that apply to a routed layout
 eco-own-checks:

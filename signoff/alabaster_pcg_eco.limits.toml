@@ -28,14 +28,13 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# Cells added, resized or moved: at most 3% of the base revision's 49,168 standard cells without fill
-# (1,475), counted in the base's final DEF as every component that is neither sg13g2_fill_* nor an SRAM:
-#   awk '/^COMPONENTS/,/^END COMPONENTS/' build/eco/base/6_final.def | grep '^ *- ' \
-#     | grep -c -v -e sg13g2_fill_ -e RM_IHPSG13
+# Cells added, resized or moved: at most 3% of the base revision's standard cells without fill. The base's
+# count is the ECO's placed cells (fill, taps and SRAMs left out) less those that the ECO added, plus those
+# that it removed, so the bar follows the base that the ECO was run on.
 [[goal]]
-figure = "eco_touched_cells"
-value = "cells_added + cells_resized + cells_moved"
-max = 1475
+figure = "eco_touched_share"
+value = "(cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 0.03
 
 # Step timing equal to the base revision's, as its sign-off records it in runs/signoff.csv
 [[goal]]
