@@ -13,8 +13,12 @@ The RTL was frozen at commit df7a26f. One change has been made since, for a
 failing test: commit 92e45ab makes the vector unit take its store-B operand as
 zero in a pass whose step is zero, because the four-state run of ``patch_max``
 streamed unknown values (see *Four-state runs*). Two-state results are the same
-as before. Any further RTL change needs a reason from a report, a review or a
-failing test, and a run record.
+as before. Commit dafe2d2 declares the vector unit's ``node_valid`` pipeline as a
+packed vector, because the sign-off command's rtl check read the unpacked
+array's elements in the reverse order and paired 215 registers with the wrong
+stage (run 010); synthesis gives the same registers either way. Any further
+RTL change needs a reason from a report, a review or a failing test, and a run
+record.
 
 Reference model
 ---------------
