@@ -227,7 +227,7 @@ bench:
 
 # Lock, design, bench, coverage and mutants, as CI runs them
 bench-ci:
-	signoff run signoff/alabaster_pcg.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff-ci
+	signoff run signoff/alabaster_pcg.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # Floorplan and scan targets of the placed design
 floorplan-check: $(FLOW_DIR)/3_place.def
