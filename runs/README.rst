@@ -139,3 +139,12 @@ standard-cell area without fill (um2).
      - 0
      - 0
      - 840,918
+   * - 011
+     - 97bb4fd
+     - whole sign-off PASS, clean checkout
+     - 0.800 / 2.872
+     - 0
+     - 0.314 / 0.055
+     - 0
+     - 0
+     - 840,918
