@@ -130,19 +130,19 @@ standard-cell area without fill (um2).
      - 0
      - 0
      - 840,918
-   * - 020 (ECO)
-     - 839d3e3
-     - ECO routed; frozen and timing sign-off PASS
-     - 0.331 / 2.122
+   * - 011
+     - 97bb4fd
+     - whole sign-off PASS, clean checkout
+     - 0.800 / 2.872
      - 0
      - 0.314 / 0.055
      - 0
      - 0
      - 840,918
-   * - 011
-     - 97bb4fd
-     - whole sign-off PASS, clean checkout
-     - 0.800 / 2.872
+   * - 020 (ECO)
+     - 839d3e3
+     - ECO routed; frozen and timing sign-off PASS
+     - 0.331 / 2.122
      - 0
      - 0.314 / 0.055
      - 0
