@@ -153,9 +153,9 @@ that covers it.
        spread at most about 0.4 ns, the SRAM lead is at most what remains
        (about 0.15 ns), and delay cells on the SRAM inputs take the rest of
        their hold
-     - run 009: ``checks/clock_tree.tcl`` on the sign-off extraction at the
-       slow and fast corners after the new tree, and sign-off hold at both
-       corners
+     - runs 009 and 011: ``checks/clock_tree.tcl`` on the sign-off
+       extraction at the slow and fast corners after the new tree (0.284 and
+       0.148 ns in run 011), and sign-off hold at both corners
    * - R17
      - A base sized at 53.0% of its routed area reaches 54.0% when the ECO
        uses its whole 3% (about 1,478 cells, 25,000 um2), so one shared
@@ -165,8 +165,8 @@ that covers it.
        lie between 52% and 54% on their routed layouts, inside the die-area
        window of 2.47 to 2.63 mm2; the placed base must lie between 50% and
        51%
-     - ``checks/utilization.py`` on both revisions' routed DEFs, the base's
-       from run 009 and the ECO revision's from its own run
+     - runs 011 and 021: ``checks/utilization.py`` on both revisions' routed
+       DEFs (52.60% each)
    * - R18
      - Nothing holds the ECO to its 3% cell budget. The frozen check only
        reports ``cells_added``, ``cells_resized`` and ``cells_moved``, so an
@@ -176,5 +176,5 @@ that covers it.
      - A goal in the ECO revision's own limits file holds ``cells_added +
        cells_resized + cells_moved`` to at most 3% of the base revision's
        standard cells without fill
-     - the ECO revision's whole sign-off, with the goal's result in its
-       report
+     - run 021: the ECO revision's whole sign-off, with the goal's result
+       in its report, and ``checks/eco_frozen.py``

@@ -148,3 +148,12 @@ standard-cell area without fill (um2).
      - 0
      - 0
      - 840,918
+   * - 021 (ECO)
+     - 97bb4fd
+     - ECO whole sign-off PASS, clean checkout
+     - 0.331 / 2.122
+     - 0
+     - 0.314 / 0.055
+     - 0
+     - 0
+     - 840,918
