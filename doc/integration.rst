@@ -113,9 +113,10 @@ and late delay from the port to the block's registers and SRAMs by the input
 transition at the port. Every setup, hold and clock-to-output arc counts from
 the clock port, so it includes this delay. Do not add the block's insertion
 delay again, and balance the top's clock at the block's clock pins with this
-latency in view. The base layout gave these figures on the router's own
-extraction, for a rising edge at zero input transition. Each revision's
-``views.txt`` gives the figures of its own models.
+latency in view. The models of run 011's base layout, timed on its sign-off
+parasitics, gave these figures for a rising edge at zero input transition;
+the ECO revision of run 021 gave the same, since its clock tree is the
+base's. Each revision's ``views.txt`` gives the figures of its own models.
 
 .. list-table:: Clock tree delay of the base revision's models (ns)
    :header-rows: 1
@@ -126,20 +127,20 @@ extraction, for a rising edge at zero input transition. Each revision's
      - ``hclk`` early
      - ``hclk`` late
    * - slow
-     - 1.234
-     - 1.506
-     - 0.660
-     - 0.703
+     - 1.319
+     - 1.616
+     - 0.683
+     - 0.749
    * - typ
-     - 0.794
-     - 0.977
-     - 0.421
-     - 0.456
+     - 0.844
+     - 1.051
+     - 0.434
+     - 0.487
    * - fast
-     - 0.543
-     - 0.673
-     - 0.292
-     - 0.313
+     - 0.585
+     - 0.743
+     - 0.301
+     - 0.336
 
 Parasitics
 ----------
