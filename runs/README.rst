@@ -139,6 +139,15 @@ standard-cell area without fill (um2).
      - 0
      - 0
      - 840,918
+   * - 012
+     - 4a7447f, 0362abc
+     - release runs of both revisions PASS
+     - 0.800 / 2.872 (base), 0.331 / 2.122 (ECO)
+     - 0
+     - 0.314 / 0.055
+     - 0
+     - 0
+     - 840,918
    * - 020 (ECO)
      - 839d3e3
      - ECO routed; frozen and timing sign-off PASS

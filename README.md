@@ -8,56 +8,74 @@ gradients (Jacobi preconditioner, warm start from the previous step), in
 on a 64-bit AXI4-Stream port, node voltages leave on another at a programmed
 cycle, and an AHB-Lite slave loads the model. The block `alabaster_pcg` is
 hardened flat in IHP SG13G2 at 137 MHz with three product lanes and eight
-SRAMs.
+SRAMs, in two revisions: the base revision on today's pins, and an ECO
+revision whose output stream pins sit in the northern third of the east edge.
 
 ![Routed block](doc/layout.png)
 
-The picture shows the routed block of run 004 (north edge: the banks of
-lanes 0 and 1 and store A; below them their gather copies and store B;
-south-west: lane 2's gather copy and bank).
+The picture shows the signed-off base layout of run 011 (north edge: the banks
+of lanes 0 and 1 and store A; below them their gather copies and store B;
+south-west: lane 2's gather copy and bank; output pins in the middle of the
+east edge).
 
 ## Targets and results
 
-Figures come from the whole sign-off of run 006 (`runs/006_scan_end_signoff.rst`)
-on the layout of commit 8ebf49c, from the bench's workload run, and from the
-project's own checks in `checks/`, unless the row names another run.
+Base figures come from the whole sign-off of run 011
+(`runs/011_base_signoff.rst`), ECO figures from that of run 021
+(`runs/021_eco_signoff.rst`). Both ran in one `make signoff` from a clean
+checkout of commit 97bb4fd, whose flow and ECO files release 1.0 (commit
+0362abc) keeps unchanged. Other sources are named in the row.
 
-| Target (the specification's) | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C), 5% OCV | 7.299 ns, 0.22 ns uncertainty | slack +0.815 ns | sign-off, run 006 |
-| Hold at slow and fast | 0.05 ns uncertainty | slack +0.330 ns slow, +0.055 ns fast | sign-off, run 006 |
-| Fabric clock, scan shift mode | 12.5 ns; 40 ns | met in both modes at both corners | sign-off, run 006 |
-| Stream budgets, ECO revision (timed on the base layout) | 3.65 ns west, 4.0 ns east | met, 0.55 and 0.65 ns of slack | run 005 |
-| Clock insertion (three lanes) | at most 2.7 ns | 1.89 ns slow, 0.88 ns fast | `checks/clock_tree.tcl`, run 006 |
-| Clock skew over every register and SRAM clock pin | at most 0.6 ns | 0.658 ns slow (miss), 0.354 ns fast | `checks/clock_tree.tcl`, run 006 |
-| Stream-port registers from the mean clock arrival | within 300 ps | 46 ps | `checks/clock_tree.tcl`, run 006 |
-| Outline | about 2:1 at 53% | core 2068.8 x 1035.7 um; 53.0% on the synthesized netlist, 61.7% routed | runs 002, 006 |
-| Cells | about 30,000, three to four lanes | 40,297 synthesized, 49,266 placed and routed, three lanes | runs 001, 006 |
-| Iteration length | at most 460 + 768 / 3 = 716 cycles | 608 | bench `workload` |
-| First beat | at most 6,400 cycles | 6,400 | bench `workload` |
-| Step | at most 6,850 cycles | 6,463 | bench `workload` |
-| Static IR drop, block's share | at most 3% per rail | 0.05% | sign-off, run 006 |
-| Layers | signals Metal1 to Metal5, supply on Metal5 and TopMetal1, no TopMetal2 | signals on Metal2 to Metal5 | sign-off, run 006 |
-| DRC, LVS, antennas, router markers | none | none | sign-off, run 006 |
+| Target (the specification's) | Limit | Base revision | ECO revision | Source |
+|---|---|---|---|---|
+| Core clock, setup at slow (1.08 V, 125 C), 5% OCV | 7.299 ns, 0.22 ns uncertainty | slack +0.800 ns | slack +0.331 ns | sign-off |
+| Hold at slow and fast | 0.05 ns uncertainty | +0.314 ns slow, +0.055 ns fast | +0.314 ns slow, +0.055 ns fast | sign-off |
+| Fabric clock, scan shift mode | 12.5 ns; 40 ns | met in both modes at both corners | met | sign-off |
+| Input stream and strobe budget (west) | 2.9 ns base, 3.65 ns ECO | met; worst port +1.105 ns setup slow, +0.121 ns hold fast (flow's port timing) | met; worst +0.331 ns setup (`s_axis_tvalid`) | sign-off, `flow/port_timing.tcl` |
+| Output stream budget (east) | 3.3 ns base, 4.0 ns ECO | met; worst port +1.393 ns setup slow, +0.097 ns hold fast (flow's port timing) | met; outputs +1.383 ns setup (`m_axis_tdata[27]`), `m_axis_tready` +0.555 ns (ECO stage) | sign-off, `eco/eco.tcl` report |
+| Clock insertion (three lanes) | at most 2.7 ns | 1.825 ns slow, 0.820 ns fast | the same (tree frozen) | `checks/clock_tree.tcl` |
+| Clock skew over every register and SRAM clock pin | at most 0.6 ns | 0.284 ns slow, 0.148 ns fast | the same | `checks/clock_tree.tcl` |
+| Stream-port registers from the mean clock arrival | within 300 ps | 100 ps | 100 ps | `checks/clock_tree.tcl` |
+| Outline | about 2:1, 53% | die 2261.76 x 1137.78 um (2.573 mm2), core 2242.56 x 1122.66 um; 52.60% routed | same outline; 52.60% | `checks/utilization.py`, band 52% to 54% |
+| Cells | about 30,000, three to four lanes | 40,392 synthesized, 49,168 routed, three lanes | 67 moved, none added or resized (0.14%, limit 3%) | sign-off, `checks/eco_frozen.py` |
+| Iteration length | at most 460 + 768 / 3 = 716 cycles | 608 | 608 | bench `workload` |
+| First beat | at most 6,400 cycles | 6,400 | 6,400, every beat in the same cycle | bench, `checks/eco_latency.py` |
+| Step | at most 6,850 cycles | 6,463 | 6,463 | bench `workload` |
+| Static IR drop, block's share | at most 3% per rail | 0.043% | 0.043% | sign-off |
+| Layers | signals Metal1 to Metal5, supply on Metal5 and TopMetal1, no TopMetal2 | signals on Metal2 to Metal5 | same | sign-off |
+| DRC, LVS, antennas, router markers | none | none | none | sign-off |
 
-Power on the workload is 51.3 mW at the typical corner.
+Power on the workload is 51.6 mW at the typical corner in both revisions.
 
 ## Status
 
-The whole sign-off gives SIGNOFF PASS on the routed base revision (run 006),
-but the block is not signed off, because one of the project's own checks
-fails: the clock skew over every register and SRAM clock pin is 0.658 ns at
-the slow corner against the specification's 0.6 ns (the SRAMs are clocked
-from an earlier branch of the tree); runs 007 and 008 tried a shorter lead and
-are recorded with the next fix. The final utilization of 61.7% against
-the specification's 53% is listed in `signoff/pending`. The RTL is frozen at
-commit df7a26f. The ECO revision is not built yet.
+Both revisions are signed off. One `make signoff` from a clean checkout of
+commit 97bb4fd gave SIGNOFF PASS for the base revision (run 011) and for the
+ECO revision (run 021), and every one of the project's own checks passed on
+each: floorplan targets, routed utilization in the 52% to 54% band, scan
+shift through all eight chains, the four-state check of the RTL and the final
+netlists, the clock tree (insertion, skew over every register and SRAM
+clock pin, stream-port registers), and for the ECO the frozen SRAM places,
+grid, pins, moved flops and cell budget, and the step latency cycle for cycle.
+`signoff/pending` is empty. `signoff run --release` then passed on
+both revisions (run 012), with the lock compared. Release 1.0 is commit
+0362abc: it builds both revisions from its own checkout and the installed
+tools with `make signoff`, and later commits change only documents and run
+records.
 
-Open weaknesses, each written down in the run records or `doc/verification.rst`:
-215 vector-unit registers are compared by random cycles rather than by proof
-(`[[retimed]]`); a second mutant draw catches 25 of 30, one under the bar; the
-four-state run of `patch_max` in the team's simulator streams unknown values
-from never-written store words; no metal fill or density check is drawn.
+Which revision to take, and the hand-off views of each, are described in
+`doc/integration.rst`. The ECO stage and its derivation are in
+`eco/README.rst`.
+
+Weaknesses that stay, each written down in the run records or
+`doc/verification.rst`: the sign-off rtl check leaves 438 compare points, all
+product bits of the multipliers, to random cycles (the equiv check and the
+equivalence checker prove them); a second mutant draw catches 25 of 30, one
+under the bar, and its survivors are listed with the reason that no port shows
+them; the two same-cycle register sweeps reach the shared cycle through the
+fixed phase of the clocks in simulation; no metal fill is drawn and density is
+not checked; the clean clone had no locked copy beside it, so the lock was
+compared in the release runs (run 012) instead.
 
 ## Tools
 
@@ -76,11 +94,14 @@ make ci
 runs the reference model's checks, the sign-off command's lock, design,
 bench, coverage and mutant checks, the flow through global placement with its
 checks, the equivalence of the placed netlist with the RTL, the early
-sign-off run on the placed layout, and the floorplan and scan check. `make
-signoff` builds every stage to GDS from a clean checkout and runs the whole
-sign-off and the project's own checks. `make handoff` writes the hand-off
-views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC and the pin
-order) into `build/handoff/`; `doc/integration.rst` describes them.
+sign-off run on the placed layout, and the floorplan and scan check (199 s on
+a clean checkout with an empty HOME, `bash .ci/run`). `make signoff` builds
+both revisions to GDS from a clean checkout, the ECO on the base's routed
+database, and runs both whole sign-offs and the project's own checks of each.
+`make handoff` writes both revisions' hand-off views (routed database, GDS,
+LEF, Liberty at three corners, netlist, SPEF, SDC by mode and the pin order)
+into `build/handoff/base/` and `build/handoff/eco/`;
+`doc/integration.rst` describes them and which revision to take.
 
 ## Layout of the repository
 
@@ -91,9 +112,10 @@ order) into `build/handoff/`; `doc/integration.rst` describes them.
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated test cases |
 | `constraints/` | SDC by mode, clock and interface |
-| `flow/` | floorplan, placement, clock tree, routing and GDS scripts |
+| `flow/` | floorplan, placement, clock tree, routing, GDS and hand-off scripts |
+| `eco/` | the ECO revision's stage and its make include |
 | `tools/` | tool-specific make include, synthesis script and log excerpts |
 | `checks/` | the project's own checks beside the sign-off command |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations of both revisions, locked limits and open items |
 | `doc/` | specification, interface, microarchitecture, integration, verification, design review |
 | `runs/` | run table and records |
