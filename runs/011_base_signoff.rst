@@ -83,5 +83,10 @@ the static IR drop 0.043%.
      - 0.05%
      - 0.043%
 
+The flow's port timing (``flow/port_timing.tcl`` with the base budgets, on
+the router's extraction of the same layout) gave the stream ports' worst
+slacks: west +1.105 ns setup at slow and +0.121 ns hold at fast, east +1.393
+ns and +0.097 ns.
+
 Not checked: metal density, which the configuration does not ask for and the
 flow does not fill.

@@ -31,8 +31,8 @@ checkout of commit 97bb4fd, whose flow and ECO files release 1.0 (commit
 | Core clock, setup at slow (1.08 V, 125 C), 5% OCV | 7.299 ns, 0.22 ns uncertainty | slack +0.800 ns | slack +0.331 ns | sign-off |
 | Hold at slow and fast | 0.05 ns uncertainty | +0.314 ns slow, +0.055 ns fast | +0.314 ns slow, +0.055 ns fast | sign-off |
 | Fabric clock, scan shift mode | 12.5 ns; 40 ns | met in both modes at both corners | met | sign-off |
-| Input stream and strobe budget (west) | 2.9 ns base, 3.65 ns ECO | met; worst port +1.105 ns setup slow, +0.121 ns hold fast (flow's port timing) | met; worst +0.331 ns setup (`s_axis_tvalid`) | sign-off, `flow/port_timing.tcl` |
-| Output stream budget (east) | 3.3 ns base, 4.0 ns ECO | met; worst port +1.393 ns setup slow, +0.097 ns hold fast (flow's port timing) | met; outputs +1.383 ns setup (`m_axis_tdata[27]`), `m_axis_tready` +0.555 ns (ECO stage) | sign-off, `eco/eco.tcl` report |
+| Input stream and strobe budget (west) | 2.9 ns base, 3.65 ns ECO | met; worst port +1.105 ns setup slow, +0.121 ns hold fast (flow's port timing, run 011's layout) | met; worst +0.331 ns setup (`s_axis_tvalid`) | sign-off, `flow/port_timing.tcl` |
+| Output stream budget (east) | 3.3 ns base, 4.0 ns ECO | met; worst port +1.393 ns setup slow, +0.097 ns hold fast (flow's port timing, run 011's layout) | met; outputs +1.383 ns setup (`m_axis_tdata[27]`), `m_axis_tready` +0.555 ns (ECO stage) | sign-off, `eco/eco.tcl` report |
 | Clock insertion (three lanes) | at most 2.7 ns | 1.825 ns slow, 0.820 ns fast | the same (tree frozen) | `checks/clock_tree.tcl` |
 | Clock skew over every register and SRAM clock pin | at most 0.6 ns | 0.284 ns slow, 0.148 ns fast | the same | `checks/clock_tree.tcl` |
 | Stream-port registers from the mean clock arrival | within 300 ps | 100 ps | 100 ps | `checks/clock_tree.tcl` |
@@ -94,8 +94,9 @@ make ci
 runs the reference model's checks, the sign-off command's lock, design,
 bench, coverage and mutant checks, the flow through global placement with its
 checks, the equivalence of the placed netlist with the RTL, the early
-sign-off run on the placed layout, and the floorplan and scan check (199 s on
-a clean checkout with an empty HOME, `bash .ci/run`). `make signoff` builds
+sign-off run on the placed layout, and the floorplan and scan check. On a
+clean checkout with an empty HOME, `bash .ci/run` took 199 s against CI's aim
+of 20 minutes, while a whole sign-off ran beside it. `make signoff` builds
 both revisions to GDS from a clean checkout, the ECO on the base's routed
 database, and runs both whole sign-offs and the project's own checks of each.
 `make handoff` writes both revisions' hand-off views (routed database, GDS,
