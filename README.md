@@ -95,8 +95,9 @@ runs the reference model's checks, the sign-off command's lock, design,
 bench, coverage and mutant checks, the flow through global placement with its
 checks, the equivalence of the placed netlist with the RTL, the early
 sign-off run on the placed layout, and the floorplan and scan check. On a
-clean checkout with an empty HOME, `bash .ci/run` took 199 s against CI's aim
-of 20 minutes, while a whole sign-off ran beside it. `make signoff` builds
+clean checkout with an empty HOME, `bash .ci/run` took 157 s at commit
+ae428f4 against CI's aim of 20 minutes (199 s at commit 8317fef, while a whole
+sign-off ran beside it). `make signoff` builds
 both revisions to GDS from a clean checkout, the ECO on the base's routed
 database, and runs both whole sign-offs and the project's own checks of each.
 `make handoff` writes both revisions' hand-off views (routed database, GDS,
