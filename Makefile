@@ -238,7 +238,7 @@ floorplan-check: $(FLOW_DIR)/3_place.def
 ci: model-test bench-ci flow-ci equivalence early floorplan-check
 
 # The whole sign-off of both revisions, the base first, each followed by the project's own checks. Every
-# part runs even when an earlier one fails, and the target fails if any did; a missing layout stops it.
+# part runs even when an earlier one fails, and the target fails if any did; a missing base layout stops it.
 SIGNOFF_OUT ?= build/signoff/alabaster_pcg
 SIGNOFF_ARGS ?=
 
@@ -247,9 +247,7 @@ signoff:
 	status=0; \
 	signoff run signoff/alabaster_pcg.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-gds || exit 1; \
-	signoff run signoff/alabaster_pcg_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 own-checks:
