@@ -60,8 +60,10 @@ grid, pins, moved flops and cell budget, and the step latency cycle for cycle.
 `signoff/pending` is empty. `signoff run --release` then passed on
 both revisions (run 012), with the lock compared. Release 1.0 is commit
 0362abc: it builds both revisions from its own checkout and the installed
-tools with `make signoff`, and later commits change only documents and run
-records.
+tools with `make signoff`. Later commits change documents and run records,
+and commit 8ec0b87 lets `make signoff` call `make eco-signoff` for the ECO
+revision instead of repeating its lines; that form of the target has not been
+run whole since.
 
 Which revision to take, and the hand-off views of each, are described in
 `doc/integration.rst`. The ECO stage and its derivation are in
