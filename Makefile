@@ -112,12 +112,20 @@ $(FLOW_DIR)/3_1_global.stamp: $(FLOW_DIR)/2_2_scan.def flow/global_place.tcl $(L
 $(FLOW_DIR)/3_1_global.def: $(FLOW_DIR)/3_1_global.stamp
 	$(call logged,$(call run_pnr,flow/global_place.tcl),$(FLOW_DIR)/3_1_global.log)
 
+# Spare cell groups over the placed flops
+$(FLOW_DIR)/3_1_spares.stamp: $(FLOW_DIR)/3_1_global.def flow/spares.tcl $(LAYOUT_COMMON) $(LEFS) $(SLOW_LIBS) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(FLOW_DIR)/3_1_spares.def: $(FLOW_DIR)/3_1_spares.stamp
+	$(call logged,$(call run_pnr,flow/spares.tcl),$(FLOW_DIR)/3_1_spares.log)
+	@grep '^spares:' $(FLOW_DIR)/3_1_spares.log
+
 # Scan stitching by location
-$(FLOW_DIR)/3_2_stitch.stamp: $(FLOW_DIR)/3_1_global.def flow/scan.py $(LEFS) FORCE
+$(FLOW_DIR)/3_2_stitch.stamp: $(FLOW_DIR)/3_1_spares.def flow/scan.py $(LEFS) FORCE
 	$(call stamp)
 
 $(FLOW_DIR)/3_2_stitch.def: $(FLOW_DIR)/3_2_stitch.stamp
-	$(call logged,$(SCAN) stitch --def-in $(FLOW_DIR)/3_1_global.def --def-out $@ --report $(FLOW_DIR)/3_2_stitch.json,$(FLOW_DIR)/3_2_stitch.log)
+	$(call logged,$(SCAN) stitch --def-in $(FLOW_DIR)/3_1_spares.def --def-out $@ --report $(FLOW_DIR)/3_2_stitch.json,$(FLOW_DIR)/3_2_stitch.log)
 	@grep '^scan:' $(FLOW_DIR)/3_2_stitch.log
 
 # Port buffers, scan_en tree, repair and legalization
@@ -281,7 +289,7 @@ HANDOFF_MODES := func shift
 handoff_spef_slow := slow_1p08V_125C
 handoff_spef_typ := typ_1p20V_25C
 handoff_spef_fast := fast_1p32V_m40C
-HANDOFF_VIEWS := $(foreach suffix,odb def gds lef v pins,$(HANDOFF_OUT)/alabaster_pcg.$(suffix)) \
+HANDOFF_VIEWS := $(foreach suffix,odb def gds lef v pins spares,$(HANDOFF_OUT)/alabaster_pcg.$(suffix)) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/alabaster_pcg_$(corner).lib $(HANDOFF_OUT)/alabaster_pcg_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/alabaster_pcg_$(mode).sdc)
 # The views take the final files by their absolute paths, which no flow rule names, so that a hand-off never
@@ -308,6 +316,11 @@ handoff-views: $(HANDOFF_VIEWS)
 $(addprefix $(HANDOFF_OUT)/alabaster_pcg.,def odb gds): $(HANDOFF_OUT)/alabaster_pcg.%: $(HANDOFF_FROM)/6_final.%
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Copy the spare list
+$(HANDOFF_OUT)/alabaster_pcg.spares: $(HANDOFF_FROM)/6_final.def
+	@mkdir -p $(@D)
+	cp $(HANDOFF_FROM)/6_final.spares.txt $@
 
 # LEF abstract and the netlist without fill
 $(HANDOFF_OUT)/alabaster_pcg.lef $(HANDOFF_OUT)/alabaster_pcg.v &: $(HANDOFF_SOURCES)

@@ -13,6 +13,7 @@ read_db $results/base/6_final.odb
 read_modes $::env(FUNC_SDC) $::env(SHIFT_SDC)
 set_layout_rc
 set_extraction_rules_file $rcx_rules
+protect_spares
 extract_parasitics -for_timing
 report_stream_ports $results/6_eco_base.rpt
 
@@ -112,6 +113,7 @@ check_supplies
 write_db $results/6_final.odb
 write_def $results/6_final.def
 write_verilog $results/6_final.v
+write_spare_list $results/6_final.spares.txt 6_final.def
 
 # Report timing, clocks and the stream ports on the final extraction
 extract_parasitics -for_timing

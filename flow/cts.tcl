@@ -10,6 +10,7 @@ read_libraries
 read_db $results/3_place.odb
 read_constraints $::env(FLOW_SDC)
 set_layout_rc
+protect_spares
 estimate_parasitics -placement
 
 # Build the trees of clk_core and hclk from their south pins, with the SRAMs on the register tree. The

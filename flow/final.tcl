@@ -11,6 +11,7 @@ read_db $results/5_2_route.odb
 read_modes $::env(FUNC_SDC) $::env(SHIFT_SDC)
 set_layout_rc
 set_extraction_rules_file $rcx_rules
+protect_spares
 
 # Time the extracted wires
 extract_parasitics -for_timing
@@ -46,6 +47,7 @@ check_supplies
 write_db $results/6_final.odb
 write_def $results/6_final.def
 write_verilog $results/6_final.v
+write_spare_list $results/6_final.spares.txt 6_final.def
 
 # Report timing, clocks and area on the final extraction
 extract_parasitics -for_timing

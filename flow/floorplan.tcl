@@ -28,13 +28,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core for the utilization at an aspect ratio of 2:1, on whole rows and sites
+# Size the core for the utilization at an aspect ratio of 2:1, on whole rows and sites, with room for the spares
 foreach lib [[ord::get_db] getLibs] {
     if {[set site_master [$lib findSite $site]] ne "NULL"} break
 }
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
-set core_area [expr {($cell_area * $routed_cell_growth + $macro_area) / $utilization}]
+set spare_area [expr {($spare_groups_planned - 1) * [spare_group_area 0] + [spare_group_area $spare_bus_flops]}]
+set core_area [expr {($cell_area * $routed_cell_growth + $spare_area + $macro_area) / $utilization}]
 set core_height [snap_up [expr {sqrt($core_area * $aspect_ratio)}] $row_height]
 set core_width [snap_up [expr {$core_area / $core_height}] $site_width]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
@@ -190,6 +191,7 @@ check_supplies floorplan
 set report [open $results/2_1_floorplan.rpt w]
 puts $report "standard cells: $cell_count, [format %.1f $cell_area] um2"
 puts $report "macros: [dict size $srams], [format %.1f $macro_area] um2"
+puts $report "spare cells planned: $spare_groups_planned groups, [format %.1f $spare_area] um2"
 puts $report "core: [format %.2f $core_width] x [format %.2f $core_height] um, die: [format %.2f $die_width] x [format %.2f $die_height] um"
 puts $report "utilization: [format %.2f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]] %, routed block planned at [format %.1f [expr {100 * $utilization}]] %"
 puts $report "gaps: [format %.2f $west_gap], [format %.2f $lane_gap], [format %.2f $vector_gap] um, east column: [format %.2f $east_width] um, middle band: [format %.2f $middle_band] um"

@@ -48,6 +48,7 @@ def main():
         "alabaster_pcg.lef": "abstract written by the router",
         "alabaster_pcg.v": "netlist written by the router, fill cells left out",
         "alabaster_pcg.pins": "pin order written by flow/pin_order.py",
+        "alabaster_pcg.spares": f"copy of {args.final}/6_final.spares.txt, the spare cells by group",
     }
     for corner in CORNERS:
         sources[f"alabaster_pcg_{corner}.lib"] = f"model of the {corner} corner alone"

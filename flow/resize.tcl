@@ -10,6 +10,7 @@ read_stage $results/3_2_stitch.def
 read_constraints $::env(FLOW_SDC)
 set_layout_rc
 connect_supplies
+protect_spares
 
 # Keep a buffer of its own at every port through the later repairs
 set_opt_config -keep_port_buffers 1

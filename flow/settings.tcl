@@ -92,3 +92,34 @@ set setup_margin 0.05
 set hold_margin 0.03
 set sram_hold_margin 0.15
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# Spare cells
+# Each group serves a metal-only change of a few gates and flops. The gates are the two-times sizes and the
+# buffer the four-times one, so that a patch wire of 200 um (about 45 fF with its pins) still switches in a
+# fraction of the period at the slow corner; XNOR2 and OAI21 come in one size only.
+set spare_cells {
+    flop  sg13g2_sdfrbpq_2 2
+    nand2 sg13g2_nand2_2   2
+    nor2  sg13g2_nor2_2    2
+    and2  sg13g2_and2_2    1
+    or2   sg13g2_or2_2     1
+    inv   sg13g2_inv_2     2
+    buf   sg13g2_buf_4     1
+    mux2  sg13g2_mux2_2    1
+    xnor2 sg13g2_xnor2_1   1
+    a21oi sg13g2_a21oi_2   1
+    o21ai sg13g2_o21ai_1   1
+}
+set spare_bus_flops 2
+set spare_tie_fanout 8
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+# Every flop lies within spare_reach of a group's centre, measured as Manhattan distance. The cover keeps a
+# margin for the group's own spread and for legalization.
+set spare_reach 200.0
+set spare_cover_margin 10.0
+set spare_grid 20.0
+set spare_rows 3
+set spare_max_density 0.90
+# The core is sized for this many groups before the cover is known
+set spare_groups_planned 50
