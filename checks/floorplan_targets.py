@@ -10,16 +10,17 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_db import (DEF_TO_ORIENT, CheckError, Design, Library, area_figures, flow_settings, grow,  # noqa: E402
-                       overlap)
+from layout_db import DEF_TO_ORIENT, CheckError, Design, Library, area_figures, grow, overlap  # noqa: E402
+from spares import group_area, read_settings, spare_plan  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # The core is sized for 52.5% of the routed block, with the synthesized cell area grown by 1.283 (653,982 um2
-# in synthesis to 838,888 um2 routed, runs 001 and 006). Placement holds the scan flops and the port and
-# repair buffers but not yet the clock trees and their repair, which added 50,121 um2 from run 002 (788,767
-# um2 placed) to run 006, two points of this core. So the placed block lands near 50.5%, and the band keeps
-# the routed base between 52% and 53%, which leaves the ECO revision its point below 54%.
+# in synthesis to 838,888 um2 routed, runs 001 and 006) and room for the planned spare groups, which do not
+# grow. Placement holds the scan flops, the spares and the port and repair buffers but not yet the clock
+# trees and their repair, which added 50,121 um2 from run 002 (788,767 um2 placed) to run 006, two points of
+# this core. So the placed block lands near 50.5%, and the band keeps the routed base between 52% and 53%,
+# which leaves the ECO revision its point below 54%.
 UTILIZATION_PLAN = 0.525
 GROWTH_PLAN = 1.283
 PLACEMENT_BAND = (0.50, 0.51)
@@ -32,7 +33,10 @@ CHAIN_CLOCKS = {**{chain: "clk_core" for chain in range(7)}, 7: "hclk"}
 CLOCK_GATES = {"sg13g2_slgcp_1": "CLK", "sg13g2_lgcp_1": "CLK"}
 SYNC_MODULES = ("sync_bit", "reset_sync")
 SETTINGS = ["site", "tech_lef", "stdcell_lef", "sram_lefs", "utilization", "routed_cell_growth", "aspect_ratio",
-            "core_margin_x", "core_margin_y", "east_column", "lane_channel", "macro_halo", "pin_layer_horizontal", "pin_layer_vertical", "signal_layers"]
+            "core_margin_x", "core_margin_y", "east_column", "lane_channel", "macro_halo", "pin_layer_horizontal",
+            "pin_layer_vertical", "signal_layers", "spare_cells", "spare_groups_planned", "spare_bus_flops",
+            "spare_tie_fanout", "spare_tie_low", "spare_tie_high"]
+SPARE_PREFIX = "spare_"
 
 
 class Findings:
@@ -235,6 +239,16 @@ def check_settings(findings, settings, library, settings_path):
                     f"east column setting {settings['east_column']} um is under {EAST_COLUMN_MIN} um")
     findings.expect(float(settings["macro_halo"]) > 0, f"macro halo {settings['macro_halo']} um", "no macro halo is set")
 
+    # Room for the spare groups, one of them with the bus flops
+    groups = int(settings["spare_groups_planned"])
+    plan = spare_plan(settings["spare_cells"])
+    spare_area = 0.0
+    if groups > 0:
+        spare_area = (groups - 1) * group_area(plan, library, settings) + group_area(
+            plan, library, settings, int(settings["spare_bus_flops"]))
+    findings.expect(groups > 0, f"core sized for {groups} spare groups, {spare_area:,.1f} um2",
+                    "spare_groups_planned leaves no room for spare groups")
+
     top = library.layer_index(TOP_SIGNAL_LAYER)
     bottom, highest = layer_range(settings["signal_layers"])
     findings.expect(library.layer_index(highest) <= top and library.layer_index(bottom) <= library.layer_index(highest),
@@ -253,9 +267,10 @@ def check_settings(findings, settings, library, settings_path):
                 if "TopMetal2" in script.read():
                     named.append(name)
     findings.expect(not named, "no layout script names TopMetal2", f"TopMetal2 is named in {', '.join(named)}")
+    return spare_area
 
 
-def check_outline(findings, design, library, settings):
+def check_outline(findings, design, library, settings, synthesized, spare_area):
     findings.group("outline and utilization")
     core = design.core(library)
     width, height = design.um(core[2] - core[0]), design.um(core[3] - core[1])
@@ -279,7 +294,20 @@ def check_outline(findings, design, library, settings):
     findings.expect(PLACEMENT_BAND[0] <= utilization <= PLACEMENT_BAND[1],
                     f"placed utilization {utilization:.2%} (band {band})",
                     f"placed utilization {utilization:.2%} is outside {band}")
-    routed = (figures["cell_area"] * TREE_AND_REPAIR + figures["macro_area"]) / figures["core_area"]
+
+    # The floorplan rounds the height up to rows and then the width up to sites
+    sized_for, growth = float(settings["utilization"]), float(settings["routed_cell_growth"])
+    planned = (synthesized * growth + spare_area + figures["macro_area"]) / sized_for
+    site_width = library.sites[settings["site"]][0] if settings["site"] in library.sites else 0.0
+    excess = figures["core_area"] - planned
+    findings.expect(-1.0 <= excess <= height * site_width + 1.0,
+                    f"core of {figures['core_area']:,.0f} um2 sized for {synthesized:,.0f} um2 synthesized x {growth:g}, "
+                    f"{spare_area:,.0f} um2 of spares and the SRAMs at {sized_for:.1%}",
+                    f"core of {figures['core_area']:,.0f} um2 is not the {planned:,.0f} um2 that {synthesized:,.0f} um2 "
+                    f"synthesized x {growth:g}, {spare_area:,.0f} um2 of spares and the SRAMs size at {sized_for:.1%}")
+
+    spares = sum(library.master(c.master).area for name, c in design.components.items() if name.startswith(SPARE_PREFIX))
+    routed = ((figures["cell_area"] - spares) * TREE_AND_REPAIR + spares + figures["macro_area"]) / figures["core_area"]
     findings.note(f"routed block expected near {routed:.1%} after the clock trees and repair")
     return core
 
@@ -583,7 +611,7 @@ def run(args):
     try:
         settings_path = os.path.abspath(args.settings)
         print(f"floorplan targets: {args.def_file}", flush=True)
-        settings = flow_settings(settings_path, SETTINGS)
+        settings = read_settings(settings_path, SETTINGS)
         library = Library()
         for lef in [settings["tech_lef"], settings["stdcell_lef"], *settings["sram_lefs"].split()]:
             library.read(lef)
@@ -597,9 +625,13 @@ def run(args):
         for path in (args.stitch_json, args.swap_json):
             if not os.path.isfile(path):
                 raise CheckError(f"no scan report {path}")
+        if not os.path.isfile(args.synth_json):
+            raise CheckError(f"no synthesis report {args.synth_json}")
+        with open(args.synth_json) as source:
+            synthesized = float(json.load(source)["area_um2"])
 
-        check_settings(findings, settings, library, settings_path)
-        core = check_outline(findings, design, library, settings)
+        spare_area = check_settings(findings, settings, library, settings_path)
+        core = check_outline(findings, design, library, settings, synthesized, spare_area)
         boxes = check_macros(findings, design, library, settings, core, lanes)
         check_halo(findings, design, library, settings, boxes)
         check_pins(findings, design, boxes)
@@ -648,6 +680,7 @@ def main():
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
     parser.add_argument("--stitch-json", default=os.path.join(ROOT, "build", "flow", "3_2_stitch.json"))
     parser.add_argument("--swap-json", default=os.path.join(ROOT, "build", "flow", "2_2_scan.json"))
+    parser.add_argument("--synth-json", default=os.path.join(ROOT, "build", "flow", "1_synth.stats.json"))
     parser.add_argument("--lanes", type=int, default=0, help="lane count; by default the RTL's LANES")
     parser.add_argument("--self-test", action="store_true", help="run the check on the good and bad cases")
     args = parser.parse_args()

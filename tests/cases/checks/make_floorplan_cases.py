@@ -10,7 +10,8 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
 sys.path.insert(0, os.path.join(ROOT, "checks"))
-from layout_db import Library, flow_settings  # noqa: E402
+from layout_db import Library  # noqa: E402
+from spares import group_area, read_settings, spare_plan  # noqa: E402
 
 DBU = 1000
 CORE_WIDTH = 2243.52
@@ -19,7 +20,8 @@ LANES = 3
 FILL_MASTER = "sg13g2_buf_16"
 TARGET_UTILIZATION = 0.505
 SETTINGS = ["site", "tech_lef", "stdcell_lef", "sram_lefs", "core_margin_x", "core_margin_y", "east_column",
-            "lane_channel", "macro_halo"]
+            "lane_channel", "macro_halo", "utilization", "routed_cell_growth", "spare_cells", "spare_groups_planned",
+            "spare_bus_flops", "spare_tie_fanout", "spare_tie_low", "spare_tie_high"]
 
 
 def dbu(value):
@@ -36,6 +38,7 @@ class Case:
         self.chains = []
         self.first_stages = []
         self.extra_lines = []
+        self.synthesized = 0.0
 
     def add(self, name, master, x, y, orient="N", status="PLACED"):
         self.components[name] = [master, status, x, y, orient]
@@ -71,6 +74,10 @@ class Case:
         lines.append("END DESIGN")
         with open(path, "w") as out:
             out.write("\n".join(lines) + "\n")
+
+    def write_synthesis(self, path):
+        with open(path, "w") as out:
+            json.dump({"area_um2": round(self.synthesized, 1)}, out, indent=1)
 
     def write_reports(self, stitch_path, swap_path):
         chains = [{"chain": number, "clock": clock, "flops": len(flops), "first": flops[0], "last": flops[-1]}
@@ -137,6 +144,15 @@ def build(settings, library):
 
     # Standard cells spread evenly over the rows up to the target utilization
     macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes)
+
+    # Synthesized area that sizes this core, half a site column below its width
+    plan = spare_plan(settings["spare_cells"])
+    groups = int(settings["spare_groups_planned"])
+    case.spare_area = (groups - 1) * group_area(plan, library, settings) + group_area(
+        plan, library, settings, int(settings["spare_bus_flops"]))
+    sized = CORE_WIDTH * CORE_HEIGHT - CORE_HEIGHT * site_width / 2
+    case.growth = float(settings["routed_cell_growth"])
+    case.synthesized = (sized * float(settings["utilization"]) - case.spare_area - macro_area) / case.growth
     fill = library.master(FILL_MASTER)
     target = TARGET_UTILIZATION * CORE_WIDTH * CORE_HEIGHT - macro_area
     row_area = sum(sites * site_width * row_height for _, _, sites in segments)
@@ -313,6 +329,9 @@ def variants(base, settings_text):
     def unread(case):
         case.extra_lines.append("REGIONZ 1 ;")
 
+    def without_spares(case):
+        case.synthesized += case.spare_area / case.growth
+
     layers = settings_text.replace("set signal_layers Metal2-Metal5", "set signal_layers Metal2-TopMetal1")
     synthesized = re.sub(r"(?m)^set utilization \S+", "set utilization 0.53", settings_text)
     return [
@@ -338,6 +357,7 @@ def variants(base, settings_text):
          "chain 7 ends on the synchronizer first stage u_bus_reset.first_stage", None),
         ("broken_chain", changed(broken), "FAIL", "chain 4 breaks after u_unit_4.state[1]", None),
         ("unread_line", changed(unread), "FAIL", "check could not run", None),
+        ("sized_without_spares", changed(without_spares), "FAIL", "um2 of spares and the SRAMs size at 52.5%", None),
     ]
 
 
@@ -347,7 +367,7 @@ def main():
     parser.add_argument("--settings", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
-    settings = flow_settings(os.path.abspath(args.settings), SETTINGS)
+    settings = read_settings(os.path.abspath(args.settings), SETTINGS)
     library = Library()
     for lef in [settings["tech_lef"], settings["stdcell_lef"], *settings["sram_lefs"].split()]:
         library.read(lef)
@@ -361,6 +381,7 @@ def main():
         def_path = os.path.join(folder, "3_place.def")
         case.write_def(def_path)
         case.write_reports(os.path.join(folder, "3_2_stitch.json"), os.path.join(folder, "2_2_scan.json"))
+        case.write_synthesis(os.path.join(folder, "1_synth.stats.json"))
         settings_path = os.path.abspath(args.settings)
         if new_settings:
             settings_path = os.path.join(folder, "settings.tcl")
@@ -368,13 +389,17 @@ def main():
                 out.write(new_settings)
         arguments = [def_path, "--settings", settings_path, "--lanes", str(LANES),
                      "--stitch-json", os.path.join(folder, "3_2_stitch.json"),
-                     "--swap-json", os.path.join(folder, "2_2_scan.json")]
+                     "--swap-json", os.path.join(folder, "2_2_scan.json"),
+                     "--synth-json", os.path.join(folder, "1_synth.stats.json")]
         cases.append({"name": name, "expect": expect, "says": says, "args": arguments})
         print(f"case {name}: {len(case.components)} components, expects {expect}")
 
     # A missing scan report is a check that can't run
     missing = dict(cases[0], name="missing_report", expect="FAIL", says="no scan report")
     missing["args"] = [word.replace("3_2_stitch.json", "missing_stitch.json") for word in cases[0]["args"]]
+    cases.append(missing)
+    missing = dict(cases[0], name="missing_synthesis", expect="FAIL", says="no synthesis report")
+    missing["args"] = [word.replace("1_synth.stats.json", "missing_synth.json") for word in cases[0]["args"]]
     cases.append(missing)
     with open(os.path.join(args.out, "cases.json"), "w") as out:
         json.dump(cases, out, indent=1)
