@@ -237,10 +237,12 @@ bench:
 bench-ci:
 	signoff run signoff/alabaster_pcg.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
-# Floorplan and scan targets of the placed design
+# Floorplan, scan and spare cell targets of the placed design
 floorplan-check: $(FLOW_DIR)/3_place.def
 	python3 checks/floorplan_targets.py --self-test
 	python3 checks/floorplan_targets.py $(FLOW_DIR)/3_place.def
+	python3 checks/spares.py --self-test
+	python3 checks/spares.py --list $(FLOW_DIR)/3_1_spares.txt $(FLOW_DIR)/3_place.def
 
 # Everything that CI runs
 ci: model-test bench-ci flow-ci equivalence early floorplan-check
@@ -262,6 +264,7 @@ own-checks:
 	@failed=0; passed=0; \
 	for check in "python3 checks/floorplan_targets.py $(FLOW_DIR)/3_place.def" \
 	    "python3 checks/utilization.py --run final $(FLOW_DIR)/3_place.def $(FLOW_DIR)/6_final.def" \
+	    "python3 checks/spares.py --list $(FLOW_DIR)/6_final.spares.txt $(FLOW_DIR)/6_final.def" \
 	    "python3 checks/scan_shift.py $(FLOW_DIR)/6_final.v" \
 	    "tools/xcheck.sh" \
 	    "tools/xcheck.sh --netlist $(FLOW_DIR)/6_final.v" \
