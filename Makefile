@@ -242,7 +242,7 @@ floorplan-check: $(FLOW_DIR)/3_place.def
 	python3 checks/floorplan_targets.py --self-test
 	python3 checks/floorplan_targets.py $(FLOW_DIR)/3_place.def
 	python3 checks/spares.py --self-test
-	python3 checks/spares.py --list $(FLOW_DIR)/3_1_spares.txt $(FLOW_DIR)/3_place.def
+	python3 checks/spares.py --list $(FLOW_DIR)/3_place.spares.txt $(FLOW_DIR)/3_place.def
 
 # Everything that CI runs
 ci: model-test bench-ci flow-ci equivalence early floorplan-check

@@ -13,7 +13,7 @@ read_db $results/base/6_final.odb
 read_modes $::env(FUNC_SDC) $::env(SHIFT_SDC)
 set_layout_rc
 set_extraction_rules_file $rcx_rules
-protect_spares
+protect_spares tree
 extract_parasitics -for_timing
 report_stream_ports $results/6_eco_base.rpt
 

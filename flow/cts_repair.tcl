@@ -10,7 +10,7 @@ read_both_libraries
 read_db $results/4_1_tree.odb
 read_modes $::env(FUNC_SDC) $::env(SHIFT_SDC)
 set_layout_rc
-protect_spares
+protect_spares tree
 estimate_parasitics -placement
 report_timing_summary $results/4_2_before.rpt
 

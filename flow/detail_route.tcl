@@ -10,7 +10,7 @@ read_both_libraries
 read_db $results/5_1_global.odb
 read_modes $::env(FUNC_SDC) $::env(SHIFT_SDC)
 set_layout_rc
-protect_spares
+protect_spares tree
 
 # Fill the rows before routing, with plain fill cells alone, since the decap cells break M1.b
 filler_placement $fill_cells

@@ -11,7 +11,7 @@ read_db $results/5_2_route.odb
 read_modes $::env(FUNC_SDC) $::env(SHIFT_SDC)
 set_layout_rc
 set_extraction_rules_file $rcx_rules
-protect_spares
+protect_spares tree
 
 # Time the extracted wires
 extract_parasitics -for_timing

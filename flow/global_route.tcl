@@ -10,7 +10,7 @@ read_both_libraries
 read_db $results/4_cts.odb
 read_modes $::env(FUNC_SDC) $::env(SHIFT_SDC)
 set_layout_rc
-protect_spares
+protect_spares tree
 
 # Put an antenna diode beside each SRAM input and each gate that an SRAM drives, since the SRAM abstract
 # states no antenna values and the router can't see what their nets gather

@@ -42,4 +42,5 @@ check_supplies
 
 write_db $results/3_place.odb
 write_def $results/3_place.def
+write_spare_list $results/3_place.spares.txt 3_place.def
 write_verilog $results/3_place.v
