@@ -196,15 +196,18 @@ class Netlist:
         return None, gates, net
 
     def buffered_root(self, component, pin):
-        """Port behind an input pin through buffers only."""
-        net = self.pin_net.get((component, pin))
+        """Port behind an input pin through buffers and pairs of inverters, as repair builds a tree."""
+        net, inverted = self.pin_net.get((component, pin)), False
         for _ in range(256):
             source = self.driver(net) if net else None
             if source is None:
                 return None
             if source[0] == "PIN":
-                return source[1]
-            if not is_buffer(self.master(source[0])):
+                return None if inverted else source[1]
+            master = self.master(source[0])
+            if is_inverter(master):
+                inverted = not inverted
+            elif not is_buffer(master):
                 return None
             net = self.pin_net.get((source[0], "A"))
         return None
@@ -402,9 +405,9 @@ def check_clocks(findings, netlist, spares):
         findings.ok(f"spare flops on ungated leaves: {', '.join(f'{n} on {c}' for c, n in sorted(counts.items()))}, "
                     f"{len(leaves)} leaf nets")
     loose = [s.name for s in flops if netlist.buffered_root(s.name, "SCE") != "scan_en"]
-    findings.fail_all([f"{name} SCE does not come from scan_en through buffers" for name in loose], "loose SCE pins")
+    findings.fail_all([f"{name} SCE does not come from scan_en through buffers and inverter pairs" for name in loose], "loose SCE pins")
     if not loose:
-        findings.ok("every spare flop's SCE comes from scan_en through buffers")
+        findings.ok("every spare flop's SCE comes from scan_en through buffers and inverter pairs")
 
 
 def trace_chains(netlist):

@@ -297,6 +297,13 @@ def variants(base):
         own = int(case.net_of(flop, "SCD").split("_")[1])
         case.connect(f"chain_{(own + 1) % 7}_q0", flop, "SCD")
 
+    def inverted_enable(case):
+        case.disconnect("spare_g03_flop_1", "SCE")
+        case.add("scan_en_inverter", "sg13g2_inv_1", 705.0, 240.0)
+        case.connect("scan_en_buffered", "scan_en_inverter", "A")
+        case.connect("scan_en_inverted", "scan_en_inverter", "Y")
+        case.connect("scan_en_inverted", "spare_g03_flop_1", "SCE")
+
     def far_flop(case):
         case.components["u_unit_5.state\\[0\\]$_DFF_P_"][2:] = [snap(40.0, SITE_WIDTH), snap(580.0, ROW_HEIGHT)]
 
@@ -332,6 +339,7 @@ def variants(base):
         ("bus_flop_on_core", changed(bus_on_core), "FAIL", "spare_g01_bus_flop_1 is clocked from clk_core", None),
         ("no_chain", changed(no_chain), "FAIL", "spare_g04_flop_1 is on no chain", None),
         ("two_chains", changed(two_chains), "FAIL", "spare_g05_flop_0 is on chains", None),
+        ("inverted_enable", changed(inverted_enable), "FAIL", "spare_g03_flop_1 SCE does not come from scan_en", None),
         ("beyond_reach", changed(far_flop), "FAIL", "u_unit_5.state\\[0\\]$_DFF_P_ lies 483.6 um from group g00, over spare_reach", None),
         ("missing_kind", changed(missing_kind), "FAIL", "group g05 has 0 of 1 xnor2", None),
         ("reset_tied_low", changed(reset_low), "FAIL", "spare_g00_flop_1 pin RESET_B is tied low", None),
