@@ -69,6 +69,8 @@ with its size, digest and source, and the clock latency of each model.
      - constraints of each mode
    * - ``alabaster_pcg.pins``
      - pin order
+   * - ``alabaster_pcg.spares``
+     - spare cells by group
 
 The abstract has a pin for every port, on Metal3 at the west and east edges
 and on Metal4 at the south edge, VDD and VSS as TopMetal1 stripes, and
@@ -194,6 +196,49 @@ separated by spaces, for example
 
 The supplies are not listed, since they are TopMetal1 stripes over the whole
 block (see the LEF abstract).
+
+Spare cells
+-----------
+
+The base revision holds 51 groups of spare cells for a change made in the
+metal and via layers alone, and the ECO revision keeps them where the base has
+them. Each group has two scan flops, two NAND2, two NOR2, an AND2, an OR2, two
+inverters, a buffer, a MUX2, an XNOR2, an AOI21, an OAI21 and its tie cells,
+and one group near the bus interface has two more flops on the hclk tree. Every
+flop of the block lies within 200 um (Manhattan) of a group's centre. The
+cells, their connections and the reason for their sizes are given in
+*Alabaster-PCG specification*, section *Floorplan*.
+
+Every spare gate has its inputs tied low and its output open. A spare flop has
+D tied low, its reset tied inactive and its clock on an ungated leaf of its
+clock's tree, and it sits in a scan chain, so a change that uses one needs no
+edit of the tree or the chains. Find the cells by name: they are
+``spare_gNN_KIND_K``, and the tie nets ``spare_gNN_low_K`` and
+``spare_gNN_high_K``. The spare gates and tie cells are kept out of every
+repair by the flow, so they keep their size and connections.
+
+``alabaster_pcg.spares`` lists every spare cell on the routed layout. A line
+that starts with ``#`` is a comment, the next line is the header, and every
+other line has eight fields separated by tabs, for example
+``g00	55.75	894.91	spare_g00_a21oi_0	sg13g2_a21oi_2	-	61.44	893.97``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - group
+     - group name, ``g00`` onwards
+   * - group_x_um, group_y_um
+     - centre of the group, the mean of its cells' centres, in um
+   * - cell
+     - instance name
+   * - master
+     - library cell
+   * - clock
+     - ``clk_core`` or ``hclk`` for a flop, ``-`` for any other cell
+   * - x_um, y_um
+     - centre of the cell in um from the die's lower-left corner
 
 Placement at the top
 --------------------

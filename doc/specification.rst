@@ -487,12 +487,14 @@ and two of 93,181 um2). At four lanes the ten SRAMs take 582,269 um2.
      - 838,888 um2
    * - Routed block, cells and SRAMs
      - 1,322,180 um2
-   * - Core area at 52.5%
-     - 2,518,438 um2
-   * - Core, on whole rows (3.78 um) and sites (0.48 um)
-     - 2,243.52 x 1,122.66 um
-   * - Die, with margins of 9.6 and 7.56 um
-     - 2,262.72 x 1,137.78 um, 2.57 mm2
+   * - Planned spare cells, 50 groups (release 1.1)
+     - 16,097 um2
+   * - Core area at 52.5%, with the spares
+     - 2,549,099 um2
+   * - Core, on whole rows (3.78 um) and sites (0.48 um), run 013
+     - 2,254.56 x 1,130.22 um
+   * - Die, with margins of 9.6 and 7.56 um, run 013
+     - 2,273.76 x 1,145.34 um, 2.60 mm2
 
 The die area must stay between 2.47 and 2.63 mm2 from RTL freeze on.
 
@@ -506,6 +508,82 @@ area. From run 002 to run 006 the trees and repair grew the cells by a factor
 of 1.064, two points on this core, so the base is placed near 50.5% and must
 lie between 50% and 51% at placement. Below 50% it would route under 52%, and
 above 51% it would leave the ECO less than its point below 54%.
+
+Spare cells
+~~~~~~~~~~~
+
+The base revision carries groups of spare cells so that a later functional
+change can be made in the metal and via layers alone. A group serves a change
+of the usual size in this block, such as a status or control bit with its set,
+clear and read-back logic, a compare or count bit in the sequencer, or a select
+on one datapath bit. Each group contains the cells below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Instance
+     - Connection
+   * - ``sg13g2_sdfrbpq_2``
+     - 2
+     - ``spare_gNN_flop_K``
+     - D tied low, RESET_B tied high, CLK on an ungated leaf of the clk_core tree, in a scan chain
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_inv_2``
+     - 2 each
+     - ``spare_gNN_nand2_K`` and so on
+     - inputs tied low, output open
+   * - ``sg13g2_and2_2``, ``sg13g2_or2_2``, ``sg13g2_buf_4``, ``sg13g2_mux2_2``,
+       ``sg13g2_xnor2_1``, ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``
+     - 1 each
+     - ``spare_gNN_and2_0`` and so on
+     - inputs tied low, output open
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4 and 1
+     - ``spare_gNN_tielo_K``, ``spare_gNN_tiehi_K``
+     - nets ``spare_gNN_low_K`` and ``spare_gNN_high_K``, at most eight pins each
+
+The group nearest the ungated hclk registers of the bus interface also holds
+two ``sg13g2_sdfrbpq_2`` on the ungated hclk tree (``spare_gNN_bus_flop_K``),
+on chain 7, so that a change on the bus side needs no edit of either clock
+tree.
+
+A patch may have to cross up to 200 um to reach its group, which is about
+45 fF at the slow corner with the pins it drives. At that load the one-times
+NAND2, NOR2 and AOI21 switch with output slews of 0.43 to 0.61 ns, and the
+two-times sizes with 0.25 to 0.33 ns, so every gate is the two-times size and
+the buffer the four-times size. XNOR2 and OAI21 come in one size only (0.61
+and 0.71 ns).
+
+Groups are placed by a cover of the placed flops, not by unit, because the
+units are not compact regions. After global placement the flow takes every
+point of a 20 um grid where a group fits outside the SRAM halos and outside the
+part of the east column north of two thirds of the die height, where the ECO
+revision moves the output stream pins and their buffers, and chooses the
+points greedily until every flop lies within 190 um Manhattan distance of one,
+which leaves 10 um for legalization. Every flop must lie within 200 um of a
+group's centre.
+
+The spares count as standard cells in utilization, in the cell count and in
+the ECO revision's 3%. The core is sized for 50 planned groups, which adds
+16,097 um2 to the routed block before the 52.5%. The flop clock pins are sinks
+of the clock trees and count in their skew and insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 013)
+     - Value
+   * - Groups
+     - 51
+   * - Spare cells
+     - 1,022, of which 104 flops
+   * - Spare cell area
+     - 16,417 um2
+   * - Largest flop-to-group distance, final layout
+     - 191.4 um (``u_output.fill[0]``)
+   * - Die
+     - 2,273.76 x 1,145.34 um, 2.604 mm2
 
 The power grid uses Metal1 rails, Metal5 horizontal stripes and TopMetal1
 vertical stripes, with the block's supply pins on TopMetal1. Each SRAM's
