@@ -89,7 +89,7 @@ set clock_trunk_layers Metal4-Metal5
 
 # Timing repair
 set setup_margin 0.05
-set hold_margin 0.03
+set hold_margin 0.04
 set sram_hold_margin 0.15
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
