@@ -155,70 +155,101 @@ Coverage and mutants
 --------------------
 
 The sign-off command measures line and branch coverage over all runs and
-draws mutants of the RTL. At commit d46cfcc the runs reached 99.5% of
-lines and 98.3% of branches. The default draw caught 27 of 30 mutants
-and 19 of 20 in control logic. A second draw (``--seed 2``) caught 25 of 30,
-one under the bar, and 18 of 20.
+draws mutants of the RTL. The default draw
+(``signoff run signoff/alabaster_pcg.toml --only mutants -j 4``) ran at commit
+503c8fa, and the second draw and the bench and coverage checks
+(``--only bench,coverage``) at commit 4570cfe, which has the same RTL, bench,
+test cases and sign-off configuration. Every bench run passed, and together they
+reached 99.5% of lines and 98.3% of branches. The default draw caught 27 of
+30 mutants and 18 of 20 in control logic. One more mutant of the 30 was proved
+equivalent and one more of the 20 was set aside by the command's RAM rule, and
+both were redrawn. A second draw (``--seed 2``) on the same sources caught 25
+of 30, one under the bar, and 18 of 20.
 
 Each survivor of both draws was traced through the RTL and the runs. None
 changes what the ports show in a use that the interface allows, so none could
 be given a better test. A check of ``hrdata`` after a memory write would catch
-the first two rows, but it would fix a value that the interface leaves
-undefined. Assertions on the SRAM wrappers' ports do not help either, because
-the mutants are drawn in a netlist that carries no assertions.
+store A's and store B's read enables, but it would fix a value that the
+interface leaves undefined. Assertions on the SRAM wrappers' ports do not help
+either, because the mutants are drawn in a netlist that carries no assertions.
+The number in the second column is the mutant's number in the draw's
+``mutants/mutants.csv``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 12 52
+   :widths: 34 14 52
 
    * - Mutant
      - Draw
      - Why no port shows it
    * - Store A's read enable high during writes
-     - default
+     - default 6
      - The write becomes a write-through. Every reader samples only in its
        own read's data cycle, so only ``hrdata`` after a memory write
        changes, which AHB-Lite leaves undefined for a write
    * - Store B's read enable high during writes
-     - second
+     - second 13
      - As for store A
    * - The scalar unit takes ``rz`` in every cycle but the capture pulse
-     - default
+     - default 9
      - ``rz`` is final six cycles before the pulse and held, so the same
        value is taken one cycle earlier
    * - Lane 2's patch entry register loads except at the slot read
-     - default
+     - default 19
      - The entry stays on the bank's read data for two more cycles, so the
        register is reloaded with the same word before it is used
    * - Store B's pass accesses left out of its busy flag
-     - default, control
+     - default 99, control
      - Pass reads fall on even cycles and ``q`` writes on odd ones, and the
        passes that write store B (P0 and pass 2) never run beside a product
+   * - The scalar unit loads ``beta_k`` at every divider clock of a beta
+       division, not only at the result step
+     - default 105, control
+     - An equivalent mutant. ``beta_k`` is read only by the vector unit's
+       step register at the start of pass 2, the only pass that selects
+       beta. That start follows the beta division of the same iteration at
+       a fixed distance (division started at phase 415, pass 2 at phase
+       447), and the division always takes the same number of cycles, so
+       ``beta_k`` holds its final value four cycles before the read in both
+       designs. Before that the mutant holds the iteration's alpha exponent
+       for three cycles and then the final one early. A core reset that cuts
+       a beta division short also resets the sequencer, which selects beta
+       again only after the next beta division has ended. With ``scan_mode``
+       high the divider clock runs freely, but outside a division the
+       exponent already equals ``beta_k``
    * - ``input_deadline`` in the sequencer without its reset
-     - second
+     - second 4
      - It is loaded from a reset register at every clk_core edge, and a core
        reset spans several clk_core edges, so it is cleared before the reset
        ends
    * - ``pq_term_valid`` in the reduction without its reset
-     - second, control
+     - second 97, control
      - As for ``input_deadline``
    * - The register block's response clock gate on the inverted clock
-     - second
+     - second 8
      - The response registers load the same values half a cycle early,
        before the bridge samples them. Only timing could show it
    * - ``pass_write_slot`` set to 1 at the warm phase's ``rz_first`` pulse
-     - second
+     - second 22
      - Pass P0 sets it again before any pass reads it, and a flush does not
        use it
    * - ``rz_first`` also pulsed 16 cycles early in the warm phase
-     - second
+     - second 24
      - The early take of a partial ``rz`` is replaced by the real pulse
        before the convergence test reads it
    * - The bridge's error flag loaded in every cycle but the response
-     - second, control
+     - second 106, control
      - The register block's error flag changes only at a response and is
        held until the next access. After a core reset the value differs only
        once the bus side has already answered with ERROR
+
+The command's proof of mutant 105 reached its limit of eight time frames,
+because the distance between the division and its read is set by the
+sequencer's 608-cycle schedule. To confirm the argument, a copy of the RTL
+kept outside the project carried a shadow of ``beta_k`` loaded as the mutant
+loads it and compared the two at every start of pass 2. Over the twelve runs
+it saw 286 such reads with no difference, and beta was never selected while
+the divider ran.
 
 Four-state runs
 ---------------
