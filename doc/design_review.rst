@@ -9,10 +9,13 @@ the requirements, and R15 from writing the specification. Rows R16 to R18 come
 from a later round at RTL freeze, when the outline was regrown for the routed
 block and the ECO revision was planned. A reviewer who had no part in that
 change read the requirements, the plan and the measured base revision, looking
-for faults against the budgets. The fix of each row is part of *Alabaster-PCG
+for faults against the budgets. Rows R19 to R23 come from planning the spare
+cells of release 1.1. The fix of each row is part of *Alabaster-PCG
 specification* or *Alabaster-PCG interface*, except R18's, which is a goal in
-the ECO revision's own limits. The last column names the bench run or flow run
-that covers it.
+the ECO revision's own limits. The fixes of R19 to R23 are stated in
+*Alabaster-PCG specification*, section Spare cells, and carried out by the
+flow's spare stage. The last column names the bench run or flow run that
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +181,46 @@ that covers it.
        standard cells without fill
      - run 021: the ECO revision's whole sign-off, with the goal's result
        in its report, and ``checks/eco_frozen.py``
+   * - R19
+     - One tie-low and one tie-high cell per group leave the tie-low cell
+       driving the group's 28 low inputs (26 gate inputs and two flop D
+       pins), far over the fanout limit of 8
+     - high
+     - Tie cells are added until none drives more than 8 pins, which gives
+       four tie-low cells and one tie-high cell in each group
+     - run 014: the sign-off electrical check on the routed base with spares
+       reports no fanout item on a spare net
+   * - R20
+     - One group per unit does not bring every flop within reach of a group,
+       because the units are not compact regions and their flops spread over
+       much of the core
+     - high
+     - Groups are placed by a greedy cover of the placed flops, so that every
+       flop lies within 200 um Manhattan distance of a group's centre;
+       ``checks/spares.py`` reports the largest flop-to-group distance
+     - run 013: the spare check on the placed DEF in CI, seen to fail on a
+       bad input in its self-test; run 014: the same check on the final DEF
+   * - R21
+     - Spare flops left out of the chains fail the scan checks, and flops
+       added after stitching are not stitched or are stitched in the wrong
+       place
+     - medium
+     - The spare flops are inserted before stitching, with D tied low and the
+       reset held inactive, and stitched like every other scan flop. Spare
+       gates and tie cells keep ``dont_touch``, set by name in every stage
+     - run 014: scan shift through every chain on the final netlist, and the
+       floorplan check's chain rules
+   * - R22
+     - The spare cells use up the utilization headroom that the core keeps
+       for the ECO revision's 3%
+     - medium
+     - The floorplan counts the planned spare area in the core sizing
+     - runs 014 and 022: ``checks/utilization.py`` on both revisions, and the
+       die-area goal of the locked limits
+   * - R23
+     - No spare flop is on hclk, so a change on the bus side would need a
+       clk_core flop across the clock domains or an edit of the hclk tree
+     - low
+     - The group beside the AHB unit carries two spare flops on the ungated
+       hclk tree, on chain 7
+     - runs 013 and 014: the spare check
