@@ -27,8 +27,8 @@ Target                    Result
 ``make eco-signoff``      ``signoff/alabaster_pcg_eco.toml`` into
                           ``build/signoff/alabaster_pcg_eco``, then ``make eco-own-checks``
 ``make eco-own-checks``   the frozen-part and step-latency checks against the base, and the
-                          base's utilization, scan shift, four-state and clock tree checks
-                          on the ECO's files
+                          base's utilization, spare, scan shift, four-state and clock tree
+                          checks on the ECO's files
 ========================= ================================================================
 
 ``make eco`` first copies the base revision's ``6_final.odb``, ``.def``,
@@ -57,12 +57,19 @@ both corners against the ECO budgets:
    incremental session and routes in detail. It then extracts the wires and
    writes ``6_eco_moved.rpt``.
 #. It runs ``repair_design`` and a setup repair that only sizes and buffers,
-   in a second incremental session, with the clock tree marked
-   ``dont_touch``. Any cell that they add or resize is legalized and its nets
+   in a second incremental session, with the clock tree and the base
+   revision's spare cells and tie nets marked ``dont_touch``. Any cell that they add or resize is legalized and its nets
    are routed again in the same way.
 #. It fills the gaps, checks routing, antennas, placement and supplies,
-   writes the views, extracts again and writes ``6_final.rpt``,
-   ``6_final.clock.rpt``, ``6_eco_final.rpt`` and ``6_final.summary``.
+   writes the views and the spare list ``6_final.spares.txt``, extracts again
+   and writes ``6_final.rpt``, ``6_final.clock.rpt``, ``6_eco_final.rpt`` and
+   ``6_final.summary``.
+
+The base revision's spare cells lie outside the part of the east column that
+the ECO uses, so the stage moves none of them, and ``make eco-own-checks``
+runs the spare check on the ECO's final layout as well. The ``dont_touch``
+and the list in ``eco/eco.tcl`` and that check in ``eco/eco.mk`` are the
+only changes that the spares brought to the ECO.
 
 The stage fails on a router marker, an antenna or wiring fault, or more
 touched cells than 3% of the base revision's standard cells.
