@@ -262,6 +262,51 @@ four-state arithmetic keeps unknown, so every beat of that step was unknown.
 The two-state run of the same test passed. With the vector unit's change the
 run passes in place, and all twelve runs pass in four states.
 
+Spare cells
+-----------
+
+The spare cells of release 1.1 (see *Alabaster-PCG specification*, section
+*Floorplan*) are checked as follows. The figures are those of run 013's
+layout, which run 014 rebuilt from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it does with the spares
+   * - ``checks/spares.py`` on the placed layout (CI) and on both final
+       layouts (own checks)
+     - Counts each group's cells by kind and clock, and fails on a floating
+       or wrongly tied input, a tie cell over eight pins, a loaded spare
+       output, a spare flop off its clock's ungated tree or SCE tree, a spare
+       flop on no chain or on two, a flop more than 200 um from every group, a
+       spare in an SRAM halo or the ECO's zone, and a list that disagrees with
+       the layout. Its self-test has a good case and eighteen faulty ones.
+   * - Floorplan check
+     - Holds the core to the sizing with 50 planned groups, the placed
+       utilization with the spares to 50% to 51%, and takes the spare flops
+       as ordinary chain members (7,033 flops on eight chains).
+   * - Scan shift (``checks/scan_shift.py``)
+     - Shifts through every chain of the final netlist, spare flops included
+       (chain 7 holds the two hclk spares).
+   * - Four-state check
+     - Unchanged. A spare flop has its reset tied inactive and its D tied
+       low, and drives only the next flop's scan input, so no control output
+       depends on it.
+   * - Clock tree check
+     - Counts the spare flops among the registers in skew and insertion:
+       6,937 registers on clk_core, 102 more than release 1.0, and 104 on
+       hclk, two more.
+   * - Sign-off equiv and rtl
+     - Pair the 6,929 registers of the synthesized netlist and the RTL and
+       name no spare cell. The spare flops have no counterpart and, with
+       ``scan_en`` held at 0, reach no output and no other register, and the
+       spare gates drive nothing, so neither check has a compare point on
+       them. Both passed on the placed layout with spares and in run 014.
+   * - Equivalence checker (CI)
+     - Proves the placed netlist with the spares equal to the RTL
+       (``make equivalence``, exit 0).
+
 Known misses
 ------------
 
