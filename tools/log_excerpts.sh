@@ -15,6 +15,9 @@ echo
 echo "laypnr global placement ($flow/3_1_global.log)"
 grep -E "GPL-10(0[1-4]|1[3489])" "$flow/3_1_global.log"
 echo
+echo "laypnr spare cells ($flow/3_1_spares.log)"
+grep -E "^spares:" "$flow/3_1_spares.log"
+echo
 echo "laypnr repair and legalization ($flow/3_3_resize.log)"
 grep -E "RSZ-00(27|28|38|39)|DPL-0009" "$flow/3_3_resize.log"
 echo
