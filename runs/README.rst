@@ -148,6 +148,24 @@ standard-cell area without fill (um2).
      - 0
      - 0
      - 840,918
+   * - 013
+     - 20bc96c, 119d53f
+     - spare cells; routed, slack and electrical sign-off PASS
+     - 0.646 / 2.861 (sign-off)
+     - 0
+     - 0.371 / 0.066 (sign-off)
+     - 0
+     - 0
+     - 854,795
+   * - 014
+     - 6145f27
+     - whole sign-off with spares PASS, clean checkout
+     - 0.646 / 2.861
+     - 0
+     - 0.371 / 0.066
+     - 0
+     - 0
+     - 854,795
    * - 020 (ECO)
      - 839d3e3
      - ECO routed; frozen and timing sign-off PASS
