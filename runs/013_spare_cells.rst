@@ -90,7 +90,9 @@ than sign-off's extraction; the new layout's worst path, from
 utilization check, scan shift through all eight chains, the four-state check
 and the clock tree check passed on this layout (``make own-checks``, 7 of 7).
 The ECO stage ran on it unchanged and moved 67 cells (0.13% of 49,807), with
-the frozen check passing.
+the frozen check passing. On the global placement before the spare stage the
+spare check fails, as it must, with "no spare groups in the design", and its
+self-test fails each of its eighteen bad cases.
 
 Not run here: DRC, LVS, power and the rest of the whole sign-off, which run
 014 ran on the layout that ``make signoff`` rebuilt from a clean checkout.
