@@ -4,37 +4,37 @@ alabaster_pcg,bench_first_beat_cycles,6400
 alabaster_pcg,bench_iteration_cycles,608
 alabaster_pcg,bench_lanes,3
 alabaster_pcg,bench_step_cycles,6463
-alabaster_pcg,cell_area_um2,840918
-alabaster_pcg,core_area_um2,2.51763e+06
-alabaster_pcg,die_area_um2,2.57339e+06
+alabaster_pcg,cell_area_um2,854795
+alabaster_pcg,core_area_um2,2.54815e+06
+alabaster_pcg,die_area_um2,2.60423e+06
 alabaster_pcg,excepted_endpoints,1854
 alabaster_pcg,exceptions,10
-alabaster_pcg,hold_slack_ns,0.055313
+alabaster_pcg,hold_slack_ns,0.065514
 alabaster_pcg,iteration_margin_cycles,108
 alabaster_pcg,max_delays_ns,7.299
 alabaster_pcg,period_ns,7.299
-alabaster_pcg,power_mw,51.6051
-alabaster_pcg,setup_slack_ns,0.799853
+alabaster_pcg,power_mw,52.4207
+alabaster_pcg,setup_slack_ns,0.646471
 alabaster_pcg,synth_cells,40392
-alabaster_pcg,timed_endpoints,30102
-alabaster_pcg,wire_length_um,2.7607e+06
+alabaster_pcg,timed_endpoints,30310
+alabaster_pcg,wire_length_um,2.79611e+06
 alabaster_pcg_eco,bench_cycles,68113
 alabaster_pcg_eco,bench_first_beat_cycles,6400
 alabaster_pcg_eco,bench_iteration_cycles,608
 alabaster_pcg_eco,bench_lanes,3
 alabaster_pcg_eco,bench_step_cycles,6463
-alabaster_pcg_eco,cell_area_um2,840918
-alabaster_pcg_eco,core_area_um2,2.51763e+06
-alabaster_pcg_eco,die_area_um2,2.57339e+06
-alabaster_pcg_eco,eco_touched_share,0.00136267
+alabaster_pcg_eco,cell_area_um2,854795
+alabaster_pcg_eco,core_area_um2,2.54815e+06
+alabaster_pcg_eco,die_area_um2,2.60423e+06
+alabaster_pcg_eco,eco_touched_share,0.00134519
 alabaster_pcg_eco,excepted_endpoints,1854
 alabaster_pcg_eco,exceptions,10
-alabaster_pcg_eco,hold_slack_ns,0.055313
+alabaster_pcg_eco,hold_slack_ns,0.065514
 alabaster_pcg_eco,iteration_margin_cycles,108
 alabaster_pcg_eco,max_delays_ns,7.299
 alabaster_pcg_eco,period_ns,7.299
-alabaster_pcg_eco,power_mw,51.6067
-alabaster_pcg_eco,setup_slack_ns,0.331118
+alabaster_pcg_eco,power_mw,52.4217
+alabaster_pcg_eco,setup_slack_ns,0.561384
 alabaster_pcg_eco,synth_cells,40392
-alabaster_pcg_eco,timed_endpoints,30102
-alabaster_pcg_eco,wire_length_um,2.77989e+06
+alabaster_pcg_eco,timed_endpoints,30310
+alabaster_pcg_eco,wire_length_um,2.81187e+06
