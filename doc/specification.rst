@@ -572,7 +572,7 @@ of the clock trees and count in their skew and insertion.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 013)
+   * - Figure (run 014)
      - Value
    * - Groups
      - 51
@@ -581,9 +581,11 @@ of the clock trees and count in their skew and insertion.
    * - Spare cell area
      - 16,417 um2
    * - Largest flop-to-group distance, final layout
-     - 191.4 um (``u_output.fill[0]``)
+     - 191.6 um (``u_output.fill[0]``)
    * - Die
      - 2,273.76 x 1,145.34 um, 2.604 mm2
+   * - Routed utilization, base and ECO revision
+     - 52.51% and 52.51%
 
 The power grid uses Metal1 rails, Metal5 horizontal stripes and TopMetal1
 vertical stripes, with the block's supply pins on TopMetal1. Each SRAM's
