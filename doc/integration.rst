@@ -115,9 +115,9 @@ and late delay from the port to the block's registers and SRAMs by the input
 transition at the port. Every setup, hold and clock-to-output arc counts from
 the clock port, so it includes this delay. Do not add the block's insertion
 delay again, and balance the top's clock at the block's clock pins with this
-latency in view. The models of run 011's base layout, timed on its sign-off
+latency in view. The models of run 014's base layout, timed on its sign-off
 parasitics, gave these figures for a rising edge at zero input transition;
-the ECO revision of run 021 gave the same, since its clock tree is the
+the ECO revision of run 022 gave the same, since its clock tree is the
 base's. Each revision's ``views.txt`` gives the figures of its own models.
 
 .. list-table:: Clock tree delay of the base revision's models (ns)
@@ -129,20 +129,20 @@ base's. Each revision's ``views.txt`` gives the figures of its own models.
      - ``hclk`` early
      - ``hclk`` late
    * - slow
-     - 1.319
-     - 1.616
-     - 0.683
-     - 0.749
+     - 1.237
+     - 1.493
+     - 0.556
+     - 0.643
    * - typ
-     - 0.844
-     - 1.051
-     - 0.434
-     - 0.487
+     - 0.782
+     - 0.968
+     - 0.355
+     - 0.417
    * - fast
-     - 0.585
-     - 0.743
-     - 0.301
-     - 0.336
+     - 0.533
+     - 0.671
+     - 0.247
+     - 0.286
 
 Parasitics
 ----------

@@ -184,3 +184,21 @@ standard-cell area without fill (um2).
      - 0
      - 0
      - 840,918
+   * - 015
+     - 34d7993
+     - release runs of both revisions with spares PASS
+     - 0.646 / 2.861 (base), 0.561 / 2.124 (ECO)
+     - 0
+     - 0.371 / 0.066
+     - 0
+     - 0
+     - 854,795
+   * - 022 (ECO)
+     - 6145f27
+     - ECO on the base with spares, whole sign-off PASS, clean checkout
+     - 0.561 / 2.124
+     - 0
+     - 0.371 / 0.066
+     - 0
+     - 0
+     - 854,795
