@@ -27,6 +27,8 @@ FLOP_LIVE_PINS = ("CLK", "SCD", "SCE")
 FLOP_HIGH_PINS = ("RESET_B",)
 SPARE_NAME = re.compile(r"^spare_(g\d\d)_(\w+)_(\d+)$")
 LIST_COLUMNS = ["group", "group_x_um", "group_y_um", "cell", "master", "clock", "x_um", "y_um"]
+USE_COLUMN = "use"
+USES = ("used", "free")
 LIST_TOLERANCE = 0.01
 VECTOR_SRAMS = "u_vector."
 SHOWN = 8
@@ -212,6 +214,30 @@ class Netlist:
             net = self.pin_net.get((source[0], "A"))
         return None
 
+    def logic_loads(self, net):
+        """Loads of a net through buffers and inverters, other than scan inputs and scan_out ports."""
+        found, queue, seen = [], [net], set()
+        while queue:
+            net = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for component, pin in self.loads(net):
+                if component == "PIN":
+                    if not pin.startswith("scan_out["):
+                        found.append((component, pin))
+                    continue
+                master = self.master(component)
+                if pin == "SCD" and self.library.master(master).is_scan_flop:
+                    continue
+                if (is_buffer(master) or is_inverter(master)) and pin == "A":
+                    output = self.pin_net.get((component, "Y" if is_inverter(master) else "X"))
+                    if output:
+                        queue.append(output)
+                    continue
+                found.append((component, pin))
+        return found
+
     def scan_successors(self, net):
         """Scan inputs and scan_out ports that a net reaches through buffers, delay cells and inverters."""
         found, queue, seen = [], [net], set()
@@ -236,11 +262,11 @@ class Netlist:
 
 
 class Spare:
-    __slots__ = ("name", "group", "kind", "master", "box", "centre")
+    __slots__ = ("name", "group", "kind", "master", "box", "centre", "use")
 
-    def __init__(self, name, group, kind, master, box, centre):
+    def __init__(self, name, group, kind, master, box, centre, use):
         self.name, self.group, self.kind, self.master = name, group, kind, master
-        self.box, self.centre = box, centre
+        self.box, self.centre, self.use = box, centre, use
 
 
 def centre_of(design, library, component):
@@ -248,7 +274,7 @@ def centre_of(design, library, component):
     return box, (design.um(box[0] + box[2]) / 2, design.um(box[1] + box[3]) / 2)
 
 
-def find_spares(findings, design, library, plan, settings):
+def find_spares(findings, design, library, plan, settings, uses):
     findings.group("groups")
     masters = {kind: master for kind, master, _ in plan}
     masters[BUS_KIND] = masters[FLOP_KIND]
@@ -273,7 +299,7 @@ def find_spares(findings, design, library, plan, settings):
             wrong.append(f"{name} is not placed")
             continue
         box, centre = centre_of(design, library, component)
-        spares[name] = Spare(name, group, kind, component.master, box, centre)
+        spares[name] = Spare(name, group, kind, component.master, box, centre, uses.get(name, "free"))
     findings.fail_all(wrong, "spare cells off the plan")
 
     groups = {}
@@ -309,13 +335,15 @@ def find_spares(findings, design, library, plan, settings):
     else:
         findings.ok(f"{bus_count} bus flops in group {bus_groups[0]}")
 
-    # Counts by kind and clock
-    totals = {}
+    # Counts by kind and clock, used spares included
+    totals, used = {}, {}
     for spare in spares.values():
         totals[spare.kind] = totals.get(spare.kind, 0) + 1
+        used[spare.kind] = used.get(spare.kind, 0) + (spare.use == "used")
     for kind, master, _ in plan + [(BUS_KIND, masters[BUS_KIND], 0), ("tie", "/".join(ties), 0)]:
         clock = f", {KIND_CLOCKS[kind]}" if kind in KIND_CLOCKS else ""
-        findings.note(f"{kind:9s} {master:32s} {totals.get(kind, 0):5d}{clock}")
+        total = totals.get(kind, 0)
+        findings.note(f"{kind:9s} {master:32s} {total:5d}  {used.get(kind, 0):3d} used {total - used.get(kind, 0):5d} free{clock}")
     return spares, groups, centres
 
 
@@ -323,7 +351,7 @@ def check_ties(findings, design, library, netlist, spares, settings):
     findings.group("tied inputs")
     low, high = settings["spare_tie_low"], settings["spare_tie_high"]
     loose = []
-    pins = 0
+    pins = driven = 0
     for spare in sorted(spares.values(), key=lambda s: s.name):
         if spare.kind == "tie":
             continue
@@ -331,19 +359,29 @@ def check_ties(findings, design, library, netlist, spares, settings):
         for pin in signal_inputs(master):
             if master.is_flop and pin in FLOP_LIVE_PINS:
                 continue
-            pins += 1
             net = netlist.pin_net.get((spare.name, pin))
             source = netlist.driver(net) if net else None
             tie = netlist.master(source[0]) if source and source[0] != "PIN" else None
+            if spare.use == "used":
+                driven += 1
+            else:
+                pins += 1
             if net is None:
                 loose.append(f"{spare.name} pin {pin} is floating, on no net")
+            elif spare.use == "used":
+                if source is None:
+                    loose.append(f"{spare.name} pin {pin} is floating on {net}, which nothing drives")
+                elif pin in FLOP_HIGH_PINS and tie == low:
+                    loose.append(f"{spare.name} pin {pin} is tied low on {net}, which holds the used flop in reset")
             elif tie not in (low, high):
                 loose.append(f"{spare.name} pin {pin} is on {net}, which no tie cell drives")
             elif pin in FLOP_HIGH_PINS and tie != high:
                 loose.append(f"{spare.name} pin {pin} is tied low on {net}, it must be tied high")
-    findings.fail_all(loose, "untied pins")
+    findings.fail_all(loose, "untied or floating pins")
     if not loose:
-        findings.ok(f"{pins} gate and flop inputs tied, RESET_B high")
+        findings.ok(f"{pins} gate and flop inputs of free spares tied, RESET_B high")
+        if driven:
+            findings.ok(f"{driven} gate and flop inputs of used spares driven, no RESET_B tied low")
 
     # Fanout of every tie cell in the design, the synthesized ones included
     fanout = int(settings["spare_tie_fanout"])
@@ -368,7 +406,7 @@ def check_outputs(findings, design, library, netlist, spares):
     loaded = []
     gates = 0
     for spare in sorted(spares.values(), key=lambda s: s.name):
-        if spare.kind in ("tie", FLOP_KIND, BUS_KIND):
+        if spare.kind in ("tie", FLOP_KIND, BUS_KIND) or spare.use == "used":
             continue
         gates += 1
         for pin, info in library.master(spare.master).pins.items():
@@ -380,7 +418,63 @@ def check_outputs(findings, design, library, netlist, spares):
                 loaded.append(f"{spare.name} output {pin} drives {others} pin{'s' if others > 1 else ''} on {net}")
     findings.fail_all(loaded, "loaded outputs")
     if not loaded:
-        findings.ok(f"{gates} spare gate outputs unloaded")
+        findings.ok(f"{gates} free spare gate outputs unloaded")
+
+
+def layout_use(netlist, library, spare, ties):
+    """Used or free as the layout has it, with the pin that shows a use."""
+    if spare.kind == "tie":
+        return "free", None
+    master = library.master(spare.master)
+    for pin in signal_inputs(master):
+        if master.is_flop and pin in FLOP_LIVE_PINS:
+            continue
+        net = netlist.pin_net.get((spare.name, pin))
+        source = netlist.driver(net) if net else None
+        if source and (source[0] == "PIN" or netlist.master(source[0]) not in ties):
+            return "used", f"input {pin} is on {net}, which {source[1] if source[0] == 'PIN' else source[0]} drives"
+    for pin, info in master.pins.items():
+        net = netlist.pin_net.get((spare.name, pin))
+        if info["direction"] != "OUTPUT" or net is None:
+            continue
+        # A flop's Q always feeds its chain, so only loads off the scan path count
+        if master.is_flop:
+            loads = netlist.logic_loads(net)
+        else:
+            loads = [load for load in netlist.design.nets[net] if load != (spare.name, pin)]
+        if loads:
+            return "used", f"output {pin} drives {len(loads)} pin{'s' if len(loads) > 1 else ''} on {net}"
+    return "free", None
+
+
+def check_use(findings, library, netlist, spares, plan, settings, basis):
+    findings.group("spare use")
+    ties = (settings["spare_tie_low"], settings["spare_tie_high"])
+    differ, used = [], {}
+    for spare in sorted(spares.values(), key=lambda s: s.name):
+        use, reason = layout_use(netlist, library, spare, ties)
+        if use == "used":
+            used[spare.kind] = used.get(spare.kind, 0) + 1
+        if use == spare.use:
+            continue
+        if spare.kind == "tie":
+            differ.append(f"the list marks the tie cell {spare.name} used, tie cells count as free")
+        elif spare.use == "used":
+            differ.append(f"the list marks {spare.name} used, but its inputs are tied and its outputs open")
+        elif basis == "column":
+            differ.append(f"the list marks {spare.name} free, but its {reason}")
+        elif basis == "list":
+            differ.append(f"the list has no use column, so {spare.name} counts as free, but its {reason}")
+        else:
+            differ.append(f"{spare.name} counts as free with no list given, but its {reason}")
+    kinds = [kind for kind, _, _ in plan] + [BUS_KIND]
+    findings.note("used: " + (", ".join(f"{used[kind]} {kind}" for kind in kinds if kind in used) or "none"))
+    findings.fail_all(differ, "spares used otherwise than listed")
+    if not differ:
+        count = sum(used.values())
+        findings.ok(f"{count} used and {len(spares) - count} free spare cells, as "
+                    + ("the list marks them" if basis == "column" else "every spare counts as free"))
+    return used
 
 
 def check_clocks(findings, netlist, spares):
@@ -532,10 +626,12 @@ def check_keepout(findings, design, library, spares, settings):
 
 
 def read_list(path):
+    """Rows of the spare list by cell, and whether it has the use column."""
     if not os.path.isfile(path):
         raise CheckError(f"no spare list {path}")
     rows = {}
     header = comment = False
+    columns = LIST_COLUMNS
     with open(path) as source:
         for number, line in enumerate(source, 1):
             text = line.rstrip("\n")
@@ -546,16 +642,18 @@ def read_list(path):
                 continue
             fields = text.split("\t")
             if not header:
-                if fields != LIST_COLUMNS:
-                    raise CheckError(f"{path}:{number}: the header is not {' '.join(LIST_COLUMNS)}")
-                header = True
+                if fields not in (LIST_COLUMNS, LIST_COLUMNS + [USE_COLUMN]):
+                    raise CheckError(f"{path}:{number}: the header is not {' '.join(LIST_COLUMNS)} [{USE_COLUMN}]")
+                header, columns = True, fields
                 continue
             try:
-                if len(fields) != len(LIST_COLUMNS):
+                if len(fields) != len(columns):
                     raise ValueError
-                row = dict(zip(LIST_COLUMNS, fields))
+                row = dict(zip(columns, fields))
                 for key in ("group_x_um", "group_y_um", "x_um", "y_um"):
                     row[key] = float(row[key])
+                if row.setdefault(USE_COLUMN, "free") not in USES:
+                    raise ValueError
             except ValueError:
                 raise CheckError(f"{path}:{number}: unread line: {text[:80]}") from None
             if row["cell"] in rows:
@@ -565,13 +663,13 @@ def read_list(path):
         raise CheckError(f"{path} does not say what generated it")
     if not header:
         raise CheckError(f"{path} has no header")
-    return rows
+    return rows, USE_COLUMN in columns
 
 
-def check_list(findings, path, spares, centres):
+def check_list(findings, path, rows, spares, centres):
     findings.group(f"spare list {path}")
-    rows = read_list(path)
-    differ = [f"the list names {name}, which the design lacks" for name in sorted(set(rows) - set(spares))]
+    differ = [f"the list names {'the used spare ' if rows[name][USE_COLUMN] == 'used' else ''}{name}, which the design lacks"
+              for name in sorted(set(rows) - set(spares))]
     differ += [f"the list lacks {name}" for name in sorted(set(spares) - set(rows))]
     listed_centres = {}
     for name in sorted(set(rows) & set(spares)):
@@ -619,9 +717,13 @@ def run(args):
                 raise CheckError(f"{args.def_file} has no {section} section")
         print(f"   read {design.name}: {len(design.components)} components, {len(design.nets)} nets", flush=True)
         netlist = Netlist(design, library)
+        rows, use_column = read_list(args.list) if args.list else ({}, False)
+        basis = "column" if use_column else "list" if args.list else "none"
 
-        spares, groups, centres = find_spares(findings, design, library, plan, settings)
+        spares, groups, centres = find_spares(findings, design, library, plan, settings,
+                                              {name: row[USE_COLUMN] for name, row in rows.items()})
         if groups:
+            used = check_use(findings, library, netlist, spares, plan, settings, basis)
             check_ties(findings, design, library, netlist, spares, settings)
             check_outputs(findings, design, library, netlist, spares)
             check_clocks(findings, netlist, spares)
@@ -629,10 +731,11 @@ def run(args):
             reach = check_reach(findings, design, library, spares, centres, settings)
             check_keepout(findings, design, library, spares, settings)
             if args.list:
-                check_list(findings, args.list, spares, centres)
+                check_list(findings, args.list, rows, spares, centres)
             area = sum(library.master(s.master).area for s in spares.values())
             figures = (f"{len(groups)} groups, {len(spares)} cells, {area:,.1f} um2"
-                       + (f", worst distance {reach[0]:.1f} um at {reach[1]}" if reach else ""))
+                       + (f", worst distance {reach[0]:.1f} um at {reach[1]}" if reach else "")
+                       + f", {sum(used.values())} used")
     except Exception as error:  # a crash is a failed check, reported like any other
         findings.fail(f"check could not run: {type(error).__name__}: {error}")
     if figures:
