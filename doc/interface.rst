@@ -229,7 +229,7 @@ strobe.
    * - 0x001C
      - ``STATUS``
      - R, W1C
-     - see below
+     - see below; bit 9 from release 1.2
    * - 0x0020
      - ``STEP_INFO``
      - R
@@ -314,9 +314,27 @@ either half reads the word. ``STATUS`` bits:
      - ``DISCARD_PENDING``
      - read only
      - a packet still to be dropped
+   * - 9
+     - ``UNCONVERGED``
+     - sticky
+     - a solve that ran and ended without converging: iteration limit, no
+       room for another iteration before the first beat, breakdown or
+       overflow (release 1.2)
 
 Writing 1 to a sticky bit clears it; if hardware sets the bit in the same
-cycle, it stays set.
+cycle, it stays set. Every sticky bit is 0 after a core reset and keeps its
+value through an AHB reset.
+
+``UNCONVERGED`` is a change of release 1.2, made in the metal layers of the
+base revision. Release 1.1 reads 0 at bit 9. Because ``STEP_INFO`` shows only
+the last step, the bit lets you find a step that streamed an unconverged
+solution when you read ``STATUS`` only once in many steps. It is set at the
+edge that ends the step's flush, the edge at which ``STEP_INFO`` bit 8 and
+``CYCLES[31:16]`` take the step's result, and ``STEP_INFO`` bit 8 then
+reads 0.
+A step whose solve was skipped (late or malformed packet, no room for the
+warm start, or a model error) leaves the bit as it was, and its own sticky bit
+gives the reason.
 
 Loading a model
 ~~~~~~~~~~~~~~~
@@ -356,6 +374,9 @@ Requests that meet
    * - Strobe while stopped or with the model invalid
      - Starts nothing; its packet is discarded
    * - Sticky-bit clear and hardware set in one cycle
+     - The bit stays set
+   * - ``UNCONVERGED`` clear in the cycle that ends an unconverged flush
+       (release 1.2)
      - The bit stays set
 
 Resets

@@ -308,6 +308,16 @@ breakdown after the product already applied the last update, and a solve that
 is cut short by rule 4 before any alpha exists. A solve that saturated any
 value reports no convergence.
 
+A solve that ran and reports no convergence sets the sticky status bit
+``UNCONVERGED`` (``STATUS`` bit 9) at the edge that ends its flush. That
+covers a solve ended by rule 4, whether by the iteration limit or for want of
+room before the first beat, a breakdown (rule 5) and a solve that saturated a
+value. A skipped solve (rule 2, a late or malformed packet, or a model error)
+does not set it. The bit is a change of release 1.2, made in the metal layers
+from the spare cells (see *Spare cells*), and release 1.1 reads 0 at bit 9.
+*Alabaster-PCG interface*, section *Registers*, gives its clear and reset
+rules.
+
 Patch walk
 ~~~~~~~~~~
 

@@ -151,6 +151,118 @@ the run's output with ``sed -n 's/^beat_log: //p'``.
 The workload run gave the same 660 lines on the RTL and on the synthesized
 netlist in the four-state simulator.
 
+UNCONVERGED (release 1.2)
+-------------------------
+
+Release 1.2 adds the sticky ``STATUS`` bit 9, ``UNCONVERGED``, in the metal
+layers. The repository keeps the release 1.1 sources, and
+``eco/metal/unconverged.patch`` holds the change to the RTL, the model and the
+testbench. ``make metal-source`` (``eco/metal_source.mk``) copies ``rtl/``,
+``model/``, ``tb/``, ``tests/cases`` and ``design.json`` into
+``build/metal/src``, applies the patch and points the copy's design
+description at the copied files, so that a sign-off configuration at the
+repository root can name ``build/metal/src/design.json``. ``make
+metal-model-test`` and ``make metal-bench`` run the model's checks and the
+testbench on the copy.
+
+The model gives each step the ``STATUS`` bits that it sets, with bit 9 for a
+solve that ran and did not converge, and its checks cover the iteration
+limit, the first-beat deadline, a breakdown, an overflow, a converged solve
+and every kind of skipped solve. A further check shows that the bit follows
+from the flags in every generated case, which is how the testbench derives it.
+
+The sign-off bench already has its twelve runs, so the checks of bit 9 are
+added to the existing runs. Every ``STATUS`` read of every run judges bit 9
+against the steps so far. The bit of a step in progress is expected at 0
+before the flush end that the case gives for ``CYCLES`` and at 1 after it.
+After each step's checks the bench clears bit 9 whenever a later step is
+planned, so that the next step is seen from 0. Each step prints the bit and
+the reason its solve ended, and each run prints how many steps of each
+reason it judged. The ``breakdown`` run then goes on with steps of ``b = 0``
+on the model that the case left. These solves end before their first
+iteration, so every step streams the stored solution and the bench knows its
+output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Check
+     - Run
+     - Result
+   * - Iteration limit
+     - ``breakdown``, ``resets`` (``ITER_LIMIT`` 6), ``workload``
+     - Set; an ``ITER_LIMIT`` of 0 sets it with no iteration
+   * - First-beat deadline
+     - ``parity``, ``breakdown``
+     - Set after 3, 4 and 5 iterations and with no room for iteration 0
+   * - Breakdown
+     - ``breakdown``, step 1
+     - Set, together with ``BREAKDOWN``
+   * - Overflow
+     - ``full_scale``, steps 1 to 4
+     - Set, together with ``OVERFLOW``
+   * - Converged solve
+     - ``patch_max``, ``workload``, ``breakdown``
+     - Stays 0, at the warm start and after seven iterations
+   * - Skipped solve
+     - ``late``, ``strobes``, ``registers``, ``breakdown``
+     - Stays 0 for a late or malformed packet, no room for the warm start and
+       a model error
+   * - Write of 0 and of 1 to bit 9
+     - ``breakdown``
+     - A write of 0 keeps the bit, a write of 1 clears it
+   * - Clear in the cycle of the set
+     - ``breakdown``
+     - The bit stays set (sweep below)
+   * - Core reset
+     - ``breakdown``, ``resets``
+     - 0 after the reset, with the bit set before it
+   * - AHB reset
+     - ``breakdown``
+     - Kept through ``hresetn``
+
+The sweeps use the method of the ``STATUS`` clear sweep above. The access
+starts 666 hclk cycles after an aligned hclk edge, and the strobe of a step
+of ``b = 0`` moves one clk_core cycle at a time over 24 positions, which
+moves the flush end with it. Reads of ``STATUS`` and of ``CYCLES`` in steps
+that end unconverged, and of ``STEP_INFO`` in steps that converge at the warm
+start (their strobes moved by the 160 cycles that they end earlier), find the
+cycle in which each register takes the step's result. A fourth pass writes 1
+to bit 9 at each position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Sweep
+     - Shared cycle
+     - Outcome over 24 positions
+   * - ``STATUS`` bit 9, ``CYCLES[31:16]``, ``STEP_INFO`` bit 8 read
+     - position 10
+     - All three take the step's result at the same edge
+   * - ``UNCONVERGED`` clear against its set
+     - position 10
+     - The bit stayed set at 15 positions, the shared one included
+
+Run 030 ran the sign-off command on the patched copy, with the base
+configuration's settings and ``design`` pointed at the copy. With
+``--only design,bench`` all twelve runs passed, and with ``--only
+coverage,mutants`` the runs reached 99.5% of lines and 98.3% of branches. The
+default draw caught 27 of 30 mutants and 19 of 20 in control logic. Mutant 27
+was proved equivalent, mutant 105 (a survivor on the release 1.1 sources) was
+proved equivalent this time, and mutant 98 was set aside by the RAM rule, and
+all three were redrawn. The survivors are the ones listed below for the
+release 1.1 sources (default 6, 9 and 99, and lane 2's patch entry register,
+now number 20). No mutant of that draw fell on the new logic.
+
+Two altered copies of the patched RTL, kept outside the project, were run to
+see the new checks fail. The release 1.1 RTL under the patched testbench
+failed the ``breakdown`` and ``resets`` runs at the first ``STATUS`` read
+after an unconverged step, and a register block in which the clear of bit 9
+wins over its set failed at position 10 of the clear sweep. The four-state simulator, the gate-level runs and the second draw were
+not run on the copy.
+
 Coverage and mutants
 --------------------
 
