@@ -59,7 +59,7 @@ logged = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
 .PHONY: synth floorplan place timing flow-ci equivalence early log-excerpts clean-flow FORCE
 .PHONY: cts route final gds layout-image timing-eco-budgets
-.PHONY: ci model-test cases bench bench-ci floorplan-check signoff own-checks handoff
+.PHONY: ci model-test cases bench bench-ci floorplan-check signoff base-signoff own-checks handoff
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_2_scan.def
@@ -247,17 +247,25 @@ floorplan-check: $(FLOW_DIR)/3_place.def
 # Everything that CI runs
 ci: model-test bench-ci flow-ci equivalence early floorplan-check
 
-# The whole sign-off of both revisions, the base first, each followed by the project's own checks. Every
-# part runs even when an earlier one fails, and the target fails if any did; a missing base layout stops it.
+# The whole sign-off of release 1.2's two revisions: the base layout of release 1.1 is rebuilt and held to its
+# digest, then the metal revision and the pin ECO revision on it are signed off, each followed by the project's
+# own checks. Every part runs even when an earlier one fails, and the target fails if any did; a base that
+# does not match release 1.1 stops it. make base-signoff signs off the base layout itself, as release 1.1 did.
 SIGNOFF_OUT ?= build/signoff/alabaster_pcg
 SIGNOFF_ARGS ?=
 
 signoff:
+	@$(MAKE) gds metal-digest || exit 1; \
+	status=0; \
+	$(MAKE) metal-signoff || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
+
+base-signoff:
 	@$(MAKE) gds || exit 1; \
 	status=0; \
 	signoff run signoff/alabaster_pcg.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 own-checks:
@@ -274,8 +282,9 @@ own-checks:
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Hand-off views of each revision, from its final files and sign-off folder. make handoff builds both;
-# make handoff-base or handoff-eco builds one, and HANDOFF_FINAL and HANDOFF_SIGNOFF can point it elsewhere.
+# Hand-off views of each revision, from its final files and sign-off folder. make handoff builds release 1.2's
+# metal and ECO revisions; make handoff-base, handoff-metal or handoff-eco builds one, and HANDOFF_FINAL and
+# HANDOFF_SIGNOFF can point it elsewhere.
 REVISION ?= base
 HANDOFF_DIR ?= build/handoff
 HANDOFF_OUT := $(HANDOFF_DIR)/$(REVISION)
@@ -283,10 +292,15 @@ HANDOFF_THREADS := 4
 ifeq ($(REVISION),base)
 HANDOFF_FINAL ?= $(FLOW_DIR)
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
+else ifeq ($(REVISION),metal)
+HANDOFF_FINAL ?= $(METAL_DIR)
+HANDOFF_SIGNOFF ?= $(METAL_SIGNOFF_OUT)
 else ifeq ($(REVISION),eco)
 HANDOFF_FINAL ?= build/eco
 HANDOFF_SIGNOFF ?= build/signoff/alabaster_pcg_eco
 endif
+# The metal revision keeps the base revision's stream budgets
+HANDOFF_BUDGET := $(if $(filter eco,$(REVISION)),eco,base)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 handoff_spef_slow := slow_1p08V_125C
@@ -302,11 +316,11 @@ HANDOFF_SOURCES := $(HANDOFF_FROM)/6_final.def $(HANDOFF_FROM)/6_final.odb flow/
 handoff_session = HANDOFF_FINAL=$(HANDOFF_FINAL) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_THREADS=$(HANDOFF_THREADS) \
     HANDOFF_VIEW=$(1) $(2) $(call run_pnr,flow/handoff.tcl)
 
-.PHONY: handoff-base handoff-eco handoff-views
+.PHONY: handoff-base handoff-metal handoff-eco handoff-views
 
-handoff: handoff-base handoff-eco
+handoff: handoff-metal handoff-eco
 
-handoff-base handoff-eco: handoff-%:
+handoff-base handoff-metal handoff-eco: handoff-%:
 	$(MAKE) --no-print-directory handoff-views REVISION=$*
 
 # Check every view, then list them with their sources
@@ -333,7 +347,7 @@ $(HANDOFF_OUT)/alabaster_pcg.lef $(HANDOFF_OUT)/alabaster_pcg.v &: $(HANDOFF_SOU
 # Constraints of each mode written flat, with the models' copy beside them
 $(HANDOFF_OUT)/alabaster_pcg_%.sdc $(HANDOFF_OUT)/work/alabaster_pcg_%_model.sdc: $(HANDOFF_SOURCES) $(SDC_FILES)
 	@mkdir -p $(HANDOFF_OUT)/work
-	$(call logged,$(call handoff_session,constraints,HANDOFF_MODE=$* HANDOFF_STREAM_BUDGET=$(REVISION)),$(HANDOFF_OUT)/work/$*.log)
+	$(call logged,$(call handoff_session,constraints,HANDOFF_MODE=$* HANDOFF_STREAM_BUDGET=$(HANDOFF_BUDGET)),$(HANDOFF_OUT)/work/$*.log)
 
 # Parasitics and Liberty model of each corner, in a session of its own. Sign-off's parasitics serve only where
 # its report names the digest of this revision's final DEF; otherwise the router extracts them.
@@ -357,5 +371,6 @@ $(HANDOFF_OUT)/alabaster_pcg.pins: $(HANDOFF_FROM)/6_final.def flow/pin_order.py
 $(HANDOFF_FROM)/6_final.%:
 	@echo "handoff: $@ is missing, so the $(REVISION) revision is not built"; exit 1
 
-# ECO revision
+# Metal revision of release 1.2, and the ECO revision on it
+include eco/metal.mk
 include eco/eco.mk
