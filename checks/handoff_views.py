@@ -18,7 +18,7 @@ STREAM_OUTPUTS = r"s_axis_tready|m_axis_tdata\[\d+\]|m_axis_tvalid|m_axis_tlast"
 WEST_PORTS = r"step_strobe|s_axis_\w+(\[\d+\])?"
 EAST_PORTS = r"m_axis_\w+(\[\d+\])?"
 # Stream budgets (west, east) of each revision, in ns
-STREAM_BUDGETS = {"base": (2.9, 3.3), "eco": (3.65, 4.0)}
+STREAM_BUDGETS = {"base": (2.9, 3.3), "metal": (2.9, 3.3), "eco": (3.65, 4.0)}
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 TOP_LEVEL_LAYER = "TopMetal2"
 
@@ -381,7 +381,7 @@ def check_constraints(folder, revision, router, work, faults, cache):
             if mode not in cache:
                 cache[mode] = setup_warnings(run_session(router, "constraints", folder, work, {
                     "HANDOFF_CHECK_SDC": str(ROOT / "constraints" / f"alabaster_pcg_{mode}.sdc"),
-                    "HANDOFF_CHECK_BUDGET": revision}, f"project_{mode}"))
+                    "HANDOFF_CHECK_BUDGET": "eco" if revision == "eco" else "base"}, f"project_{mode}"))
             alone = setup_warnings(run_session(router, "constraints", folder, work, {
                 "HANDOFF_CHECK_SDC": str(path)}, f"alone_{mode}"))
         except (RuntimeError, subprocess.TimeoutExpired) as error:

@@ -7,14 +7,23 @@ from the middle of the east edge into its northern third, and meets the
 tighter stream budgets of that revision: 3.65 ns on ``s_axis_*`` and
 ``step_strobe``, 4.0 ns on ``m_axis_*``. The RTL, the constraints and the
 layout scripts of the base revision stay as they are. The ECO is a script that
-works on a copy of the base revision's routed database, so ``make`` rebuilds
-both revisions from one checkout.
+works on a copy of a routed database, so ``make`` rebuilds every revision from
+one checkout.
+
+In release 1.2 the ECO starts from the metal revision (``eco/metal/README.rst``),
+the base layout of release 1.1 with the ``UNCONVERGED`` status bit made from
+its spare cells. The stage itself is unchanged. Its start, its synthesis
+netlist, its frozen table, its equivalence and its latency check point at the
+metal revision, and its RTL is the metal revision's patched copy, which the pin
+stage does not change. Releases 1.0 and 1.1 ran the same stage on the base
+revision.
 
 Building it
 -----------
 
 The targets are in ``eco/eco.mk``, which the ``Makefile`` includes. ``make eco``
-builds the base revision first if its inputs have changed.
+builds the base revision and the metal revision first if their inputs have
+changed.
 
 ========================= ================================================================
 Target                    Result
@@ -31,8 +40,8 @@ Target                    Result
                           checks on the ECO's files
 ========================= ================================================================
 
-``make eco`` first copies the base revision's ``6_final.odb``, ``.def``,
-``.v``, its synthesis netlist and the synthesis stages into
+``make eco`` first copies the metal revision's ``6_final.odb``, ``.def``,
+``.v``, its synthesis netlist and release 1.1's synthesis stages into
 ``build/eco/base/``. The ECO reads only that copy, and sign-off compares the
 ECO with it. The files in ``build/eco/`` carry the same names as the base
 revision's in ``build/flow/``, so that the hand-off and the checks can point
@@ -140,7 +149,9 @@ ahead of the locked limits, so that the ECO's stream budgets bind first in
 both modes, and both modes set ``STREAM_BUDGET`` to ``eco`` for the SDC. The
 ECO's own goals hold the sum of ``cells_added``, ``cells_resized`` and
 ``cells_moved`` to the budget above, and the bench's step, first-beat and
-iteration cycles to the base revision's recorded figures.
+iteration cycles to the base revision's recorded figures. Its ``design`` is the
+metal revision's patched copy, ``build/metal/src/design.json``, and its
+``files.synth`` the metal revision's synthesis netlist.
 
 The ``[frozen]`` table compares the final layout with ``build/eco/base/6_final.def``.
 It keeps the ports, the clock tree, the logic, the outline, the pins and

@@ -1,4 +1,4 @@
-# ECO revision: the output stream's pins in the northern third of the east edge
+# ECO revision: the output stream's pins in the northern third of the east edge, on the metal revision
 
 ECO_DIR := build/eco
 ECO_SIGNOFF_OUT := build/signoff/alabaster_pcg_eco
@@ -9,15 +9,18 @@ eco: $(ECO_DIR)/6_final.def
 eco-gds: $(ECO_DIR)/6_final.gds
 eco-equivalence: $(ECO_DIR)/equivalence.pass
 
-# Copy of the base revision's final views, which the ECO reads and never writes
-$(ECO_DIR)/base.stamp: $(FLOW_DIR)/6_final.def FORCE
+# Copy of the metal revision's final views, which the ECO reads and never writes. Its synthesis netlist is
+# the metal revision's, and the synthesis stages are release 1.1's, as hints for the equivalence checker.
+ECO_START := $(METAL_DIR)
+
+$(ECO_DIR)/base.stamp: $(ECO_START)/6_final.def $(ECO_START)/1_synth.v FORCE
 	$(call stamp)
 
 $(ECO_DIR)/base/6_final.odb: $(ECO_DIR)/base.stamp
 	rm -rf $(ECO_DIR)/base
 	mkdir -p $(ECO_DIR)/base
-	cp $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/1_synth.v $(ECO_DIR)/base/
-	cp -r $(FLOW_DIR)/stages $(ECO_DIR)/base/stages
+	cp $(ECO_START)/6_final.odb $(ECO_START)/6_final.def $(ECO_START)/6_final.v $(ECO_START)/1_synth.v $(ECO_DIR)/base/
+	cp -r $(ECO_START)/base/stages $(ECO_DIR)/base/stages
 
 # Pins and port buffers moved, repair, incremental routing, fill and the final views
 $(ECO_DIR)/6_final.stamp: $(ECO_DIR)/base/6_final.odb eco/eco.tcl eco/eco_procs.tcl $(LAYOUT_COMMON) $(SDC_FILES) \
@@ -39,12 +42,12 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def flow/gds.py $(LEFS) $(CELL_GDS)
 # Equivalence of the ECO netlist with the frozen RTL, with the base synthesis's stages as hints
 ECO_EQUIV_DIR = $(realpath $(ECO_DIR))/equivalence
 
-$(ECO_DIR)/equivalence.stamp: $(ECO_DIR)/6_final.def $(RTL_FILES) tools/tools.mk tools/equiv_job.py tools/remove_ports.py FORCE
+$(ECO_DIR)/equivalence.stamp: $(ECO_DIR)/6_final.def $(METAL_RTL_FILES) tools/tools.mk tools/equiv_job.py tools/remove_ports.py FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 
 $(ECO_DIR)/equivalence.pass: $(ECO_DIR)/equivalence.stamp
 	rm -f $@
-	$(call run_equiv,$(ECO_EQUIV_DIR),$(ECO_DIR)/6_final.v,$(ECO_DIR)/base/stages)
+	$(call run_equiv,$(ECO_EQUIV_DIR),$(ECO_DIR)/6_final.v,$(ECO_DIR)/base/stages,$(METAL_RTL_FILES))
 	cp $(ECO_EQUIV_DIR)/$(EQUIV_LOG) $@
 
 # The ECO's sign-off, then its own checks, which run even when the sign-off fails
@@ -54,12 +57,12 @@ eco-signoff: eco-gds
 	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
-# Frozen parts and step latency against the base, then the base's checks that apply to a routed layout
+# Frozen parts and step latency against the metal revision, then the checks that apply to a routed layout
 eco-own-checks:
 	@failed=0; passed=0; \
 	for check in "python3 checks/eco_frozen.py --self-test" \
-	    "python3 checks/eco_frozen.py --base $(FLOW_DIR)/6_final.def --eco $(ECO_DIR)/6_final.def" \
-	    "python3 checks/eco_latency.py --base $(FLOW_DIR)/6_final.v --eco $(ECO_DIR)/6_final.v" \
+	    "python3 checks/eco_frozen.py --base $(ECO_START)/6_final.def --eco $(ECO_DIR)/6_final.def" \
+	    "python3 checks/eco_latency.py --base $(ECO_START)/6_final.v --eco $(ECO_DIR)/6_final.v" \
 	    "python3 checks/utilization.py --run eco $(ECO_DIR)/6_final.def" \
 	    "python3 checks/spares.py --list $(ECO_DIR)/6_final.spares.txt $(ECO_DIR)/6_final.def" \
 	    "python3 checks/scan_shift.py $(ECO_DIR)/6_final.v" \

@@ -1,6 +1,7 @@
 # The ECO's own limits come first, so that its stream budgets bind ahead of the base revision's
 include = ["signoff/alabaster_pcg_eco.limits.toml", "signoff/alabaster_pcg.limits.toml"]
-design = "design.json"
+# The metal revision's patched copy of the RTL, model and bench, which the pin ECO does not change
+design = "build/metal/src/design.json"
 
 # Both modes take the ECO revision's stream budgets
 [[mode]]
@@ -45,7 +46,7 @@ synth = "build/eco/base/1_synth.v"
 def = "build/eco/6_final.def"
 gds = "build/eco/6_final.gds"
 
-# Against the copy of the base revision's final layout that the ECO starts from. The power grid's
+# Against the copy of the metal revision's final layout that the ECO starts from. The power grid's
 # TopMetal1 straps and their vias carry no signal, so they stay as they were. The netlist is not kept,
 # since the ECO may buffer and size cells within its allowance; logic holds what it may change.
 [frozen]
