@@ -224,3 +224,61 @@ covers it.
      - The group beside the AHB unit carries two spare flops on the ungated
        hclk tree, on chain 7
      - runs 013 and 014: the spare check
+   * - R24
+     - Repair built the core reset tree and the wide nets to the library's
+       fanout limit of 8. A patch that hangs the new register's reset on a
+       full leaf, or taps a full address, write-data or flush-end net, breaks
+       the limit, and a metal-only change cannot add a buffer to mend it
+     - high
+     - The stage chooses each tap among the net and its copies behind
+       buffers, nearest first, with at most seven loads, and moves a load
+       behind a spare buffer where none has room. It checks fanout, slew and
+       load of every touched net before routing and stops on a miss
+     - run 030: the stage seen to stop with the fanout limit set to 4 and with
+       a 0.5 ns slew limit; run 031: the electrical check on the metal
+       revision
+   * - R25
+     - A digest of the instances proves the base layers but not the metal
+       masks that the change reuses: a rebuild with the same cells and other
+       wires matches it, and the mask comparison against that rebuild then
+       hides layers that no longer fit release 1.1's masks
+     - medium
+     - The rebuilt base is held to the digest of release 1.1's final DEF as a
+       whole and to a digest of each GDS layer, committed with the script that
+       writes them, and the build stops on a difference
+     - run 030: ``checks/layout_digest.py`` seen to fail on a changed wire
+       and on one moved shape; run 031: the digest check in ``make signoff``
+   * - R26
+     - The metal revision keeps release 1.1's multiplier trees. A fresh flat
+       synthesis of the patched RTL can build them differently, and sign-off's
+       ``equiv`` check then fails on the product bits, which need the same
+       structure on both sides
+     - medium
+     - ``files.synth`` is the resynthesized patched RTL only where its
+       multiplier cones equal release 1.1's; otherwise release 1.1's
+       synthesized netlist with the same patch, proved equal to the patched
+       RTL by the equivalence checker
+     - run 030: 483 of 493 product cones differ, so the patched netlist of
+       release 1.1 serves and is proved equal; run 031: sign-off ``equiv``
+       and ``rtl`` on the metal revision
+   * - R27
+     - Rebuilt on the metal revision, the pin ECO's equivalence, frozen and
+       latency checks still compare with ``rtl/`` and the release 1.1 base,
+       and fail at ``STATUS`` bit 9
+     - medium
+     - The pin ECO's RTL is its start's, the patched copy, which the pin stage
+       does not change; its ``files.synth``, frozen start, equivalence and
+       latency checks point at the metal revision
+     - run 023: the pin ECO revision's whole sign-off and own checks on the
+       metal revision
+   * - R28
+     - Incremental global and detailed routing also move neighbours and clock
+       trunks, which ``FIXED`` wiring and ``dont_touch`` do not stop. A moved
+       trunk shifts arrivals over the block and reopens fast-corner hold,
+       where no delay cell can be added, and no frozen item would notice
+     - medium
+     - The patch's nets are routed in a scratch session in which every other
+       routed net is special wiring, and spliced back; a goal holds
+       ``nets_rerouted`` to the patch's net count
+     - run 031: ``nets_rerouted`` against its goal of 21 and hold at both
+       corners; run 023 likewise for the pin ECO on it
