@@ -293,8 +293,8 @@ ifeq ($(REVISION),base)
 HANDOFF_FINAL ?= $(FLOW_DIR)
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 else ifeq ($(REVISION),metal)
-HANDOFF_FINAL ?= $(METAL_DIR)
-HANDOFF_SIGNOFF ?= $(METAL_SIGNOFF_OUT)
+HANDOFF_FINAL ?= build/metal
+HANDOFF_SIGNOFF ?= build/signoff/alabaster_pcg_metal
 else ifeq ($(REVISION),eco)
 HANDOFF_FINAL ?= build/eco
 HANDOFF_SIGNOFF ?= build/signoff/alabaster_pcg_eco

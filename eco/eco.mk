@@ -51,7 +51,7 @@ $(ECO_DIR)/equivalence.pass: $(ECO_DIR)/equivalence.stamp
 	cp $(ECO_EQUIV_DIR)/$(EQUIV_LOG) $@
 
 # The ECO's sign-off, then its own checks, which run even when the sign-off fails
-eco-signoff: eco-gds
+eco-signoff: eco-gds $(METAL_SRC)/design.json
 	@status=0; \
 	signoff run signoff/alabaster_pcg_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) eco-own-checks || status=1; \

@@ -165,7 +165,7 @@ metal-cut-extra-proof:
 	$(call run_equiv,$(realpath $(METAL_DIR))/cut_extra/equivalence,$(METAL_DIR)/cut_extra/6_final.v,$(METAL_DIR)/base/stages,$(METAL_CUT_RTL))
 
 # The metal revision's sign-off, then its own checks, which run even when the sign-off fails
-metal-signoff: metal-gds
+metal-signoff: metal-gds metal-synth
 	@status=0; \
 	signoff run signoff/alabaster_pcg_metal.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(METAL_SIGNOFF_OUT) || status=1; \
 	$(MAKE) metal-own-checks || status=1; \
