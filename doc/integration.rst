@@ -8,9 +8,12 @@ ports, registers and reset rules are in *Alabaster-PCG interface*.
 Revisions
 ---------
 
-The block is delivered in two revisions. They share the RTL, the clock tree,
-the SRAM placement, the power grid and every pin except those of the output
-stream.
+Release 1.2 delivers the block in two revisions, both built on the signed-off
+layout of release 1.1. The metal revision adds the sticky ``STATUS`` bit 9,
+``UNCONVERGED`` (below), in the metal and via layers alone, from release 1.1's
+spare cells. The ECO revision is the pin ECO of release 1.1, run again on the
+metal revision. Both share the RTL with the new bit, the clock tree, the SRAM
+placement, the power grid and every pin except those of the output stream.
 
 .. list-table::
    :header-rows: 1
@@ -19,28 +22,57 @@ stream.
      - Output stream pins (``m_axis_*``)
      - Stream budgets, west and east
      - Final files
-   * - base
+   * - metal
      - middle of the east edge
      - 2.9 ns and 3.3 ns
-     - ``build/flow/6_final.*`` (``make gds``)
+     - ``build/metal/6_final.*`` (``make metal-gds``)
    * - ECO
      - northern third of the east edge
      - 3.65 ns and 4.0 ns
      - ``build/eco/6_final.*`` (``make eco-gds``)
 
-Take the base revision. It ships on today's pins, and it stays the one to use
-while the top-level revision that moves the DAC interface block awaits
-approval. The ECO revision serves that moved floorplan, in which both stream
-routes at the top are longer: its output pins face the DAC interface block's
-new place, and its ports meet the larger input and output delays that the
-longer routes leave.
+Take the metal revision. It replaces release 1.1's base revision on today's
+pins, and it stays the one to use while the top-level revision that moves the
+DAC interface block awaits approval. The ECO revision serves that moved
+floorplan, in which both stream routes at the top are longer: its output pins
+face the DAC interface block's new place, and its ports meet the larger input
+and output delays that the longer routes leave.
+
+Release 1.1's base revision (``build/flow/6_final.*``, ``make gds``) is the
+start of both and is rebuilt by every ``make signoff``, which holds it to
+release 1.1's digest before the metal revision reads it. To build release 1.1
+itself, check out its commit (see the README).
+
+Status bit of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``UNCONVERGED`` is set at the end of a step whose solve ran and reports no
+convergence (``STEP_INFO`` bit 8 at 0, from the iteration limit, no room
+before the first beat, a breakdown or an overflow), cleared by writing 1 to
+bit 9, and 0 after a core reset. Poll ``STATUS`` as before: a set bit says
+that at least one step since the last clear streamed an unconverged solution.
+Release 1.1 reads 0 at bit 9. *Alabaster-PCG interface*, section *Registers*,
+gives the rules.
+
+Masks
+~~~~~
+
+The metal revision differs from release 1.1 in six masks: Metal2, Via1, Via2,
+Metal3, Via3 and Metal4 (``build/metal/masks.rpt``, from ``make
+metal-masks``). Every front-end mask, Metal1, Via4, Metal5, TopVia1,
+TopMetal1 and the rest are release 1.1's. The new routes lie on Metal2 and
+Metal3 and reach the cells' pins through Via1 and Via2; Via3 and Metal4 change
+because two taps' old Metal4 segments go when their nets are routed again.
+The ECO revision moves 67 buffers, so it needs a full mask set, as in
+release 1.1.
 
 Views
 -----
 
-``make handoff`` writes the views of both revisions, ``make handoff-base`` or
-``make handoff-eco`` those of one, into ``build/handoff/base/`` and
-``build/handoff/eco/``. They are made from the revision's final files as they
+``make handoff`` writes the views of release 1.2's two revisions, and ``make
+handoff-metal``, ``make handoff-eco`` or ``make handoff-base`` those of one,
+into ``build/handoff/metal/``, ``build/handoff/eco/`` or
+``build/handoff/base/``. They are made from the revision's final files as they
 are, and never rerun the flow. When those files are missing, the target stops
 and names them. Every view is then checked as the top level reads it (see
 *Project checks*, section *Hand-off views*), and ``views.txt`` lists each file
@@ -148,8 +180,9 @@ Parasitics
 ----------
 
 Each corner's SPEF is copied from the revision's sign-off folder
-(``build/signoff/alabaster_pcg/parasitics/`` for the base revision and
-``build/signoff/alabaster_pcg_eco/parasitics/`` for the ECO) when that
+(``build/signoff/alabaster_pcg_metal/parasitics/`` for the metal revision,
+``build/signoff/alabaster_pcg_eco/parasitics/`` for the ECO and
+``build/signoff/alabaster_pcg/parasitics/`` for release 1.1's base) when that
 sign-off's report names the digest of the revision's final DEF. Sign-off
 scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the
 fast corner. Otherwise the router extracts the parasitics from the routed
@@ -200,9 +233,11 @@ block (see the LEF abstract).
 Spare cells
 -----------
 
-The base revision holds 51 groups of spare cells for a change made in the
-metal and via layers alone, and the ECO revision keeps them where the base has
-them. Each group has two scan flops, two NAND2, two NOR2, an AND2, an OR2, two
+Release 1.1's base revision holds 51 groups of spare cells for a change made
+in the metal and via layers alone. The metal revision of release 1.2 uses eight
+of them, all in group g29 (a flop, two NAND2, two inverters, the AND2, the
+AOI21 and the OAI21), and the ECO revision keeps every group where the base
+has it. Each group has two scan flops, two NAND2, two NOR2, an AND2, an OR2, two
 inverters, a buffer, a MUX2, an XNOR2, an AOI21, an OAI21 and its tie cells,
 and one group near the bus interface has two more flops on the hclk tree. Every
 flop of the block lies within 200 um (Manhattan) of a group's centre. The
@@ -217,10 +252,17 @@ edit of the tree or the chains. Find the cells by name: they are
 ``spare_gNN_high_K``. The spare gates and tie cells are kept out of every
 repair by the flow, so they keep their size and connections.
 
+1,014 spare cells remain free in release 1.2: 50 whole groups, and in g29 the
+second flop, both NOR2, the OR2, the buffer, the MUX2 and the XNOR2 with their
+tie cells. The MUX2 of g29 has no free access to its output under the wires
+around it, so a change that needs it must move those wires too. A further
+metal-only change starts from the metal revision and its spare list.
+
 ``alabaster_pcg.spares`` lists every spare cell on the routed layout. A line
 that starts with ``#`` is a comment, the next line is the header, and every
-other line has eight fields separated by tabs, for example
-``g00	55.75	894.91	spare_g00_a21oi_0	sg13g2_a21oi_2	-	61.44	893.97``.
+other line has nine fields separated by tabs, for example
+``g00	55.78	894.91	spare_g00_a21oi_0	sg13g2_a21oi_2	-	61.44	893.97	free``.
+Release 1.1's list has the first eight.
 
 .. list-table::
    :header-rows: 1
@@ -239,6 +281,9 @@ other line has eight fields separated by tabs, for example
      - ``clk_core`` or ``hclk`` for a flop, ``-`` for any other cell
    * - x_um, y_um
      - centre of the cell in um from the die's lower-left corner
+   * - use
+     - ``used`` for a spare that the metal revision's patch takes, ``free``
+       for one still tied
 
 Placement at the top
 --------------------
@@ -252,7 +297,7 @@ Placement at the top
    * - west, middle
      - ``step_strobe``, ``s_axis_*``
      - switch-model block
-   * - east, middle (base revision); northern third (ECO revision)
+   * - east, middle (metal revision); northern third (ECO revision)
      - ``m_axis_*``
      - DAC interface block
    * - south, east of the lanes

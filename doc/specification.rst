@@ -597,6 +597,13 @@ of the clock trees and count in their skew and insertion.
    * - Routed utilization, base and ECO revision
      - 52.51% and 52.51%
 
+Release 1.2's metal revision builds ``UNCONVERGED`` from eight spares of
+group g29, which lies within 150 um of every signal that the bit needs: one
+flop, two NAND2, two inverters, the AND2, the AOI21 and the OAI21. The flop
+keeps its clock leaf and its place in its chain, and takes its reset from a
+leaf of the core reset tree. Every tap is a net with at most seven loads, since
+no buffer can be added. The other 1,014 spares stay tied.
+
 The power grid uses Metal1 rails, Metal5 horizontal stripes and TopMetal1
 vertical stripes, with the block's supply pins on TopMetal1. Each SRAM's
 Metal4 supply pins are crossed by Metal5 stripes. Signals use Metal1 to
