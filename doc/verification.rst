@@ -419,11 +419,60 @@ layout, which run 014 rebuilt from a clean checkout.
      - Proves the placed netlist with the spares equal to the RTL
        (``make equivalence``, exit 0).
 
+Metal revision
+--------------
+
+Release 1.2's metal revision (``eco/metal/README.rst``) is checked as follows,
+in run 031 unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+   * - ``checks/layout_digest.py`` against ``eco/metal/release-1.1.digest``
+     - The rebuilt base is release 1.1's layout: its final DEF as a whole and
+       each of the 34 GDS layers. Its self-test fails on a DEF with one wire
+       point moved, on one moved shape and on an added layer (run 030).
+   * - Sign-off ``frozen``
+     - No cell added, removed, moved or resized; the base layers, clock
+       tree, ports, pins, pin order, outline, TopMetal1 and TopVia1 as in
+       release 1.1; 21 nets rerouted, against a goal of at most 21.
+   * - ``checks/mask_xor.py``
+     - Only Metal2, Via1, Via2, Metal3, Via3 and Metal4 differ from release
+       1.1's GDS. Its self-test fails on front-end changes.
+   * - Sign-off ``equiv`` and ``rtl``
+     - The metal netlist against ``build/metal/1_synth.v`` (release 1.1's
+       synthesis with the same patch) and against the patched RTL.
+   * - Equivalence checker
+     - The metal netlist and ``1_synth.v`` each equal to the patched RTL; the
+       metal netlist with the new register and the read-back cut equal to
+       release 1.1's RTL, and not equal once a deliberate extra change is
+       planted (``make metal-equivalence``, ``make metal-cut-equivalence``).
+   * - ``checks/spares.py``
+     - The eight used spares listed as used and driven, the other 1,014
+       tied as before, every spare flop on its tree and chain.
+   * - Scan shift, four-state and clock tree checks
+     - Pass on the metal netlist and layout; the used flop stays in its
+       chain, and the clock tree is release 1.1's.
+   * - ``checks/eco_latency.py`` against release 1.1's final netlist
+     - The workload gives the same 640 beats, first beat and step ends in the
+       same cycles with the same data.
+   * - ``eco/metal/patch_timing.tcl``
+     - Setup and hold through the patch on sign-off's parasitics, one corner
+       a session.
+   * - Sign-off ``bench`` and ``gatesim``
+     - The patched bench, with the bit's checks, on the patched RTL and the
+       metal netlist.
+
 Known misses
 ------------
 
 - The second draw of mutants is one under the bar, with the survivors listed
   above.
+- No mutant of the default draw on the patched copy falls on the new bit's
+  logic, so the bit's checks were seen to fail only on the two altered copies
+  named in *UNCONVERGED (release 1.2)*.
 - The two write sweeps reach the shared cycle through the fixed phase of the
   two clocks in zero-delay simulation. In silicon the synchronizers can take a
   cycle more or less, so the shared cycle is met by chance there. The outcome
