@@ -13,13 +13,14 @@ eco-equivalence: $(ECO_DIR)/equivalence.pass
 # the metal revision's, and the synthesis stages are release 1.1's, as hints for the equivalence checker.
 ECO_START := $(METAL_DIR)
 
-$(ECO_DIR)/base.stamp: $(ECO_START)/6_final.def $(ECO_START)/1_synth.v FORCE
+$(ECO_DIR)/base.stamp: $(ECO_START)/6_final.def $(ECO_START)/1_synth.v $(ECO_START)/6_final.spares.txt FORCE
 	$(call stamp)
 
 $(ECO_DIR)/base/6_final.odb: $(ECO_DIR)/base.stamp
 	rm -rf $(ECO_DIR)/base
 	mkdir -p $(ECO_DIR)/base
-	cp $(ECO_START)/6_final.odb $(ECO_START)/6_final.def $(ECO_START)/6_final.v $(ECO_START)/1_synth.v $(ECO_DIR)/base/
+	cp $(ECO_START)/6_final.odb $(ECO_START)/6_final.def $(ECO_START)/6_final.v $(ECO_START)/1_synth.v \
+	    $(ECO_START)/6_final.spares.txt $(ECO_DIR)/base/
 	cp -r $(ECO_START)/base/stages $(ECO_DIR)/base/stages
 
 # Pins and port buffers moved, repair, incremental routing, fill and the final views

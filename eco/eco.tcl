@@ -114,6 +114,7 @@ write_db $results/6_final.odb
 write_def $results/6_final.def
 write_verilog $results/6_final.v
 write_spare_list $results/6_final.spares.txt 6_final.def
+puts "eco: [carry_spare_use $results/6_final.spares.txt $results/base/6_final.spares.txt] spares marked used, as in the start"
 
 # Report timing, clocks and the stream ports on the final extraction
 extract_parasitics -for_timing

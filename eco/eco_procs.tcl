@@ -170,3 +170,39 @@ proc route_changes {insts pins} {
     global_route -end_incremental
     detailed_route -bottom_routing_layer $::bottom_signal_layer -top_routing_layer $::top_signal_layer -verbose 1
 }
+
+# Carry the use column of the start's spare list into a freshly written one, so that spares that an earlier
+# metal change took stay marked as used
+proc carry_spare_use {file start_list} {
+    if {![file exists $start_list]} { error "eco: no spare list $start_list of the start" }
+    set source [open $start_list]
+    set lines [split [string trimright [read $source] "\n"] "\n"]
+    close $source
+    set header [lsearch -inline -glob $lines "group\t*"]
+    if {[lindex [split $header "\t"] end] ne "use"} { return 0 }
+    set use {}
+    foreach line $lines {
+        if {[string match "#*" $line] || $line eq $header} { continue }
+        set fields [split $line "\t"]
+        dict set use [lindex $fields 3] [lindex $fields end]
+    }
+    set source [open $file]
+    set lines [split [string trimright [read $source] "\n"] "\n"]
+    close $source
+    set out [open $file w]
+    set used 0
+    foreach line $lines {
+        if {[string match "#*" $line]} {
+            puts $out "$line; the use column is carried from the start's list"
+        } elseif {[string match "group\t*" $line]} {
+            puts $out "$line\tuse"
+        } else {
+            set cell [lindex [split $line "\t"] 3]
+            if {![dict exists $use $cell]} { error "eco: spare $cell is not in the start's list" }
+            if {[dict get $use $cell] eq "used"} { incr used }
+            puts $out "$line\t[dict get $use $cell]"
+        }
+    }
+    close $out
+    return $used
+}

@@ -80,6 +80,8 @@ $(METAL_DIR)/6_final.def: $(METAL_DIR)/6_final.stamp
 	@head -3 $(METAL_DIR)/6_final.patch.rpt
 	@cat $(METAL_DIR)/6_final.summary
 
+$(METAL_DIR)/6_final.spares.txt: $(METAL_DIR)/6_final.def ;
+
 $(METAL_DIR)/6_final.gds: $(METAL_DIR)/6_final.def flow/gds.py $(LEFS) $(CELL_GDS)
 	$(call logged,$(PYTHON_EXE) flow/gds.py --def $< --top $(DESIGN_TOP) --tech $(PLATFORM_DIR)/sg13g2.lyt \
 	    --map $(PLATFORM_DIR)/sg13g2.map $(foreach lef,$(LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
