@@ -27,14 +27,34 @@ alabaster_pcg_eco,cell_area_um2,854795
 alabaster_pcg_eco,core_area_um2,2.54815e+06
 alabaster_pcg_eco,die_area_um2,2.60423e+06
 alabaster_pcg_eco,eco_touched_share,0.00134519
-alabaster_pcg_eco,excepted_endpoints,1854
+alabaster_pcg_eco,excepted_endpoints,1856
 alabaster_pcg_eco,exceptions,10
 alabaster_pcg_eco,hold_slack_ns,0.065514
 alabaster_pcg_eco,iteration_margin_cycles,108
 alabaster_pcg_eco,max_delays_ns,7.299
 alabaster_pcg_eco,period_ns,7.299
-alabaster_pcg_eco,power_mw,52.4217
-alabaster_pcg_eco,setup_slack_ns,0.561384
-alabaster_pcg_eco,synth_cells,40392
-alabaster_pcg_eco,timed_endpoints,30310
-alabaster_pcg_eco,wire_length_um,2.81187e+06
+alabaster_pcg_eco,power_mw,52.4161
+alabaster_pcg_eco,setup_slack_ns,0.558808
+alabaster_pcg_eco,synth_cells,40400
+alabaster_pcg_eco,timed_endpoints,30314
+alabaster_pcg_eco,wire_length_um,2.81265e+06
+alabaster_pcg_metal,bench_cycles,68113
+alabaster_pcg_metal,bench_first_beat_cycles,6400
+alabaster_pcg_metal,bench_iteration_cycles,608
+alabaster_pcg_metal,bench_lanes,3
+alabaster_pcg_metal,bench_step_cycles,6463
+alabaster_pcg_metal,cell_area_um2,854795
+alabaster_pcg_metal,core_area_um2,2.54815e+06
+alabaster_pcg_metal,die_area_um2,2.60423e+06
+alabaster_pcg_metal,excepted_endpoints,1856
+alabaster_pcg_metal,exceptions,10
+alabaster_pcg_metal,hold_slack_ns,0.065514
+alabaster_pcg_metal,iteration_margin_cycles,108
+alabaster_pcg_metal,max_delays_ns,7.299
+alabaster_pcg_metal,metal_cells_touched,0
+alabaster_pcg_metal,period_ns,7.299
+alabaster_pcg_metal,power_mw,52.4152
+alabaster_pcg_metal,setup_slack_ns,0.646333
+alabaster_pcg_metal,synth_cells,40400
+alabaster_pcg_metal,timed_endpoints,30314
+alabaster_pcg_metal,wire_length_um,2.79688e+06
