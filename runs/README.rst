@@ -202,3 +202,39 @@ standard-cell area without fill (um2).
      - 0
      - 0
      - 854,795
+   * - 030 (metal)
+     - 4c788df to e1f8188
+     - metal patch stage, proofs, masks; partial sign-off PASS
+     - 0.646 / 2.861 (sign-off)
+     - 0
+     - 0.371 / 0.066 (sign-off)
+     - 0 (21 nets routed)
+     - 0
+     - 854,795
+   * - 031 (metal)
+     - e1f8188
+     - metal revision whole sign-off PASS, clean checkout
+     - 0.646 / 2.861
+     - 0
+     - 0.371 / 0.066
+     - 0 (21 nets routed)
+     - 0
+     - 854,795
+   * - 023 (ECO)
+     - e1f8188, aefbf5f
+     - ECO on the metal revision, whole sign-off PASS; spare check failed, mended
+     - 0.559 / 2.122
+     - 0
+     - 0.371 / 0.066
+     - 0
+     - 0
+     - 854,795
+   * - 016
+     - 2b42f53
+     - release runs of both release 1.2 revisions PASS
+     - 0.646 / 2.861 (metal), 0.559 / 2.122 (ECO)
+     - 0
+     - 0.371 / 0.066
+     - 0
+     - 0
+     - 854,795

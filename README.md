@@ -8,42 +8,52 @@ gradients (Jacobi preconditioner, warm start from the previous step), in
 on a 64-bit AXI4-Stream port, node voltages leave on another at a programmed
 cycle, and an AHB-Lite slave loads the model. The block `alabaster_pcg` is
 hardened flat in IHP SG13G2 at 137 MHz with three product lanes and eight
-SRAMs, in two revisions: the base revision on today's pins, and an ECO
-revision whose output stream pins sit in the northern third of the east edge.
+SRAMs. Release 1.2 delivers it in two revisions: the metal revision on
+today's pins, which is release 1.1's base layout with a sticky `STATUS` bit
+(`UNCONVERGED`) made in the metal and via layers from its spare cells, and an
+ECO revision built on it whose output stream pins sit in the northern third of
+the east edge.
 
 ![Routed block](doc/layout.png)
 
 The picture shows the signed-off base layout of run 014 (north edge: the banks
 of lanes 0 and 1 and store A; below them their gather copies and store B;
 south-west: lane 2's gather copy and bank; output pins in the middle of the
-east edge). Its 51 spare groups, 42 x 11 um each, are too small to pick out
-at this scale; the spare list gives their places.
+east edge). At this scale the metal revision looks the same. Its 51 spare
+groups, 42 x 11 um each, are too small to pick out; the spare list gives
+their places. The second picture shows the metal revision's patch: the 21
+nets that it routes again (yellow), around spare group g29 near the register
+block, over a 200 x 180 um window.
+
+![Metal patch](doc/metal_patch.png)
 
 ## Targets and results
 
-Release 1.1 adds 51 groups of spare cells to the base revision, so that a
-later functional change can be made in the metal and via layers alone (see
-`doc/specification.rst`, section *Floorplan*, and `doc/integration.rst`).
-Base figures come from the whole sign-off of run 014
-(`runs/014_base_signoff_spares.rst`), ECO figures from that of run 022
-(`runs/022_eco_signoff_spares.rst`). Both ran in one `make signoff` from a
-clean checkout of commit 6145f27. Other sources are named in the row.
+Release 1.2 adds `STATUS` bit 9, `UNCONVERGED`, set when a solve that ran
+ends without converging (`doc/interface.rst`, section *Registers*). It is made
+from eight spare cells of release 1.1 in six metal and via masks, with no
+cell added, removed, moved or resized (`eco/metal/README.rst`,
+`doc/integration.rst`). Metal figures come from the whole sign-off of run 031
+(`runs/031_metal_signoff.rst`), ECO figures from that of run 023
+(`runs/023_eco_signoff_metal.rst`). Both ran in one `make signoff` from a
+clean checkout of commit e1f8188. Other sources are named in the row.
 
-| Target (the specification's) | Limit | Base revision | ECO revision | Source |
+| Target (the specification's) | Limit | Metal revision | ECO revision | Source |
 |---|---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C), 5% OCV | 7.299 ns, 0.22 ns uncertainty | slack +0.646 ns | slack +0.561 ns | sign-off |
+| Core clock, setup at slow (1.08 V, 125 C), 5% OCV | 7.299 ns, 0.22 ns uncertainty | slack +0.646 ns (+2.861 ns fast), as release 1.1 | slack +0.559 ns (+2.122 ns fast) | sign-off |
 | Hold at slow and fast | 0.05 ns uncertainty | +0.371 ns slow, +0.066 ns fast | +0.371 ns slow, +0.066 ns fast | sign-off |
 | Fabric clock, scan shift mode | 12.5 ns; 40 ns | met in both modes at both corners | met | sign-off |
-| Input stream and strobe budget (west) | 2.9 ns base, 3.65 ns ECO | met; worst port +1.656 ns setup slow, +0.101 ns hold fast (flow's port timing, run 014's layout) | met; worst +0.906 ns setup slow, +0.101 ns hold fast (ECO stage report) | sign-off, `flow/port_timing.tcl`, `eco/eco.tcl` report |
-| Output stream budget (east) | 3.3 ns base, 4.0 ns ECO | met; worst port +1.382 ns setup slow, +0.092 ns hold fast (flow's port timing, run 014's layout) | met; worst +0.561 ns setup slow (`m_axis_tready`), +0.157 ns hold fast (ECO stage report) | sign-off, `eco/eco.tcl` report |
+| Input stream and strobe budget (west) | 2.9 ns metal, 3.65 ns ECO | met; ports and their cells as in release 1.1 (worst port +1.656 ns setup slow, +0.101 ns hold fast, flow's port timing on run 014's layout) | met; worst +0.906 ns setup slow, +0.101 ns hold fast (ECO stage report) | sign-off, `flow/port_timing.tcl`, `eco/eco.tcl` report |
+| Output stream budget (east) | 3.3 ns metal, 4.0 ns ECO | met; as in release 1.1 (worst port +1.382 ns setup slow, +0.092 ns hold fast) | met; worst +0.559 ns setup slow (`m_axis_tready`), +0.151 ns hold fast (ECO stage report) | sign-off, `eco/eco.tcl` report |
 | Clock insertion (three lanes) | at most 2.7 ns | 1.672 ns slow, 0.738 ns fast | the same (tree frozen) | `checks/clock_tree.tcl` |
 | Clock skew over every register and SRAM clock pin, spare flops included | at most 0.6 ns | 0.243 ns slow, 0.129 ns fast | the same | `checks/clock_tree.tcl` |
 | Stream-port registers from the mean clock arrival | within 300 ps | 22 ps | 22 ps | `checks/clock_tree.tcl` |
-| Outline | about 2:1, 53% | die 2273.76 x 1145.34 um (2.604 mm2, locked window 2.47 to 2.63), core 2254.56 x 1130.22 um; 52.51% routed, 50.61% placed | same outline; 52.51% | `checks/utilization.py`, band 52% to 54% |
-| Cells | about 30,000, three to four lanes | 40,392 synthesized, 49,807 routed (1,022 of them spares), three lanes | 67 moved, none added or resized (0.13% of 49,807, limit 3%) | sign-off, `checks/eco_frozen.py` |
-| Spare cells | every flop within 200 um of a group | 51 groups, 1,022 cells, 16,417 um2; largest flop-to-group distance 191.6 um | the base's, untouched | `checks/spares.py` |
+| Outline | about 2:1, 53% | die 2273.76 x 1145.34 um (2.604 mm2, locked window 2.47 to 2.63), core 2254.56 x 1130.22 um; 52.51% routed | same outline; 52.51% | `checks/utilization.py`, band 52% to 54% |
+| Cells | about 30,000, three to four lanes | 49,807 routed, none added, removed, moved or resized; 21 nets routed again | 67 moved, none added or resized (0.13% of 49,807, limit 3%) | sign-off `frozen`, `checks/eco_frozen.py` |
+| Spare cells | every flop within 200 um of a group | 51 groups; 8 used in g29 (1 flop, 2 NAND2, 2 inverters, AND2, AOI21, OAI21), 1,014 free; largest flop-to-group distance 191.6 um | the metal revision's, none moved | `checks/spares.py` |
+| Masks against release 1.1 | metal and via layers only | 6: Metal2, Via1, Via2, Metal3, Via3, Metal4 | full set (67 buffers moved) | `checks/mask_xor.py` |
 | Iteration length | at most 460 + 768 / 3 = 716 cycles | 608 | 608 | bench `workload` |
-| First beat | at most 6,400 cycles | 6,400 | 6,400, every beat in the same cycle | bench, `checks/eco_latency.py` |
+| First beat | at most 6,400 cycles | 6,400, every beat in release 1.1's cycle | 6,400, every beat in the same cycle | bench, `checks/eco_latency.py` |
 | Step | at most 6,850 cycles | 6,463 | 6,463 | bench `workload` |
 | Static IR drop, block's share | at most 3% per rail | 0.050% | 0.050% | sign-off |
 | Layers | signals Metal1 to Metal5, supply on Metal5 and TopMetal1, no TopMetal2 | signals on Metal2 to Metal5 | same | sign-off |
@@ -53,40 +63,56 @@ Power on the workload is 52.4 mW at the typical corner in both revisions.
 
 ## Status
 
-Both revisions of release 1.1 are signed off. One `make signoff` from a clean
-checkout of commit 6145f27, beside the locked limits, gave SIGNOFF PASS for
-the base revision (run 014) and for the ECO revision (run 022), and every one
-of the project's own checks passed on each: floorplan targets, routed
-utilization in the 52% to 54% band, the spare cells, scan shift through all
-eight chains, the four-state check of the RTL and the final netlists, the
-clock tree (insertion, skew over every register and SRAM clock pin,
-stream-port registers), and for the ECO the frozen SRAM places, grid, pins,
-moved flops and cell budget, and the step latency cycle for cycle. The make
-call took 221 minutes on a machine that ran little else beside it, most of it
-in the two DRC runs with their extra rules (120 minutes for the base and 95
-for the ECO). Release 1.0's took 188 minutes on a quiet machine and 312
-minutes on a loaded one. `signoff/pending` is empty. `signoff run --release`
-then passed on both revisions (run 015). Release 1.1 is commit 34d7993: it
-builds both revisions from its own checkout and the installed tools with
-`make signoff`, and later commits change documents and run records only.
+Both revisions of release 1.2 are signed off. One `make signoff` from a
+clean checkout of commit e1f8188, beside the locked limits, rebuilt release
+1.1's base layout and found it equal to that release's digest, and gave
+SIGNOFF PASS for the metal revision (run 031, 30 passed) and for the ECO
+revision built on it (run 023, 30 passed), in 224 minutes. The metal
+revision's own checks passed, 11 of 11: the digest, the mask comparison (six
+metal and via masks, no front-end layer), the proofs that the metal netlist
+and its synthesis netlist equal the patched RTL and that, with the new
+register and read-back cut, it equals release 1.1's RTL (and that a planted
+extra change is found), utilization, the spare cells with the used ones
+marked, scan shift through all eight chains, the four-state check, the step
+latency against release 1.1, the clock tree and the patch's timing on
+sign-off's parasitics. The frozen check kept the base layers, clock tree,
+pins and outline with 21 nets routed again and no cell touched.
 
-Release 1.0 (commit 0362abc, runs 011, 012 and 021) stays as history. It has
-no spare cells; its figures are in those run records.
+The ECO revision's own checks passed 7 of 8 in that run: the spare check
+failed, because the ECO stage wrote its spare list without the marks of the
+used spares. Commit aefbf5f carries the marks over; the stage, run again in
+the same clone, wrote a final DEF with the digest that sign-off had read, and
+`make eco-own-checks` then passed 8 of 8 (run 023). The whole `make signoff`
+was not run again at that commit. `signoff run --release` then passed on
+both revisions (run 016) at commit 2b42f53, which holds the record of both
+sign-offs. Release 1.2 is commit 2b42f53; later commits change documents and
+run records only. `signoff/pending` is empty.
 
-Which revision to take, the spare cells and the hand-off views of each
-revision are described in `doc/integration.rst`. The ECO stage and its
-derivation are in `eco/README.rst`.
+Release 1.1 (commit 34d7993, runs 014, 015 and 022) and release 1.0 (commit
+0362abc, runs 011, 012 and 021) stay as history. Release 1.1's base revision
+is the start of both release 1.2 revisions and is rebuilt by `make signoff`;
+its own sign-off is run 014.
+
+Which revision to take, the masks, the spare cells that remain and the
+hand-off views of each revision are described in `doc/integration.rst`. The
+metal revision's stages are in `eco/metal/README.rst`, the ECO stage and its
+derivation in `eco/README.rst`.
 
 Weaknesses that stay, each written down in the run records or
 `doc/verification.rst`: the sign-off rtl check leaves 438 compare points, all
 product bits of the multipliers, to random cycles (the equiv check and the
-equivalence checker prove them); the default mutant draw leaves five
-survivors and a second draw catches 25 of 30, one under the bar, each
-survivor listed with the reason that no port shows it (survivor 105 is an
-equivalent mutant); the two same-cycle register sweeps reach the shared cycle
-through the fixed phase of the clocks in simulation; no metal fill is drawn
-and density is not checked; the spare check cannot see dont_touch, which the
-DEF does not carry, and does not judge which group's tie cells feed a spare.
+equivalence checker prove them); the default mutant draw leaves survivors and
+a second draw catches 25 of 30, one under the bar, each survivor listed with
+the reason that no port shows it, and no mutant of the default draw falls on
+the new bit's logic; the bench's checks of the new bit ride in the twelve
+existing runs, which are the most that the sign-off command takes; the two
+same-cycle register sweeps reach the shared cycle through the fixed phase of
+the clocks in simulation; no metal fill is drawn and density is not checked;
+the spare check cannot see dont_touch, which the DEF does not carry, does not
+judge which group's tie cells feed a spare, and takes a used flop's reset as
+sound when anything but a tie-low drives it; the metal revision changes Via3
+and Metal4 only because it routes two taps again whole, where keeping their
+wires would have saved those two masks.
 
 ## Tools
 
@@ -107,30 +133,36 @@ bench, coverage and mutant checks, the flow through global placement with the
 spare stage and its checks, the equivalence of the placed netlist with the
 RTL, the early sign-off run on the placed layout, and the floorplan, scan and
 spare checks. On a clean checkout with an empty HOME, `bash .ci/run` took
-197 s at commit 890334b against CI's aim of 20 minutes (157 s at commit
-ae428f4 before the spares; 199 s at commit 8317fef while a whole sign-off ran
-beside it). `make signoff` builds both revisions to GDS from a clean
-checkout, the ECO on the base's routed database, and runs both whole
-sign-offs and the project's own checks of each; it takes two to five hours
-with the DRC decks' extra rules, by the machine's load. `make handoff` writes
+218 s at commit 914cb22 against CI's aim of 20 minutes (197 s at commit
+890334b for release 1.1).
+
+`make signoff` rebuilds release 1.1's base layout from a clean checkout and
+holds it to that release's digest, builds the metal revision on it and the
+ECO revision on the metal revision, and runs both whole sign-offs and the
+project's own checks of each; the base's own sign-off stays that of release
+1.1 (`make base-signoff` runs it). It takes about four hours with the DRC decks' extra rules (224 minutes in run 031 and 023's clean checkout). `make handoff` writes
 both revisions' hand-off views (routed database, GDS, LEF, Liberty at three
-corners, netlist, SPEF, SDC by mode, the pin order and the spare list) into
-`build/handoff/base/` and `build/handoff/eco/`; `doc/integration.rst`
-describes them and which revision to take.
+corners, netlist, SPEF, SDC by mode, the pin order and the spare list with
+the used spares marked) into `build/handoff/metal/` and `build/handoff/eco/`;
+`doc/integration.rst` describes them and which revision to take.
+
+To build release 1.1 itself, check out commit 34d7993 into an empty folder
+and run `make signoff` there: it builds that release's base and ECO revisions
+and signs both off.
 
 ## Layout of the repository
 
 | Folder | Holds |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog of release 1.1, one module per file; release 1.2's change to it, the model and the bench is `eco/metal/unconverged.patch`, which make applies to a copy |
 | `tb/` | self-checking testbench |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated test cases |
 | `constraints/` | SDC by mode, clock and interface |
 | `flow/` | floorplan, placement, clock tree, routing, GDS and hand-off scripts |
-| `eco/` | the ECO revision's stage and its make include |
+| `eco/` | the metal revision's patch, stages and proofs (`eco/metal/`), the ECO revision's stage, and their make includes |
 | `tools/` | tool-specific make include, synthesis script and log excerpts |
 | `checks/` | the project's own checks beside the sign-off command |
-| `signoff/` | sign-off configurations of both revisions, locked limits and open items |
+| `signoff/` | sign-off configurations of the base, metal and ECO revisions, locked limits and open items |
 | `doc/` | specification, interface, microarchitecture, integration, verification, design review |
 | `runs/` | run table and records |
