@@ -171,6 +171,37 @@ proc route_changes {insts pins} {
     detailed_route -bottom_routing_layer $::bottom_signal_layer -top_routing_layer $::top_signal_layer -verbose 1
 }
 
+# Add a use column to a spare list that write_spare_list wrote: each cell takes its value from the dict,
+# or the default where the dict has none, and a cell with neither stops the stage. Returns the used count.
+proc add_spare_use {file note use {default ""}} {
+    set source [open $file]
+    set lines [split [string trimright [read $source] "\n"] "\n"]
+    close $source
+    set out [open $file w]
+    set used 0
+    foreach line $lines {
+        if {[string match "#*" $line]} {
+            puts $out "$line; $note"
+        } elseif {[string match "group\t*" $line]} {
+            puts $out "$line\tuse"
+        } else {
+            set cell [lindex [split $line "\t"] 3]
+            if {[dict exists $use $cell]} {
+                set value [dict get $use $cell]
+            } elseif {$default ne ""} {
+                set value $default
+            } else {
+                close $out
+                error "spares: $cell has no use in $file"
+            }
+            if {$value eq "used"} { incr used }
+            puts $out "$line\t$value"
+        }
+    }
+    close $out
+    return $used
+}
+
 # Carry the use column of the start's spare list into a freshly written one, so that spares that an earlier
 # metal change took stay marked as used
 proc carry_spare_use {file start_list} {
@@ -186,23 +217,5 @@ proc carry_spare_use {file start_list} {
         set fields [split $line "\t"]
         dict set use [lindex $fields 3] [lindex $fields end]
     }
-    set source [open $file]
-    set lines [split [string trimright [read $source] "\n"] "\n"]
-    close $source
-    set out [open $file w]
-    set used 0
-    foreach line $lines {
-        if {[string match "#*" $line]} {
-            puts $out "$line; the use column is carried from the start's list"
-        } elseif {[string match "group\t*" $line]} {
-            puts $out "$line\tuse"
-        } else {
-            set cell [lindex [split $line "\t"] 3]
-            if {![dict exists $use $cell]} { error "eco: spare $cell is not in the start's list" }
-            if {[dict get $use $cell] eq "used"} { incr used }
-            puts $out "$line\t[dict get $use $cell]"
-        }
-    }
-    close $out
-    return $used
+    add_spare_use $file "the use column is carried from the start's list" $use
 }

@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 source eco/metal/settings.tcl
+source eco/eco_procs.tcl
 set results $::env(METAL_DIR)
 set_thread_count $::env(THREADS)
 
@@ -35,21 +36,10 @@ check_supplies
 write_db $results/6_final.odb
 write_def $results/6_final.def
 write_verilog $results/6_final.v
-write_spare_list $results/6_final.spares.free.txt 6_final.def
-set source [open $results/6_final.spares.free.txt]
-set out [open $results/6_final.spares.txt w]
-while {[gets $source line] >= 0} {
-    if {[string match "#*" $line]} {
-        puts $out "$line; the use column marks the spares that the metal revision's patch takes"
-    } elseif {[string match "group\t*" $line]} {
-        puts $out "$line\tuse"
-    } else {
-        puts $out "$line\t[expr {[lindex [split $line "\t"] 3] in $patch_cells ? {used} : {free}}]"
-    }
-}
-close $source
-close $out
-file delete $results/6_final.spares.free.txt
+write_spare_list $results/6_final.spares.txt 6_final.def
+set use {}
+foreach cell $patch_cells { dict set use $cell used }
+add_spare_use $results/6_final.spares.txt "the use column marks the spares that the metal revision's patch takes" $use free
 
 # Report timing and clocks on the final extraction, and the patch's own paths at both corners
 extract_parasitics -for_timing
