@@ -85,8 +85,10 @@ the same clone, wrote a final DEF with the digest that sign-off had read, and
 `make eco-own-checks` then passed 8 of 8 (run 023). The whole `make signoff`
 was not run again at that commit. `signoff run --release` then passed on
 both revisions (run 016) at commit 2b42f53, which holds the record of both
-sign-offs. Release 1.2 is commit 2b42f53; later commits change documents and
-run records only. `signoff/pending` is empty.
+sign-offs. Release 1.2 is commit 2b42f53. Later commits change documents and
+run records, and 88983d6 writes the spare lists' use column with one
+procedure for both stages; rebuilt, they gave the same final DEFs and spare
+lists byte for byte, and the spare checks passed (the sign-offs were not rerun). `signoff/pending` is empty.
 
 Release 1.1 (commit 34d7993, runs 014, 015 and 022) and release 1.0 (commit
 0362abc, runs 011, 012 and 021) stay as history. Release 1.1's base revision
