@@ -263,6 +263,13 @@ after an unconverged step, and a register block in which the clear of bit 9
 wins over its set failed at position 10 of the clear sweep. The four-state simulator, the gate-level runs and the second draw were
 not run on the copy.
 
+Run 033 drew mutants from the register block and the sequencer alone (every
+other module kept free of mutants), with the default draw and seeds 2 to 8,
+so that some fall on the new logic. Ten did, on the set term, the
+write-1-to-clear term, the register's reset and the ``STATUS`` decode, and the
+bench caught all ten. The same draws show gaps of release 1.1's bench in those
+two modules, listed under *Known misses*.
+
 Coverage and mutants
 --------------------
 
@@ -470,9 +477,18 @@ Known misses
 
 - The second draw of mutants is one under the bar, with the survivors listed
   above.
-- No mutant of the default draw on the patched copy falls on the new bit's
-  logic, so the bit's checks were seen to fail only on the two altered copies
-  named in *UNCONVERGED (release 1.2)*.
+- Mutants drawn from the register block and the sequencer alone (run 033,
+  eight draws) were caught 205 of 240 in all and 133 of 160 in control logic,
+  and three of the eight draws fall under the bar for the whole draw. Every
+  survivor lies in code that release 1.1 already had, under the bench that the
+  patched copy takes over from it: resets whose effect no run shows (lost
+  resets of six registers, and the reset pins of ``u_bus_reset``, the
+  bridge's bus side and the scalar unit held inactive), sequencer phase
+  decodes a phase early or late, counter ends that the short runs do not
+  reach, and read-back paths that the bench does not compare. They were not
+  traced one by one or proved equivalent, and no better test was written for
+  them in release 1.2, because the base's bench stays as it is and a change to
+  the patched bench would need the metal revision's sign-off again.
 - The two write sweeps reach the shared cycle through the fixed phase of the
   two clocks in zero-delay simulation. In silicon the synchronizers can take a
   cycle more or less, so the shared cycle is met by chance there. The outcome

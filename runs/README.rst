@@ -238,3 +238,12 @@ standard-cell area without fill (um2).
      - 0
      - 0
      - 854,795
+   * - 033
+     - f38efcb
+     - mutants drawn from the register block and sequencer of the patched copy, eight draws; ten on the new bit, all caught
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not applicable
