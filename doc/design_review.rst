@@ -235,8 +235,8 @@ covers it.
        behind a spare buffer where none has room. It checks fanout, slew and
        load of every touched net before routing and stops on a miss
      - run 030: the stage seen to stop with the fanout limit set to 4 and with
-       a 0.5 ns slew limit; run 031: the electrical check on the metal
-       revision
+       a 0.5 ns slew limit; runs 031 and 032: the electrical check on the
+       metal revision
    * - R25
      - A digest of the instances proves the base layers but not the metal
        masks that the change reuses: a rebuild with the same cells and other
@@ -247,7 +247,8 @@ covers it.
        whole and to a digest of each GDS layer, committed with the script that
        writes them, and the build stops on a difference
      - run 030: ``checks/layout_digest.py`` seen to fail on a changed wire
-       and on one moved shape; run 031: the digest check in ``make signoff``
+       and on one moved shape; runs 031 and 032: the digest check in
+       ``make signoff``
    * - R26
      - The metal revision keeps release 1.1's multiplier trees. A fresh flat
        synthesis of the patched RTL can build them differently, and sign-off's
@@ -259,8 +260,8 @@ covers it.
        synthesized netlist with the same patch, proved equal to the patched
        RTL by the equivalence checker
      - run 030: 483 of 493 product cones differ, so the patched netlist of
-       release 1.1 serves and is proved equal; run 031: sign-off ``equiv``
-       and ``rtl`` on the metal revision
+       release 1.1 serves and is proved equal; runs 031 and 032: sign-off
+       ``equiv`` and ``rtl`` on the metal revision
    * - R27
      - Rebuilt on the metal revision, the pin ECO's equivalence, frozen and
        latency checks still compare with ``rtl/`` and the release 1.1 base,
@@ -269,8 +270,9 @@ covers it.
      - The pin ECO's RTL is its start's, the patched copy, which the pin stage
        does not change; its ``files.synth``, frozen start, equivalence and
        latency checks point at the metal revision
-     - run 023: the pin ECO revision's whole sign-off and own checks on the
-       metal revision
+     - run 024: the pin ECO revision's whole sign-off and own checks on the
+       metal revision (run 023 passed the sign-off but failed the spare
+       check on an unmarked spare list)
    * - R28
      - Incremental global and detailed routing also move neighbours and clock
        trunks, which ``FIXED`` wiring and ``dont_touch`` do not stop. A moved
@@ -280,5 +282,5 @@ covers it.
      - The patch's nets are routed in a scratch session in which every other
        routed net is special wiring, and spliced back; a goal holds
        ``nets_rerouted`` to the patch's net count
-     - run 031: ``nets_rerouted`` against its goal of 21 and hold at both
-       corners; run 023 likewise for the pin ECO on it
+     - runs 031 and 032: ``nets_rerouted`` against its goal of 21 and hold
+       at both corners; runs 023 and 024 likewise for the pin ECO on it

@@ -147,9 +147,9 @@ and late delay from the port to the block's registers and SRAMs by the input
 transition at the port. Every setup, hold and clock-to-output arc counts from
 the clock port, so it includes this delay. Do not add the block's insertion
 delay again, and balance the top's clock at the block's clock pins with this
-latency in view. The models of run 031's metal revision, timed on its sign-off
+latency in view. The models of run 032's metal revision, timed on its sign-off
 parasitics, gave these figures for a rising edge at zero input transition;
-the ECO revision of run 023 and release 1.1's base (run 014) gave the same,
+the ECO revision of run 024 and release 1.1's base (run 014) gave the same,
 since all three share release 1.1's clock tree. Each revision's ``views.txt``
 gives the figures of its own models.
 

@@ -430,7 +430,7 @@ Metal revision
 --------------
 
 Release 1.2's metal revision (``eco/metal/README.rst``) is checked as follows,
-in run 031 unless another run is named.
+in runs 031 and 032 unless another run is named.
 
 .. list-table::
    :header-rows: 1

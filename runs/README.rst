@@ -238,6 +238,24 @@ standard-cell area without fill (um2).
      - 0
      - 0
      - 854,795
+   * - 032 (metal)
+     - f38efcb
+     - metal revision whole sign-off PASS again, clean checkout, own checks 11 of 11
+     - 0.646 / 2.861
+     - 0
+     - 0.371 / 0.066
+     - 0 (21 nets routed)
+     - 0
+     - 854,795
+   * - 024 (ECO)
+     - f38efcb
+     - ECO on the metal revision, whole sign-off PASS again, own checks 8 of 8
+     - 0.559 / 2.122
+     - 0
+     - 0.371 / 0.066
+     - 0
+     - 0
+     - 854,795
    * - 033
      - f38efcb
      - mutants drawn from the register block and sequencer of the patched copy, eight draws; ten on the new bit, all caught
@@ -247,3 +265,12 @@ standard-cell area without fill (um2).
      - not routed
      - not routed
      - not applicable
+   * - 017
+     - f38efcb
+     - release runs of both release 1.2 revisions PASS at the release commit
+     - 0.646 / 2.861 (metal), 0.559 / 2.122 (ECO)
+     - 0
+     - 0.371 / 0.066
+     - 0
+     - 0
+     - 854,795

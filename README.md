@@ -33,10 +33,11 @@ Release 1.2 adds `STATUS` bit 9, `UNCONVERGED`, set when a solve that ran
 ends without converging (`doc/interface.rst`, section *Registers*). It is made
 from eight spare cells of release 1.1 in six metal and via masks, with no
 cell added, removed, moved or resized (`eco/metal/README.rst`,
-`doc/integration.rst`). Metal figures come from the whole sign-off of run 031
-(`runs/031_metal_signoff.rst`), ECO figures from that of run 023
-(`runs/023_eco_signoff_metal.rst`). Both ran in one `make signoff` from a
-clean checkout of commit e1f8188. Other sources are named in the row.
+`doc/integration.rst`). Metal figures come from the whole sign-off of run 032
+(`runs/032_metal_signoff_final.rst`), ECO figures from that of run 024
+(`runs/024_eco_signoff_final.rst`). Both ran in one `make signoff` from a
+clean checkout of commit f38efcb, and equal those of runs 031 and 023 at
+commit e1f8188. Other sources are named in the row.
 
 | Target (the specification's) | Limit | Metal revision | ECO revision | Source |
 |---|---|---|---|---|
@@ -64,31 +65,29 @@ Power on the workload is 52.4 mW at the typical corner in both revisions.
 ## Status
 
 Both revisions of release 1.2 are signed off. One `make signoff` from a
-clean checkout of commit e1f8188, beside the locked limits, rebuilt release
+clean checkout of commit f38efcb, beside the locked limits, rebuilt release
 1.1's base layout and found it equal to that release's digest, and gave
-SIGNOFF PASS for the metal revision (run 031, 30 passed) and for the ECO
-revision built on it (run 023, 30 passed), in 224 minutes. The metal
-revision's own checks passed, 11 of 11: the digest, the mask comparison (six
-metal and via masks, no front-end layer), the proofs that the metal netlist
-and its synthesis netlist equal the patched RTL and that, with the new
-register and read-back cut, it equals release 1.1's RTL (and that a planted
-extra change is found), utilization, the spare cells with the used ones
-marked, scan shift through all eight chains, the four-state check, the step
-latency against release 1.1, the clock tree and the patch's timing on
+SIGNOFF PASS for the metal revision (run 032, 30 passed) and for the ECO
+revision built on it (run 024, 30 passed), with every own check passing, in
+202 minutes. The metal revision's own checks passed 11 of 11: the digest, the
+mask comparison (six metal and via masks, no front-end layer), the proofs that
+the metal netlist and its synthesis netlist equal the patched RTL and that,
+with the new register and read-back cut, it equals release 1.1's RTL (and that
+a planted extra change is found), utilization, the spare cells with the used
+ones marked, scan shift through all eight chains, the four-state check, the
+step latency against release 1.1, the clock tree and the patch's timing on
 sign-off's parasitics. The frozen check kept the base layers, clock tree,
-pins and outline with 21 nets routed again and no cell touched.
+pins and outline with 21 nets routed again and no cell touched. The ECO
+revision's own checks passed 8 of 8: its frozen parts and step latency
+against the metal revision, utilization, spares, scan shift, four-state and
+clock tree. `signoff run --release` then passed on both revisions at the
+same commit (run 017), with the lock and the record compared. Release 1.2 is
+commit f38efcb; later commits change documents and run records only.
+`signoff/pending` is empty.
 
-The ECO revision's own checks passed 7 of 8 in that run: the spare check
-failed, because the ECO stage wrote its spare list without the marks of the
-used spares. Commit aefbf5f carries the marks over; the stage, run again in
-the same clone, wrote a final DEF with the digest that sign-off had read, and
-`make eco-own-checks` then passed 8 of 8 (run 023). The whole `make signoff`
-was not run again at that commit. `signoff run --release` then passed on
-both revisions (run 016) at commit 2b42f53, which holds the record of both
-sign-offs. Release 1.2 is commit 2b42f53. Later commits change documents and
-run records, and 88983d6 writes the spare lists' use column with one
-procedure for both stages; rebuilt, they gave the same final DEFs and spare
-lists byte for byte, and the spare checks passed (the sign-offs were not rerun). `signoff/pending` is empty.
+An earlier `make signoff` of commit e1f8188 (runs 031 and 023) passed both
+sign-offs, but the ECO's spare check failed there on a spare list without the
+used spares' marks, which commit aefbf5f mended.
 
 Release 1.1 (commit 34d7993, runs 014, 015 and 022) and release 1.0 (commit
 0362abc, runs 011, 012 and 021) stay as history. Release 1.1's base revision
@@ -105,9 +104,11 @@ Weaknesses that stay, each written down in the run records or
 product bits of the multipliers, to random cycles (the equiv check and the
 equivalence checker prove them); the default mutant draw leaves survivors and
 a second draw catches 25 of 30, one under the bar, each survivor listed with
-the reason that no port shows it, and no mutant of the default draw falls on
-the new bit's logic; the bench's checks of the new bit ride in the twelve
-existing runs, which are the most that the sign-off command takes; the two
+the reason that no port shows it; mutants drawn from the register block and
+the sequencer alone (run 033) were all caught on the new bit's logic, but
+caught 205 of 240 in those two modules, with survivors in release 1.1's code
+that have no better test yet; the bench's checks of the new bit ride in the
+twelve existing runs, which are the most that the sign-off command takes; the two
 same-cycle register sweeps reach the shared cycle through the fixed phase of
 the clocks in simulation; no metal fill is drawn and density is not checked;
 the spare check cannot see dont_touch, which the DEF does not carry, does not
@@ -142,11 +143,13 @@ spare checks. On a clean checkout with an empty HOME, `bash .ci/run` took
 holds it to that release's digest, builds the metal revision on it and the
 ECO revision on the metal revision, and runs both whole sign-offs and the
 project's own checks of each; the base's own sign-off stays that of release
-1.1 (`make base-signoff` runs it). It takes about four hours with the DRC decks' extra rules (224 minutes in run 031 and 023's clean checkout). `make handoff` writes
-both revisions' hand-off views (routed database, GDS, LEF, Liberty at three
-corners, netlist, SPEF, SDC by mode, the pin order and the spare list with
-the used spares marked) into `build/handoff/metal/` and `build/handoff/eco/`;
-`doc/integration.rst` describes them and which revision to take.
+1.1 (`make base-signoff` runs it). It takes three to four hours with the
+DRC decks' extra rules (202 minutes in the clean checkout of runs 032 and
+024). `make handoff` writes both revisions' hand-off views (routed
+database, GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode, the
+pin order and the spare list with the used spares marked) into
+`build/handoff/metal/` and `build/handoff/eco/`; `doc/integration.rst`
+describes them and which revision to take.
 
 To build release 1.1 itself, check out commit 34d7993 into an empty folder
 and run `make signoff` there: it builds that release's base and ECO revisions
