@@ -87,7 +87,8 @@ commit f38efcb; later commits change documents and run records only.
 
 An earlier `make signoff` of commit e1f8188 (runs 031 and 023) passed both
 sign-offs, but the ECO's spare check failed there on a spare list without the
-used spares' marks, which commit aefbf5f mended.
+used spares' marks, which commit aefbf5f mended; the release runs of run 016
+had then named commit 2b42f53.
 
 Release 1.1 (commit 34d7993, runs 014, 015 and 022) and release 1.0 (commit
 0362abc, runs 011, 012 and 021) stay as history. Release 1.1's base revision
@@ -108,14 +109,14 @@ the reason that no port shows it; mutants drawn from the register block and
 the sequencer alone (run 033) were all caught on the new bit's logic, but
 caught 205 of 240 in those two modules, with survivors in release 1.1's code
 that have no better test yet; the bench's checks of the new bit ride in the
-twelve existing runs, which are the most that the sign-off command takes; the two
-same-cycle register sweeps reach the shared cycle through the fixed phase of
-the clocks in simulation; no metal fill is drawn and density is not checked;
-the spare check cannot see dont_touch, which the DEF does not carry, does not
-judge which group's tie cells feed a spare, and takes a used flop's reset as
-sound when anything but a tie-low drives it; the metal revision changes Via3
-and Metal4 only because it routes two taps again whole, where keeping their
-wires would have saved those two masks.
+twelve existing runs, which are the most that the sign-off command takes; the
+two same-cycle register sweeps reach the shared cycle through the fixed phase
+of the clocks in simulation; no metal fill is drawn and density is not
+checked; the spare check cannot see dont_touch, which the DEF does not carry,
+does not judge which group's tie cells feed a spare, and takes a used flop's
+reset as sound when anything but a tie-low drives it; the metal revision
+changes Via3 and Metal4 only because it routes two taps again whole, where
+keeping their wires would have saved those two masks.
 
 ## Tools
 
@@ -136,7 +137,7 @@ bench, coverage and mutant checks, the flow through global placement with the
 spare stage and its checks, the equivalence of the placed netlist with the
 RTL, the early sign-off run on the placed layout, and the floorplan, scan and
 spare checks. On a clean checkout with an empty HOME, `bash .ci/run` took
-218 s at commit 914cb22 against CI's aim of 20 minutes (197 s at commit
+174 s at commit e9038cb against CI's aim of 20 minutes (197 s at commit
 890334b for release 1.1).
 
 `make signoff` rebuilds release 1.1's base layout from a clean checkout and
