@@ -264,8 +264,8 @@ wins over its set failed at position 10 of the clear sweep. The four-state simul
 not run on the copy.
 
 Run 033 drew mutants from the register block and the sequencer alone (every
-other module kept free of mutants), with the default draw and seeds 2 to 8,
-so that some fall on the new logic. Ten did, on the set term, the
+other module kept free of mutants), with the default draw and seeds 2 to 8
+(``make metal-mutants-probe``), so that some fall on the new logic. Ten did, on the set term, the
 write-1-to-clear term, the register's reset and the ``STATUS`` decode, and the
 bench caught all ten. The same draws show gaps of release 1.1's bench in those
 two modules, listed under *Known misses*.

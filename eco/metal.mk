@@ -12,7 +12,7 @@ METAL_RTL_FILES := $(addprefix $(METAL_SRC)/,$(RTL_FILES))
 $(METAL_RTL_FILES): $(METAL_SRC)/design.json ;
 
 .PHONY: metal metal-gds metal-digest metal-digest-record metal-synth metal-equivalence metal-cut-equivalence
-.PHONY: metal-masks metal-image metal-signoff metal-own-checks
+.PHONY: metal-masks metal-image metal-signoff metal-own-checks metal-mutants-probe
 
 metal: $(METAL_DIR)/6_final.def
 metal-gds: $(METAL_DIR)/6_final.gds
@@ -179,6 +179,22 @@ metal-signoff: metal-gds metal-synth
 	signoff run signoff/alabaster_pcg_metal.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(METAL_SIGNOFF_OUT) || status=1; \
 	$(MAKE) metal-own-checks || status=1; \
 	exit $$status
+
+# Mutant draws on the patched register block and sequencer alone, the default draw and seeds 2 to 8. A probe, not
+# part of the sign-off: each draw is held to the sign-off's bars, and the target fails if any draw misses them.
+METAL_MUTANT_SEEDS := 1 2 3 4 5 6 7 8
+
+metal-mutants-probe: $(METAL_SRC)/design.json
+	@failed=0; \
+	for seed in $(METAL_MUTANT_SEEDS); do \
+	  if [ $$seed = 1 ]; then draw=; else draw="--seed $$seed"; fi; \
+	  out=build/signoff/metal_mutants_$$seed; \
+	  signoff run signoff/alabaster_pcg_metal_mutants.toml --only mutants -j $(THREADS) $$draw --out $$out \
+	      > $$out.log 2>&1 || failed=$$((failed + 1)); \
+	  echo "=== seed $$seed: $$(grep -E '^(PASS|FAIL|ERROR) ' $$out.log | tr -s ' ')"; \
+	  grep -E 'fail (all|control)|note: survivor' $$out.log || true; \
+	done; \
+	echo "metal mutants probe: $$failed of $(words $(METAL_MUTANT_SEEDS)) draws under the bars"; test $$failed -eq 0
 
 metal-own-checks:
 	@failed=0; passed=0; \

@@ -1,5 +1,5 @@
 Run 024: the pin ECO revision's whole sign-off again, at release 1.2's commit
-===========================================================================
+=============================================================================
 
 The ``make signoff`` of run 032 (clean clone of commit f38efcb beside the
 locked copy) went on to the pin ECO revision. Make copied the metal revision's

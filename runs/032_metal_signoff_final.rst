@@ -1,5 +1,5 @@
 Run 032: the metal revision's whole sign-off again, at release 1.2's commit
-=========================================================================
+===========================================================================
 
 Run 031 passed at commit e1f8188, but the pin ECO's own checks in the same
 ``make signoff`` (run 023) failed on its spare list, which later commits

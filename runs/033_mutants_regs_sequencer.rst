@@ -7,22 +7,39 @@ had been seen to fail only on two altered copies. To draw mutants where the
 patch lies, the sign-off command's mutant check ran on the patched copy
 (``build/metal/src``, commit f38efcb) with every module but ``pcg_regs``,
 ``pcg_sequencer`` and the top held free of mutants by ``[[mutants.keep]]``
-(the top cannot be kept), in a configuration of its own under ``build/tmp``
-and with its own output folder. It ran with the default draw and with
-``--seed`` 2 to 8, each in 64 to 123 s on six cores.
+(the top cannot be kept), with the default draw and with ``--seed`` 2 to 8,
+each in 45 to 123 s. The first runs used a configuration under
+``build/tmp`` that also kept ``sync_bit`` and the two SRAM wrappers; those
+three keep items failed, because synthesis flattens the modules away before
+the draw, and the mutant verdicts are not affected by them. The
+configuration was then committed without them as
+``signoff/alabaster_pcg_metal_mutants.toml``, with ``make
+metal-mutants-probe`` running all eight draws on eight cores, and that run
+gave the same draws and verdicts as the table below. Its output follows,
+with paths shortened and survivor lines left out except three of seed 2.
 
 .. code-block:: none
 
-    signoff run build/tmp/metal_mutants_new.toml --only mutants -j 6 --seed 2 --out build/signoff/probe-mutants-new
-    FAIL  mutants      11 of 15 items passed, 123 s
-            fail keep/sync_bit: the design has 0 instances of this module
+    make metal-mutants-probe
+    === seed 1: PASS mutants 12 of 12 items passed, 65 s
+    === seed 2: FAIL mutants 11 of 12 items passed, 91 s
             fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
             note: survivor 2 (all): alabaster_pcg.sv:63: hresetn stuck at 1 at pin rst_n of u_bus_reset
             note: survivor 19 (all): pcg_regs.sv:324: u_regs.access_error is never reset
             note: survivor 103 (control): pcg_sequencer.sv:263: u_sequencer.step_accept inverted as the condition of 'if (step_accept) begin', in the logic of u_sequencer.iteration_limit
+    === seed 3: FAIL mutants 11 of 12 items passed, 70 s
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+    === seed 4: PASS mutants 12 of 12 items passed, 45 s
+    === seed 5: FAIL mutants 11 of 12 items passed, 84 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+    === seed 6: PASS mutants 12 of 12 items passed, 75 s
+    === seed 7: PASS mutants 12 of 12 items passed, 83 s
+    === seed 8: PASS mutants 12 of 12 items passed, 48 s
+    metal mutants probe: 3 of 8 draws under the bars
 
-The keep items on ``sync_bit`` and the two SRAM wrappers fail because those
-modules are flattened away before the draw. They say nothing of the bench.
+The two runs agree mutant for mutant in number, draw, change and verdict
+(compared from both runs' ``mutants.csv``); only the bench run that caught a
+mutant first can differ, since the runs are spread over other cores.
 
 .. list-table:: Draws on the register block and the sequencer
    :header-rows: 1

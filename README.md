@@ -169,6 +169,6 @@ and signs both off.
 | `eco/` | the metal revision's patch, stages and proofs (`eco/metal/`), the ECO revision's stage, and their make includes |
 | `tools/` | tool-specific make include, synthesis script and log excerpts |
 | `checks/` | the project's own checks beside the sign-off command |
-| `signoff/` | sign-off configurations of the base, metal and ECO revisions, locked limits and open items |
+| `signoff/` | sign-off configurations of the base, metal and ECO revisions, the metal revision's mutant probe (`make metal-mutants-probe`), locked limits and open items |
 | `doc/` | specification, interface, microarchitecture, integration, verification, design review |
 | `runs/` | run table and records |
