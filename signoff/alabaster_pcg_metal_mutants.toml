@@ -1,7 +1,7 @@
 # Mutants of the patched register block and sequencer alone, a probe beside the metal revision's sign-off.
 # The top takes mutants too, since the command cannot keep it; modules that synthesis flattens away need no keep.
-include = ["signoff/alabaster_pcg_metal.limits.toml", "signoff/alabaster_pcg.limits.toml"]
-design = "build/metal/src/design.json"
+# It takes the design, macros and limits from the metal revision's configuration.
+include = "signoff/alabaster_pcg_metal.toml"
 
 [[mutants.keep]]
 module = "pcg_lane"
@@ -42,9 +42,3 @@ reason = "probe of the register block and sequencer, where the metal patch lies"
 [[mutants.keep]]
 module = "clock_gate"
 reason = "probe of the register block and sequencer, where the metal patch lies"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
