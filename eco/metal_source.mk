@@ -5,7 +5,7 @@ METAL_PATCH := eco/metal/unconverged.patch
 METAL_INPUTS := $(wildcard rtl/*.sv model/*.py tb/*.sv tb/*.sh) design.json \
     $(shell find tests/cases -type f -not -path '*/__pycache__/*' | sort)
 
-.PHONY: metal-source metal-model-test metal-bench
+.PHONY: metal-source metal-model-test metal-bench bench-periods
 
 metal-source: $(METAL_SRC)/design.json
 
@@ -29,3 +29,22 @@ metal-model-test: $(METAL_SRC)/design.json
 # Testbench runs of the copy, from the repository root, where the bench finds tests/cases
 metal-bench: $(METAL_SRC)/design.json
 	DESIGN_JSON=$(METAL_SRC)/design.json BUILD_DIR=build/metal/bench tb/run.sh
+
+# Testbench runs of rtl/ and of the copy at the slowest and fastest clk_core period that the bench serves
+BENCH_PERIODS := 7.299 6.666
+BENCH_PERIODS_DIR := build/bench-periods
+
+bench-periods: $(METAL_SRC)/design.json
+	@failed=0; \
+	for source in rtl metal; do \
+	  if [ $$source = rtl ]; then design=design.json; else design=$(METAL_SRC)/design.json; fi; \
+	  for period in $(BENCH_PERIODS); do \
+	    work=$(BENCH_PERIODS_DIR)/$$source; \
+	    mkdir -p $$work; \
+	    python3 tb/design_at_period.py $$design $$period --out $$work/design_$$period.json || exit 1; \
+	    DESIGN_JSON=$$work/design_$$period.json BUILD_DIR=$$work tb/run.sh > $$work/run_$$period.log 2>&1 || failed=$$((failed + 1)); \
+	    rm -rf $$work/logs_$$period; mv $$work/logs $$work/logs_$$period; \
+	    echo "=== $$source at $$period ns: $$(tail -n 1 $$work/run_$$period.log), $$(grep 'of run time' $$work/run_$$period.log)"; \
+	  done; \
+	done; \
+	echo "bench at $(BENCH_PERIODS) ns: $$failed of 4 sets failed"; test $$failed -eq 0

@@ -2177,15 +2177,19 @@ module alabaster_pcg_tb;
   // ---------------------------------------------------------------------------
   // register writes in the cycle of a strobe or of a status set
   //
-  // Every access below starts at an hclk edge RACE_PHASE_NS after a clk_core
-  // edge, so that it reaches the core registers the same number of cycles
-  // after that edge. At 0.5 ns this edge and the next six hclk edges stay at
-  // least 0.4 ns clear of a clk_core edge. The strobe is moved one clk_core
-  // cycle at a time against the access. A STATUS read at each position finds
-  // the cycle of the event: the first position whose read no longer sees it
-  // is the one where the access and the event share a cycle.
+  // Every access below starts at an hclk edge inside a window of phases after
+  // a clk_core edge, so that it reaches the core registers the same number of
+  // cycles after that edge. The window is chosen at run time for the clk_core
+  // period: in it, this edge and the next six hclk edges stay at least
+  // RACE_CLEARANCE_NS clear of a clk_core edge. The edges are measured at
+  // every access, and a run fails rather than judge an access placed closer.
+  // The strobe is moved one clk_core cycle at a time against the access. A
+  // STATUS read at each position finds the cycle of the event: the first
+  // position whose read no longer sees it is the one where the access and the
+  // event share a cycle.
 
-  localparam real RACE_PHASE_NS  = 0.5;
+  localparam real RACE_CLEARANCE_NS = 0.4;
+  localparam int  RACE_BUS_EDGES = 6;
   localparam int  RACE_POSITIONS = 24;
   localparam int  RACE_FIRST_BEAT = 64;
   localparam int  DISCARD_LIMIT = 255;
@@ -2193,12 +2197,97 @@ module alabaster_pcg_tb;
   int race_discards = 0;
   int race_steps = 0;
 
+  real race_phase_low = -1.0;
+  real race_phase_high = -1.0;
+  int  race_lead = 1;
+  real race_clearance = 0.0;
+  int  race_accesses = 0;
+
+  // smallest distance from a clk_core edge of an aligned hclk edge at this
+  // phase and of the six hclk edges from the lead-th one after it
+  function automatic real bus_edge_clearance(input real phase, input int lead);
+    real clearance;
+    real position;
+    clearance = core_period_ns;
+    for (int k = lead - 1; k < lead + RACE_BUS_EDGES; k++) begin
+      position = phase + (k < lead ? 0 : k) * bus_period_ns;
+      position = position - core_period_ns * $floor(position / core_period_ns);
+      if (position < clearance) clearance = position;
+      if (core_period_ns - position < clearance) clearance = core_period_ns - position;
+    end
+    return clearance;
+  endfunction
+
+  // Pick the widest window of phases that keeps the rule, 2 ps inside it,
+  // because the clock edges fall on the 1 ps time grid.
+  function automatic void choose_race_window(input int lead);
+    real low;
+    real phase;
+    bit  in_window;
+    in_window = 1'b0;
+    low = 0.0;
+    race_phase_low = -1.0;
+    race_phase_high = -1.0;
+    race_lead = lead;
+    for (int point = 0; point < int'(core_period_ns * 1000.0); point++) begin
+      phase = 0.001 * point;
+      if (bus_edge_clearance(phase, lead) >= RACE_CLEARANCE_NS + 0.002) begin
+        if (!in_window) low = phase;
+        in_window = 1'b1;
+        if (phase - low > race_phase_high - race_phase_low) begin
+          race_phase_low = low;
+          race_phase_high = phase;
+        end
+      end else begin
+        in_window = 1'b0;
+      end
+    end
+    if (race_phase_low < 0.0)
+      fail($sformatf("sweeps: no phase keeps %0d hclk edges %0.1f ns clear of clk_core at %0.3f ns", RACE_BUS_EDGES + 1,
+                     RACE_CLEARANCE_NS, core_period_ns));
+    else
+      progress($sformatf("sweeps: aligned hclk edges %0.3f to %0.3f ns after a clk_core edge, edges %0d to %0d after them checked",
+                         race_phase_low, race_phase_high, lead, lead + RACE_BUS_EDGES - 1));
+  endfunction
+
+  // measure an hclk edge against the clk_core edges around it
+  function automatic void measure_bus_edge();
+    real offset;
+    real clearance;
+    offset = $realtime - core_edge_time;
+    clearance = offset < core_period_ns - offset ? offset : core_period_ns - offset;
+    if (clearance < race_clearance) race_clearance = clearance;
+    if (clearance < RACE_CLEARANCE_NS)
+      fail($sformatf("sweeps: an hclk edge falls %0.3f ns from a clk_core edge, under the %0.1f ns rule", clearance,
+                     RACE_CLEARANCE_NS));
+  endfunction
+
+  function automatic void start_sweep_clearance();
+    race_clearance = core_period_ns;
+    race_accesses = 0;
+  endfunction
+
+  function automatic string sweep_clearance_text();
+    return $sformatf("smallest clearance %0.3f ns over %0d accesses", race_clearance, race_accesses);
+  endfunction
+
   task automatic align_to_core();
     real offset;
     do begin
       @(posedge hclk);
       offset = $realtime - core_edge_time;
-    end while (offset < RACE_PHASE_NS - 0.1 || offset > RACE_PHASE_NS + 0.1);
+    end while (offset < race_phase_low || offset > race_phase_high);
+    race_accesses++;
+    measure_bus_edge();
+    fork
+      begin
+        repeat (race_lead - 1) @(posedge hclk);
+        repeat (RACE_BUS_EDGES) begin
+          @(posedge hclk);
+          measure_bus_edge();
+        end
+      end
+    join_none
   endtask
 
   // a late step without a packet: it streams the stored solution at F
@@ -2260,6 +2349,7 @@ module alabaster_pcg_tb;
     int hits;
 
     // find the strobe's cycle with the solver enabled
+    start_sweep_clearance();
     bus_write(CTRL_ADDRESS, CTRL_ENABLE);
     for (int d = 1; d <= RACE_POSITIONS; d++) begin
       longint base;
@@ -2309,6 +2399,7 @@ module alabaster_pcg_tb;
     end
     progress($sformatf("probe: ENABLE write in the strobe's cycle at position %0d of %0d, run %0d time(s); %0d strobes started a step",
                        same_cycle, RACE_POSITIONS, hits, accepted));
+    progress($sformatf("ENABLE sweep: %s", sweep_clearance_text()));
     if (hits == 0) fail("ENABLE sweep: the write never met the strobe in one cycle");
   endtask
 
@@ -2320,6 +2411,7 @@ module alabaster_pcg_tb;
     int kept;
     int hits;
 
+    start_sweep_clearance();
     bus_write(CTRL_ADDRESS, CTRL_ENABLE);
     for (int pass = 0; pass < 2; pass++) begin
       kept = 0;
@@ -2362,6 +2454,7 @@ module alabaster_pcg_tb;
     end
     progress($sformatf("probe: STROBE_REFUSED cleared in the cycle of its set at position %0d of %0d, run %0d time(s); the bit stayed set at %0d positions",
                        same_cycle, RACE_POSITIONS, hits, kept));
+    progress($sformatf("STATUS clear sweep: %s", sweep_clearance_text()));
     if (hits == 0) fail("STATUS clear sweep: the clear never met the set in one cycle");
   endtask
 
@@ -2396,8 +2489,11 @@ module alabaster_pcg_tb;
     race_steps = int'(data[31:16]);
     race_discards = 0;
     race_setup();
-    enable_race();
-    clear_race();
+    choose_race_window(1);
+    if (race_phase_low >= 0.0) begin
+      enable_race();
+      clear_race();
+    end
 
     // strobes while stopped take the discard count past its limit of 255
     bus_write(CTRL_ADDRESS, 32'h0);
@@ -2450,9 +2546,10 @@ module alabaster_pcg_tb;
         end
       end
       begin
-        // watchdog, at about twice the longest run seen
-        #(test_name == "resets" ? 2.5e6 : test_name == "reset_sweep" ? 0.4e6 : 1.5e6);
-        fail($sformatf("watchdog: test %s still running at %0t", test_name, $realtime));
+        // Stop a run at about twice the longest seen, counted in clk_core
+        // cycles so that it follows the period.
+        repeat (test_name == "resets" ? 320_000 : test_name == "reset_sweep" ? 60_000 : 210_000) @(posedge clk_core);
+        fail($sformatf("watchdog: test %s still running at clk_core edge %0d (%0t)", test_name, core_edge, $realtime));
         finish_run();
       end
     join_none

@@ -26,6 +26,7 @@ for d in design.get("inc") or []:
 for d in bench.get("inc") or []:
     print("inc", d)
 print("top", bench["top"])
+print("period", design["clocks"][0]["period_ns"])
 for run in bench["plusargs"]:
     print("run", run)
 EOF
@@ -34,14 +35,24 @@ files=()
 incs=()
 runs=()
 top=""
+period=""
 while read -r kind rest; do
   case $kind in
     file) files+=("$rest") ;;
     inc)  incs+=("+incdir+$rest") ;;
     top)  top=$rest ;;
+    period) period=$rest ;;
     run)  runs+=("$rest") ;;
   esac
 done < "$build/bench.list"
+
+# the first clock's period, as sign-off gives it to every run
+if ! [[ $period =~ ^[0-9]+(\.[0-9]+)?$ ]]; then
+  echo "run.sh: no period for the first clock in $design"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+echo "clk_core period $period ns from $design"
 
 # kit models: SRAM macros and the clock-gate cell
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -91,19 +102,22 @@ for range in "${ranges[@]}"; do
 done
 
 run_one() {
-  local plusargs=$1 core=$2 name log t0 t1 verdict
+  local plusargs=$1 core=$2 name log t0 t1 verdict clearance
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
   log="$build/logs/$name.log"
   t0=$(date +%s.%N)
   # shellcheck disable=SC2086
-  taskset -c "$core" "$build/obj/V$top" $plusargs +period_ns=7.299 > "$log" 2>&1
+  taskset -c "$core" "$build/obj/V$top" $plusargs +period_ns="$period" > "$log" 2>&1
   t1=$(date +%s.%N)
   if [ "$(grep -v "^- " "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then
     verdict=PASS
   else
     verdict=FAIL
   fi
-  awk -v v="$verdict" -v n="$name" -v a="$t0" -v b="$t1" 'BEGIN { printf "%-4s %-48s %6.2f s\n", v, n, b - a }'
+  # the smallest clearance of the run's same-cycle sweeps, where it has any
+  clearance=$(grep -o "smallest clearance [0-9.]* ns" "$log" | awk '{ print $3 }' | sort -g | head -n 1)
+  awk -v v="$verdict" -v n="$name" -v a="$t0" -v b="$t1" -v c="${clearance:--}" \
+    'BEGIN { printf "%-4s %-48s %6.2f s  clearance %s\n", v, n, b - a, c }'
 }
 
 # one worker for each core, each taking every n-th run
@@ -122,7 +136,7 @@ wait
 results=$(cat "$build/logs/results.txt")
 passed=$(grep -c "^PASS" <<< "$results")
 failed=$(grep -c "^FAIL" <<< "$results")
-awk '{ s += $(NF - 1) } END { printf "%.1f s of run time in all, ", s }' <<< "$results"
+awk '{ s += $3 } END { printf "%.1f s of run time in all, ", s }' <<< "$results"
 awk -v a="$total_start" -v b="$(date +%s.%N)" -v d="$build" \
   'BEGIN { printf "%.1f s of wall time; logs in %s/logs\n", b - a, d }'
 echo "$passed passed, $failed failed"
