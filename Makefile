@@ -248,17 +248,33 @@ floorplan-check: $(FLOW_DIR)/3_place.def
 ci: model-test bench-ci flow-ci equivalence early floorplan-check
 
 # The whole sign-off of release 1.2's two revisions: the base layout of release 1.1 is rebuilt and held to its
-# digest, then the metal revision and the pin ECO revision on it are signed off, each followed by the project's
-# own checks. Every part runs even when an earlier one fails, and the target fails if any did; a base that
-# does not match release 1.1 stops it. make base-signoff signs off the base layout itself, as release 1.1 did.
+# digest, and the metal revision and the pin ECO revision on it are built. Their two sign-off runs then go side by
+# side, each on SIGNOFF_THREADS threads, because each spends most of its time in DRC on one core. The project's own
+# checks follow, one revision after the other, since they share work folders. Every part runs even when an
+# earlier one fails, and the target fails if any did; a base that does not match release 1.1 stops it. make
+# base-signoff signs off the base layout itself, as release 1.1 did.
 SIGNOFF_OUT ?= build/signoff/alabaster_pcg
 SIGNOFF_ARGS ?=
+SIGNOFF_THREADS := 7
 
 signoff:
-	@$(MAKE) gds metal-digest || exit 1; \
+	@case " $(SIGNOFF_ARGS) " in *" --record "*) \
+	  echo "both runs would write runs/signoff.csv at once: record with make metal-signoff and make eco-signoff"; \
+	  exit 1 ;; esac; \
+	$(MAKE) gds metal-digest || exit 1; \
+	$(MAKE) metal-gds metal-synth eco-gds metal-source || exit 1; \
+	mkdir -p build/signoff; \
+	signoff run signoff/alabaster_pcg_metal.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(METAL_SIGNOFF_OUT) \
+	    > $(METAL_SIGNOFF_OUT).log 2>&1 & metal=$$!; \
+	signoff run signoff/alabaster_pcg_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) \
+	    > $(ECO_SIGNOFF_OUT).log 2>&1 & eco=$$!; \
+	echo "sign-off runs of both revisions started, logs in $(METAL_SIGNOFF_OUT).log and $(ECO_SIGNOFF_OUT).log"; \
 	status=0; \
-	$(MAKE) metal-signoff || status=1; \
-	$(MAKE) eco-signoff || status=1; \
+	wait $$metal || status=1; \
+	wait $$eco || status=1; \
+	cat $(METAL_SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log; \
+	$(MAKE) metal-own-checks || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
 base-signoff:
