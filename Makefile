@@ -245,7 +245,7 @@ floorplan-check: $(FLOW_DIR)/3_place.def
 	python3 checks/spares.py --list $(FLOW_DIR)/3_place.spares.txt $(FLOW_DIR)/3_place.def
 
 # Everything that CI runs
-ci: model-test bench-ci flow-ci equivalence early floorplan-check
+ci: model-test bench-ci bench-periods flow-ci equivalence early floorplan-check
 
 # The whole sign-off of release 1.2's two revisions: the base layout of release 1.1 is rebuilt and held to its
 # digest, and the metal revision and the pin ECO revision on it are built. Their two sign-off runs then go side by
