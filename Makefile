@@ -59,7 +59,8 @@ logged = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
 .PHONY: synth floorplan place timing flow-ci equivalence early log-excerpts clean-flow FORCE
 .PHONY: cts route final gds layout-image timing-eco-budgets
-.PHONY: ci model-test cases bench bench-ci floorplan-check signoff base-signoff own-checks handoff
+.PHONY: ci model-test cases bench bench-ci floorplan-check placed-digest placed-digest-record
+.PHONY: signoff base-signoff own-checks handoff
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_2_scan.def
@@ -244,8 +245,20 @@ floorplan-check: $(FLOW_DIR)/3_place.def
 	python3 checks/spares.py --self-test
 	python3 checks/spares.py --list $(FLOW_DIR)/3_place.spares.txt $(FLOW_DIR)/3_place.def
 
+# The base flow's placed layout against its committed digest, so that a change to the shared flow scripts,
+# settings or constraints shows in CI and not only when sign-off rebuilds release 1.1
+PLACED_DIGEST := flow/3_place.digest
+
+placed-digest: $(FLOW_DIR)/3_place.def
+	python3 checks/placed_digest.py --self-test
+	python3 checks/placed_digest.py --def $(FLOW_DIR)/3_place.def --check $(PLACED_DIGEST)
+
+# Record the digest of the placed layout as built now, only where the base layout is meant to change
+placed-digest-record: $(FLOW_DIR)/3_place.def
+	python3 checks/placed_digest.py --def $(FLOW_DIR)/3_place.def --write $(PLACED_DIGEST)
+
 # Everything that CI runs
-ci: model-test bench-ci flow-ci equivalence early floorplan-check
+ci: model-test bench-ci flow-ci equivalence early floorplan-check placed-digest
 
 # The whole sign-off of release 1.2's two revisions: the base layout of release 1.1 is rebuilt and held to its
 # digest, then the metal revision and the pin ECO revision on it are signed off, each followed by the project's
