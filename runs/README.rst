@@ -274,3 +274,12 @@ standard-cell area without fill (um2).
      - 0
      - 0
      - 854,795
+   * - 036
+     - 55b8cf7
+     - placement in CI, held to its committed digest; PASS, and FAIL on three changed settings
+     - 0.533 / not timed
+     - 0
+     - -0.645 / not timed
+     - not routed
+     - not routed
+     - 806,365
