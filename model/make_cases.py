@@ -13,6 +13,8 @@ import pcg_model as pcg  # noqa: E402
 FULL_SCALE = 1 << 23
 STEP_PERIOD = 6850
 PROMPT = 2
+SHORT_FIRST_BEAT = 200
+LONG_STALL = 8250
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
@@ -492,10 +494,14 @@ def late(lanes):
     states = [network.circuit.state]
     for _ in range(6):
         states.append(toggle_legs(states[-1], network.legs, rng, 2))
+    more = random.Random(seed + 2)
+    for _ in range(2):
+        states.append(toggle_legs(states[-1], network.legs, more, 2))
     _, initial = initial_voltages(network, states[0])
     sequence = plant_steps(network, states[1:], initial)
     beats = [source_beats(state, b, rng) for state, (b, _) in zip(states[1:], sequence)]
     deadline = pcg.FIRST_BEAT_RESET - pcg.PREFETCH
+    walk_end = PROMPT + pcg.PACKET_BEATS - 1 + pcg.T_PATCH
     case = Case("late", "", network, pcg.Settings(13, 8, 1 << 10), initial)
     case.stimuli = [
         prompt(STEP_PERIOD, beats[0]),
@@ -503,7 +509,9 @@ def late(lanes):
         pcg.Stimulus(STEP_PERIOD, 5936, beats[2], 64),
         pcg.Stimulus(STEP_PERIOD, pcg.FIRST_BEAT_RESET + 20, beats[3], 64),
         pcg.Stimulus(1000, PROMPT, beats[4], 64, first_beat=pcg.FIRST_BEAT_MIN),
-        prompt(0, beats[5]),
+        prompt(walk_end + 1, beats[5], SHORT_FIRST_BEAT),
+        pcg.Stimulus(STEP_PERIOD, PROMPT + 1, beats[6], 64),
+        prompt(0, beats[7], stall=LONG_STALL),
     ]
     case.summary = (
         "Late input, 112 nodes and 16 pad rows. Step 0 is prompt. Step 1's packet starts "
@@ -511,9 +519,12 @@ def late(lanes):
         "stands, stored x streamed. Step 2's packet ends at L = 6000, in time for the "
         "switch changes but not for the warm start: applied, solve skipped. Step 3's "
         "packet starts after F: not begun by D, counted as a discard. Step 4 has the "
-        "smallest first-beat time, F = 64, so its prompt packet is late. Step 5 is prompt "
-        "and solves with the switch state of step 2. Ignored bits of the source beats "
-        "carry noise.")
+        "smallest first-beat time, F = 64, so its prompt packet is late. Step 5 has F = "
+        "200: its prompt packet is applied but the warm start does not fit, and its patch "
+        "walk outlasts its output, so the step is in progress until the walk ends by "
+        "W = L + T_PATCH. Step 6 is strobed at the edge after W and must start; its packet "
+        "starts one edge late, so L = 67 is odd. Step 7 is prompt and its output is held "
+        "back for 8,250 cycles. Ignored bits of the source beats carry noise.")
     return case
 
 
@@ -706,8 +717,10 @@ def check_case(case):
         covered &= all((a + b) % 2 == 1 for a, b in zip(iterations, iterations[1:]))
     if case.name == "late":
         late = [bool(value & pcg.FLAG_LATE) for value in flags]
-        covered &= late == [False, True, True, True, True, False]
-        covered &= case.expected[2].last != pcg.NOT_ACCEPTED and iterations[5] > 0
+        covered &= late == [False, True, True, True, True, True, False, False]
+        covered &= case.expected[2].last != pcg.NOT_ACCEPTED and iterations[6] > 0
+        covered &= results[5].skipped and case.expected[5].last != pcg.NOT_ACCEPTED
+        covered &= case.expected[6].last % 2 == 1 and iterations[7] > 0
     if case.name == "strobes":
         covered &= [bool(value & pcg.FLAG_REFUSED) for value in flags].count(True) == 1
         covered &= [bool(value & pcg.FLAG_PACKET_ERROR) for value in flags].count(True) == 2
