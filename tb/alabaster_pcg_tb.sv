@@ -57,7 +57,7 @@ module alabaster_pcg_tb;
 
   localparam int STEP_WORDS  = 138;
   localparam int MAX_STEPS   = 64;
-  localparam int MAX_RECORDS = 160;
+  localparam int MAX_RECORDS = 320;
   localparam int LOAD_WORDS  = 4096;
   localparam int MAX_ERRORS  = 12;
 
@@ -1326,12 +1326,15 @@ module alabaster_pcg_tb;
           t0 = core_edge;
           bus_read(STATUS_ADDRESS, status);
           check_status(t0, core_edge, status, $sformatf("step %0d in progress", rec_case_step[r]), settled);
+          if (rec_first_beat[r] >= 1000) change_settings_in_step(r);
+          if (!any_complete_iteration && rec_iterations[r] >= 1) cycles_in_first_iteration(r);
         end
       end
       if (stop_last && r == last_record && rec_started[r]) stop_during_step(r);
       if (rec_output[r]) begin
         wait (rec_done[r] || rec_cancelled[r]);
         @(posedge hclk);
+        restore_settings(r);
         check_after_step(r);
       end
     end
@@ -1343,6 +1346,53 @@ module alabaster_pcg_tb;
       fail($sformatf("%s: packet of step %0d was never taken (%0d beats accepted)", case_name,
                      rec_case_step[source_active ? source_record : packet_queue[0]], source_beat));
     repeat (4) @(posedge hclk);
+  endtask
+
+  // Settings written during a step must wait for the next strobe. The step
+  // runs with the values sampled at its strobe, so a lower iteration limit and
+  // a threshold far away change nothing that the case expects.
+  logic [31:0] saved_iter_limit;
+  logic [31:0] saved_thresh_hi;
+  bit          settings_changed = 1'b0;
+
+  task automatic change_settings_in_step(input int r);
+    bus_read(ITER_LIMIT_ADDRESS, saved_iter_limit);
+    bus_read(THRESH_HI_ADDRESS, saved_thresh_hi);
+    bus_write(ITER_LIMIT_ADDRESS, saved_iter_limit[3:0] > 4'd1 ? 32'd1 : 32'd15);
+    bus_write(THRESH_HI_ADDRESS, saved_thresh_hi ^ 32'h0000_4000);
+    settings_changed = 1'b1;
+  endtask
+
+  // CYCLES[15:0] holds its reset value 0 until an iteration completes
+  task automatic cycles_in_first_iteration(input int r);
+    logic [31:0] cycles;
+    longint iteration_start;
+    if (rec_expected_l[r] >= 16'hFFFE) return;
+    iteration_start = rec_strobe_edge[r] + rec_expected_l[r] + T_PATCH + 544;
+    if (core_edge + 20 > iteration_start) return;
+    wait_core_then_bus(iteration_start + 20);
+    bus_read(CYCLES_ADDRESS, cycles);
+    if (core_edge >= iteration_start + T_ITER) fail("bench: CYCLES read after iteration 0");
+    if (cycles[15:0] !== 16'd0)
+      fail($sformatf("step %0d: CYCLES[15:0] %0d in iteration 0, expected 0 before any complete iteration",
+                     rec_case_step[r], cycles[15:0]));
+    else
+      progress($sformatf("step %0d: CYCLES[15:0] 0 in iteration 0", rec_case_step[r]));
+  endtask
+
+  task automatic restore_settings(input int r);
+    longint next_strobe;
+    if (!settings_changed || rec_cancelled[r]) return;
+    bus_write(ITER_LIMIT_ADDRESS, saved_iter_limit);
+    bus_write(THRESH_HI_ADDRESS, saved_thresh_hi);
+    settings_changed = 1'b0;
+    next_strobe = NEVER;
+    for (int later = r + 1; later < record_count; later++)
+      if (rec_started[later] && !rec_cancelled[later] && rec_strobe_edge[later] < next_strobe)
+        next_strobe = rec_strobe_edge[later];
+    if (core_edge + 2 >= next_strobe)
+      fail($sformatf("bench: settings of step %0d restored at edge %0d, too close to the strobe at %0d",
+                     rec_case_step[r], core_edge, next_strobe));
   endtask
 
   // ENABLE off during the last step: memories refuse access until it ends
@@ -1470,6 +1520,7 @@ module alabaster_pcg_tb;
     first_strobe = core_edge;
     run_steps(case_name, 0, count, -1, !workload);
     last_output = -1;
+    if (case_name == "strobes") steps_past_255(last_output_record());
     last_output = last_output_record();
     if (last_output < 0) fail("no step gave output");
     if (workload) begin
@@ -1811,6 +1862,51 @@ module alabaster_pcg_tb;
       fail($sformatf("packet waiting before its strobe: beat 0 taken at edge %0d, tlast at %0d, expected 2 and 66",
                      rec_first_accept[r] - strobe, rec_tlast_edge[r] - strobe));
     check_after_step(r, 1'b0);
+  endtask
+
+  // Steps at F = 64 with a one-beat packet (tlast on beat 0) until more than
+  // 255 steps have started since the reset: each sets PACKET_ERROR, streams
+  // the stored solution and counts in STEP_INFO[31:16].
+  localparam int SHORT_STEP_GAP = 140;
+
+  task automatic steps_past_255(input int last_output);
+    int first;
+    int r;
+    int count;
+    longint strobe;
+    if (last_output < 0) return;
+    count = 256 - started_since_reset % 256 + 4;
+    bus_write(CTRL_ADDRESS, load_ctrl);
+    @(posedge hclk);
+    strobe = core_edge + 60;
+    write_first_beat(64, strobe, "the short steps");
+    first = record_count;
+    for (int i = 0; i < count; i++) begin
+      r = new_record();
+      rec_case_step[r] = 1000 + i;
+      rec_strobe_edge[r] = strobe;
+      rec_first_beat[r] = 64;
+      rec_started[r] = 1'b1;
+      rec_output[r] = 1'b1;
+      rec_flags[r] = 8'h8A;
+      rec_cycles_high[r] = 0;
+      rec_expected_l[r] = 2;
+      rec_beats[r] = 1;
+      rec_tlast_beat[r] = 0;
+      rec_packet[r][0] = {random_next(), random_next()};
+      for (int k = 0; k < output_beats; k++) rec_expect[r][k] = rec_expect[last_output][k];
+      started_since_reset++;
+      rec_started_number[r] = started_since_reset;
+      plan_strobe(strobe, 2);
+      queue_packet(r, strobe + 2);
+      strobe += SHORT_STEP_GAP;
+    end
+    progress($sformatf("%0d steps at F = 64, steps %0d to %0d since the reset", count, rec_started_number[first],
+                       started_since_reset));
+    wait (rec_done[r] || rec_cancelled[r]);
+    @(posedge hclk);
+    check_after_step(r);
+    bus_check(STEP_INFO_ADDRESS, {16'(started_since_reset), 16'h0200}, 32'hFFFF_030F, "STEP_INFO past 255 steps");
   endtask
 
   task automatic late_behind_discard(input int first_beat);
