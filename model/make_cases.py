@@ -591,18 +591,22 @@ def breakdown(lanes):
                    for i, v in enumerate(target)]
         b1 = [round(v / (1 << qshift)) for v in times_matrix(broken, shifted)]
         x0 = solve_dense(healthy, [v * (1 << qshift) * 0.98 for v in b0])
+        extreme = [(pcg.VALUE_MIN if i % 2 == 0 else pcg.VALUE_MAX) if i < nodes else 0
+                   for i in range(pcg.NODES)]
         case = Case("breakdown", "", network, pcg.Settings(qshift, 8, 0), x0)
         case.stimuli = [
             prompt(STEP_PERIOD, source_beats(0, b0)),
             prompt(STEP_PERIOD, source_beats(closed, b1)),
             prompt(2000, source_beats(0, b0), first_beat=1500),
+            prompt(2000, source_beats(0, extreme), first_beat=1500),
             prompt(0, source_beats(0, b0)),
         ]
         results = [item.result for item in case.run(lanes)]
         hit = results[1]
         if hit.breakdown and hit.iterations >= 2 and not hit.overflow and \
                 not results[0].breakdown and not results[0].overflow and \
-                results[2].iterations == 0 and not results[2].converged:
+                results[2].iterations == 0 and not results[2].converged and \
+                results[3].overflow and results[3].iterations == 0:
             break
     else:
         raise ValueError("no seed breaks down after the first iteration")
@@ -612,7 +616,10 @@ def breakdown(lanes):
         "which leaves the diagonals positive but the matrix indefinite. Step 0 is "
         "healthy; step 1 closes them and p.q comes out non-positive after at least one "
         "iteration, so the flush must add nothing. Step 2 opens them with F = 1500: the "
-        "warm start fits but no iteration does. Step 3 is healthy again.")
+        "warm start fits but no iteration does. Step 3 has the same F and sources at "
+        "alternately the lowest and highest 24-bit value, so r saturates in pass R0 and "
+        "nowhere earlier: the overflow is first seen after the warm product and must "
+        "still be reported at the flush end. Step 4 is healthy again.")
     case.notes.append(f"search seed {seed}, weak nodes {sorted(weak)}")
     return case
 
@@ -702,6 +709,8 @@ def check_case(case):
     if case.name == "full_scale":
         largest = max(result.largest_dot for result in results)
         covered = saturated and largest >= 1 << 45
+    elif case.name == "breakdown":
+        covered = saturated == [3]
     else:
         covered = not saturated
     if case.name == "workload":
