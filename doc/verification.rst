@@ -40,8 +40,12 @@ Testbench
 ``tb/alabaster_pcg_tb.sv`` loads the model over AHB as software would, reads
 ``LANES`` to pick the case folder, and checks every output beat, the
 first-beat edge, the ``tlast`` edge of each packet where the case gives it,
-``STEP_INFO``, ``STATUS`` and ``CYCLES``. Two checker modules hold the ports to
-the AHB-Lite and AXI4-Stream rules in every run. ``tb/run.sh`` runs the list in
+``STEP_INFO``, ``STATUS`` and ``CYCLES``. In every step with room for a solve
+it lowers ``ITER_LIMIT`` and moves the threshold after the strobe and restores
+both after the output, so the step must keep the settings of its strobe. In
+the first iteration of a run it reads ``CYCLES[15:0]``, which must still be 0.
+Two checker modules hold the ports to the AHB-Lite and AXI4-Stream rules in
+every run. ``tb/run.sh`` runs the list in
 ``design.json`` in Verilator, and ``tools/bench_four_state.sh`` runs it in the
 team's four-state simulator. The sign-off bench takes twelve runs at most, and
 all twelve are in use, so later checks are added to existing runs.
@@ -63,13 +67,16 @@ all twelve are in use, so later checks are added to existing runs.
      - Steps after even and odd iteration counts (R4)
    * - ``late``
      - Late packet, packet at the first-beat time, warm start that no longer
-       fits, ``F = 64`` (R5)
+       fits, ``F = 64`` (R5); a patch walk that outlasts the output with the
+       next strobe at the edge after ``W``, an odd ``L`` and an output held
+       back for 8,250 cycles
    * - ``strobes``
      - Backpressure across a strobe, early and missing ``tlast`` (R6, R11,
-       R12)
+       R12); 254 more steps at ``F = 64``, so that ``STEP_INFO`` counts past
+       255
    * - ``breakdown``
      - ``pq <= 0`` after an iteration, warm start without room for an
-       iteration (R9)
+       iteration (R9), an overflow first raised in pass R0
    * - ``resets``
      - Each reset alone in mid-traffic, a core reset in mid-step with refused
        strobes and a reload (R7, R10, R12), accesses in the first cycle after
