@@ -1742,7 +1742,67 @@ module alabaster_pcg_tb;
       earlier = follow;
     end
     progress("hresetn sweep: 28 positions");
+    bus_reset_memory_sweep();
     finish_run();
+  endtask
+
+  // word w of lane l's bank or gather copy, for the sweep below
+  function automatic logic [15:0] lane_word(input bit gather, input int l, input int w);
+    return (gather ? GATHER_BASE : BANK_BASE) + 16'(16'h400 * l + 4 * w);
+  endfunction
+
+  // hresetn at every eighth of a cycle of a memory access, then a read of
+  // another memory in the first cycle after the reset
+  task automatic bus_reset_memory_sweep();
+    localparam int POSITIONS = 56;
+    logic [31:0] data;
+    logic [31:0] marker;
+    logic [31:0] gather_value [POSITIONS];
+    int response;
+
+    // fill the words that the sweep uses
+    for (int w = 0; w < POSITIONS; w++) begin
+      gather_value[w] = pattern(12 + w % lanes, w);
+      burst_add(1'b1, lane_word(1'b1, w % lanes, w), gather_value[w]);
+      burst_add(1'b1, lane_word(1'b0, (w + 1) % lanes, w), pattern(16 + (w + 1) % lanes, w));
+    end
+    bus_burst("memories for the hresetn sweep");
+
+    for (int position = 0; position < POSITIONS; position++) begin
+      bit write;
+      int delay;
+      write = (position % 16 >= 8);
+      delay = position / 8;
+      marker = 32'hE100_0000 | 32'(position);
+      @(posedge hclk);
+      fork
+        bus_access(write, lane_word(1'b1, position % lanes, position), marker, 3'd2, data, response);
+        begin
+          repeat (delay) @(posedge hclk);
+          #(0.3 + bus_period_ns * (position % 8) / 8.0);
+          hresetn = 1'b0;
+        end
+      join
+      #(4.0 * bus_period_ns);
+      hresetn = 1'b1;
+
+      // the access in the first cycle returns its own word
+      bus_access(1'b0, lane_word(1'b0, (position + 1) % lanes, position), '0, 3'd2, data, response);
+      if (response != RESP_OKAY)
+        fail($sformatf("hresetn memory sweep %0d: first-cycle read of bank %0d ended %s", position,
+                       (position + 1) % lanes, response_name(response)));
+      else
+        check_word($sformatf("hresetn memory sweep %0d: first-cycle read of bank %0d word %0d", position,
+                             (position + 1) % lanes, position), data, pattern(16 + (position + 1) % lanes, position));
+
+      // the access that met the reset was done once or not at all
+      bus_read(lane_word(1'b1, position % lanes, position), data);
+      if (data !== gather_value[position] && !(write && data === marker))
+        fail($sformatf("hresetn memory sweep %0d: gather %0d word %0d reads %h after hresetn met the access (write %0d)",
+                       position, position % lanes, position, data, write));
+      if (write) gather_value[position] = data;
+    end
+    progress($sformatf("hresetn memory sweep: %0d positions", POSITIONS));
   endtask
 
   // memory contents for the register test
@@ -2035,6 +2095,39 @@ module alabaster_pcg_tb;
       fail($sformatf("read behind an ERROR response returned THRESH_LO %h, expected 4B5A6978", burst_read_data[4]));
     bus_check(THRESH_LO_ADDRESS, 32'h5A5A_A5A5, 32'hFFFF_FFFF, "THRESH_LO written behind an ERROR response");
     progress("transfers pipelined behind ERROR responses checked");
+
+    // one word in every lane's bank and gather copy, each lane with its own value
+    for (int l = 0; l < lanes; l++) begin
+      burst_add(1'b1, lane_word(1'b0, l, 77), pattern(24 + l, 77));
+      burst_add(1'b1, lane_word(1'b1, l, 77), pattern(28 + l, 77));
+    end
+    bus_burst("lane words");
+    if (lanes == 3) begin
+      bus_write(lane_word(1'b0, 3, 77), 32'hFFFF_FFFF, RESP_ERROR);
+      bus_write(lane_word(1'b1, 3, 77), 32'hFFFF_FFFF, RESP_ERROR);
+      bus_read(lane_word(1'b0, 3, 77), data, RESP_ERROR);
+      bus_read(lane_word(1'b1, 3, 77), data, RESP_ERROR);
+    end
+    for (int l = lanes - 1; l >= 0; l--) begin
+      burst_add(1'b0, lane_word(1'b0, l, 77), '0);
+      burst_add(1'b0, lane_word(1'b1, l, 77), '0);
+    end
+    for (int l = 0; l < lanes; l++) begin
+      burst_add(1'b0, lane_word(1'b1, l, 77), '0);
+      burst_add(1'b0, lane_word(1'b0, l, 77), '0);
+    end
+    bus_burst("lane words read back");
+    for (int l = 0; l < lanes; l++) begin
+      check_word($sformatf("bank %0d word 77, lanes read downwards", l), burst_read_data[2 * (lanes - 1 - l)],
+                 pattern(24 + l, 77));
+      check_word($sformatf("gather %0d word 77, lanes read downwards", l), burst_read_data[2 * (lanes - 1 - l) + 1],
+                 pattern(28 + l, 77));
+      check_word($sformatf("gather %0d word 77, lanes read upwards", l), burst_read_data[2 * lanes + 2 * l],
+                 pattern(28 + l, 77));
+      check_word($sformatf("bank %0d word 77, lanes read upwards", l), burst_read_data[2 * lanes + 2 * l + 1],
+                 pattern(24 + l, 77));
+    end
+    progress("bank and gather words of every lane read back with their own values");
 
     // memories: fill every word, then read a spread of words back
     bus_write(CTRL_ADDRESS, 32'h0);
