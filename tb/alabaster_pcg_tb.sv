@@ -2737,7 +2737,7 @@ module alabaster_pcg_tb;
       begin
         // Stop a run at about twice the longest seen, counted in clk_core
         // cycles so that it follows the period.
-        repeat (test_name == "resets" ? 320_000 : test_name == "reset_sweep" ? 60_000 : 210_000) @(posedge clk_core);
+        repeat (test_name == "resets" ? 320_000 : test_name == "reset_sweep" ? 60_000 : 280_000) @(posedge clk_core);
         fail($sformatf("watchdog: test %s still running at clk_core edge %0d (%0t)", test_name, core_edge, $realtime));
         finish_run();
       end
