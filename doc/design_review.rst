@@ -14,7 +14,11 @@ cells of release 1.1. The fix of each row is part of *Alabaster-PCG
 specification* or *Alabaster-PCG interface*, except R18's, which is a goal in
 the ECO revision's own limits. The fixes of R19 to R23 are stated in
 *Alabaster-PCG specification*, section Spare cells, and carried out by the
-flow's spare stage. The last column names the bench run or flow run that
+flow's spare stage. Rows R29 and R32 come from the review of the 150 MHz
+speed grade's plan and are fixed in release 1.2.1, before the grade is built.
+The same review's rows on the grade's clock tree, its locked open-item list
+and its step goals belong to the grade's own layout and limits, and are added
+with it. The last column names the bench run or flow run that
 covers it.
 
 .. list-table::
@@ -284,3 +288,34 @@ covers it.
        ``nets_rerouted`` to the patch's net count
      - runs 031 and 032: ``nets_rerouted`` against its goal of 21 and hold
        at both corners; runs 023 and 024 likewise for the pin ECO on it
+   * - R29
+     - A speed grade closed through the shared flow scripts, settings or
+       constraints (layer RC, regions, net weights, the SRAM lead) moves the
+       base layout off release 1.1's digest. CI placed the base but compared
+       no digest, so a landing passed and ``make signoff`` stopped hours later
+       before either 137 MHz revision was signed off
+     - high
+     - The base flow and constraints stay as they are, and a grade reads its
+       own settings and constraints after the shared ones. ``make ci``
+       compares the base's placed DEF with the committed
+       ``flow/3_place.digest`` part by part and fails on any difference
+     - run 036: the digest passes on three builds from an empty folder and
+       fails on a changed placement density, pin pitch and bus period;
+       ``make signoff`` still holds the final layout to release 1.1's digest
+       (runs 037 and 025)
+   * - R32
+     - The bench ran only at 7.299 ns, whatever the design description said,
+       and its same-cycle sweeps aligned every access 0.5 ns after a clk_core
+       edge, which keeps the following hclk edges 0.4 ns clear only at that
+       period. At 6.666 ns one of them falls about 0.33 ns before a clk_core
+       edge and each alignment waits about ten times longer
+     - high
+     - ``tb/run.sh`` takes the first clock's period from the design
+       description. Each sweep picks at run time the widest window of phases
+       in which the aligned hclk edge and the six edges that matter stay
+       0.4 ns clear, measures those edges at every access, prints its
+       smallest clearance and fails under the rule. The watchdog counts
+       clk_core cycles
+     - run 034: all twelve runs at 7.299 and 6.666 ns on ``rtl/`` and on
+       the patched copy (``make bench-periods``, also in CI); runs 037 and
+       025: both released revisions signed off again with the new bench
