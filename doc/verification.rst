@@ -46,9 +46,18 @@ both after the output, so the step must keep the settings of its strobe. In
 the first iteration of a run it reads ``CYCLES[15:0]``, which must still be 0.
 Two checker modules hold the ports to the AHB-Lite and AXI4-Stream rules in
 every run. ``tb/run.sh`` runs the list in
-``design.json`` in Verilator, and ``tools/bench_four_state.sh`` runs it in the
+``design.json`` in Verilator at the period of the description's first clock,
+as the sign-off command does, and ``tools/bench_four_state.sh`` runs it in the
 team's four-state simulator. The sign-off bench takes twelve runs at most, and
 all twelve are in use, so later checks are added to existing runs.
+
+The bench runs at any clk_core period from 6.666 to 7.299 ns, so that the
+150 MHz speed grade can be judged by it. Every wait that depends on the core
+clock counts clk_core cycles, and the watchdog stops a run at about twice the
+clk_core cycles of its longest pass. ``make bench-periods`` writes a design
+description at 7.299 ns and one at 6.666 ns and runs all twelve runs on
+``rtl/`` and on the patched copy at each. CI runs it, and in run 034 the four
+sets passed in 6.5 s, 6.5 s, 8.3 s and 8.4 s of run time.
 
 .. list-table::
    :header-rows: 1
@@ -82,11 +91,14 @@ all twelve are in use, so later checks are added to existing runs.
        strobes and a reload (R7, R10, R12), accesses in the first cycle after
        each reset, resets at their minimum length alone and together
    * - ``reset_sweep`` (two hclk phases)
-     - A core or bus reset in each cycle of an AHB transfer (R14)
+     - A core or bus reset in each cycle of an AHB transfer (R14); ``hresetn``
+       at 56 points an eighth of an hclk cycle apart across a gather read or
+       write, then an access in the first cycle after it
    * - ``registers``
-     - Every register's reset value, fields, ERROR cases, AHB bursts; an
-       ``ENABLE`` write swept across a strobe and a ``STROBE_REFUSED`` clear
-       swept across its set (see below)
+     - Every register's reset value, fields, ERROR cases, AHB bursts; one word
+       of every lane's bank and gather copy read back in both lane orders and
+       the absent fourth lane refused; an ``ENABLE`` write swept across a
+       strobe and a ``STROBE_REFUSED`` clear swept across its set (see below)
    * - ``late`` with a random start state
      - Random initial register values before reset
 
@@ -100,9 +112,15 @@ Writes that meet a hardware event
 The interface states two outcomes for a register write that lands in the
 clk_core cycle of a hardware event: a strobe sees the old ``ENABLE``, and a
 sticky bit cleared in the cycle that sets it stays set. The ``registers`` run
-places both. Every access of the two sweeps starts at an hclk edge 0.5 ns after
-a clk_core edge, so it reaches the core registers a fixed number of cycles
-later, and the strobe is moved one clk_core cycle at a time over 24 positions.
+places both. Every access of the two sweeps starts at an hclk edge inside a
+window of phases after a clk_core edge, so it reaches the core registers a
+fixed number of cycles later, and the strobe is moved one clk_core cycle at a
+time over 24 positions. The window is chosen at run time for the period: it is
+the widest one in which the aligned hclk edge and the next six stay at least
+0.4 ns clear of a clk_core edge (0.402 to 0.691 ns after the edge at 7.299 ns,
+5.394 to 6.264 ns at 6.666 ns). Each access measures those seven edges against
+the clock, the run fails on one under 0.4 ns, and each sweep prints its
+smallest clearance.
 A first pass reads ``STATUS`` at each position. The first position whose read
 no longer sees the event (``BUSY`` after the strobe, ``STROBE_REFUSED`` after
 the refused strobe) is the one where the access and the event share a cycle. A
@@ -117,14 +135,14 @@ position reaches it.
    :widths: 30 20 50
 
    * - Sweep
-     - Shared cycle
+     - Shared cycle, 7.299 / 6.666 ns
      - Outcome over 24 positions
    * - ``ENABLE`` write against a strobe
-     - position 7
-     - 17 strobes started a step; the strobe in the write's cycle did not
+     - position 7 / 8
+     - 17 (16) strobes started a step; the strobe in the write's cycle did not
    * - ``STROBE_REFUSED`` clear against its set
-     - position 3
-     - The bit stayed set at 22 positions, the shared one included
+     - position 3 / 4
+     - The bit stayed set at 22 (21) positions, the shared one included
 
 The figures are the same in Verilator and in the four-state simulator. The
 refused strobes and late steps of the sweeps leave 144 discards, and 116
@@ -230,7 +248,10 @@ output.
      - Kept through ``hresetn``
 
 The sweeps use the method of the ``STATUS`` clear sweep above. The access
-starts 666 hclk cycles after an aligned hclk edge, and the strobe of a step
+starts about 1,140.5 clk_core cycles after an aligned hclk edge, rounded to
+whole hclk cycles (666 at 7.299 ns, 608 at 6.666 ns), and its window keeps the
+aligned edge and the six hclk edges from the access on 0.4 ns clear. The
+strobe of a step
 of ``b = 0`` moves one clk_core cycle at a time over 24 positions, which
 moves the flush end with it. Reads of ``STATUS`` and of ``CYCLES`` in steps
 that end unconverged, and of ``STEP_INFO`` in steps that converge at the warm
@@ -246,11 +267,11 @@ to bit 9 at each position.
      - Shared cycle
      - Outcome over 24 positions
    * - ``STATUS`` bit 9, ``CYCLES[31:16]``, ``STEP_INFO`` bit 8 read
-     - position 10
+     - position 10 (11 at 6.666 ns)
      - All three take the step's result at the same edge
    * - ``UNCONVERGED`` clear against its set
-     - position 10
-     - The bit stayed set at 15 positions, the shared one included
+     - position 10 (11 at 6.666 ns)
+     - The bit stayed set at 15 (14) positions, the shared one included
 
 Run 030 ran the sign-off command on the patched copy, with the base
 configuration's settings and ``design`` pointed at the copy. With
@@ -291,6 +312,12 @@ reached 99.5% of lines and 98.3% of branches. The default draw caught 27 of
 equivalent and one more of the 20 was set aside by the command's RAM rule, and
 both were redrawn. A second draw (``--seed 2``) on the same sources caught 25
 of 30, one under the bar, and 18 of 20.
+
+In release 1.2.1, with the checks of run 035, the default draw of the base
+configuration still caught 27 of 30 and 19 of 20, and the second draw caught
+25 of 30 and 18 of 20 on the base, metal and pin ECO configurations alike,
+with the same survivors (second 4, 8, 13, 22, 24, 97 and 106), all at commit
+3ac754a.
 
 Each survivor of both draws was traced through the RTL and the runs. None
 changes what the ports show in a use that the interface allows, so none could
@@ -482,24 +509,26 @@ in runs 031 and 032 unless another run is named.
 Known misses
 ------------
 
-- The second draw of mutants is one under the bar, with the survivors listed
-  above.
-- Mutants drawn from the register block and the sequencer alone (run 033,
-  eight draws) were caught 205 of 240 in all and 133 of 160 in control logic,
-  and three of the eight draws fall under the bar for the whole draw. Every
-  survivor lies in code that release 1.1 already had, under the bench that the
-  patched copy takes over from it: resets whose effect no run shows (lost
-  resets of six registers, and the reset pins of ``u_bus_reset``, the
-  bridge's bus side and the scalar unit held inactive), sequencer phase
-  decodes a phase early or late, counter ends that the short runs do not
-  reach, and read-back paths that the bench does not compare. They were not
-  traced one by one or proved equivalent, and no better test was written for
-  them in release 1.2, because the base's bench stays as it is and a change to
-  the patched bench would need the metal revision's sign-off again.
-- The two write sweeps reach the shared cycle through the fixed phase of the
-  two clocks in zero-delay simulation. In silicon the synchronizers can take a
-  cycle more or less, so the shared cycle is met by chance there. The outcome
-  then follows from the register block's priorities, which the sweeps check.
+- The second draw of mutants is one under the bar on the base, metal and pin
+  ECO configurations, with the survivors listed above.
+- Mutants drawn from the register block and the sequencer alone (``make
+  metal-mutants-probe``, eight draws) were caught 205 of 240 in all and 133
+  of 160 in control logic in run 033, and 210 of 240 and 145 of 160 with the
+  checks of release 1.2.1 (run 035). Two draws, seeds 2 and 5, stay under the
+  bar for the whole draw (23 and 25 of 30). Run 035 lists every survivor that
+  is left with the reason that no port or register shows it: values that a
+  unit takes only with its start pulse, extra captures of ``r.z``, cases that
+  no input reaches, lost resets of registers loaded at every clk_core edge
+  during the reset, the bridge's bus side without ``hresetn`` at the
+  specified clocks, the scalar unit's reset pin, register block paths that
+  only the refused fourth lane or an undefined read would show, and a clock
+  gate's test enable. None of these reasons was proved by the sign-off
+  command.
+- The write sweeps reach the shared cycle through the phase window that the
+  bench chooses for the period, in zero-delay simulation. In silicon the
+  synchronizers can take a cycle more or less, so the shared cycle is met by
+  chance there. The outcome then follows from the register block's
+  priorities, which the sweeps check.
 
 Project checks
 --------------
