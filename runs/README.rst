@@ -274,6 +274,24 @@ standard-cell area without fill (um2).
      - 0
      - 0
      - 854,795
+   * - 034
+     - 8d92b1c
+     - bench at 7.299 and 6.666 ns on rtl/ and the patched copy, 48 of 48 runs PASS, smallest sweep clearance 0.402 ns
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not applicable
+   * - 035
+     - 3ac754a
+     - mutants of the register block and sequencer, eight draws, 210 of 240 caught (205 before); seeds 2 and 5 under the bar, survivors listed
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not applicable
    * - 036
      - 55b8cf7
      - placement in CI, held to its committed digest; PASS, and FAIL on three changed settings
