@@ -518,8 +518,8 @@ Known misses
   bar for the whole draw (23 and 25 of 30). Run 035 lists every survivor that
   is left with the reason that no port or register shows it: values that a
   unit takes only with its start pulse, extra captures of ``r.z``, cases that
-  no input reaches, lost resets of registers loaded at every clk_core edge
-  during the reset, the bridge's bus side without ``hresetn`` at the
+  no input reaches, lost resets of registers that are reloaded before a
+  reset ends or read only after they are reloaded, the bridge's bus side without ``hresetn`` at the
   specified clocks, the scalar unit's reset pin, register block paths that
   only the refused fourth lane or an undefined read would show, and a clock
   gate's test enable. None of these reasons was proved by the sign-off

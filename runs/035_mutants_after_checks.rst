@@ -159,12 +159,19 @@ left them undecided within its minute.
   839 (7-10); the step cycle count saturating at 8,189 instead of 8,191 is
   read only at the flush end, which is at most 8,183 (1-31).
 - Lost resets of registers that are loaded at every clk_core edge from
-  registers that are reset (``input_deadline``, ``access_error``,
-  ``memory_busy``, ``host_req``, ``set_refused``, ``walk_end``: 2-1, 2-19,
-  5-14, 5-26, 6-108, 7-13, 8-10). The core reset reaches them through a
-  synchronizer that holds it for at least two clk_core edges, and the clock
-  runs during a reset, so each takes its reset value before the reset ends.
-  Only a reset straight from the port in scan mode could show them.
+  registers that are reset (``input_deadline``, ``host_req``,
+  ``set_refused``, ``walk_end``: 2-1, 5-26, 6-108, 7-13). The core reset
+  reaches them through a synchronizer that holds it for at least two clk_core
+  edges, and the clock runs during a reset, so each takes its reset value
+  before the reset ends. Only a reset straight from the port in scan mode
+  could show them.
+- The lost reset of ``access_error`` (2-19, 8-10): it is loaded at every
+  response of the register block, and the bridge reads it only with the
+  response that loads it.
+- The lost reset of ``memory_busy`` (5-14): left set by a reset that cuts a
+  memory access, it makes the register block answer once about four cycles
+  after the reset. The bridge is idle then and ignores the answer, and no
+  access reaches the core sooner than seven cycles after the reset.
 - The bridge's bus side without ``hresetn`` (2-2 at ``u_bus_reset``, 8-2 at
   the bridge's pin): a cut access's request stays up and holds the bus side
   busy, as the reset's own hold does. The core acknowledges 62 to 63 ns after
