@@ -14,6 +14,9 @@ layout of release 1.1. The metal revision adds the sticky ``STATUS`` bit 9,
 spare cells. The ECO revision is the pin ECO of release 1.1, run again on the
 metal revision. Both share the RTL with the new bit, the clock tree, the SRAM
 placement, the power grid and every pin except those of the output stream.
+Release 1.2.1 changes only the testbench, the bench part of the metal patch
+and CI, so its two revisions are release 1.2's layouts and hand-off views,
+signed off again with the new bench.
 
 .. list-table::
    :header-rows: 1

@@ -301,3 +301,21 @@ standard-cell area without fill (um2).
      - not routed
      - not routed
      - 806,365
+   * - 037
+     - 8d92b1c
+     - metal revision, whole sign-off PASS again with release 1.2.1's bench, own checks 11 of 11, both runs side by side
+     - 0.646 / 2.861
+     - 0
+     - 0.371 / 0.066
+     - 0
+     - 0
+     - 854,795
+   * - 025 (ECO)
+     - 8d92b1c
+     - ECO on the metal revision, whole sign-off PASS again with release 1.2.1's bench, own checks 8 of 8
+     - 0.559 / 2.122
+     - 0
+     - 0.371 / 0.066
+     - 0
+     - 0
+     - 854,795
