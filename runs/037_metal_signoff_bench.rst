@@ -108,7 +108,13 @@ power figure was recorded afterwards with ``signoff run --only power
 Recording
 ---------
 
-(filled in below)
+After the release runs (run 018), ``signoff run
+signoff/alabaster_pcg_metal.toml --only power --record`` and the same for
+``signoff/alabaster_pcg_eco.toml`` renewed the two power figures in
+``runs/signoff.csv`` in the same clone (145 s each): 52.4152 to 52.4084 mW
+for the metal revision and 52.4161 to 52.4092 mW for the pin ECO revision.
+No other figure moved. The base configuration's row keeps release 1.1's
+figures, since its sign-off was not run with the new bench.
 
 Not run: density (no fill is drawn), and the base's own sign-off, which
 stays that of release 1.1 (run 014).

@@ -319,3 +319,12 @@ standard-cell area without fill (um2).
      - 0
      - 0
      - 854,795
+   * - 018
+     - 8d92b1c
+     - release runs of both release 1.2.1 revisions PASS at the release commit
+     - 0.646 / 2.861 (metal), 0.559 / 2.122 (ECO)
+     - 0
+     - 0.371 / 0.066
+     - 0
+     - 0
+     - 854,795

@@ -33,7 +33,7 @@ alabaster_pcg_eco,hold_slack_ns,0.065514
 alabaster_pcg_eco,iteration_margin_cycles,108
 alabaster_pcg_eco,max_delays_ns,7.299
 alabaster_pcg_eco,period_ns,7.299
-alabaster_pcg_eco,power_mw,52.4161
+alabaster_pcg_eco,power_mw,52.4092
 alabaster_pcg_eco,setup_slack_ns,0.558808
 alabaster_pcg_eco,synth_cells,40400
 alabaster_pcg_eco,timed_endpoints,30314
@@ -53,7 +53,7 @@ alabaster_pcg_metal,iteration_margin_cycles,108
 alabaster_pcg_metal,max_delays_ns,7.299
 alabaster_pcg_metal,metal_cells_touched,0
 alabaster_pcg_metal,period_ns,7.299
-alabaster_pcg_metal,power_mw,52.4152
+alabaster_pcg_metal,power_mw,52.4084
 alabaster_pcg_metal,setup_slack_ns,0.646333
 alabaster_pcg_metal,synth_cells,40400
 alabaster_pcg_metal,timed_endpoints,30314

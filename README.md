@@ -8,11 +8,13 @@ gradients (Jacobi preconditioner, warm start from the previous step), in
 on a 64-bit AXI4-Stream port, node voltages leave on another at a programmed
 cycle, and an AHB-Lite slave loads the model. The block `alabaster_pcg` is
 hardened flat in IHP SG13G2 at 137 MHz with three product lanes and eight
-SRAMs. Release 1.2 delivers it in two revisions: the metal revision on
+SRAMs. Release 1.2.1 delivers it in two revisions: the metal revision on
 today's pins, which is release 1.1's base layout with a sticky `STATUS` bit
 (`UNCONVERGED`) made in the metal and via layers from its spare cells, and an
 ECO revision built on it whose output stream pins sit in the northern third of
-the east edge.
+the east edge. Both are release 1.2's layouts, signed off again with a
+testbench that runs at any core clock period from 6.666 to 7.299 ns, so that
+a 150 MHz speed grade can later be judged by it.
 
 ![Routed block](doc/layout.png)
 
@@ -33,11 +35,11 @@ Release 1.2 adds `STATUS` bit 9, `UNCONVERGED`, set when a solve that ran
 ends without converging (`doc/interface.rst`, section *Registers*). It is made
 from eight spare cells of release 1.1 in six metal and via masks, with no
 cell added, removed, moved or resized (`eco/metal/README.rst`,
-`doc/integration.rst`). Metal figures come from the whole sign-off of run 032
-(`runs/032_metal_signoff_final.rst`), ECO figures from that of run 024
-(`runs/024_eco_signoff_final.rst`). Both ran in one `make signoff` from a
-clean checkout of commit f38efcb, and equal those of runs 031 and 023 at
-commit e1f8188. Other sources are named in the row.
+`doc/integration.rst`). Metal figures come from the whole sign-off of run 037
+(`runs/037_metal_signoff_bench.rst`), ECO figures from that of run 025
+(`runs/025_eco_signoff_bench.rst`). Both ran in one `make signoff` from a
+clean checkout of commit 8d92b1c, and every layout figure equals release 1.2's
+(runs 032 and 024 at commit f38efcb). Other sources are named in the row.
 
 | Target (the specification's) | Limit | Metal revision | ECO revision | Source |
 |---|---|---|---|---|
@@ -64,36 +66,44 @@ Power on the workload is 52.4 mW at the typical corner in both revisions.
 
 ## Status
 
-Both revisions of release 1.2 are signed off. One `make signoff` from a
-clean checkout of commit f38efcb, beside the locked limits, rebuilt release
-1.1's base layout and found it equal to that release's digest, and gave
-SIGNOFF PASS for the metal revision (run 032, 30 passed) and for the ECO
-revision built on it (run 024, 30 passed), with every own check passing, in
-202 minutes. The metal revision's own checks passed 11 of 11: the digest, the
-mask comparison (six metal and via masks, no front-end layer), the proofs that
-the metal netlist and its synthesis netlist equal the patched RTL and that,
-with the new register and read-back cut, it equals release 1.1's RTL (and that
-a planted extra change is found), utilization, the spare cells with the used
-ones marked, scan shift through all eight chains, the four-state check, the
-step latency against release 1.1, the clock tree and the patch's timing on
-sign-off's parasitics. The frozen check kept the base layers, clock tree,
-pins and outline with 21 nets routed again and no cell touched. The ECO
-revision's own checks passed 8 of 8: its frozen parts and step latency
-against the metal revision, utilization, spares, scan shift, four-state and
-clock tree. `signoff run --release` then passed on both revisions at the
-same commit (run 017), with the lock and the record compared. Release 1.2 is
-commit f38efcb; later commits change documents and run records only.
-`signoff/pending` is empty.
+Both revisions of release 1.2.1 are signed off. Release 1.2.1 changes the
+testbench, the bench part of the metal patch and CI, and no layout, RTL,
+model or flow result of release 1.2:
 
-An earlier `make signoff` of commit e1f8188 (runs 031 and 023) passed both
-sign-offs, but the ECO's spare check failed there on a spare list without the
-used spares' marks, which commit aefbf5f mended; the release runs of run 016
-had then named commit 2b42f53.
+- The bench takes the core clock period from the design description and runs
+  at any period from 6.666 to 7.299 ns. Its same-cycle register sweeps choose
+  their phase window for the period, measure every access's clock edges
+  against the 0.4 ns rule and fail under it, and its watchdog counts core
+  cycles. All twelve runs pass at both periods on `rtl/` and on the patched
+  copy (run 034, `make bench-periods`).
+- New checks in the existing runs answer the control survivors of run 033:
+  settings written during a step, `CYCLES` in the first iteration, a patch
+  walk that outlasts its output, an odd packet start, a long output stall,
+  more than 255 steps, an overflow first raised in pass R0, a bus reset swept
+  across a memory access and every lane's memories read back. Mutants drawn
+  from the register block and the sequencer are caught 210 of 240 (205
+  before), and every survivor left is listed with its reason (run 035).
+- The patch's bench part is rebased on the new bench; its RTL and model part
+  is byte for byte release 1.2's.
+- CI compares the base flow's placed layout with a committed digest, so that
+  a change to the shared flow scripts or constraints fails at once (run
+  036), and runs the bench at both periods.
 
-Release 1.1 (commit 34d7993, runs 014, 015 and 022) and release 1.0 (commit
-0362abc, runs 011, 012 and 021) stay as history. Release 1.1's base revision
-is the start of both release 1.2 revisions and is rebuilt by `make signoff`;
-its own sign-off is run 014.
+One `make signoff` from a clean checkout of commit 8d92b1c, beside the locked
+limits, rebuilt release 1.1's base layout and found it equal to that
+release's digest, rebuilt both revisions with final DEFs and netlists equal
+to release 1.2's byte for byte, and gave SIGNOFF PASS for the metal revision
+(run 037, 31 passed) and the ECO revision (run 025, 31 passed) with the new
+bench in the bench, gate simulation, coverage and mutant checks, and every
+own check passing (11 of 11 and 8 of 8), in 106 minutes with the two sign-off
+runs side by side. `signoff run --release` then passed on both at the same
+commit (run 018). Release 1.2.1 is commit 8d92b1c; later commits add run
+records and documents. `signoff/pending` is empty.
+
+Release 1.2 (commit f38efcb, runs 032, 024 and 017), release 1.1 (commit
+34d7993, runs 014, 015 and 022) and release 1.0 (commit 0362abc, runs 011,
+012 and 021) stay as history. Release 1.1's base revision is the start of
+both revisions and is rebuilt by `make signoff`; its own sign-off is run 014.
 
 Which revision to take, the masks, the spare cells that remain and the
 hand-off views of each revision are described in `doc/integration.rst`. The
@@ -104,19 +114,22 @@ Weaknesses that stay, each written down in the run records or
 `doc/verification.rst`: the sign-off rtl check leaves 438 compare points, all
 product bits of the multipliers, to random cycles (the equiv check and the
 equivalence checker prove them); the default mutant draw leaves survivors and
-a second draw catches 25 of 30, one under the bar, each survivor listed with
-the reason that no port shows it; mutants drawn from the register block and
-the sequencer alone (run 033) were all caught on the new bit's logic, but
-caught 205 of 240 in those two modules, with survivors in release 1.1's code
-that have no better test yet; the bench's checks of the new bit ride in the
+a second draw catches 25 of 30 on every configuration, one under the bar,
+each survivor listed with the reason that no port shows it; mutants drawn
+from the register block and the sequencer alone leave two of eight draws
+under the bar (23 and 25 of 30, run 035), with every survivor listed with its
+reason, but none of those reasons proved; the bench's checks ride in the
 twelve existing runs, which are the most that the sign-off command takes; the
-two same-cycle register sweeps reach the shared cycle through the fixed phase
-of the clocks in simulation; no metal fill is drawn and density is not
-checked; the spare check cannot see dont_touch, which the DEF does not carry,
-does not judge which group's tie cells feed a spare, and takes a used flop's
-reset as sound when anything but a tie-low drives it; the metal revision
-changes Via3 and Metal4 only because it routes two taps again whole, where
-keeping their wires would have saved those two masks.
+same-cycle register sweeps reach the shared cycle through the phase window
+that the bench chooses, in zero-delay simulation; the gate-level and
+four-state runs were not run at 6.666 ns; no metal fill is drawn and density
+is not checked; the spare check cannot see dont_touch, which the DEF does not
+carry, does not judge which group's tie cells feed a spare, and takes a used
+flop's reset as sound when anything but a tie-low drives it; the metal
+revision changes Via3 and Metal4 only because it routes two taps again whole,
+where keeping their wires would have saved those two masks; the placed-layout
+digest in CI does not cover the stages after placement, which only `make
+signoff`'s release 1.1 digest holds.
 
 ## Tools
 
@@ -133,20 +146,27 @@ make ci
 ```
 
 runs the reference model's checks, the sign-off command's lock, design,
-bench, coverage and mutant checks, the flow through global placement with the
-spare stage and its checks, the equivalence of the placed netlist with the
-RTL, the early sign-off run on the placed layout, and the floorplan, scan and
-spare checks. On a clean checkout with an empty HOME, `bash .ci/run` took
-174 s at commit e9038cb against CI's aim of 20 minutes (197 s at commit
-890334b for release 1.1).
+bench, coverage and mutant checks, the testbench at clk_core periods of
+7.299 and 6.666 ns on `rtl/` and on the patched copy (`make bench-periods`),
+the flow through global placement with the spare stage and its checks, the
+equivalence of the placed netlist with the RTL, the early sign-off run on the
+placed layout, the floorplan, scan and spare checks, and the placed layout
+against its committed digest (`make placed-digest`, `flow/3_place.digest`),
+so that a change to the shared flow fails CI and not only `make signoff`. On
+a clean checkout with an empty HOME, `bash .ci/run` took 368 s at commit
+8d92b1c against CI's aim of 20 minutes (174 s at commit e9038cb for release
+1.2, before the bench ran at two periods).
 
 `make signoff` rebuilds release 1.1's base layout from a clean checkout and
 holds it to that release's digest, builds the metal revision on it and the
-ECO revision on the metal revision, and runs both whole sign-offs and the
-project's own checks of each; the base's own sign-off stays that of release
-1.1 (`make base-signoff` runs it). It takes three to four hours with the
-DRC decks' extra rules (202 minutes in the clean checkout of runs 032 and
-024). `make handoff` writes both revisions' hand-off views (routed
+ECO revision on the metal revision, runs both whole sign-offs side by side on
+7 threads each, and then the project's own checks of each; the base's own
+sign-off stays that of release 1.1 (`make base-signoff` runs it). It took 106
+minutes in the clean checkout of runs 037 and 025, most of it in the DRC
+decks' extra rules (202 minutes for release 1.2, with the two runs one after
+the other). Because both runs would write `runs/signoff.csv` at once, it
+refuses `--record`: record a revision with `make metal-signoff` or `make
+eco-signoff`, or with `signoff run --only ... --record`. `make handoff` writes both revisions' hand-off views (routed
 database, GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode, the
 pin order and the spare list with the used spares marked) into
 `build/handoff/metal/` and `build/handoff/eco/`; `doc/integration.rst`
@@ -161,7 +181,7 @@ and signs both off.
 | Folder | Holds |
 |---|---|
 | `rtl/` | SystemVerilog of release 1.1, one module per file; release 1.2's change to it, the model and the bench is `eco/metal/unconverged.patch`, which make applies to a copy |
-| `tb/` | self-checking testbench |
+| `tb/` | self-checking testbench, its run script and the design description at another core clock period (`make bench-periods`) |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated test cases |
 | `constraints/` | SDC by mode, clock and interface |
