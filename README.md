@@ -88,6 +88,10 @@ model or flow result of release 1.2:
 - CI compares the base flow's placed layout with a committed digest, so that
   a change to the shared flow scripts or constraints fails at once (run
   036), and runs the bench at both periods.
+- Beside these, the `late` and `breakdown` test cases gained steps, written
+  by the case generator `model/make_cases.py` (the reference model itself is
+  unchanged), and `make signoff` runs the two revisions' sign-off runs side by
+  side.
 
 One `make signoff` from a clean checkout of commit 8d92b1c, beside the locked
 limits, rebuilt release 1.1's base layout and found it equal to that
@@ -98,7 +102,8 @@ bench in the bench, gate simulation, coverage and mutant checks, and every
 own check passing (11 of 11 and 8 of 8), in 106 minutes with the two sign-off
 runs side by side. `signoff run --release` then passed on both at the same
 commit (run 018). Release 1.2.1 is commit 8d92b1c; later commits add run
-records and documents. `signoff/pending` is empty.
+records, documents and the two power figures that the new workload moved by
+0.01% (run 037). `signoff/pending` is empty.
 
 Release 1.2 (commit f38efcb, runs 032, 024 and 017), release 1.1 (commit
 34d7993, runs 014, 015 and 022) and release 1.0 (commit 0362abc, runs 011,
