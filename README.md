@@ -102,8 +102,8 @@ bench in the bench, gate simulation, coverage and mutant checks, and every
 own check passing (11 of 11 and 8 of 8), in 106 minutes with the two sign-off
 runs side by side. `signoff run --release` then passed on both at the same
 commit (run 018). Release 1.2.1 is commit 8d92b1c; later commits add run
-records, documents and the two power figures that the new workload moved by
-0.01% (run 037). `signoff/pending` is empty.
+records, documents, the header comment of `.ci/run` and the two power
+figures that the new workload moved by 0.01% (run 037). `signoff/pending` is empty.
 
 Release 1.2 (commit f38efcb, runs 032, 024 and 017), release 1.1 (commit
 34d7993, runs 014, 015 and 022) and release 1.0 (commit 0362abc, runs 011,
