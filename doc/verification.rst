@@ -519,7 +519,8 @@ Known misses
   is left with the reason that no port or register shows it: values that a
   unit takes only with its start pulse, extra captures of ``r.z``, cases that
   no input reaches, lost resets of registers that are reloaded before a
-  reset ends or read only after they are reloaded, the bridge's bus side without ``hresetn`` at the
+  reset ends, are read only after they are reloaded, or act before any
+  access can arrive, the bridge's bus side without ``hresetn`` at the
   specified clocks, the scalar unit's reset pin, register block paths that
   only the refused fourth lane or an undefined read would show, and a clock
   gate's test enable. None of these reasons was proved by the sign-off
