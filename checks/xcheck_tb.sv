@@ -3,7 +3,6 @@
 
 module xcheck_tb;
 
-  localparam real CORE_PERIOD = 7.299;
   localparam real BUS_PERIOD = 12.5;
   localparam real BUS_PHASE = 3.1;
   localparam int IDLE_CYCLES = 300;
@@ -49,7 +48,10 @@ module xcheck_tb;
 
   alabaster_pcg dut (.*);
 
-  always #(CORE_PERIOD / 2) clk_core = !clk_core;
+  // core clock period, 7.299 ns unless the run names another
+  real core_period = 7.299;
+  initial void'($value$plusargs("core_period_ns=%f", core_period));
+  always #(core_period / 2) clk_core = !clk_core;
   initial begin
     #(BUS_PHASE);
     forever #(BUS_PERIOD / 2) hclk = !hclk;
@@ -113,12 +115,13 @@ module xcheck_tb;
 
     // Assert both resets with an edge, hold them for eight bus cycles, release them
     #1;
+    $display("xcheck: clk_core period %.3f ns", core_period);
     if (!(withheld inside {"core", "both"})) rst_core_n = 1'b0;
     if (!(withheld inside {"bus", "both"})) hresetn = 1'b0;
     $display("xcheck: resets asserted%s", withheld == "" ? "" : $sformatf(", withheld: %s", withheld));
     #(8 * BUS_PERIOD);
     hresetn = 1'b1;
-    #(0.37 * CORE_PERIOD);
+    #(0.37 * core_period);
     rst_core_n = 1'b1;
     repeat (4) @(posedge hclk);
 
