@@ -6,11 +6,13 @@ cd "$(dirname "$0")/.."
 netlist=""
 self_test=0
 seed=1
+period=""
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=$2; shift 2 ;;
     --self-test) self_test=1; shift ;;
     --seed) seed=$2; shift 2 ;;
+    --period) period=$2; shift 2 ;;
     *) echo "xcheck: unknown option $1"; echo "xcheck: FAIL"; exit 1 ;;
   esac
 done
@@ -57,11 +59,15 @@ run() {
   return 1
 }
 
+# Run at the given core clock period, or at the bench's default
+period_args=()
+if [ -n "$period" ]; then period_args=("+core_period_ns=$period"); fi
+
 failed=0
-run idle_and_access || failed=1
+run idle_and_access "${period_args[@]}" || failed=1
 if [ $self_test -eq 1 ]; then
   for reset in core both; do
-    if run "withhold_$reset" "+withhold_reset=$reset"; then
+    if run "withhold_$reset" "+withhold_reset=$reset" "${period_args[@]}"; then
       echo "xcheck: a run with the $reset reset(s) withheld passed, expected FAIL"
       failed=1
     else
