@@ -179,12 +179,48 @@ def resettable(inst):
     return False
 
 
-def end_on_reset(flops, domains):
-    """Move the chain's last resettable flop of the final edge to its end, so that scan_out is known after reset."""
+def unknown_after_reset(block, stages):
+    """Flops that can take an unknown value soon after reset: every flop whose D is reached, through gates and at
+    most stages flops, from a flop without a reset or from the SRAMs' read data."""
+    def has_clock(master):
+        return any(mterm.getName() == "CLK" for mterm in master.getMTerms())
+
+    nets, seen, unknown = [], set(), {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            nets.extend((iterm.getNet(), 1) for iterm in inst.getITerms() if iterm.isOutputSignal())
+        elif has_clock(master) and master.getName() not in CLOCK_GATES and not resettable(inst):
+            nets.append((inst.findITerm("Q").getNet(), 1))
+    while nets:
+        net, stage = nets.pop(0)
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster()
+            if master.isBlock() or master.getName() in CLOCK_GATES:
+                continue
+            if has_clock(master):
+                if iterm.getMTerm().getName() == "D" and inst.getName() not in unknown:
+                    unknown[inst.getName()] = stage
+                    if stage < stages:
+                        nets.append((inst.findITerm("Q").getNet(), stage + 1))
+                continue
+            nets.extend((out.getNet(), stage) for out in inst.getITerms() if out.isOutputSignal())
+    return unknown
+
+
+def end_on_reset(flops, domains, unknown=frozenset()):
+    """Move the chain's last resettable flop of the final edge to its end, so that scan_out is known after reset.
+    Flops in unknown are passed over, since a reset alone does not keep them known."""
     edge = domains[flops[-1].getName()][1]
     for index in range(len(flops) - 1, -1, -1):
         inst = flops[index]
-        if domains[inst.getName()][1] == edge and resettable(inst):
+        if domains[inst.getName()][1] == edge and resettable(inst) and inst.getName() not in unknown:
             return flops[:index] + flops[index + 1:] + [inst]
     sys.exit(f"scan: no resettable flop to end the chain at {flops[-1].getName()}")
 
@@ -240,8 +276,11 @@ def drive_port(db, block, name, net, buffer_master):
     buffer.setPlacementStatus("PLACED")
 
 
-def stitch(db, block, report, band, buffer_master):
+def stitch(db, block, report, band, buffer_master, held_ends):
     domains = flop_domains(block, SCAN_FLOPS)
+    unknown = unknown_after_reset(block, held_ends) if held_ends else {}
+    if held_ends:
+        print(f"scan: {len(unknown)} flops can turn unknown after reset and end no chain")
     _, scan_enable = port_net(block, "scan_en")
     chains = []
     for port, numbers in CHAINS.items():
@@ -258,7 +297,7 @@ def stitch(db, block, report, band, buffer_master):
         for index, number in enumerate(numbers):
             start = index * len(ordered) // len(numbers)
             end = (index + 1) * len(ordered) // len(numbers)
-            chains.append((number, port, end_on_reset(ordered[start:end], domains)))
+            chains.append((number, port, end_on_reset(ordered[start:end], domains, unknown)))
 
     for number, port, flops in sorted(chains):
         _, previous = port_net(block, f"scan_in[{number}]")
@@ -289,6 +328,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--band", type=float, default=40.0)
     parser.add_argument("--buffer", default="sg13g2_buf_2")
+    parser.add_argument("--held-ends", type=int, default=0, metavar="STAGES",
+                        help="end each chain on a flop that no unknown value reaches through STAGES flops after reset")
     args = parser.parse_args()
 
     # Keep the Tech object alive, since the database goes with it
@@ -298,7 +339,7 @@ def main():
     if args.step == "swap":
         swap(db, block, report)
     else:
-        stitch(db, block, report, int(args.band * block.getDbUnitsPerMicron()), args.buffer)
+        stitch(db, block, report, int(args.band * block.getDbUnitsPerMicron()), args.buffer, args.held_ends)
     design.writeDef(args.def_out)
     with open(args.report, "w") as out:
         json.dump(report, out, indent=1)
