@@ -170,6 +170,45 @@ proc judge {clock registers srams streams arrivals} {
     return $failures
 }
 
+# Each SRAM's read paths: the lead of the registers on its read data over its own clock pin, their setup
+# slack, the delay cells in its input cones, and the registers' own spread beside the lead
+proc report_srams {clock registers srams arrivals} {
+    set register_times [lmap pin $registers { dict get $arrivals $pin }]
+    set spread [expr {[tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$register_times]}]
+    set leads {}
+    foreach sram $srams {
+        set name [get_full_name [get_cells -of_objects $sram]]
+        set ends [get_fanout -from [get_pins $name/A_DOUT*] -flat -endpoints_only]
+        set clock_pins {}
+        set slack ""
+        foreach pin $ends {
+            set cell [get_cells -quiet -of_objects $pin]
+            set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+            if {$clock_pin eq "" || ![dict exists $arrivals $clock_pin]} continue
+            lappend clock_pins $clock_pin
+            set pin_slack [get_property $pin slack_max]
+            if {$slack eq "" || $pin_slack < $slack} { set slack $pin_slack }
+        }
+        if {![llength $clock_pins]} {
+            puts "  $name: no register on its read data"
+            continue
+        }
+        set read_mean [expr {[tcl::mathop::+ {*}[lmap pin $clock_pins { dict get $arrivals $pin }]] / [llength $clock_pins]}]
+        set lead [expr {$read_mean - [dict get $arrivals $sram]}]
+        lappend leads $lead
+        set delay_cells 0
+        foreach cell [get_fanin -to [get_pins $name/A_* -filter "direction == input"] -flat -only_cells] {
+            if {[string match sg13g2_dlygate* [get_property $cell ref_name]]} { incr delay_cells }
+        }
+        puts [format "  %s: clock %.3f ns, %d read registers at %.3f ns, lead %.3f ns, read-path setup slack %+.3f ns, %d delay cells on its inputs" \
+            $name [dict get $arrivals $sram] [llength $clock_pins] $read_mean $lead $slack $delay_cells]
+    }
+    if {[llength $leads]} {
+        puts [format "  %s: registers spread %.3f ns, SRAM leads %.3f to %.3f ns" $clock $spread \
+            [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+    }
+}
+
 # A clock-path slew limit counts only where the SDC sets one
 proc clock_slew_limit {} {
     set limit ""
@@ -214,7 +253,9 @@ if {!$self_test} {
     foreach clock $clocks {
         lassign [dict get $sinks $clock] registers srams
         set streams [stream_registers $clock $registers]
-        lappend failures {*}[judge $clock $registers $srams $streams [arrivals [concat $registers $srams]]]
+        set times [arrivals [concat $registers $srams]]
+        lappend failures {*}[judge $clock $registers $srams $streams $times]
+        if {[llength $srams]} { report_srams $clock $registers $srams $times }
     }
     set limit [clock_slew_limit]
     if {$limit eq ""} {
