@@ -18,7 +18,10 @@ STREAM_OUTPUTS = r"s_axis_tready|m_axis_tdata\[\d+\]|m_axis_tvalid|m_axis_tlast"
 WEST_PORTS = r"step_strobe|s_axis_\w+(\[\d+\])?"
 EAST_PORTS = r"m_axis_\w+(\[\d+\])?"
 # Stream budgets (west, east) of each revision, in ns
-STREAM_BUDGETS = {"base": (2.9, 3.3), "metal": (2.9, 3.3), "eco": (3.65, 4.0)}
+STREAM_BUDGETS = {"base": (2.9, 3.3), "metal": (2.9, 3.3), "eco": (3.65, 4.0), "grade150": (2.9, 3.3)}
+# Functional core clock period of each revision, in ns, and the project's functional constraints it comes from
+CORE_PERIODS = {"base": 7.299, "metal": 7.299, "eco": 7.299, "grade150": 6.666}
+FUNC_SDC = {"grade150": "alabaster_pcg_150_func.sdc"}
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 TOP_LEVEL_LAYER = "TopMetal2"
 
@@ -346,6 +349,10 @@ def setup_warnings(text):
     return warnings
 
 
+def project_sdc(revision, mode):
+    return FUNC_SDC.get(revision, "alabaster_pcg_func.sdc") if mode == "func" else f"alabaster_pcg_{mode}.sdc"
+
+
 def check_constraints(folder, revision, router, work, faults, cache):
     west, east = STREAM_BUDGETS[revision]
     for mode in MODES:
@@ -364,6 +371,10 @@ def check_constraints(folder, revision, router, work, faults, cache):
         for clock in CLOCKS:
             if not re.search(rf"^create_clock .*\[get_ports \{{{re.escape(clock)}\}}\]", text, re.M):
                 faults.add(view, f"no clock on {clock}")
+        if mode == "func":
+            period = re.search(r"^create_clock -name clk_core -period (\S+)", text, re.M)
+            if not period or abs(float(period.group(1)) - CORE_PERIODS[revision]) > 1e-4:
+                faults.add(view, f"clk_core is not at the {revision} period of {CORE_PERIODS[revision]} ns")
 
         # Hold the stream ports to the revision's budgets
         budgets = {}
@@ -380,7 +391,7 @@ def check_constraints(folder, revision, router, work, faults, cache):
         try:
             if mode not in cache:
                 cache[mode] = setup_warnings(run_session(router, "constraints", folder, work, {
-                    "HANDOFF_CHECK_SDC": str(ROOT / "constraints" / f"alabaster_pcg_{mode}.sdc"),
+                    "HANDOFF_CHECK_SDC": str(ROOT / "constraints" / project_sdc(revision, mode)),
                     "HANDOFF_CHECK_BUDGET": "eco" if revision == "eco" else "base"}, f"project_{mode}"))
             alone = setup_warnings(run_session(router, "constraints", folder, work, {
                 "HANDOFF_CHECK_SDC": str(path)}, f"alone_{mode}"))
