@@ -2,8 +2,26 @@
 
 include tools/tools.mk
 
+# Speed grade: empty builds the base design in build/flow, and 150 the 150 MHz grade in a folder of its own,
+# from the metal revision's patched sources, with the grade's floorplan script, settings and functional
+# constraints read after the shared ones. make grade-source writes the grade's design description first.
+GRADE ?=
+GRADE_DIR := build/grade150
+GRADE_DESIGN := $(GRADE_DIR)/design.json
+GRADE_SDC_FILES := $(wildcard constraints/alabaster_pcg_150_*.sdc)
+GRADE_SCRIPTS := flow/grade_150/settings.tcl flow/grade_150/layer_rc.tcl
+ifeq ($(GRADE),)
 DESIGN_JSON ?= design.json
 FLOW_DIR := build/flow
+else ifeq ($(GRADE),150)
+DESIGN_JSON := $(GRADE_DESIGN)
+FLOW_DIR := $(GRADE_DIR)
+ifeq ($(wildcard $(GRADE_DESIGN)),)
+$(error $(GRADE_DESIGN) is missing, and make grade-source writes it)
+endif
+else
+$(error GRADE is empty or 150, not $(GRADE))
+endif
 THREADS := 8
 
 design = $(shell python3 flow/design.py $(DESIGN_JSON) $(1))
@@ -27,15 +45,40 @@ SLOW_LIBS := $(STDCELL_LIB) $(SRAM_LIBS)
 FAST_LIBS := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(foreach master,$(SRAM_MASTERS),$(PDK_REF)/sg13g2_sram/lib/$(master)_fast_1p32V_m55C.lib)
 LEFS := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 CELL_GDS := $(PDK_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach master,$(SRAM_MASTERS),$(PDK_REF)/sg13g2_sram/gds/$(master).gds)
 # The SRAMs' bit-cell kit holds cells that are drawn empty
 EMPTY_CELLS := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 # Constraints and layout scripts
-FUNC_SDC := constraints/alabaster_pcg_func.sdc
 SHIFT_SDC := constraints/alabaster_pcg_shift.sdc
-SDC_FILES := $(wildcard constraints/*.sdc)
 LAYOUT_COMMON := flow/settings.tcl flow/common.tcl
+# The base's synthesis, which sized the outline that the grade keeps
+BASE_SYNTH_STATS := build/flow/1_synth.stats.json
+ifeq ($(GRADE),150)
+SIGNOFF_CONFIG := signoff/alabaster_pcg_150.toml
+FUNC_SDC := constraints/alabaster_pcg_150_func.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+LAYOUT_COMMON += $(GRADE_SCRIPTS)
+FLOORPLAN_SCRIPT := flow/grade_150/floorplan.tcl
+FLOORPLAN_START := build/flow/2_1_floorplan.def
+export GRADE_SETTINGS := flow/grade_150/settings.tcl
+export FLOORPLAN_START
+# The grade's estimates and extraction read the platform's rules with sign-off's slow-corner capacitance
+GRADE_RULES := $(FLOW_DIR)/rcx_slow.rules
+GRADE_SLOW_CAPACITANCE := 1.12
+LAYOUT_COMMON += $(GRADE_RULES)
+# End each scan chain on a flop that no unknown value reaches within three register stages after reset, since
+# the first grade layout ended chain 1 on a flop that loads an unreset comparison every cycle
+SCAN_STITCH_ARGS := --held-ends 3
+else
+SIGNOFF_CONFIG := signoff/alabaster_pcg.toml
+FUNC_SDC := constraints/alabaster_pcg_func.sdc
+SDC_FILES := $(filter-out $(GRADE_SDC_FILES),$(wildcard constraints/*.sdc))
+FLOORPLAN_SCRIPT := flow/floorplan.tcl
+FLOORPLAN_START :=
+SCAN_STITCH_ARGS :=
+endif
 SCAN := openroad -python -exit flow/scan.py $(foreach lef,$(LEFS),--lef $(lef))
 
 export DESIGN_TOP FLOW_DIR THREADS
@@ -46,6 +89,13 @@ export MACRO_LEFS := $(SRAM_LEFS)
 export SYNTH_SDC := $(FUNC_SDC)
 export FLOW_SDC := $(FUNC_SDC)
 export FUNC_SDC SHIFT_SDC
+
+# Extraction rules of the grade, from the platform's
+ifeq ($(GRADE),150)
+$(GRADE_RULES): flow/grade_150/scale_rules.py $(RCX_RULES)
+	@mkdir -p $(@D)
+	python3 flow/grade_150/scale_rules.py $(RCX_RULES) --capacitance $(GRADE_SLOW_CAPACITANCE) --out $@
+endif
 
 # A stamp holds the digests of its inputs, and its date moves only when their content does
 define stamp
@@ -77,7 +127,7 @@ equivalence: $(FLOW_DIR)/4_equivalence.pass
 
 # Sign-off's constraint checks on the placed layout
 early: $(FLOW_DIR)/3_place.def
-	signoff run signoff/alabaster_pcg.toml --early $<
+	signoff run $(SIGNOFF_CONFIG) --early $<
 
 # Synthesis
 $(FLOW_DIR)/1_synth.stamp: $(RTL_FILES) tools/synth.tcl tools/run_synth.sh $(SDC_FILES) $(LEFS) $(SLOW_LIBS) FORCE
@@ -91,11 +141,11 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp
 	@cat $(FLOW_DIR)/1_synth.stats.json
 
 # Floorplan, pins and power grid
-$(FLOW_DIR)/2_1_floorplan.stamp: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(LEFS) $(SLOW_LIBS) FORCE
+$(FLOW_DIR)/2_1_floorplan.stamp: $(FLOW_DIR)/1_synth.v $(FLOORPLAN_SCRIPT) $(LAYOUT_COMMON) $(SDC_FILES) $(LEFS) $(SLOW_LIBS) $(FLOORPLAN_START) FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 
 $(FLOW_DIR)/2_1_floorplan.def: $(FLOW_DIR)/2_1_floorplan.stamp
-	$(call logged,$(call run_pnr,flow/floorplan.tcl),$(FLOW_DIR)/2_1_floorplan.log)
+	$(call logged,$(call run_pnr,$(FLOORPLAN_SCRIPT)),$(FLOW_DIR)/2_1_floorplan.log)
 	@cat $(FLOW_DIR)/2_1_floorplan.rpt
 
 # Scan flop swap
@@ -123,10 +173,10 @@ $(FLOW_DIR)/3_1_spares.def: $(FLOW_DIR)/3_1_spares.stamp
 
 # Scan stitching by location
 $(FLOW_DIR)/3_2_stitch.stamp: $(FLOW_DIR)/3_1_spares.def flow/scan.py $(LEFS) FORCE
-	$(call stamp)
+	$(call stamp,$(SCAN_STITCH_ARGS))
 
 $(FLOW_DIR)/3_2_stitch.def: $(FLOW_DIR)/3_2_stitch.stamp
-	$(call logged,$(SCAN) stitch --def-in $(FLOW_DIR)/3_1_spares.def --def-out $@ --report $(FLOW_DIR)/3_2_stitch.json,$(FLOW_DIR)/3_2_stitch.log)
+	$(call logged,$(SCAN) stitch $(SCAN_STITCH_ARGS) --def-in $(FLOW_DIR)/3_1_spares.def --def-out $@ --report $(FLOW_DIR)/3_2_stitch.json,$(FLOW_DIR)/3_2_stitch.log)
 	@grep '^scan:' $(FLOW_DIR)/3_2_stitch.log
 
 # Port buffers, scan_en tree, repair and legalization
@@ -241,7 +291,8 @@ bench-ci:
 # Floorplan, scan and spare cell targets of the placed design
 floorplan-check: $(FLOW_DIR)/3_place.def
 	python3 checks/floorplan_targets.py --self-test
-	python3 checks/floorplan_targets.py $(FLOW_DIR)/3_place.def
+	python3 checks/floorplan_targets.py $(FLOW_DIR)/3_place.def --synth-json $(BASE_SYNTH_STATS) \
+	    --stitch-json $(FLOW_DIR)/3_2_stitch.json --swap-json $(FLOW_DIR)/2_2_scan.json
 	python3 checks/spares.py --self-test
 	python3 checks/spares.py --list $(FLOW_DIR)/3_place.spares.txt $(FLOW_DIR)/3_place.def
 
@@ -258,36 +309,38 @@ placed-digest-record: $(FLOW_DIR)/3_place.def
 	python3 checks/placed_digest.py --def $(FLOW_DIR)/3_place.def --write $(PLACED_DIGEST)
 
 # Everything that CI runs
-ci: model-test bench-ci bench-periods flow-ci equivalence early floorplan-check placed-digest
+ci: model-test bench-ci bench-periods flow-ci equivalence early floorplan-check placed-digest grade-ci
 
-# The whole sign-off of release 1.2's two revisions: the base layout of release 1.1 is rebuilt and held to its
-# digest, and the metal revision and the pin ECO revision on it are built. Their two sign-off runs then go side by
-# side, each on SIGNOFF_THREADS threads, because each spends most of its time in DRC on one core. The project's own
-# checks follow, one revision after the other, since they share work folders. Every part runs even when an
-# earlier one fails, and the target fails if any did; a base that does not match release 1.1 stops it. make
-# base-signoff signs off the base layout itself, as release 1.1 did.
+# The whole sign-off of release 1.2's two revisions and the 150 MHz grade: the base layout of release 1.1 is
+# rebuilt and held to its digest, and the metal revision, the pin ECO revision on it and the grade are built.
+# Their three sign-off runs then go side by side, each on SIGNOFF_THREADS threads, because each spends most of
+# its time in DRC on one core. The project's own checks follow, one revision after the other, since they share
+# work folders. Every part runs even when an earlier one fails, and the target fails if any did; a base that
+# does not match release 1.1 stops it. make base-signoff signs off the base layout itself, as release 1.1 did.
 SIGNOFF_OUT ?= build/signoff/alabaster_pcg
 SIGNOFF_ARGS ?=
-SIGNOFF_THREADS := 7
+SIGNOFF_THREADS := 5
+signoff_run = signoff run $(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(2)
 
 signoff:
 	@case " $(SIGNOFF_ARGS) " in *" --record "*) \
-	  echo "both runs would write runs/signoff.csv at once: record with make metal-signoff and make eco-signoff"; \
+	  echo "the three runs would write runs/signoff.csv at once: record with make metal-signoff, eco-signoff or grade-signoff"; \
 	  exit 1 ;; esac; \
 	$(MAKE) gds metal-digest || exit 1; \
-	$(MAKE) metal-gds metal-synth eco-gds metal-source || exit 1; \
+	$(MAKE) metal-gds metal-synth eco-gds metal-source grade-gds || exit 1; \
 	mkdir -p build/signoff; \
-	signoff run signoff/alabaster_pcg_metal.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(METAL_SIGNOFF_OUT) \
-	    > $(METAL_SIGNOFF_OUT).log 2>&1 & metal=$$!; \
-	signoff run signoff/alabaster_pcg_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) \
-	    > $(ECO_SIGNOFF_OUT).log 2>&1 & eco=$$!; \
-	echo "sign-off runs of both revisions started, logs in $(METAL_SIGNOFF_OUT).log and $(ECO_SIGNOFF_OUT).log"; \
+	$(METAL_SIGNOFF_RUN) > $(METAL_SIGNOFF_OUT).log 2>&1 & metal=$$!; \
+	$(ECO_SIGNOFF_RUN) > $(ECO_SIGNOFF_OUT).log 2>&1 & eco=$$!; \
+	$(GRADE_SIGNOFF_RUN) > $(GRADE_SIGNOFF_OUT).log 2>&1 & grade=$$!; \
+	echo "sign-off runs of the three revisions started, logs in build/signoff/*.log"; \
 	status=0; \
 	wait $$metal || status=1; \
 	wait $$eco || status=1; \
-	cat $(METAL_SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log; \
+	wait $$grade || status=1; \
+	cat $(METAL_SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log $(GRADE_SIGNOFF_OUT).log; \
 	$(MAKE) metal-own-checks || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) grade-own-checks || status=1; \
 	exit $$status
 
 base-signoff:
@@ -312,8 +365,8 @@ own-checks:
 	echo "own checks: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 # Hand-off views of each revision, from its final files and sign-off folder. make handoff builds release 1.2's
-# metal and ECO revisions; make handoff-base, handoff-metal or handoff-eco builds one, and HANDOFF_FINAL and
-# HANDOFF_SIGNOFF can point it elsewhere.
+# metal and ECO revisions and the 150 MHz grade; make handoff-base, handoff-metal, handoff-eco or
+# handoff-grade150 builds one, and HANDOFF_FINAL and HANDOFF_SIGNOFF can point it elsewhere.
 REVISION ?= base
 HANDOFF_DIR ?= build/handoff
 HANDOFF_OUT := $(HANDOFF_DIR)/$(REVISION)
@@ -327,7 +380,13 @@ HANDOFF_SIGNOFF ?= build/signoff/alabaster_pcg_metal
 else ifeq ($(REVISION),eco)
 HANDOFF_FINAL ?= build/eco
 HANDOFF_SIGNOFF ?= build/signoff/alabaster_pcg_eco
+else ifeq ($(REVISION),grade150)
+HANDOFF_FINAL ?= $(GRADE_DIR)
+HANDOFF_SIGNOFF ?= build/signoff/alabaster_pcg_150
 endif
+# The grade's functional constraints are its own
+handoff_sdc_func := $(if $(filter grade150,$(REVISION)),constraints/alabaster_pcg_150_func.sdc,constraints/alabaster_pcg_func.sdc)
+handoff_sdc_shift := constraints/alabaster_pcg_shift.sdc
 # The metal revision keeps the base revision's stream budgets
 HANDOFF_BUDGET := $(if $(filter eco,$(REVISION)),eco,base)
 HANDOFF_CORNERS := slow typ fast
@@ -345,11 +404,11 @@ HANDOFF_SOURCES := $(HANDOFF_FROM)/6_final.def $(HANDOFF_FROM)/6_final.odb flow/
 handoff_session = HANDOFF_FINAL=$(HANDOFF_FINAL) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_THREADS=$(HANDOFF_THREADS) \
     HANDOFF_VIEW=$(1) $(2) $(call run_pnr,flow/handoff.tcl)
 
-.PHONY: handoff-base handoff-metal handoff-eco handoff-views
+.PHONY: handoff-base handoff-metal handoff-eco handoff-grade150 handoff-views
 
-handoff: handoff-metal handoff-eco
+handoff: handoff-metal handoff-eco handoff-grade150
 
-handoff-base handoff-metal handoff-eco: handoff-%:
+handoff-base handoff-metal handoff-eco handoff-grade150: handoff-%:
 	$(MAKE) --no-print-directory handoff-views REVISION=$*
 
 # Check every view, then list them with their sources
@@ -376,7 +435,7 @@ $(HANDOFF_OUT)/alabaster_pcg.lef $(HANDOFF_OUT)/alabaster_pcg.v &: $(HANDOFF_SOU
 # Constraints of each mode written flat, with the models' copy beside them
 $(HANDOFF_OUT)/alabaster_pcg_%.sdc $(HANDOFF_OUT)/work/alabaster_pcg_%_model.sdc: $(HANDOFF_SOURCES) $(SDC_FILES)
 	@mkdir -p $(HANDOFF_OUT)/work
-	$(call logged,$(call handoff_session,constraints,HANDOFF_MODE=$* HANDOFF_STREAM_BUDGET=$(HANDOFF_BUDGET)),$(HANDOFF_OUT)/work/$*.log)
+	$(call logged,$(call handoff_session,constraints,HANDOFF_MODE=$* HANDOFF_SDC=$(handoff_sdc_$*) HANDOFF_STREAM_BUDGET=$(HANDOFF_BUDGET)),$(HANDOFF_OUT)/work/$*.log)
 
 # Parasitics and Liberty model of each corner, in a session of its own. Sign-off's parasitics serve only where
 # its report names the digest of this revision's final DEF; otherwise the router extracts them.
@@ -400,6 +459,9 @@ $(HANDOFF_OUT)/alabaster_pcg.pins: $(HANDOFF_FROM)/6_final.def flow/pin_order.py
 $(HANDOFF_FROM)/6_final.%:
 	@echo "handoff: $@ is missing, so the $(REVISION) revision is not built"; exit 1
 
-# Metal revision of release 1.2, and the ECO revision on it
+# Metal revision of release 1.2, the ECO revision on it, and the 150 MHz grade, whose own flow runs with GRADE=150
+ifeq ($(GRADE),)
 include eco/metal.mk
 include eco/eco.mk
+include flow/grade_150/grade.mk
+endif

@@ -2,6 +2,7 @@
 
 ECO_DIR := build/eco
 ECO_SIGNOFF_OUT := build/signoff/alabaster_pcg_eco
+ECO_SIGNOFF_RUN = $(call signoff_run,signoff/alabaster_pcg_eco.toml,$(ECO_SIGNOFF_OUT))
 
 .PHONY: eco eco-gds eco-signoff eco-own-checks eco-equivalence
 
@@ -54,7 +55,7 @@ $(ECO_DIR)/equivalence.pass: $(ECO_DIR)/equivalence.stamp
 # The ECO's sign-off, then its own checks, which run even when the sign-off fails
 eco-signoff: eco-gds $(METAL_SRC)/design.json
 	@status=0; \
-	signoff run signoff/alabaster_pcg_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(ECO_SIGNOFF_RUN) || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 

@@ -2,6 +2,7 @@
 
 METAL_DIR := build/metal
 METAL_SIGNOFF_OUT := build/signoff/alabaster_pcg_metal
+METAL_SIGNOFF_RUN = $(call signoff_run,signoff/alabaster_pcg_metal.toml,$(METAL_SIGNOFF_OUT))
 METAL_DIGEST := eco/metal/release-1.1.digest
 METAL_SCRIPTS := eco/metal/settings.tcl $(LAYOUT_COMMON)
 metal_run = METAL_DIR=$(METAL_DIR) $(call run_pnr,$(1))
@@ -176,7 +177,7 @@ metal-cut-extra-proof:
 # The metal revision's sign-off, then its own checks, which run even when the sign-off fails
 metal-signoff: metal-gds metal-synth
 	@status=0; \
-	signoff run signoff/alabaster_pcg_metal.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(METAL_SIGNOFF_OUT) || status=1; \
+	$(METAL_SIGNOFF_RUN) || status=1; \
 	$(MAKE) metal-own-checks || status=1; \
 	exit $$status
 

@@ -2,6 +2,8 @@
 
 source flow/settings.tcl
 source flow/common.tcl
+# Read a speed grade's settings after the shared ones
+if {[info exists ::env(GRADE_SETTINGS)]} { source $::env(GRADE_SETTINGS) }
 set final $::env(HANDOFF_FINAL)
 set out $::env(HANDOFF_OUT)
 set work $out/work
@@ -52,7 +54,7 @@ switch $view {
 
         # Read the project's constraints and write them out flat
         set ::clock_tree_built 1
-        read_constraints constraints/alabaster_pcg_$mode.sdc $mode
+        read_constraints $::env(HANDOFF_SDC) $mode
         set raw $work/alabaster_pcg_${mode}_raw.sdc
         write_sdc -mode $mode -digits 4 $raw
 
