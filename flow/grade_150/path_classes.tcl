@@ -27,38 +27,50 @@ proc unit_of {pin} {
     return $first
 }
 
-# Cause of one path, from the largest share of its delay. A path from an SRAM is a read path.
+# Clock pin of the register that a path pin belongs to, if it is one
+proc clock_pin {name} {
+    get_pins -quiet [string map {[ \\[ ] \\]} [file dirname $name]]/CLK
+}
+
+# Cause of one path. A path from an SRAM is a read path; a capture clock more than 0.15 ns early is the
+# clock's; a stage whose output slews over 0.5 ns is a weak driver on a long wire, or on a heavy fanout where
+# it drives more than four pins; twenty stages or more are logic depth.
 proc path_cause {path} {
-    set start [get_property [get_property $path startpoint] full_name]
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
     set points [get_property $path points]
     set stages 0
     set wire 0.0
-    set heavy 0.0
-    set cell 0.0
+    set slow ""
     set previous ""
     foreach point $points {
         set pin [get_property $point pin]
-        set arrival [get_property $point arrival]
         if {$previous ne ""} {
-            set step [expr {$arrival - [get_property $previous arrival]}]
             if {[get_property $pin direction] eq "input"} {
-                set wire [expr {$wire + $step}]
+                set wire [expr {$wire + [get_property $point arrival] - [get_property $previous arrival]}]
             } else {
                 incr stages
-                set cell [expr {$cell + $step}]
-                set net [get_nets -quiet -of_objects $pin]
-                if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter direction==input]] >= 6} {
-                    set heavy [expr {$heavy + $step}]
+                if {[get_property $pin slew_max] > 0.5} {
+                    set net [get_nets -quiet -of_objects $pin]
+                    set loads [llength [get_pins -quiet -of_objects $net -filter direction==input]]
+                    if {$slow ne "fanout"} { set slow [expr {$loads > 4 ? "fanout" : "wire"}] }
                 }
             }
         }
         set previous $point
     }
-    if {[string match *u_macro/* $start]} { return [list sram_read $stages $wire $heavy] }
-    if {$wire > 0.3 * ($wire + $cell)} { return [list wire $stages $wire $heavy] }
-    if {$heavy > 0.4 * $cell} { return [list fanout $stages $wire $heavy] }
-    if {$stages >= 20} { return [list depth $stages $wire $heavy] }
-    return [list logic $stages $wire $heavy]
+    set skew 0.0
+    set launch [clock_pin $start]
+    set capture [clock_pin $end]
+    if {$launch ne "" && $capture ne ""} {
+        set skew [expr {[get_property $capture arrival_max_rise] - [get_property $launch arrival_max_rise]}]
+    }
+    set figures [list $stages $wire $skew]
+    if {[string match *u_macro/* $start]} { return [list sram_read {*}$figures] }
+    if {$skew < -0.15} { return [list clock {*}$figures] }
+    if {$slow ne ""} { return [list $slow {*}$figures] }
+    if {$stages >= 20} { return [list depth {*}$figures] }
+    return [list logic {*}$figures]
 }
 
 # Class every endpoint under the slack limit by start unit, end unit and cause
@@ -69,10 +81,11 @@ foreach path $paths {
     set start [get_property $path startpoint]
     set end [get_property $path endpoint]
     set slack [get_property $path slack]
-    lassign [path_cause $path] cause stages wire heavy
+    lassign [path_cause $path] cause stages wire skew
     set key [list [unit_of $start] [unit_of $end] $cause]
     if {![dict exists $classes $key]} {
-        dict set classes $key [list 0 $slack [get_full_name $start] [get_full_name $end] $stages [format %.3f $wire]]
+        dict set classes $key [list 0 $slack [get_full_name $start] [get_full_name $end] $stages [format %.3f $wire] \
+            [format %.3f $skew]]
     }
     dict set classes $key [lreplace [dict get $classes $key] 0 0 [expr {[lindex [dict get $classes $key] 0] + 1}]]
 }
@@ -80,11 +93,11 @@ foreach path $paths {
 set report [open $report_file w]
 puts $report "# setup endpoints of $def under [format %.3f $slack_limit] ns at the slow corner, with $spef"
 puts $report "# worst [format %.3f [worst_slack -max]] ns, [llength $paths] endpoints in [dict size $classes] classes"
-puts $report [join {start_unit end_unit cause endpoints worst_ns stages wire_ns worst_start worst_end} \t]
+puts $report [join {start_unit end_unit cause endpoints worst_ns stages wire_ns skew_ns worst_start worst_end} \t]
 set rows {}
 dict for {key value} $classes {
-    lassign $value count worst start end stages wire
-    lappend rows [list {*}$key $count [format %.3f $worst] $stages $wire $start $end]
+    lassign $value count worst start end stages wire skew
+    lappend rows [list {*}$key $count [format %.3f $worst] $stages $wire $skew $start $end]
 }
 foreach row [lsort -real -index 4 $rows] { puts $report [join $row \t] }
 close $report
