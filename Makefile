@@ -193,7 +193,7 @@ $(FLOW_DIR)/3_timing.stamp: $(FLOW_DIR)/3_place.def flow/timing.tcl $(LAYOUT_COM
 	$(call stamp,$(TOOL_VERSIONS))
 
 $(FLOW_DIR)/3_timing_%.rpt: $(FLOW_DIR)/3_timing.stamp
-	$(call logged,TIMING_MODE=$* TIMING_SDC=constraints/alabaster_pcg_$*.sdc $(call run_pnr,flow/timing.tcl),$(FLOW_DIR)/3_timing_$*.log)
+	$(call logged,TIMING_MODE=$* TIMING_SDC=$(if $(filter func,$*),$(FUNC_SDC),$(SHIFT_SDC)) $(call run_pnr,flow/timing.tcl),$(FLOW_DIR)/3_timing_$*.log)
 
 # Clock trees, the SRAMs' early branches and trees for small clocks
 $(FLOW_DIR)/4_1_tree.stamp: $(FLOW_DIR)/3_place.def flow/cts.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(LEFS) $(SLOW_LIBS) FORCE

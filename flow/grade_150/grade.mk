@@ -6,12 +6,13 @@ GRADE_SIGNOFF_RUN = $(call signoff_run,signoff/alabaster_pcg_150.toml,$(GRADE_SI
 
 .PHONY: grade-source grade-ci grade-signoff grade-own-checks grade-classes
 
-# The metal revision's design description with clk_core at the grade's period
+# The metal revision's design description with clk_core at the grade's period and the grade's constraints
 grade-source: $(GRADE_DESIGN)
 
 $(GRADE_DESIGN): $(METAL_SRC)/design.json tb/design_at_period.py
 	@mkdir -p $(@D)
 	python3 tb/design_at_period.py $< $(GRADE_PERIOD) --out $@
+	sed -i 's#"constraints/alabaster_pcg_func.sdc"#"constraints/alabaster_pcg_150_func.sdc"#' $@
 
 # What CI runs of the grade: the flow through placement with its timing, sign-off's early run on the placed
 # layout, and the floorplan, scan and spare checks
