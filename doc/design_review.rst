@@ -14,12 +14,11 @@ cells of release 1.1. The fix of each row is part of *Alabaster-PCG
 specification* or *Alabaster-PCG interface*, except R18's, which is a goal in
 the ECO revision's own limits. The fixes of R19 to R23 are stated in
 *Alabaster-PCG specification*, section Spare cells, and carried out by the
-flow's spare stage. Rows R29 and R32 come from the review of the 150 MHz
-speed grade's plan and are fixed in release 1.2.1, before the grade is built.
-The same review's rows on the grade's clock tree, its locked open-item list
-and its step goals belong to the grade's own layout and limits, and are added
-with it. The last column names the bench run or flow run that
-covers it.
+flow's spare stage. Rows R29 to R33 come from the review of the 150 MHz
+speed grade's plan. R29 and R32 are fixed in release 1.2.1, before the grade
+is built; R30, R31 and R33, on the grade's clock tree, its locked open-item
+list and its step goals, are fixed in release 1.3 with the grade's own layout
+and limits. The last column names the bench run or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -303,6 +302,30 @@ covers it.
        fails on a changed placement density, pin pitch and bus period;
        ``make signoff`` still holds the final layout to release 1.1's digest
        (runs 037 and 025)
+   * - R30
+     - The plan measured the SRAM lead against the mean arrival of all
+       registers and credited it on top of a read-path slack that already
+       held it. A tree like that of run 009 (SRAMs 0.15 to 0.17 ns ahead of
+       the mean) would leave the read paths near -0.09 ns at 6.666 ns
+     - medium
+     - The requirement is each SRAM's read-path setup slack at slow on
+       sign-off's parasitics. The clock tree check reports per SRAM the
+       arrival of the registers on its read data less its own arrival, that
+       slack and the delay cells on its inputs, beside the registers' own
+       spread
+     - runs 041 and 043: clock tree check on sign-off's parasitics of each
+       grade layout; run 044: the grade's sign-off slack and its own checks
+   * - R31
+     - With a locked bench pending list of ``*``, any check of the grade could
+       be listed and the verdict would read OPEN instead of FAIL (not a fault
+       as stated)
+     - medium, as raised
+     - Kept, as ``signoff/pending`` is not locked either. The project keeps
+       one list, ``signoff/pending``, which the command reads alone; a listed
+       item is open and never signed off, ``--release`` fails while any row
+       stands, and the README names every row
+     - run 046: ``signoff run --release`` on the grade with
+       ``signoff/pending`` empty
    * - R32
      - The bench ran only at 7.299 ns, whatever the design description said,
        and its same-cycle sweeps aligned every access 0.5 ns after a clk_core
@@ -319,3 +342,12 @@ covers it.
      - run 034: all twelve runs at 7.299 and 6.666 ns on ``rtl/`` and on
        the patched copy (``make bench-periods``, also in CI); runs 037 and
        025: both released revisions signed off again with the new bench
+   * - R33
+     - The two step goals disagreed at their bound: 6,750 cycles of 6.667 ns
+       are 45.002 us, so a step that passed the cycle goal failed the time
+       goal, and 6.667 ns is just under 150 MHz
+     - low
+     - The grade's period is 6.666 ns, and the step time is the step cycles
+       times 6.666 ns, so both goals agree at 6,750 cycles
+     - ``signoff validate`` on the grade's limits; run 044: both goals in the
+       grade's whole sign-off

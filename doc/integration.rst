@@ -41,6 +41,27 @@ floorplan, in which both stream routes at the top are longer: its output pins
 face the DAC interface block's new place, and its ports meet the larger input
 and output delays that the longer routes leave.
 
+Speed grade at 150 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds ``alabaster_pcg_150``, the metal revision's function in a
+layout of its own, closed with clk_core at 6.666 ns (``build/grade150/6_final.*``,
+``make grade-gds``). Its ports, pin shapes, pin places, pin order and outline
+are release 1.1's base's, which the metal revision keeps, so it drops into the
+same place at the top level. Its registers, status bits and cycle counts are
+the metal revision's, ``UNCONVERGED`` included. Its stream budgets are the
+base's, 2.9 ns west and 3.3 ns east outside the block, so it does not fit the
+ECO revision's moved output pins or longer routes.
+
+Take the grade where the chip's core clock runs faster than 137 MHz, up to
+150 MHz: a step of 6,463 cycles then takes 43.1 us, and the simulation step
+can shrink to 45 us (at most 6,750 cycles at 6.666 ns, the grade's locked
+goal). Program the first-beat time in cycles as before; 6,400 cycles are
+42.7 us at 150 MHz. At 137 MHz take the metal revision, or the ECO revision
+once the moved floorplan is approved. The grade's own views and clock
+latency are below; its timing model, pin order and abstract replace the
+metal revision's one for one.
+
 Release 1.1's base revision (``build/flow/6_final.*``, ``make gds``) is the
 start of both and is rebuilt by every ``make signoff``, which holds it to
 release 1.1's digest before the metal revision reads it. To build release 1.1
@@ -72,10 +93,11 @@ release 1.1.
 Views
 -----
 
-``make handoff`` writes the views of release 1.2's two revisions, and ``make
-handoff-metal``, ``make handoff-eco`` or ``make handoff-base`` those of one,
-into ``build/handoff/metal/``, ``build/handoff/eco/`` or
-``build/handoff/base/``. They are made from the revision's final files as they
+``make handoff`` writes the views of release 1.2's two revisions and of the
+150 MHz grade, and ``make handoff-metal``, ``make handoff-eco``, ``make
+handoff-grade150`` or ``make handoff-base`` those of one, into
+``build/handoff/metal/``, ``build/handoff/eco/``, ``build/handoff/grade150/``
+or ``build/handoff/base/``. They are made from the revision's final files as they
 are, and never rerun the flow. When those files are missing, the target stops
 and names them. Every view is then checked as the top level reads it (see
 *Project checks*, section *Hand-off views*), and ``views.txt`` lists each file
@@ -185,7 +207,8 @@ Parasitics
 
 Each corner's SPEF is copied from the revision's sign-off folder
 (``build/signoff/alabaster_pcg_metal/parasitics/`` for the metal revision,
-``build/signoff/alabaster_pcg_eco/parasitics/`` for the ECO and
+``build/signoff/alabaster_pcg_eco/parasitics/`` for the ECO,
+``build/signoff/alabaster_pcg_150/parasitics/`` for the grade and
 ``build/signoff/alabaster_pcg/parasitics/`` for release 1.1's base) when that
 sign-off's report names the digest of the revision's final DEF. Sign-off
 scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the

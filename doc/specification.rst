@@ -8,7 +8,8 @@ Jacobi preconditioner, warm-started from the previous step's voltages, in
 24-bit fixed point with 48-bit accumulation. The block is hardened flat in
 IHP SG13G2 as one level, ``alabaster_pcg``, on a 137 MHz core clock
 (``clk_core``) with an AHB-Lite slave on the 80 MHz fabric clock (``hclk``).
-The chip carries one solver.
+The chip carries one solver. A speed grade of the same function runs the
+core clock at 150 MHz (section *Speed grade at 150 MHz*).
 
 What you see at the ports and registers is given in *Alabaster-PCG interface*.
 This document gives the function, the number formats, the storage layout, the
@@ -609,3 +610,116 @@ vertical stripes, with the block's supply pins on TopMetal1. Each SRAM's
 Metal4 supply pins are crossed by Metal5 stripes. Signals use Metal1 to
 Metal5, and TopMetal2 is left to the top level. Static IR drop is at most 3%
 per rail.
+
+Speed grade at 150 MHz
+----------------------
+
+Release 1.3 adds a second implementation of release 1.2's function, closed
+at 150 MHz, as the level ``alabaster_pcg_150``. The RTL, the bench and every
+cycle count are those of the metal revision (``rtl/`` with
+``eco/metal/unconverged.patch``), so a step of 6,463 cycles takes 43.1 us and
+the simulation step can shrink to 45 us (6,750 cycles at 6.666 ns). The grade
+is a drop-in for the base revision: its ports, pin shapes, pin places, pin
+order and outline are the base's, and its placement, spare cells, clock
+trees, routing and hand-off views are its own. The 137 MHz revisions are
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+     - Uncertainty hold / setup
+   * - ``clk_core``
+     - ``clk_core``
+     - 6.666 ns
+     - 40 ns
+     - 0.05 / 0.22 ns
+   * - ``hclk``
+     - ``hclk``
+     - 12.5 ns
+     - 40 ns
+     - 0.38 / 0.38 ns
+
+The grade's functional constraints (``constraints/alabaster_pcg_150_func.sdc``)
+read the base's and then redefine clk_core at 6.666 ns, which keeps the
+clock's uncertainty and every port delay that names it. Shift mode is the
+base's. Every figure that follows the core period is derived again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 137 MHz
+     - 150 MHz
+     - Rule
+   * - Register to register, less setup uncertainty
+     - 7.079 ns
+     - 6.446 ns
+     - period less 0.22 ns, with 5% OCV on clock and data
+   * - SRAM read path, after the 5.15 ns read at slow
+     - 2.149 ns
+     - 1.516 ns
+     - period less the read; uncertainty, setup and the lead come out of it
+   * - Stream ports, inside share (west / east)
+     - 4.40 / 4.00 ns
+     - 3.77 / 3.37 ns
+     - period less the outside budget of 2.9 / 3.3 ns
+   * - Crossings and reset assertion
+     - 7.299 ns
+     - 6.666 ns
+     - one core period, ``set_max_delay -ignore_clock_latency``
+   * - Scan ports in functional mode
+     - 1.80 ns
+     - 1.65 ns
+     - a quarter of the period, rounded down to 50 ps
+   * - AHB ports
+     - 5.6 ns
+     - 5.6 ns
+     - on hclk, unchanged
+   * - Step, at most
+     - 6,850 cycles, 50 us
+     - 6,750 cycles, 45 us
+     - step cycles times the period
+
+The clock tree targets are the base's: insertion at most 2.7 ns at three
+lanes and skew at most 0.6 ns over every register and SRAM clock pin, and the
+stream-port registers within 300 ps of the mean arrival. The SRAMs are sinks
+of the register tree as in the base. What a read path gains from the tree is
+the arrival of the registers on that SRAM's read data less the SRAM's own
+arrival, not the SRAM's lead on the mean of all registers. The clock tree
+check reports that lead and the read paths' setup slack for each SRAM on
+sign-off's parasitics, with the delay cells on the SRAM's inputs; the grade
+holds each read path to a non-negative setup slack at the slow corner, and
+its figures are in the README.
+
+Floorplan and flow
+~~~~~~~~~~~~~~~~~~
+
+``make GRADE=150`` builds the grade in ``build/grade150``. The shared flow
+scripts, ``flow/settings.tcl``, ``flow/common.tcl`` and the base constraints
+build release 1.1's base and stay as they are. The grade adds:
+
+* its own floorplan script (``flow/grade_150/floorplan.tcl``), which takes the
+  outline, rows, tracks, pins, SRAM places and power grid from the base's
+  floorplan DEF onto the grade's netlist, so that these are the base's by
+  construction;
+* its settings (``flow/grade_150/settings.tcl``), which every later stage but
+  the clock tree reads after the shared ones. They give every estimate and
+  extraction the wire load that sign-off extracts at the slow corner: the
+  vias' resistance as sign-off sets it (22 ohm contacts, 20 ohm Via1 to Via4,
+  4 ohm TopVia1) and the platform's extraction rules with every capacitance
+  times 1.12. With the platform's own values the final repair read the worst
+  paths up to 0.57 ns faster than sign-off (run 042). Because the final repair
+  reads fast-corner hold on the same heavier wires, the grade's hold margin is
+  0.07 ns;
+* scan chains that end on a resettable flop which no unknown value reaches
+  within three register stages after reset, so that ``scan_out`` is known
+  after reset (run 041);
+* its own spare groups, placed by the base's cover of its own placed flops.
+
+No region, net weight or timing exception is added. The cross-core nets of
+the register block and the vector unit are buffered by repair once it reads
+their extracted load (run 043).
