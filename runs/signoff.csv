@@ -18,6 +18,26 @@ alabaster_pcg,setup_slack_ns,0.646471
 alabaster_pcg,synth_cells,40392
 alabaster_pcg,timed_endpoints,30310
 alabaster_pcg,wire_length_um,2.79611e+06
+alabaster_pcg_150,bench_cycles,68113
+alabaster_pcg_150,bench_first_beat_cycles,6400
+alabaster_pcg_150,bench_iteration_cycles,608
+alabaster_pcg_150,bench_lanes,3
+alabaster_pcg_150,bench_step_cycles,6463
+alabaster_pcg_150,cell_area_um2,863190
+alabaster_pcg_150,core_area_um2,2.54815e+06
+alabaster_pcg_150,die_area_um2,2.60423e+06
+alabaster_pcg_150,excepted_endpoints,1983
+alabaster_pcg_150,exceptions,13
+alabaster_pcg_150,hold_slack_ns,0.0705
+alabaster_pcg_150,iteration_margin_cycles,108
+alabaster_pcg_150,max_delays_ns,13.965
+alabaster_pcg_150,period_ns,6.666
+alabaster_pcg_150,power_mw,57.0374
+alabaster_pcg_150,setup_slack_ns,0.41677
+alabaster_pcg_150,step_time_us,43.0824
+alabaster_pcg_150,synth_cells,40698
+alabaster_pcg_150,timed_endpoints,30296
+alabaster_pcg_150,wire_length_um,2.76954e+06
 alabaster_pcg_eco,bench_cycles,68113
 alabaster_pcg_eco,bench_first_beat_cycles,6400
 alabaster_pcg_eco,bench_iteration_cycles,608
