@@ -506,6 +506,50 @@ in runs 031 and 032 unless another run is named.
      - The patched bench, with the bit's checks, on the patched RTL and the
        metal netlist.
 
+150 MHz grade
+-------------
+
+Release 1.3's grade (``alabaster_pcg_150``) has the metal revision's RTL,
+model and bench, so its function is checked by the same tests at its own
+clock: its design description runs clk_core at 6.666 ns, and the sign-off
+command's bench, gatesim, coverage and mutant checks run the twelve bench
+runs at that period on the patched RTL, the grade's synthesis and its final
+netlist. Its layout is checked as follows (run 044 unless another run is
+named).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+   * - Sign-off ``frozen`` against release 1.1's rebuilt base
+     - Ports, pin shapes, pin order and outline as the base's, so the grade
+       is a drop-in
+   * - Sign-off ``equiv`` and ``rtl``
+     - The grade's final netlist against its own synthesis of the patched
+       RTL and against the patched RTL
+   * - Equivalence checker
+     - The grade's placed netlist equal to the patched RTL (``make
+       GRADE=150 equivalence``, in the grade's own checks)
+   * - Floorplan, utilization and spare checks
+     - The placed grade against the floorplan and scan targets, with the
+       core sized by the base's synthesis whose outline it keeps; routed
+       utilization in 52% to 54%; its own spare groups within 200 um of every
+       flop
+   * - Scan shift
+     - Shifts through the grade's own eight chains
+   * - Four-state check at 6.666 ns
+     - No control output unknown after reset (``tools/xcheck.sh --period
+       6.666``). It failed on run 041's layout, whose chain 1 ended on a flop
+       that loads an unreset value every cycle, and passes since the grade's
+       chains end on held flops (run 043)
+   * - Clock tree check
+     - Insertion, skew and the stream registers at both corners on sign-off's
+       parasitics, and each SRAM's lead and read-path slack
+
+The grade's placement stage and its early sign-off run, floorplan, scan and
+spare checks also run in CI.
+
 Known misses
 ------------
 
