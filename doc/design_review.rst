@@ -324,7 +324,7 @@ and limits. The last column names the bench run or flow run that covers it.
        one list, ``signoff/pending``, which the command reads alone; a listed
        item is open and never signed off, ``--release`` fails while any row
        stands, and the README names every row
-     - run 046: ``signoff run --release`` on the grade with
+     - run 019: ``signoff run --release`` on the grade with
        ``signoff/pending`` empty
    * - R32
      - The bench ran only at 7.299 ns, whatever the design description said,

@@ -202,6 +202,38 @@ gives the figures of its own models.
      - 0.247
      - 0.286
 
+The 150 MHz grade has a tree of its own, built on the flow's heavier
+slow-corner wires, and its models carry a longer latency. Its figures, from
+the models timed on the sign-off parasitics of run 044:
+
+.. list-table:: Clock tree delay of the grade's models (ns)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` early
+     - ``clk_core`` late
+     - ``hclk`` early
+     - ``hclk`` late
+   * - slow
+     - 1.533
+     - 1.853
+     - 0.769
+     - 0.840
+   * - typ
+     - 0.972
+     - 1.196
+     - 0.493
+     - 0.548
+   * - fast
+     - 0.665
+     - 0.826
+     - 0.340
+     - 0.380
+
+A top level that swaps the grade in for the metal revision must balance its
+clock at the block's clock pins to these figures, about 0.3 ns later at the
+slow corner than the metal revision's.
+
 Parasitics
 ----------
 

@@ -328,3 +328,39 @@ standard-cell area without fill (um2).
      - 0
      - 0
      - 854,795
+   * - 040
+     - 8d92b1c
+     - release 1.2's metal layout timed at 6.666 ns on sign-off's parasitics, path classes
+     - 0.013 / 2.228 (sign-off)
+     - 0
+     - 0.371 / 0.066
+     - not routed again
+     - not checked
+     - 854,795
+   * - 041
+     - work tree before 9b37bda
+     - grade's first layout, shared settings; four-state check failed on a chain end
+     - 0.390 / not read (sign-off); flow 0.477 / 2.268
+     - 0
+     - not read / 0.051 (sign-off)
+     - 0
+     - 0
+     - 856,348
+   * - 042
+     - work tree before 9b37bda
+     - grade with estimates by the extraction rules; worse at sign-off, correlation measured
+     - 0.183 / not read (sign-off); flow 0.451 / 2.220
+     - 0
+     - not read / 0.021 (sign-off)
+     - 0
+     - 0
+     - 852,331
+   * - 043
+     - 9b37bda
+     - grade on sign-off's via resistance and slow-corner capacitance, held scan chain ends
+     - 0.417 / 2.262 (sign-off); flow 0.308 / 2.160
+     - 0
+     - 0.395 / 0.071 (sign-off)
+     - 0
+     - 0
+     - 863,190
