@@ -364,3 +364,48 @@ standard-cell area without fill (um2).
      - 0
      - 0
      - 863,190
+   * - 044
+     - 1a88f2e
+     - 150 MHz grade, whole sign-off PASS from a clean checkout, own checks 7 of 7, beside runs 038 and 026
+     - 0.417 / 2.262
+     - 0
+     - 0.395 / 0.071
+     - 0
+     - 0
+     - 863,190
+   * - 038
+     - 1a88f2e
+     - metal revision, whole sign-off PASS beside the grade, own checks 11 of 11
+     - 0.646 / 2.861
+     - 0
+     - 0.371 / 0.066
+     - 0
+     - 0
+     - 854,795
+   * - 026 (ECO)
+     - 1a88f2e
+     - ECO on the metal revision, whole sign-off PASS beside the grade, own checks 8 of 8
+     - 0.559 / 2.122
+     - 0
+     - 0.371 / 0.066
+     - 0
+     - 0
+     - 854,795
+   * - 045
+     - 4e22f28
+     - CI with the grade's placement, early run and checks, 401 s
+     - grade placement 0.204 / not timed
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - not applicable
+   * - 019
+     - 1a88f2e
+     - release runs of the metal, ECO and grade revisions PASS at the release commit, hand-off views checked
+     - 0.646 / 2.861 (metal), 0.559 / 2.122 (ECO), 0.417 / 2.262 (grade)
+     - 0
+     - 0.371 / 0.066; grade 0.395 / 0.071
+     - 0
+     - 0
+     - 854,795; grade 863,190
