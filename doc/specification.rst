@@ -698,9 +698,11 @@ its figures are in the README.
 Floorplan and flow
 ~~~~~~~~~~~~~~~~~~
 
-``make GRADE=150`` builds the grade in ``build/grade150``. The shared flow
-scripts, ``flow/settings.tcl``, ``flow/common.tcl`` and the base constraints
-build release 1.1's base and stay as they are. The grade adds:
+``make GRADE=150`` builds the grade in ``build/grade150``. ``flow/settings.tcl``,
+``flow/common.tcl``, the floorplan and clock tree scripts and the base
+constraints build release 1.1's base and stay as they are; the other stage
+scripts gained one line that reads a grade's settings where make names them,
+which the base does not. The grade adds:
 
 * its own floorplan script (``flow/grade_150/floorplan.tcl``), which takes the
   outline, rows, tracks, pins, SRAM places and power grid from the base's
