@@ -3,6 +3,7 @@
 import argparse
 import json
 import sys
+from collections import deque
 
 import odb
 from openroad import Design, Tech
@@ -83,6 +84,10 @@ def flop_domains(block, masters):
     return domains
 
 
+def has_clock(master):
+    return any(mterm.getName() == "CLK" for mterm in master.getMTerms())
+
+
 def cone_sources(net, depth):
     """The flops, ties and ports that reach a net through at most depth gates."""
     found, nets = [], [(net, 0)]
@@ -96,7 +101,7 @@ def cone_sources(net, depth):
             continue
         inst = source.getInst()
         master = inst.getMaster()
-        if master.isBlock() or master.getName() in CLOCK_GATES or "CLK" in [m.getName() for m in master.getMTerms()]:
+        if master.isBlock() or master.getName() in CLOCK_GATES or has_clock(master):
             found.append(inst)
         elif master.getName() in TIE_CELLS:
             found.append(inst)
@@ -182,10 +187,7 @@ def resettable(inst):
 def unknown_after_reset(block, stages):
     """Flops that can take an unknown value soon after reset: every flop whose D is reached, through gates and at
     most stages flops, from a flop without a reset or from the SRAMs' read data."""
-    def has_clock(master):
-        return any(mterm.getName() == "CLK" for mterm in master.getMTerms())
-
-    nets, seen, unknown = [], set(), {}
+    nets, seen, unknown = deque(), set(), set()
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock():
@@ -193,7 +195,7 @@ def unknown_after_reset(block, stages):
         elif has_clock(master) and master.getName() not in CLOCK_GATES and not resettable(inst):
             nets.append((inst.findITerm("Q").getNet(), 1))
     while nets:
-        net, stage = nets.pop(0)
+        net, stage = nets.popleft()
         if net is None or net.getId() in seen:
             continue
         seen.add(net.getId())
@@ -206,7 +208,7 @@ def unknown_after_reset(block, stages):
                 continue
             if has_clock(master):
                 if iterm.getMTerm().getName() == "D" and inst.getName() not in unknown:
-                    unknown[inst.getName()] = stage
+                    unknown.add(inst.getName())
                     if stage < stages:
                         nets.append((inst.findITerm("Q").getNet(), stage + 1))
                 continue
@@ -278,7 +280,7 @@ def drive_port(db, block, name, net, buffer_master):
 
 def stitch(db, block, report, band, buffer_master, held_ends):
     domains = flop_domains(block, SCAN_FLOPS)
-    unknown = unknown_after_reset(block, held_ends) if held_ends else {}
+    unknown = unknown_after_reset(block, held_ends) if held_ends else set()
     if held_ends:
         print(f"scan: {len(unknown)} flops can turn unknown after reset and end no chain")
     _, scan_enable = port_net(block, "scan_en")
