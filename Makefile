@@ -350,19 +350,25 @@ base-signoff:
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# Run each quoted check command in turn, go on past a failure, count both, and fail if any check failed.
+# Arguments: the name in the summary line, and the checks.
+run_checks = failed=0; passed=0; \
+    for check in $(2); do \
+      echo "=== $$check"; \
+      if $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== FAILED: $$check"; fi; \
+    done; \
+    echo "$(1): $$passed passed, $$failed failed"; test $$failed -eq 0
+
+OWN_CHECKS = "python3 checks/floorplan_targets.py $(FLOW_DIR)/3_place.def" \
+    "python3 checks/utilization.py --run final $(FLOW_DIR)/3_place.def $(FLOW_DIR)/6_final.def" \
+    "python3 checks/spares.py --list $(FLOW_DIR)/6_final.spares.txt $(FLOW_DIR)/6_final.def" \
+    "python3 checks/scan_shift.py $(FLOW_DIR)/6_final.v" \
+    "tools/xcheck.sh" \
+    "tools/xcheck.sh --netlist $(FLOW_DIR)/6_final.v" \
+    "env CLOCK_TREE_DEF=$(FLOW_DIR)/6_final.def CLOCK_TREE_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef CLOCK_TREE_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef openroad -no_init -exit checks/clock_tree.tcl"
+
 own-checks:
-	@failed=0; passed=0; \
-	for check in "python3 checks/floorplan_targets.py $(FLOW_DIR)/3_place.def" \
-	    "python3 checks/utilization.py --run final $(FLOW_DIR)/3_place.def $(FLOW_DIR)/6_final.def" \
-	    "python3 checks/spares.py --list $(FLOW_DIR)/6_final.spares.txt $(FLOW_DIR)/6_final.def" \
-	    "python3 checks/scan_shift.py $(FLOW_DIR)/6_final.v" \
-	    "tools/xcheck.sh" \
-	    "tools/xcheck.sh --netlist $(FLOW_DIR)/6_final.v" \
-	    "env CLOCK_TREE_DEF=$(FLOW_DIR)/6_final.def CLOCK_TREE_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef CLOCK_TREE_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef openroad -no_init -exit checks/clock_tree.tcl"; do \
-	  echo "=== $$check"; \
-	  if $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== FAILED: $$check"; fi; \
-	done; \
-	echo "own checks: $$passed passed, $$failed failed"; test $$failed -eq 0
+	@$(call run_checks,own checks,$(OWN_CHECKS))
 
 # Hand-off views of each revision, from its final files and sign-off folder. make handoff builds release 1.2's
 # metal and ECO revisions and the 150 MHz grade; make handoff-base, handoff-metal, handoff-eco or

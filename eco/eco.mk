@@ -60,17 +60,14 @@ eco-signoff: eco-gds $(METAL_SRC)/design.json
 	exit $$status
 
 # Frozen parts and step latency against the metal revision, then the checks that apply to a routed layout
+ECO_OWN_CHECKS = "python3 checks/eco_frozen.py --self-test" \
+    "python3 checks/eco_frozen.py --base $(ECO_START)/6_final.def --eco $(ECO_DIR)/6_final.def" \
+    "python3 checks/eco_latency.py --base $(ECO_START)/6_final.v --eco $(ECO_DIR)/6_final.v" \
+    "python3 checks/utilization.py --run eco $(ECO_DIR)/6_final.def" \
+    "python3 checks/spares.py --list $(ECO_DIR)/6_final.spares.txt $(ECO_DIR)/6_final.def" \
+    "python3 checks/scan_shift.py $(ECO_DIR)/6_final.v" \
+    "tools/xcheck.sh --netlist $(ECO_DIR)/6_final.v" \
+    "env CLOCK_TREE_DEF=$(ECO_DIR)/6_final.def CLOCK_TREE_SPEF_SLOW=$(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef CLOCK_TREE_SPEF_FAST=$(ECO_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef openroad -no_init -exit checks/clock_tree.tcl"
+
 eco-own-checks:
-	@failed=0; passed=0; \
-	for check in "python3 checks/eco_frozen.py --self-test" \
-	    "python3 checks/eco_frozen.py --base $(ECO_START)/6_final.def --eco $(ECO_DIR)/6_final.def" \
-	    "python3 checks/eco_latency.py --base $(ECO_START)/6_final.v --eco $(ECO_DIR)/6_final.v" \
-	    "python3 checks/utilization.py --run eco $(ECO_DIR)/6_final.def" \
-	    "python3 checks/spares.py --list $(ECO_DIR)/6_final.spares.txt $(ECO_DIR)/6_final.def" \
-	    "python3 checks/scan_shift.py $(ECO_DIR)/6_final.v" \
-	    "tools/xcheck.sh --netlist $(ECO_DIR)/6_final.v" \
-	    "env CLOCK_TREE_DEF=$(ECO_DIR)/6_final.def CLOCK_TREE_SPEF_SLOW=$(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef CLOCK_TREE_SPEF_FAST=$(ECO_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef openroad -no_init -exit checks/clock_tree.tcl"; do \
-	  echo "=== $$check"; \
-	  if $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== FAILED: $$check"; fi; \
-	done; \
-	echo "ECO own checks: $$passed passed, $$failed failed"; test $$failed -eq 0
+	@$(call run_checks,ECO own checks,$(ECO_OWN_CHECKS))

@@ -197,20 +197,17 @@ metal-mutants-probe: $(METAL_SRC)/design.json
 	done; \
 	echo "metal mutants probe: $$failed of $(words $(METAL_MUTANT_SEEDS)) draws under the bars"; test $$failed -eq 0
 
+METAL_OWN_CHECKS = "$(MAKE) --no-print-directory metal-digest" \
+    "$(MAKE) --no-print-directory metal-masks" \
+    "$(MAKE) --no-print-directory metal-equivalence" \
+    "$(MAKE) --no-print-directory metal-cut-equivalence" \
+    "python3 checks/utilization.py --run metal $(METAL_DIR)/6_final.def" \
+    "python3 checks/spares.py --list $(METAL_DIR)/6_final.spares.txt $(METAL_DIR)/6_final.def" \
+    "python3 checks/scan_shift.py $(METAL_DIR)/6_final.v" \
+    "tools/xcheck.sh --netlist $(METAL_DIR)/6_final.v" \
+    "python3 checks/eco_latency.py --base $(FLOW_DIR)/6_final.v --eco $(METAL_DIR)/6_final.v --work build/checks/metal_latency" \
+    "env CLOCK_TREE_DEF=$(METAL_DIR)/6_final.def CLOCK_TREE_SPEF_SLOW=$(METAL_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef CLOCK_TREE_SPEF_FAST=$(METAL_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef openroad -no_init -exit checks/clock_tree.tcl" \
+    "env PATCH_DEF=$(METAL_DIR)/6_final.def PATCH_CELLS=$(METAL_DIR)/6_1_patch.cells PATCH_SPEF_DIR=$(METAL_SIGNOFF_OUT)/parasitics PATCH_REPORT=$(METAL_DIR)/6_final.patch_signoff.rpt $(call run_pnr,eco/metal/patch_timing.tcl)"
+
 metal-own-checks:
-	@failed=0; passed=0; \
-	for check in "$(MAKE) --no-print-directory metal-digest" \
-	    "$(MAKE) --no-print-directory metal-masks" \
-	    "$(MAKE) --no-print-directory metal-equivalence" \
-	    "$(MAKE) --no-print-directory metal-cut-equivalence" \
-	    "python3 checks/utilization.py --run metal $(METAL_DIR)/6_final.def" \
-	    "python3 checks/spares.py --list $(METAL_DIR)/6_final.spares.txt $(METAL_DIR)/6_final.def" \
-	    "python3 checks/scan_shift.py $(METAL_DIR)/6_final.v" \
-	    "tools/xcheck.sh --netlist $(METAL_DIR)/6_final.v" \
-	    "python3 checks/eco_latency.py --base $(FLOW_DIR)/6_final.v --eco $(METAL_DIR)/6_final.v --work build/checks/metal_latency" \
-	    "env CLOCK_TREE_DEF=$(METAL_DIR)/6_final.def CLOCK_TREE_SPEF_SLOW=$(METAL_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef CLOCK_TREE_SPEF_FAST=$(METAL_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef openroad -no_init -exit checks/clock_tree.tcl" \
-	    "env PATCH_DEF=$(METAL_DIR)/6_final.def PATCH_CELLS=$(METAL_DIR)/6_1_patch.cells PATCH_SPEF_DIR=$(METAL_SIGNOFF_OUT)/parasitics PATCH_REPORT=$(METAL_DIR)/6_final.patch_signoff.rpt $(call run_pnr,eco/metal/patch_timing.tcl)"; do \
-	  echo "=== $$check"; \
-	  if $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== FAILED: $$check"; fi; \
-	done; \
-	echo "metal own checks: $$passed passed, $$failed failed"; test $$failed -eq 0
+	+@$(call run_checks,metal own checks,$(METAL_OWN_CHECKS))

@@ -30,20 +30,17 @@ grade-signoff: $(GRADE_DESIGN)
 
 # The checks of the targets that sign-off does not measure, each one of the project's scripts on the grade's
 # files. The floorplan check sizes the core by the base's synthesis, whose outline the grade keeps.
+GRADE_OWN_CHECKS = "python3 checks/floorplan_targets.py $(GRADE_DIR)/3_place.def --synth-json $(BASE_SYNTH_STATS) \
+        --stitch-json $(GRADE_DIR)/3_2_stitch.json --swap-json $(GRADE_DIR)/2_2_scan.json" \
+    "python3 checks/utilization.py --run grade150 $(GRADE_DIR)/6_final.def" \
+    "python3 checks/spares.py --list $(GRADE_DIR)/6_final.spares.txt $(GRADE_DIR)/6_final.def" \
+    "python3 checks/scan_shift.py $(GRADE_DIR)/6_final.v --scan-json $(GRADE_DIR)/3_2_stitch.json" \
+    "tools/xcheck.sh --netlist $(GRADE_DIR)/6_final.v --period $(GRADE_PERIOD)" \
+    "env CLOCK_TREE_DEF=$(GRADE_DIR)/6_final.def CLOCK_TREE_SDC=constraints/alabaster_pcg_150_func.sdc CLOCK_TREE_SPEF_SLOW=$(GRADE_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef CLOCK_TREE_SPEF_FAST=$(GRADE_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef openroad -no_init -exit checks/clock_tree.tcl" \
+    "$(MAKE) --no-print-directory GRADE=150 equivalence"
+
 grade-own-checks: $(GRADE_DESIGN)
-	@failed=0; passed=0; \
-	for check in "python3 checks/floorplan_targets.py $(GRADE_DIR)/3_place.def --synth-json $(BASE_SYNTH_STATS) \
-	        --stitch-json $(GRADE_DIR)/3_2_stitch.json --swap-json $(GRADE_DIR)/2_2_scan.json" \
-	    "python3 checks/utilization.py --run grade150 $(GRADE_DIR)/6_final.def" \
-	    "python3 checks/spares.py --list $(GRADE_DIR)/6_final.spares.txt $(GRADE_DIR)/6_final.def" \
-	    "python3 checks/scan_shift.py $(GRADE_DIR)/6_final.v --scan-json $(GRADE_DIR)/3_2_stitch.json" \
-	    "tools/xcheck.sh --netlist $(GRADE_DIR)/6_final.v --period $(GRADE_PERIOD)" \
-	    "env CLOCK_TREE_DEF=$(GRADE_DIR)/6_final.def CLOCK_TREE_SDC=constraints/alabaster_pcg_150_func.sdc CLOCK_TREE_SPEF_SLOW=$(GRADE_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef CLOCK_TREE_SPEF_FAST=$(GRADE_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef openroad -no_init -exit checks/clock_tree.tcl" \
-	    "$(MAKE) --no-print-directory GRADE=150 equivalence"; do \
-	  echo "=== $$check"; \
-	  if $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== FAILED: $$check"; fi; \
-	done; \
-	echo "grade own checks: $$passed passed, $$failed failed"; test $$failed -eq 0
+	+@$(call run_checks,grade own checks,$(GRADE_OWN_CHECKS))
 
 # Setup endpoints of a routed layout within CLASS_SLACK of failing at the grade's period, classed by start
 # unit, end unit and cause, on sign-off's extraction at the slow corner
