@@ -85,8 +85,12 @@ the metal revision (run 038), the ECO revision (run 026) and the grade (run
 and 7 of 7), in 98 minutes with the three sign-off runs side by side.
 `signoff run --release` then passed on all three at the same commit, and
 `make handoff` checked the three revisions' views (run 019). Release 1.3 is
-commit 1a88f2e; later commits add run records and documents.
-`signoff/pending` is empty.
+commit 1a88f2e; later commits add run records and documents, and two
+refactors (commits 4002d79 and dbaeb45: the scan script's clock-pin test and
+unknown-value walk, and one make function for the four own-check lists) after
+which the base's and the grade's chains are byte for byte the same, the placed
+digest passes and the metal, ECO and grade own checks print the same lines
+and pass. CI passed at dbaeb45 in 383 s. `signoff/pending` is empty.
 
 Release 1.3 adds the 150 MHz grade and changes no RTL, bench or released
 layout:
