@@ -10,7 +10,26 @@ GRADE_DIR := build/grade150
 GRADE_DESIGN := $(GRADE_DIR)/design.json
 GRADE_SDC_FILES := $(wildcard constraints/alabaster_pcg_150_*.sdc)
 GRADE_SCRIPTS := flow/grade_150/settings.tcl flow/grade_150/layer_rc.tcl
-ifeq ($(GRADE),)
+# Lane count: empty builds the three-lane designs, and 4 the four-lane derivative in a folder of its own, from
+# a patched copy of its own with LANES = 4, with its floorplan script and settings read after the shared ones.
+# make lanes4-source writes its design description first.
+LANES ?=
+LANES4_DIR := build/lanes4
+LANES4_DESIGN := $(LANES4_DIR)/design.json
+LANES4_SCRIPTS := flow/lanes4/settings.tcl flow/grade_150/layer_rc.tcl
+ifneq ($(LANES),)
+ifneq ($(GRADE),)
+$(error GRADE and LANES select two designs)
+endif
+ifneq ($(LANES),4)
+$(error LANES is empty or 4, not $(LANES))
+endif
+DESIGN_JSON := $(LANES4_DESIGN)
+FLOW_DIR := $(LANES4_DIR)
+ifeq ($(wildcard $(LANES4_DESIGN)),)
+$(error $(LANES4_DESIGN) is missing, and make lanes4-source writes it)
+endif
+else ifeq ($(GRADE),)
 DESIGN_JSON ?= design.json
 FLOW_DIR := build/flow
 else ifeq ($(GRADE),150)
@@ -62,14 +81,28 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 LAYOUT_COMMON += $(GRADE_SCRIPTS)
 FLOORPLAN_SCRIPT := flow/grade_150/floorplan.tcl
 FLOORPLAN_START := build/flow/2_1_floorplan.def
-export GRADE_SETTINGS := flow/grade_150/settings.tcl
+export LAYOUT_SETTINGS := flow/grade_150/settings.tcl
 export FLOORPLAN_START
 # The grade's estimates and extraction read the platform's rules with sign-off's slow-corner capacitance
 GRADE_RULES := $(FLOW_DIR)/rcx_slow.rules
-GRADE_SLOW_CAPACITANCE := 1.12
 LAYOUT_COMMON += $(GRADE_RULES)
+# The grade's clock tree, as released in 1.3, was built on the shared settings
+TREE_ENV := env -u LAYOUT_SETTINGS
 # End each scan chain on a flop that no unknown value reaches within three register stages after reset, since
 # the first grade layout ended chain 1 on a flop that loads an unreset comparison every cycle
+SCAN_STITCH_ARGS := --held-ends 3
+else ifeq ($(LANES),4)
+SIGNOFF_CONFIG := signoff/alabaster_pcg_lanes4.toml
+FUNC_SDC := constraints/alabaster_pcg_func.sdc
+SDC_FILES := $(filter-out $(GRADE_SDC_FILES),$(wildcard constraints/*.sdc))
+LAYOUT_COMMON += $(LANES4_SCRIPTS)
+FLOORPLAN_SCRIPT := flow/lanes4/floorplan.tcl
+FLOORPLAN_START :=
+export LAYOUT_SETTINGS := flow/lanes4/settings.tcl
+# The derivative's estimates and extraction read the platform's rules with sign-off's slow-corner capacitance,
+# as calibrated for the grade
+LANES4_RULES := $(FLOW_DIR)/rcx_slow.rules
+LAYOUT_COMMON += $(LANES4_RULES)
 SCAN_STITCH_ARGS := --held-ends 3
 else
 SIGNOFF_CONFIG := signoff/alabaster_pcg.toml
@@ -79,6 +112,8 @@ FLOORPLAN_SCRIPT := flow/floorplan.tcl
 FLOORPLAN_START :=
 SCAN_STITCH_ARGS :=
 endif
+# Sign-off's extraction of the slow corner, against the platform's rules
+CALIBRATED_CAPACITANCE := 1.12
 SCAN := openroad -python -exit flow/scan.py $(foreach lef,$(LEFS),--lef $(lef))
 
 export DESIGN_TOP FLOW_DIR THREADS
@@ -90,11 +125,11 @@ export SYNTH_SDC := $(FUNC_SDC)
 export FLOW_SDC := $(FUNC_SDC)
 export FUNC_SDC SHIFT_SDC
 
-# Extraction rules of the grade, from the platform's
-ifeq ($(GRADE),150)
-$(GRADE_RULES): flow/grade_150/scale_rules.py $(RCX_RULES)
+# Extraction rules of the grade and the derivative, from the platform's
+ifneq ($(GRADE)$(LANES),)
+$(FLOW_DIR)/rcx_slow.rules: flow/grade_150/scale_rules.py $(RCX_RULES)
 	@mkdir -p $(@D)
-	python3 flow/grade_150/scale_rules.py $(RCX_RULES) --capacitance $(GRADE_SLOW_CAPACITANCE) --out $@
+	python3 flow/grade_150/scale_rules.py $(RCX_RULES) --capacitance $(CALIBRATED_CAPACITANCE) --out $@
 endif
 
 # A stamp holds the digests of its inputs, and its date moves only when their content does
@@ -200,7 +235,7 @@ $(FLOW_DIR)/4_1_tree.stamp: $(FLOW_DIR)/3_place.def flow/cts.tcl $(LAYOUT_COMMON
 	$(call stamp,$(TOOL_VERSIONS))
 
 $(FLOW_DIR)/4_1_tree.odb: $(FLOW_DIR)/4_1_tree.stamp
-	$(call logged,$(call run_pnr,flow/cts.tcl),$(FLOW_DIR)/4_1_tree.log)
+	$(call logged,$(TREE_ENV) $(call run_pnr,flow/cts.tcl),$(FLOW_DIR)/4_1_tree.log)
 	@grep -e '^clock tree:' -e 'CTS-0901' $(FLOW_DIR)/4_1_tree.log
 
 # Setup and hold repair behind the trees, both modes at both corners
@@ -465,9 +500,11 @@ $(HANDOFF_OUT)/alabaster_pcg.pins: $(HANDOFF_FROM)/6_final.def flow/pin_order.py
 $(HANDOFF_FROM)/6_final.%:
 	@echo "handoff: $@ is missing, so the $(REVISION) revision is not built"; exit 1
 
-# Metal revision of release 1.2, the ECO revision on it, and the 150 MHz grade, whose own flow runs with GRADE=150
-ifeq ($(GRADE),)
+# Metal revision of release 1.2, the ECO revision on it, the 150 MHz grade, whose own flow runs with GRADE=150,
+# and the four-lane derivative, whose own flow runs with LANES=4
+ifeq ($(GRADE)$(LANES),)
 include eco/metal.mk
 include eco/eco.mk
 include flow/grade_150/grade.mk
+include flow/lanes4/lanes4.mk
 endif

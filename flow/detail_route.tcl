@@ -2,8 +2,8 @@
 
 source flow/settings.tcl
 source flow/common.tcl
-# Read a speed grade's settings after the shared ones
-if {[info exists ::env(GRADE_SETTINGS)]} { source $::env(GRADE_SETTINGS) }
+# Read a grade's or derivative's settings after the shared ones
+if {[info exists ::env(LAYOUT_SETTINGS)]} { source $::env(LAYOUT_SETTINGS) }
 set results $::env(FLOW_DIR)
 set_thread_count $thread_count
 

@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 source flow/common.tcl
-source $::env(GRADE_SETTINGS)
+source $::env(LAYOUT_SETTINGS)
 set results $::env(FLOW_DIR)
 set_thread_count $thread_count
 

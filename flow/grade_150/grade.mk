@@ -51,7 +51,7 @@ CLASS_REPORT ?= $(GRADE_DIR)/path_classes.tsv
 
 grade-classes:
 	$(call logged,CLASS_DEF=$(CLASS_DEF) CLASS_SPEF=$(CLASS_SPEF) CLASS_SLACK=$(CLASS_SLACK) CLASS_REPORT=$(CLASS_REPORT) \
-	    GRADE_SETTINGS=flow/grade_150/settings.tcl FUNC_SDC=constraints/alabaster_pcg_150_func.sdc \
+	    LAYOUT_SETTINGS=flow/grade_150/settings.tcl FUNC_SDC=constraints/alabaster_pcg_150_func.sdc \
 	    $(call run_pnr,flow/grade_150/path_classes.tcl),$(CLASS_REPORT:.tsv=.log))
 	@cat $(CLASS_REPORT)
 
@@ -66,7 +66,7 @@ grade-%: $(GRADE_DESIGN)
 RC_DEF ?= $(GRADE_DIR)/6_final.def
 RC_SPEF ?= $(GRADE_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 RC_WORK ?= $(GRADE_DIR)/rc_correlation
-rc_paths = GRADE_SETTINGS=flow/grade_150/settings.tcl FLOW_DIR=$(GRADE_DIR) FUNC_SDC=constraints/alabaster_pcg_150_func.sdc \
+rc_paths = LAYOUT_SETTINGS=flow/grade_150/settings.tcl FLOW_DIR=$(GRADE_DIR) FUNC_SDC=constraints/alabaster_pcg_150_func.sdc \
     RC_DEF=$(RC_DEF) $(1) $(call run_pnr,flow/grade_150/rc_paths.tcl) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 
 .PHONY: grade-rc-correlation

@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 source flow/common.tcl
-source $::env(GRADE_SETTINGS)
+source $::env(LAYOUT_SETTINGS)
 set def $::env(CLASS_DEF)
 set spef $::env(CLASS_SPEF)
 set report_file $::env(CLASS_REPORT)

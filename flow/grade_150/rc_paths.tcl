@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 source flow/common.tcl
-source $::env(GRADE_SETTINGS)
+source $::env(LAYOUT_SETTINGS)
 set_thread_count $thread_count
 
 # Read the layout and the functional constraints at the slow corner

@@ -1,0 +1,33 @@
+# Four-lane derivative: release 1.2's function with LANES = 4 in a layout of its own at 137 MHz
+
+LANES4_SRC := $(LANES4_DIR)/src
+LANES4_SIGNOFF_OUT := build/signoff/alabaster_pcg_lanes4
+LANES4_SIGNOFF_RUN = $(call signoff_run,signoff/alabaster_pcg_lanes4.toml,$(LANES4_SIGNOFF_OUT))
+
+.PHONY: lanes4-source lanes4-source-diff
+
+# A fresh copy of rtl/, the model and the bench with the locked patch applied and LANES set to 4 in the copy's
+# top alone, since the bench overrides no parameter. The metal revision's copy stays three lanes.
+lanes4-source: $(LANES4_DESIGN)
+
+$(LANES4_SRC).stamp: $(METAL_INPUTS) $(METAL_PATCH) flow/lanes4/lanes4.mk FORCE
+	$(call stamp)
+
+$(LANES4_DESIGN): $(LANES4_SRC).stamp
+	rm -rf $(LANES4_SRC)
+	mkdir -p $(LANES4_SRC)
+	cp -r rtl model tb design.json $(LANES4_SRC)/
+	rm -rf $(LANES4_SRC)/model/__pycache__
+	patch -d $(LANES4_SRC) -p1 --batch --forward --no-backup-if-mismatch < $(METAL_PATCH)
+	sed -i 's/^\(  parameter int LANES = \)3$$/\14/' $(LANES4_SRC)/rtl/alabaster_pcg.sv
+	grep -c '^  parameter int LANES = 4$$' $(LANES4_SRC)/rtl/alabaster_pcg.sv | grep -qx 1 \
+	    || { echo "lanes4-source: the top's LANES default was not found"; exit 1; }
+	sed -e 's#"\(rtl\|tb\|model\)/#"$(LANES4_SRC)/\1/#g' $(LANES4_SRC)/design.json > $@
+
+# The derivative's copy against the metal revision's, as the run records show it
+lanes4-source-diff: $(LANES4_DESIGN) $(METAL_SRC)/design.json
+	diff -r $(METAL_SRC) $(LANES4_SRC) --exclude design.json --exclude tests; test $$? -le 1
+
+# A flow target of the derivative, such as make lanes4-place or lanes4-gds
+lanes4-%: $(LANES4_DESIGN)
+	$(MAKE) --no-print-directory LANES=4 $*
