@@ -16,7 +16,7 @@ GRADE_SCRIPTS := flow/grade_150/settings.tcl flow/grade_150/layer_rc.tcl
 LANES ?=
 LANES4_DIR := build/lanes4
 LANES4_DESIGN := $(LANES4_DIR)/design.json
-LANES4_SCRIPTS := flow/lanes4/settings.tcl flow/grade_150/layer_rc.tcl
+LANES4_SCRIPTS := flow/lanes4/settings.tcl flow/grade_150/layer_rc.tcl flow/pins.tcl
 ifneq ($(LANES),)
 ifneq ($(GRADE),)
 $(error GRADE and LANES select two designs)
@@ -377,6 +377,22 @@ signoff:
 	$(MAKE) eco-own-checks || status=1; \
 	$(MAKE) grade-own-checks || status=1; \
 	exit $$status
+
+# Release 1.3's metal, pin ECO and grade revisions: their final DEFs and netlists against the committed digests,
+# so that a change to a shared script or setting that would move a released layout stops make signoff at once
+RELEASE_DIGEST := eco/release-1.3.digest
+RELEASE_FILES := $(foreach folder,build/metal build/eco $(GRADE_DIR),$(folder)/6_final.def $(folder)/6_final.v)
+
+.PHONY: release-digest release-digest-record
+
+release-digest:
+	python3 checks/release_digest.py --self-test
+	python3 checks/release_digest.py --check $(RELEASE_DIGEST)
+
+# Record the digests of the final files as built now, only where a released layout is meant to change
+release-digest-record:
+	python3 checks/release_digest.py --write $(RELEASE_DIGEST) \
+	    --generator "make release-digest-record (checks/release_digest.py) from a clean build of release 1.3" $(RELEASE_FILES)
 
 base-signoff:
 	@$(MAKE) gds || exit 1; \

@@ -48,3 +48,18 @@ bench-periods: $(METAL_SRC)/design.json
 	  done; \
 	done; \
 	echo "bench at $(BENCH_PERIODS) ns: $$failed of 4 sets failed"; test $$failed -eq 0
+
+# The patched copy against its committed digest, so that a change to rtl/, the model, the bench, the cases or
+# the patch that would move the metal, ECO and grade revisions' source shows in CI
+METAL_SOURCE_DIGEST := eco/metal/source.digest
+
+.PHONY: metal-source-digest metal-source-digest-record
+
+metal-source-digest: $(METAL_SRC)/design.json
+	python3 checks/release_digest.py --self-test
+	python3 checks/release_digest.py --check $(METAL_SOURCE_DIGEST)
+
+# Record the digest of the patched copy as built now, only where the released source is meant to change
+metal-source-digest-record: $(METAL_SRC)/design.json
+	python3 checks/release_digest.py --write $(METAL_SOURCE_DIGEST) \
+	    --generator "make metal-source-digest-record (checks/release_digest.py)" $(METAL_SRC)
