@@ -157,10 +157,15 @@ def swap(db, block, report):
         # Rebuild the flop on its scan twin with the same connections, since the masters' pins differ
         twin = db.findMaster(SCAN_TWINS[master])
         nets = {iterm.getMTerm().getName(): iterm.getNet() for iterm in inst.getITerms() if iterm.getNet()}
+        group = inst.getGroup()
         odb.dbInst_destroy(inst)
         scan_inst = odb.dbInst_create(block, twin, name)
         for pin, net in nets.items():
             scan_inst.findITerm(pin).connect(net)
+
+        # Keep the flop in the floorplan's placement group
+        if group:
+            group.addInst(scan_inst)
         swapped[name] = domains[name][0]
     print(f"scan: swapped {len(swapped)} flops, left {len(kept)} synchronizer first stages")
     report["swapped"] = len(swapped)
