@@ -18,9 +18,9 @@ STREAM_OUTPUTS = r"s_axis_tready|m_axis_tdata\[\d+\]|m_axis_tvalid|m_axis_tlast"
 WEST_PORTS = r"step_strobe|s_axis_\w+(\[\d+\])?"
 EAST_PORTS = r"m_axis_\w+(\[\d+\])?"
 # Stream budgets (west, east) of each revision, in ns
-STREAM_BUDGETS = {"base": (2.9, 3.3), "metal": (2.9, 3.3), "eco": (3.65, 4.0), "grade150": (2.9, 3.3)}
+STREAM_BUDGETS = {"base": (2.9, 3.3), "metal": (2.9, 3.3), "eco": (3.65, 4.0), "grade150": (2.9, 3.3), "lanes4": (2.9, 3.3)}
 # Functional core clock period of each revision, in ns, and the project's functional constraints it comes from
-CORE_PERIODS = {"base": 7.299, "metal": 7.299, "eco": 7.299, "grade150": 6.666}
+CORE_PERIODS = {"base": 7.299, "metal": 7.299, "eco": 7.299, "grade150": 6.666, "lanes4": 7.299}
 FUNC_SDC = {"grade150": "alabaster_pcg_150_func.sdc"}
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 TOP_LEVEL_LAYER = "TopMetal2"

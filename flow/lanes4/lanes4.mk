@@ -28,6 +28,21 @@ $(LANES4_DESIGN): $(LANES4_SRC).stamp
 lanes4-source-diff: $(LANES4_DESIGN) $(METAL_SRC)/design.json
 	diff -r $(METAL_SRC) $(LANES4_SRC) --exclude design.json --exclude tests; test $$? -le 1
 
+# What CI runs of the derivative: the flow through placement with its timing, sign-off's early run on the
+# placed layout, and the floorplan, scan and spare checks
+.PHONY: lanes4-ci lanes4-signoff
+
+lanes4-ci: $(LANES4_DESIGN)
+	$(MAKE) --no-print-directory LANES=4 flow-ci early floorplan-check
+
+# The derivative's sign-off, then its own checks, which run even when the sign-off fails
+lanes4-signoff: $(LANES4_DESIGN)
+	@$(MAKE) --no-print-directory LANES=4 gds || exit 1; \
+	status=0; \
+	$(LANES4_SIGNOFF_RUN) || status=1; \
+	$(MAKE) --no-print-directory lanes4-own-checks || status=1; \
+	exit $$status
+
 # A flow target of the derivative, such as make lanes4-place or lanes4-gds
 lanes4-%: $(LANES4_DESIGN)
 	$(MAKE) --no-print-directory LANES=4 $*
