@@ -334,10 +334,18 @@ bench:
 bench-ci:
 	signoff run signoff/alabaster_pcg.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
-# Floorplan, scan and spare cell targets of the placed design
+# Floorplan, scan and spare cell targets of the placed design. The base and the grade size the core by the
+# base's synthesis; the derivative by its own settings, design and derived lane channel.
+ifeq ($(LANES),4)
+FLOORPLAN_CHECK_ARGS := --settings flow/settings.tcl --settings flow/lanes4/settings.tcl --design $(LANES4_DESIGN) \
+    --floorplan-report $(FLOW_DIR)/2_1_floorplan.rpt
+else
+FLOORPLAN_CHECK_ARGS := --synth-json $(BASE_SYNTH_STATS)
+endif
+
 floorplan-check: $(FLOW_DIR)/3_place.def
 	python3 checks/floorplan_targets.py --self-test
-	python3 checks/floorplan_targets.py $(FLOW_DIR)/3_place.def --synth-json $(BASE_SYNTH_STATS) \
+	python3 checks/floorplan_targets.py $(FLOW_DIR)/3_place.def $(FLOORPLAN_CHECK_ARGS) \
 	    --stitch-json $(FLOW_DIR)/3_2_stitch.json --swap-json $(FLOW_DIR)/2_2_scan.json
 	python3 checks/spares.py --self-test
 	python3 checks/spares.py --list $(FLOW_DIR)/3_place.spares.txt $(FLOW_DIR)/3_place.def

@@ -80,8 +80,15 @@ if {$spef ne ""} {
     puts "  parasitics estimated from placement, no SPEF given"
 }
 
+# Count the lanes by their bank SRAMs, which a generate block may hold
 set block [ord::get_db_block]
-set lane_srams [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] u_lane_*.u_bank.u_macro]]
+set sram_names {}
+set lane_srams 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend sram_names [$inst getName]
+    if {[regexp {(^|\.)u_lane_[0-9]+\.u_bank\.u_macro$} [$inst getName]]} { incr lane_srams }
+}
 set insertion_limit [expr {$lane_srams >= 4 ? $wide_insertion_limit : $narrow_insertion_limit}]
 puts "  $lane_srams lanes, insertion limit $insertion_limit ns, skew limit $skew_limit ns,\
 stream registers within [expr {$port_window * 1000}] ps of the mean"
@@ -173,6 +180,7 @@ proc judge {clock registers srams streams arrivals} {
 # Each SRAM's read paths: the lead of the registers on its read data over its own clock pin, their setup
 # slack, the delay cells in its input cones, and the registers' own spread beside the lead
 proc report_srams {clock registers srams arrivals} {
+    set failures {}
     set register_times [lmap pin $registers { dict get $arrivals $pin }]
     set spread [expr {[tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$register_times]}]
     set leads {}
@@ -190,7 +198,7 @@ proc report_srams {clock registers srams arrivals} {
             if {$slack eq "" || $pin_slack < $slack} { set slack $pin_slack }
         }
         if {![llength $clock_pins]} {
-            puts "  $name: no register on its read data"
+            lappend failures "$name: no register on its read data, so its read path is not reported"
             continue
         }
         set read_mean [expr {[tcl::mathop::+ {*}[lmap pin $clock_pins { dict get $arrivals $pin }]] / [llength $clock_pins]}]
@@ -207,6 +215,7 @@ proc report_srams {clock registers srams arrivals} {
         puts [format "  %s: registers spread %.3f ns, SRAM leads %.3f to %.3f ns" $clock $spread \
             [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
     }
+    return $failures
 }
 
 # A clock-path slew limit counts only where the SDC sets one
@@ -244,18 +253,29 @@ proc judge_slew {limit} {
 set sinks {}
 foreach clock $clocks { dict set sinks $clock [clock_sinks $clock] }
 set failures {}
+if {!$lane_srams} { lappend failures "no lane SRAM found, so the lane count and the insertion limit are unknown" }
 if {!$self_test} {
     foreach clock $clocks {
         set loads [llength [[[$block findBTerm $clock] getNet] getITerms]]
         if {$loads > 8} { lappend failures "no clock tree: the $clock port drives $loads pins" }
     }
+
+    # Check that every SRAM is a sink of one of the clocks
+    set clocked {}
+    foreach clock $clocks {
+        foreach pin [lindex [dict get $sinks $clock] 1] { lappend clocked [get_full_name [get_cells -of_objects $pin]] }
+    }
+    foreach name $sram_names {
+        if {$name ni $clocked} { lappend failures "SRAM $name is a sink of neither $clocks" }
+    }
+
     set_propagated_clock [all_clocks]
     foreach clock $clocks {
         lassign [dict get $sinks $clock] registers srams
         set streams [stream_registers $clock $registers]
         set times [arrivals [concat $registers $srams]]
         lappend failures {*}[judge $clock $registers $srams $streams $times]
-        if {[llength $srams]} { report_srams $clock $registers $srams $times }
+        if {[llength $srams]} { lappend failures {*}[report_srams $clock $registers $srams $times] }
     }
     set limit [clock_slew_limit]
     if {$limit eq ""} {
@@ -264,14 +284,18 @@ if {!$self_test} {
         lappend failures {*}[judge_slew $limit]
     }
 } else {
-    # Arrivals made up on the real sinks: even, one SRAM late, one stream register late
+    # Arrivals made up on the real sinks: even, one SRAM late, one stream register late, and the whole tree
+    # just inside and just over the lanes' insertion limit
     lassign [dict get $sinks clk_core] registers srams
     set streams [stream_registers clk_core $registers]
     set stream_pin [lindex [dict values $streams] 0]
-    set cases [list even {} 0 PASS late [lindex $srams 0] 3.0 FAIL stream $stream_pin 1.6 FAIL]
-    foreach {name pin time expected} $cases {
+    set inside [expr {$insertion_limit - 0.05}]
+    set over [expr {$insertion_limit + 0.05}]
+    set cases [list even 1.2 {} 0 PASS late 1.2 [lindex $srams 0] 3.0 FAIL stream 1.2 $stream_pin 1.6 FAIL \
+        deep $inside {} 0 PASS too_deep $over {} 0 FAIL]
+    foreach {name base pin time expected} $cases {
         set made {}
-        foreach sink [concat $registers $srams] { dict set made $sink 1.2 }
+        foreach sink [concat $registers $srams] { dict set made $sink $base }
         if {$pin ne ""} { dict set made $pin $time }
         set found [judge clk_core $registers $srams $streams $made]
         foreach failure $found { puts "  $name: $failure" }

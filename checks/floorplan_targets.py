@@ -25,6 +25,9 @@ UTILIZATION_PLAN = 0.525
 GROWTH_PLAN = 1.283
 PLACEMENT_BAND = (0.50, 0.51)
 TREE_AND_REPAIR = 838888 / 788767
+# A derivative sized from its first placement grows it by the base's routed to placed cell area (release 1.1:
+# 806,365 um2 placed, 854,795 um2 routed)
+PLACED_GROWTH_PLAN = 854795 / 806365
 ASPECT_BAND = (1.8, 2.2)
 EAST_COLUMN_MIN = 145.0
 CHANNEL_TOLERANCE = 0.1
@@ -36,7 +39,10 @@ SETTINGS = ["site", "tech_lef", "stdcell_lef", "sram_lefs", "utilization", "rout
             "core_margin_x", "core_margin_y", "east_column", "lane_channel", "macro_halo", "pin_layer_horizontal",
             "pin_layer_vertical", "signal_layers", "spare_cells", "spare_groups_planned", "spare_bus_flops",
             "spare_tie_fanout", "spare_tie_low", "spare_tie_high"]
+PLACED_SETTINGS = ["placed_cell_area", "placed_to_routed_growth"]
 SPARE_PREFIX = "spare_"
+DEFAULT_SETTINGS = os.path.join(ROOT, "flow", "settings.tcl")
+LANE_SRAM = re.compile(r"^((?:g_\w+\.)*u_lane_(\d+))\.u_(?:bank|gather)\.u_macro$")
 
 
 class Findings:
@@ -184,10 +190,9 @@ def source_text(paths):
     return "\n".join(text)
 
 
-def design_sources():
-    path = os.path.join(ROOT, "design.json")
+def design_sources(path):
     if not os.path.isfile(path):
-        raise CheckError("no design.json")
+        raise CheckError(f"no design description {path}")
     with open(path) as source:
         design = json.load(source)
     return design["top"], design["files"]
@@ -223,7 +228,14 @@ def layer_range(text):
     return parts
 
 
-def check_settings(findings, settings, library, settings_path):
+def placed_sizing(settings):
+    """Placed cell area and growth that size the core, or None where the synthesized area does."""
+    if not settings["placed_cell_area"]:
+        return None
+    return float(settings["placed_cell_area"]), float(settings["placed_to_routed_growth"])
+
+
+def check_settings(findings, settings, library, settings_paths):
     findings.group("settings")
     utilization = float(settings["utilization"])
     findings.expect(abs(utilization - UTILIZATION_PLAN) < 0.001,
@@ -232,6 +244,12 @@ def check_settings(findings, settings, library, settings_path):
     growth = float(settings["routed_cell_growth"])
     findings.expect(abs(growth - GROWTH_PLAN) < 0.01, f"synthesized cell area grown by {growth:.3f} for the routed block",
                     f"synthesized cell area grown by {growth:.3f}, the runs' figure is {GROWTH_PLAN:.3f}")
+    placed = placed_sizing(settings)
+    if placed:
+        findings.expect(abs(placed[1] - PLACED_GROWTH_PLAN) < 0.01,
+                        f"core sized from {placed[0]:,.0f} um2 placed, grown by {placed[1]:.3f} for the routed block",
+                        f"placed cell area grown by {placed[1]:.3f}, the base's routed to placed figure is "
+                        f"{PLACED_GROWTH_PLAN:.3f}")
     aspect = 1 / float(settings["aspect_ratio"])
     findings.expect(ASPECT_BAND[0] <= aspect <= ASPECT_BAND[1], f"aspect ratio setting {aspect:.2f}:1",
                     f"aspect ratio setting {aspect:.2f}:1 is outside {ASPECT_BAND[0]} to {ASPECT_BAND[1]}")
@@ -246,8 +264,9 @@ def check_settings(findings, settings, library, settings_path):
     if groups > 0:
         spare_area = (groups - 1) * group_area(plan, library, settings) + group_area(
             plan, library, settings, int(settings["spare_bus_flops"]))
-    findings.expect(groups > 0, f"core sized for {groups} spare groups, {spare_area:,.1f} um2",
-                    "spare_groups_planned leaves no room for spare groups")
+    sized = (f"{groups} spare groups planned, {spare_area:,.1f} um2, inside the placed cell area" if placed
+             else f"core sized for {groups} spare groups, {spare_area:,.1f} um2")
+    findings.expect(groups > 0, sized, "spare_groups_planned leaves no room for spare groups")
 
     top = library.layer_index(TOP_SIGNAL_LAYER)
     bottom, highest = layer_range(settings["signal_layers"])
@@ -259,13 +278,14 @@ def check_settings(findings, settings, library, settings_path):
                         f"{name} {settings[name]} is above {TOP_SIGNAL_LAYER}")
 
     # The layout scripts may name TopMetal1 for the grid, never TopMetal2
-    folder = os.path.dirname(os.path.abspath(settings_path))
+    folders = list(dict.fromkeys(os.path.dirname(os.path.abspath(path)) for path in settings_paths))
     named = []
-    for name in sorted(os.listdir(folder)):
-        if name.endswith(".tcl"):
-            with open(os.path.join(folder, name)) as script:
-                if "TopMetal2" in script.read():
-                    named.append(name)
+    for folder in folders:
+        for name in sorted(os.listdir(folder)):
+            if name.endswith(".tcl"):
+                with open(os.path.join(folder, name)) as script:
+                    if "TopMetal2" in script.read():
+                        named.append(name if folder == folders[0] else os.path.relpath(os.path.join(folder, name), ROOT))
     findings.expect(not named, "no layout script names TopMetal2", f"TopMetal2 is named in {', '.join(named)}")
     return spare_area
 
@@ -297,41 +317,81 @@ def check_outline(findings, design, library, settings, synthesized, spare_area):
 
     # The floorplan rounds the height up to rows and then the width up to sites
     sized_for, growth = float(settings["utilization"]), float(settings["routed_cell_growth"])
-    planned = (synthesized * growth + spare_area + figures["macro_area"]) / sized_for
+    placed = placed_sizing(settings)
+    if placed:
+        planned = (placed[0] * placed[1] + figures["macro_area"]) / sized_for
+        basis = f"{placed[0]:,.0f} um2 placed x {placed[1]:g} and the SRAMs"
+    else:
+        planned = (synthesized * growth + spare_area + figures["macro_area"]) / sized_for
+        basis = f"{synthesized:,.0f} um2 synthesized x {growth:g}, {spare_area:,.0f} um2 of spares and the SRAMs"
     site_width = library.sites[settings["site"]][0] if settings["site"] in library.sites else 0.0
     excess = figures["core_area"] - planned
     findings.expect(-1.0 <= excess <= height * site_width + 1.0,
-                    f"core of {figures['core_area']:,.0f} um2 sized for {synthesized:,.0f} um2 synthesized x {growth:g}, "
-                    f"{spare_area:,.0f} um2 of spares and the SRAMs at {sized_for:.1%}",
-                    f"core of {figures['core_area']:,.0f} um2 is not the {planned:,.0f} um2 that {synthesized:,.0f} um2 "
-                    f"synthesized x {growth:g}, {spare_area:,.0f} um2 of spares and the SRAMs size at {sized_for:.1%}")
+                    f"core of {figures['core_area']:,.0f} um2 sized for {basis} at {sized_for:.1%}",
+                    f"core of {figures['core_area']:,.0f} um2 is not the {planned:,.0f} um2 that {basis} size at "
+                    f"{sized_for:.1%}")
 
     spares = sum(library.master(c.master).area for name, c in design.components.items() if name.startswith(SPARE_PREFIX))
     routed = ((figures["cell_area"] - spares) * TREE_AND_REPAIR + spares + figures["macro_area"]) / figures["core_area"]
+    if placed:
+        findings.note(f"placed standard cells {figures['cell_area']:,.0f} um2 against the {placed[0]:,.0f} um2 "
+                      f"that sized the core")
+        routed = (figures["cell_area"] * placed[1] + figures["macro_area"]) / figures["core_area"]
     findings.note(f"routed block expected near {routed:.1%} after the clock trees and repair")
     return core
 
 
-def planned_macros(lanes):
+def lane_paths(findings, macros, lanes):
+    """Instance path of each lane, from its SRAMs' names, since a generate block may hold a lane."""
+    found = {}
+    for name in macros:
+        match = LANE_SRAM.match(name)
+        if match:
+            found.setdefault(int(match.group(2)), set()).add(match.group(1))
+    paths = {}
+    for lane in range(lanes):
+        scopes = sorted(found.get(lane, ()))
+        if len(scopes) > 1:
+            findings.fail(f"lane {lane}'s SRAMs sit under {' and '.join(scopes)}")
+        paths[lane] = scopes[0] if scopes else f"u_lane_{lane}"
+        if paths[lane] != f"u_lane_{lane}":
+            findings.note(f"lane {lane} under {paths[lane]}")
+    return paths
+
+
+def derived_channel(path):
+    """Lane channel that the floorplan derived from the netlist, as its report gives it."""
+    if not os.path.isfile(path):
+        raise CheckError(f"no floorplan report {path}")
+    with open(path) as source:
+        match = re.search(r"\blane channels: ([0-9.]+) um", source.read())
+    if not match:
+        raise CheckError(f"no lane channel in the floorplan report {path}")
+    return float(match.group(1))
+
+
+def planned_macros(lanes, paths):
     """Instance, orientation and side of each SRAM in the plan: north lanes have the bank above, south lanes below."""
     plan = {}
     for lane in range(lanes):
         north = lane < 2
-        plan[f"u_lane_{lane}.u_bank.u_macro"] = ("R0" if north else "MX", lane)
-        plan[f"u_lane_{lane}.u_gather.u_macro"] = ("MX" if north else "R0", lane)
+        plan[f"{paths[lane]}.u_bank.u_macro"] = ("R0" if north else "MX", lane)
+        plan[f"{paths[lane]}.u_gather.u_macro"] = ("MX" if north else "R0", lane)
     plan["u_vector.u_store_a.u_macro"] = ("R0", None)
     plan["u_vector.u_store_b.u_macro"] = ("MX", None)
     return plan
 
 
-def check_macros(findings, design, library, settings, core, lanes):
+def check_macros(findings, design, library, settings, core, lanes, derived):
     findings.group("SRAM placement")
     um = design.um
     macros = {name: c for name, c in design.components.items() if library.master(c.master).is_block}
-    plan = planned_macros(lanes)
+    paths = lane_paths(findings, macros, lanes)
+    plan = planned_macros(lanes, paths)
     findings.expect(set(macros) == set(plan), f"{len(plan)} SRAMs for {lanes} lanes",
                     f"SRAMs {sorted(set(macros) ^ set(plan))} differ from the plan for {lanes} lanes")
     boxes = {}
+    width = max(28, *map(len, plan))
     for name, (orientation, _) in plan.items():
         if name not in macros:
             continue
@@ -345,24 +405,32 @@ def check_macros(findings, design, library, settings, core, lanes):
             findings.fail(f"{name} is placed {placed}, the plan has {orientation}")
         if not (core[0] <= box[0] and core[1] <= box[1] and box[2] <= core[2] and box[3] <= core[3]):
             findings.fail(f"{name} lies outside the core")
-        findings.note(f"{name:28s} {placed:3s} ({um(box[0]):8.2f} {um(box[1]):8.2f}) ({um(box[2]):8.2f} {um(box[3]):8.2f})")
+        findings.note(f"{name:{width}s} {placed:3s} ({um(box[0]):8.2f} {um(box[1]):8.2f}) "
+                      f"({um(box[2]):8.2f} {um(box[3]):8.2f})")
     if len(boxes) != len(plan):
         return boxes
 
     # Lanes: bank and gather face each other across the channel, in two columns
-    channel = float(settings["lane_channel"])
     row = library.sites[settings["site"]][1] if settings["site"] in library.sites else 0.0
+    if derived is None:
+        channel = float(settings["lane_channel"])
+    else:
+        channel = derived
+        findings.note(f"lane channel {channel:.2f} um as the floorplan derived it, up to a row ({row:g} um) more "
+                      f"once on whole rows")
     before = len(findings.failures)
     for lane in range(lanes):
-        bank, gather = boxes[f"u_lane_{lane}.u_bank.u_macro"], boxes[f"u_lane_{lane}.u_gather.u_macro"]
+        bank, gather = boxes[f"{paths[lane]}.u_bank.u_macro"], boxes[f"{paths[lane]}.u_gather.u_macro"]
         north = lane < 2
         gap = um(bank[1] - gather[3]) if north else um(gather[1] - bank[3])
-        if abs(gap - channel) > CHANNEL_TOLERANCE * channel:
+        if derived is None and abs(gap - channel) > CHANNEL_TOLERANCE * channel:
             findings.fail(f"lane {lane} channel is {gap:.1f} um, the plan has about {channel:.0f} um")
+        if derived is not None and not channel - 0.01 <= gap <= channel + row + 0.01:
+            findings.fail(f"lane {lane} channel is {gap:.1f} um, the floorplan derived {channel:.2f} um")
         if bank[0] != gather[0]:
             findings.fail(f"lane {lane} bank and gather are not in one column")
         if lane >= 2:
-            above = boxes[f"u_lane_{lane - 2}.u_bank.u_macro"]
+            above = boxes[f"{paths[lane - 2]}.u_bank.u_macro"]
             if above[0] != bank[0]:
                 findings.fail(f"lane {lane} is not in the column of lane {lane - 2}")
         if north and um(core[3] - bank[3]) > 2 * row + 1e-6:
@@ -370,16 +438,16 @@ def check_macros(findings, design, library, settings, core, lanes):
         if not north and um(bank[1] - core[1]) > 2 * row + 1e-6:
             findings.fail(f"lane {lane} bank is not against the south edge")
     if lanes >= 2:
-        first, second = boxes["u_lane_0.u_bank.u_macro"], boxes["u_lane_1.u_bank.u_macro"]
+        first, second = boxes[f"{paths[0]}.u_bank.u_macro"], boxes[f"{paths[1]}.u_bank.u_macro"]
         if not first[2] <= second[0]:
             findings.fail("lane 0 is not west of lane 1")
 
     # Stores: east of the lanes, their channel in line with the north lane channels
-    lane_east = max(box[2] for name, box in boxes.items() if name.startswith("u_lane_"))
+    lane_east = max(box[2] for name, box in boxes.items() if LANE_SRAM.match(name))
     store_a, store_b = boxes["u_vector.u_store_a.u_macro"], boxes["u_vector.u_store_b.u_macro"]
     if min(store_a[0], store_b[0]) < lane_east:
         findings.fail("the vector stores are not east of the lanes")
-    north_bank, north_gather = boxes["u_lane_0.u_bank.u_macro"], boxes["u_lane_0.u_gather.u_macro"]
+    north_bank, north_gather = boxes[f"{paths[0]}.u_bank.u_macro"], boxes[f"{paths[0]}.u_gather.u_macro"]
     if abs(um(store_a[1] - north_bank[1])) > row + 1e-6 or abs(um(store_b[3] - north_gather[3])) > row + 1e-6:
         findings.fail("the vector channel is not in line with the north lane channels")
     if len(findings.failures) == before:
@@ -454,7 +522,7 @@ def check_pins(findings, design, boxes):
     findings.group("pins")
     y0, y1 = design.die[1], design.die[3]
     third = (y1 - y0) / 3
-    lane_east = max((box[2] for name, box in boxes.items() if name.startswith("u_lane_")), default=design.die[0])
+    lane_east = max((box[2] for name, box in boxes.items() if LANE_SRAM.match(name)), default=design.die[0])
     counts = {}
     wrong = []
     for name, pin in sorted(design.pins.items()):
@@ -609,9 +677,15 @@ def run(args):
     findings = Findings()
     start = time.time()
     try:
-        settings_path = os.path.abspath(args.settings)
+        settings_paths = [os.path.abspath(path) for path in args.settings or [DEFAULT_SETTINGS]]
         print(f"floorplan targets: {args.def_file}", flush=True)
-        settings = read_settings(settings_path, SETTINGS)
+        if len(settings_paths) > 1:
+            print(f"   settings {', '.join(os.path.relpath(path, ROOT) for path in settings_paths)}, later ones overriding",
+                  flush=True)
+
+        # The layout settings may name the flow's results folder, which is the DEF's own
+        environment = dict(os.environ, FLOW_DIR=os.path.dirname(os.path.abspath(args.def_file)))
+        settings = read_settings(settings_paths, SETTINGS, PLACED_SETTINGS, environment)
         library = Library()
         for lef in [settings["tech_lef"], settings["stdcell_lef"], *settings["sram_lefs"].split()]:
             library.read(lef)
@@ -619,20 +693,23 @@ def run(args):
         design = Design(args.def_file)
         print(f"   read {design.name}: {len(design.components)} components, {len(design.pins)} pins, "
               f"{len(design.nets)} nets", flush=True)
-        top, files = design_sources()
+        top, files = design_sources(args.design)
         lanes = args.lanes if args.lanes else rtl_lanes(top, files)
         sync_names = synchronizer_instances(files)
         for path in (args.stitch_json, args.swap_json):
             if not os.path.isfile(path):
                 raise CheckError(f"no scan report {path}")
-        if not os.path.isfile(args.synth_json):
-            raise CheckError(f"no synthesis report {args.synth_json}")
-        with open(args.synth_json) as source:
-            synthesized = float(json.load(source)["area_um2"])
+        synthesized = None
+        if not placed_sizing(settings):
+            if not os.path.isfile(args.synth_json):
+                raise CheckError(f"no synthesis report {args.synth_json}")
+            with open(args.synth_json) as source:
+                synthesized = float(json.load(source)["area_um2"])
+        derived = derived_channel(args.floorplan_report) if args.floorplan_report else None
 
-        spare_area = check_settings(findings, settings, library, settings_path)
+        spare_area = check_settings(findings, settings, library, settings_paths)
         core = check_outline(findings, design, library, settings, synthesized, spare_area)
-        boxes = check_macros(findings, design, library, settings, core, lanes)
+        boxes = check_macros(findings, design, library, settings, core, lanes, derived)
         check_halo(findings, design, library, settings, boxes)
         check_pins(findings, design, boxes)
         check_scan(findings, design, library, args.stitch_json, args.swap_json, sync_names)
@@ -646,17 +723,100 @@ def run(args):
     return 0
 
 
+def derivative_cases(good, settings_path, out):
+    """Cases of a derivative built from the good one: sizing by the placed area, a lane under a generate block
+    and the lane channel from a floorplan report."""
+    def_path = good["args"][0]
+    settings = read_settings(settings_path, SETTINGS)
+    library = Library()
+    for lef in [settings["tech_lef"], settings["stdcell_lef"], *settings["sram_lefs"].split()]:
+        library.read(lef)
+    figures = area_figures(Design(def_path), library)
+    with open(def_path) as source:
+        def_text = source.read()
+
+    # Size the placed area so that the good core holds it at the planned utilization
+    growth = round(PLACED_GROWTH_PLAN, 3)
+    fitting = ((figures["core_area"] - 0.5) * float(settings["utilization"]) - figures["macro_area"]) / growth
+
+    def case(name, expect, says, settings_text=None, report=None, def_edit=None, replace=()):
+        folder = os.path.join(out, name)
+        os.makedirs(folder, exist_ok=True)
+        arguments = list(good["args"])
+        for old, new in replace:
+            arguments = [word.replace(old, new) for word in arguments]
+        if settings_text is not None:
+            override = os.path.join(folder, "settings.tcl")
+            with open(override, "w") as target:
+                target.write(settings_text)
+            arguments += ["--settings", override]
+        if report is not None:
+            report_path = os.path.join(folder, "2_1_floorplan.rpt")
+            if report:
+                with open(report_path, "w") as target:
+                    target.write(report)
+            elif os.path.exists(report_path):
+                os.remove(report_path)
+            arguments += ["--floorplan-report", report_path]
+        if def_edit:
+            arguments[0] = os.path.join(folder, "3_place.def")
+            with open(arguments[0], "w") as target:
+                target.write(def_edit(def_text))
+        return {"name": name, "expect": expect, "says": says, "args": arguments}
+
+    def placed(area, factor=growth):
+        return f"set placed_cell_area {area:.1f}\nset placed_to_routed_growth {factor:.3f}\n"
+
+    def rename(*kinds):
+        def edit(text):
+            for kind in kinds:
+                text = re.sub(rf"(?<= )u_lane_2\.u_{kind}\.u_macro(?= )", f"g_lane_2.u_lane_2.u_{kind}.u_macro", text)
+            return text
+        return edit
+
+    gaps = "gaps: 100.00, 120.00, 200.00 um, east column: 150.00 um, lane channels: {} um, middle row: 300.00 um\n"
+    unsized = ("1_synth.stats.json", "missing_synth.json")
+    return [
+        case("placed_sizing", "PASS", f"sized for {fitting:,.0f} um2 placed x {growth:g} and the SRAMs at 52.5%",
+             placed(fitting), replace=[unsized]),
+        case("placed_sizing_stale", "FAIL", "um2 placed x 1.06 and the SRAMs size at 52.5%", placed(1.03 * fitting)),
+        case("placed_growth", "FAIL", "the base's routed to placed figure is 1.060",
+             placed(fitting * growth / 1.2, 1.2)),
+        case("generate_lane", "PASS", "lane 2 under g_lane_2.u_lane_2", def_edit=rename("bank", "gather")),
+        case("split_lane", "FAIL", "lane 2's SRAMs sit under g_lane_2.u_lane_2 and u_lane_2", def_edit=rename("bank")),
+        case("derived_channel", "PASS", "lane channel 165.00 um as the floorplan derived it",
+             "set lane_channel 220.0\n", gaps.format("165.00")),
+        case("derived_channel_wide", "FAIL", "the floorplan derived 175.00 um", report=gaps.format("175.00")),
+        case("report_without_channel", "FAIL", "no lane channel in the floorplan report",
+             report=gaps.replace("lane channels: {} um, ", "")),
+        case("no_floorplan_report", "FAIL", "no floorplan report", report=""),
+    ]
+
+
 def self_test(args):
     cases_dir = os.path.join(ROOT, "tests", "cases", "checks")
     out = os.path.join(ROOT, "build", "checks", "floorplan_cases")
+    settings_path = os.path.abspath((args.settings or [DEFAULT_SETTINGS])[0])
     print(f"self-test: writing cases to {out}", flush=True)
     result = subprocess.run([sys.executable, os.path.join(cases_dir, "make_floorplan_cases.py"),
-                             "--out", out, "--settings", os.path.abspath(args.settings)])
+                             "--out", out, "--settings", settings_path])
     if result.returncode:
         print("self-test: the case generator failed\nself-test: FAIL")
         return 1
     with open(os.path.join(out, "cases.json")) as source:
         cases = json.load(source)
+
+    # Add the derivative's cases to the generator's
+    good = next((case for case in cases if case["name"] == "good"), None)
+    if good is None:
+        print("self-test: the generator wrote no good case\nself-test: FAIL")
+        return 1
+    try:
+        cases += derivative_cases(good, settings_path, out)
+    except (CheckError, OSError) as error:
+        print(f"self-test: the derivative's cases could not be written: {error}\nself-test: FAIL")
+        return 1
+    print(f"self-test: {len(cases)} cases", flush=True)
     wrong = 0
     for case in cases:
         command = [sys.executable, os.path.abspath(__file__), *case["args"]]
@@ -677,7 +837,12 @@ def self_test(args):
 def main():
     parser = argparse.ArgumentParser(description="Hold the placed design to the floorplan and scan targets.")
     parser.add_argument("def_file", nargs="?", default=os.path.join(ROOT, "build", "flow", "3_place.def"))
-    parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
+    parser.add_argument("--settings", action="append",
+                        help="layout settings, given again for each file read after the shared ones")
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"),
+                        help="design description whose RTL gives the lane count and the synchronizers")
+    parser.add_argument("--floorplan-report",
+                        help="floorplan report whose derived lane channel replaces the settings' lane_channel")
     parser.add_argument("--stitch-json", default=os.path.join(ROOT, "build", "flow", "3_2_stitch.json"))
     parser.add_argument("--swap-json", default=os.path.join(ROOT, "build", "flow", "2_2_scan.json"))
     parser.add_argument("--synth-json", default=os.path.join(ROOT, "build", "flow", "1_synth.stats.json"))

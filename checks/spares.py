@@ -58,29 +58,36 @@ class Findings:
             self.fail(f"{len(texts) - SHOWN} more {what}")
 
 
-def read_settings(path, names):
-    """Values of the layout settings, with Tcl lists flattened onto one line."""
-    if not os.path.isfile(path):
-        raise CheckError(f"no settings file {path}")
-    script = (f"source {{{path}}}\n"
-              f"foreach name {{{' '.join(names)}}} {{\n"
+def read_settings(paths, names, optional=(), environment=None):
+    """Values of the layout settings, with Tcl lists flattened onto one line. Later files override earlier ones,
+    and an optional name that no file sets reads as empty."""
+    paths = [paths] if isinstance(paths, str) else list(paths)
+    described = " and ".join(paths)
+    for path in paths:
+        if not os.path.isfile(path):
+            raise CheckError(f"no settings file {path}")
+    script = ("".join(f"source {{{path}}}\n" for path in paths)
+              + f"foreach name {{{' '.join(names)}}} {{\n"
               "  if {[info exists $name]} { puts \"$name\\t[join [set $name] { }]\" } else { puts \"$name\\t\\u0000\" }\n"
+              "}\n"
+              f"foreach name {{{' '.join(optional)}}} {{\n"
+              "  if {[info exists $name]} { puts \"$name\\t[join [set $name] { }]\" } else { puts \"$name\\t\" }\n"
               "}\n")
     try:
-        result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, timeout=60)
+        result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, timeout=60, env=environment)
     except (OSError, subprocess.TimeoutExpired) as error:
-        raise CheckError(f"tclsh could not read {path}: {error}") from None
+        raise CheckError(f"tclsh could not read {described}: {error}") from None
     if result.returncode:
-        raise CheckError(f"tclsh could not read {path}: {result.stderr.strip()[:200]}")
+        raise CheckError(f"tclsh could not read {described}: {result.stderr.strip()[:200]}")
     values = {}
     for line in result.stdout.splitlines():
         name, _, value = line.partition("\t")
         if value == "\0":
-            raise CheckError(f"{path} sets no {name}")
+            raise CheckError(f"{described} sets no {name}")
         values[name] = value
-    missing = [name for name in names if name not in values]
+    missing = [name for name in [*names, *optional] if name not in values]
     if missing:
-        raise CheckError(f"{path}: no value read for {', '.join(missing)}")
+        raise CheckError(f"{described}: no value read for {', '.join(missing)}")
     return values
 
 

@@ -46,3 +46,21 @@ lanes4-signoff: $(LANES4_DESIGN)
 # A flow target of the derivative, such as make lanes4-place or lanes4-gds
 lanes4-%: $(LANES4_DESIGN)
 	$(MAKE) --no-print-directory LANES=4 $*
+
+# The checks of the targets that sign-off does not measure, each one of the project's scripts on the
+# derivative's files. The floorplan check reads the derivative's settings after the shared ones, takes the lane
+# count from its design and judges the lane channel that its floorplan derived.
+LANES4_OWN_CHECKS = "python3 checks/floorplan_targets.py $(LANES4_DIR)/3_place.def --settings flow/settings.tcl \
+        --settings flow/lanes4/settings.tcl --design $(LANES4_DESIGN) --floorplan-report $(LANES4_DIR)/2_1_floorplan.rpt \
+        --stitch-json $(LANES4_DIR)/3_2_stitch.json --swap-json $(LANES4_DIR)/2_2_scan.json" \
+    "python3 checks/utilization.py --run lanes4 $(LANES4_DIR)/6_final.def" \
+    "python3 checks/spares.py --list $(LANES4_DIR)/6_final.spares.txt $(LANES4_DIR)/6_final.def" \
+    "python3 checks/scan_shift.py $(LANES4_DIR)/6_final.v --scan-json $(LANES4_DIR)/3_2_stitch.json" \
+    "tools/xcheck.sh --netlist $(LANES4_DIR)/6_final.v --design $(LANES4_DESIGN)" \
+    "env CLOCK_TREE_DEF=$(LANES4_DIR)/6_final.def CLOCK_TREE_SPEF_SLOW=$(LANES4_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef CLOCK_TREE_SPEF_FAST=$(LANES4_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef openroad -no_init -exit checks/clock_tree.tcl" \
+    "$(MAKE) --no-print-directory LANES=4 equivalence"
+
+.PHONY: lanes4-own-checks
+
+lanes4-own-checks: $(LANES4_DESIGN)
+	+@$(call run_checks,lanes4 own checks,$(LANES4_OWN_CHECKS))
