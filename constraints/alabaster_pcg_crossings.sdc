@@ -1,8 +1,8 @@
 # Clock crossings and resets
 
 # The two clocks are asynchronous and every crossing ends in a synchronizer or a qualified hold register.
-# Bound each crossing to one core period; its hold check means nothing.
-set crossing_bound 7.299
+# Bound each crossing to one functional core period, crossing_bound, which the mode sets; its hold check
+# means nothing.
 
 # Core to bus data passes a synchronizer or is held while a synchronized flag is raised
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]

@@ -7,8 +7,8 @@ set bus_chain_inputs [get_ports {scan_in[7]}]
 set bus_chain_outputs [get_ports {scan_out[7]}]
 
 # Time the chains against their own clocks. In functional mode the scan ports carry nothing and get a
-# quarter of the core period, as the shift budget is a quarter of the shift period.
-set scan_budget [expr {$scan_shift ? 10.0 : 1.8}]
+# quarter of the core period, rounded down to 50 ps, as the shift budget is a quarter of the shift period.
+set scan_budget [expr {$scan_shift ? 10.0 : floor($core_period / 4 * 20) / 20}]
 set core_clock [at_mean_arrival clk_core]
 set bus_clock [at_mean_arrival hclk]
 set_input_delay {*}$core_clock -max $scan_budget $core_chain_inputs
