@@ -444,15 +444,28 @@ run_checks = failed=0; passed=0; \
     done; \
     echo "$(1): $$passed passed, $$failed failed"; test $$failed -eq 0
 
+# Sign-off's extraction of the base's final layout, on which the clock tree check judges the base as it does
+# the other revisions. Run the parasitics check alone in a folder of its own, since a sign-off run empties its
+# folder first and would wipe a whole run's report in $(SIGNOFF_OUT).
+OWN_PARASITICS_OUT := build/signoff/alabaster_pcg_parasitics
+OWN_SPEF_SLOW := $(OWN_PARASITICS_OUT)/parasitics/slow_1p08V_125C.spef
+OWN_SPEF_FAST := $(OWN_PARASITICS_OUT)/parasitics/fast_1p32V_m40C.spef
+
+$(OWN_SPEF_SLOW) $(OWN_SPEF_FAST) &: $(FLOW_DIR)/6_final.def signoff/alabaster_pcg.toml signoff/alabaster_pcg.limits.toml
+	@mkdir -p $(dir $(OWN_PARASITICS_OUT))
+	signoff run signoff/alabaster_pcg.toml --only parasitics -j $(THREADS) --out $(OWN_PARASITICS_OUT) \
+	    > $(OWN_PARASITICS_OUT).log 2>&1 || { tail -20 $(OWN_PARASITICS_OUT).log; rm -f $(OWN_SPEF_SLOW) $(OWN_SPEF_FAST); exit 1; }
+	@grep '^PASS' $(OWN_PARASITICS_OUT).log
+
 OWN_CHECKS = "python3 checks/floorplan_targets.py $(FLOW_DIR)/3_place.def" \
     "python3 checks/utilization.py --run final $(FLOW_DIR)/3_place.def $(FLOW_DIR)/6_final.def" \
     "python3 checks/spares.py --list $(FLOW_DIR)/6_final.spares.txt $(FLOW_DIR)/6_final.def" \
     "python3 checks/scan_shift.py $(FLOW_DIR)/6_final.v" \
     "tools/xcheck.sh" \
     "tools/xcheck.sh --netlist $(FLOW_DIR)/6_final.v" \
-    "env CLOCK_TREE_DEF=$(FLOW_DIR)/6_final.def CLOCK_TREE_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef CLOCK_TREE_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef openroad -no_init -exit checks/clock_tree.tcl"
+    "env CLOCK_TREE_DEF=$(FLOW_DIR)/6_final.def CLOCK_TREE_SPEF_SLOW=$(OWN_SPEF_SLOW) CLOCK_TREE_SPEF_FAST=$(OWN_SPEF_FAST) openroad -no_init -exit checks/clock_tree.tcl"
 
-own-checks:
+own-checks: $(OWN_SPEF_SLOW) $(OWN_SPEF_FAST)
 	@$(call run_checks,own checks,$(OWN_CHECKS))
 
 # Hand-off views of each revision, from its final files and sign-off folder. make handoff builds release 1.2's
