@@ -18,7 +18,9 @@ flow's spare stage. Rows R29 to R33 come from the review of the 150 MHz
 speed grade's plan. R29 and R32 are fixed in release 1.2.1, before the grade
 is built; R30, R31 and R33, on the grade's clock tree, its locked open-item
 list and its step goals, are fixed in release 1.3 with the grade's own layout
-and limits. The last column names the bench run or flow run that covers it.
+and limits. Rows R34 to R37 come from the review of the four-lane
+derivative's plan and are fixed in release 1.4. The last column names the
+bench run or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -351,3 +353,54 @@ and limits. The last column names the bench run or flow run that covers it.
        times 6.666 ns, so both goals agree at 6,750 cycles
      - ``signoff validate`` on the grade's limits; run 044: both goals in the
        grade's whole sign-off
+   * - R34
+     - Setting ``LANES`` to 4 in the metal revision's patched copy would
+       change three released revisions: the grade would synthesize ten SRAMs
+       into the three-lane outline and the metal revision's equivalence would
+       compare an eight-SRAM netlist with ten-SRAM RTL. Only release 1.1's
+       base was held to a digest, so a quieter change to a shared setting
+       would move the grade unseen
+     - high
+     - The derivative applies the locked patch to a fresh copy of ``rtl/`` in
+       ``build/lanes4/src`` and sets ``LANES`` there alone. CI compares the
+       metal revision's patched copy with ``eco/metal/source.digest``, and
+       ``make signoff`` compares the metal, pin ECO and grade final DEFs and
+       netlists with ``eco/release-1.3.digest`` and stops on a difference
+     - run 047: the copy's diff against the metal revision's is the one
+       ``LANES`` line; runs 050 and 051: both digests pass, and each failed
+       once on a changed input (a comment in ``rtl/pcg_lane.sv``, a changed
+       grade setting)
+   * - R35
+     - The capacity was stated as 768 nonzeros without the padding rule, so
+       a model of 768 nonzeros that needs padding was read as fitting (the
+       reviewer's case of two-entry rows always sharing a slot holds only for
+       rows that start in lane 0 or 3)
+     - low
+     - The capacity is 192 slots of four entries, 768 stored nonzeros with
+       padding included, by the packing rule of *Alabaster-PCG
+       specification*, section Matrix packing; the integration notes say the
+       same
+     - run 046: the ``lanes4`` workload and full-scale cases at four lanes
+   * - R36
+     - The plan sized neither the north-to-south routes nor the lane
+       channels, and named the wrong layers for the channels. In IHP SG13G2
+       Metal3 and Metal5 run east to west and Metal2 and Metal4 north to
+       south, the SRAM pins lie on the south edge in R0, and a lane adds
+       about 67,700 um2 of routed cells, more than a 150 x 416.6 um channel
+       holds
+     - medium
+     - The derivative's floorplan script derives each lane channel's height
+       from its cells and from the nets on Metal3 and Metal5, each gap's
+       width from the nets on Metal2 and Metal4, both counted by query, and
+       sums the heights against the core (channels 219.24 um, gaps 84.00,
+       142.08 and 203.04 um). The table is in the specification
+     - run 047: the derivation; run 048: global route with no overflow and
+       the congestion map
+   * - R37
+     - Sized at 53%, the derivative left no room for the pin ECO that the
+       plan still offers: a layout routing at 53.1% ends near 54.07% once
+       the ECO adds 3% of its cells
+     - low
+     - The core is sized for 52.5% of the routed block from the derivative's
+       first placement, so the ECO's point still fits under 54%
+     - run 048: routed utilization 52.87%, checked by the utilization script

@@ -67,6 +67,78 @@ start of both and is rebuilt by every ``make signoff``, which holds it to
 release 1.1's digest before the metal revision reads it. To build release 1.1
 itself, check out its commit (see the README).
 
+The grade's routed layout, signed off in run 044, has the base's outline, SRAM
+places and pins with a placement and trees of its own:
+
+.. image:: layout_grade150.png
+   :alt: Routed layout of the 150 MHz grade
+
+Four-lane derivative
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds ``alabaster_pcg_lanes4``, the metal revision's function with
+four product lanes and ten SRAMs, at 137 MHz in an outline, pin placement and
+layout of its own (``build/lanes4/6_final.*``, ``make lanes4-gds``). Its
+registers, status bits and cycle counts are the metal revision's; the
+``LANES`` register reads 4. Choose the configuration by the largest model that
+the simulator must load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Capacity, padding included
+     - Two-node switches
+     - Die
+     - Pins
+   * - three lanes (metal, ECO, 150 MHz grade)
+     - 192 slots of three entries, 576 stored nonzeros
+     - 48
+     - 2,273.76 x 1,145.34 um, 2.60 mm2
+     - release 1.1's
+   * - four lanes (derivative)
+     - 192 slots of four entries, 768 stored nonzeros
+     - 64
+     - 2,409.60 x 1,213.38 um, 2.92 mm2
+     - its own, on the same edges
+
+A model fits when its entries, with the zero entries that the packing rule
+adds, take at most 192 slots (*Alabaster-PCG specification*, section *Matrix
+packing*), so a model of exactly 768 nonzeros fits only if it needs no
+padding. The derivative is not a drop-in for the three-lane block: its
+outline is 136 um wider and 68 um taller, and every pin lies elsewhere. Its
+stream and AHB budgets, clocks, resets, scan chains and modes are the base's.
+There is no pin ECO revision of the derivative; its floorplan keeps the
+150 um east column free and its utilization (52.87%) leaves the point that
+such an ECO would need.
+
+.. list-table:: Derivative's pins (lower left of the die at 0, 0)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Span
+   * - west, Metal3
+     - ``s_axis_*``, ``step_strobe`` (68 pins)
+     - y 522.48 to 690.90 um
+   * - east, Metal3
+     - ``m_axis_*`` (67 pins)
+     - y 606.90 to 772.80 um, from the middle of the edge northwards
+   * - south, Metal4
+     - clocks, resets, scan, AHB-Lite (112 pins)
+     - x 1,091.52 to 1,624.32 um, east of the lanes
+
+The pin order file of the derivative's hand-off gives every pin's place.
+
+.. image:: layout_lanes4.png
+   :alt: Routed layout of the four-lane derivative
+
+The picture shows the derivative's routed layout of run 048, signed off in
+run 049: banks 0 and 1 and store A on the north edge, gathers 0 and 1 and
+store B below them, lanes 2 and 3 mirrored on the south side, and the
+fenced registers of the lane buses and the ``p`` broadcast (grey) in the
+middle row under the lane gap.
+
 Status bit of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -93,10 +165,11 @@ release 1.1.
 Views
 -----
 
-``make handoff`` writes the views of release 1.2's two revisions and of the
-150 MHz grade, and ``make handoff-metal``, ``make handoff-eco``, ``make
-handoff-grade150`` or ``make handoff-base`` those of one, into
-``build/handoff/metal/``, ``build/handoff/eco/``, ``build/handoff/grade150/``
+``make handoff`` writes the views of release 1.2's two revisions, the
+150 MHz grade and the four-lane derivative, and ``make handoff-metal``,
+``make handoff-eco``, ``make handoff-grade150``, ``make handoff-lanes4`` or
+``make handoff-base`` those of one, into ``build/handoff/metal/``,
+``build/handoff/eco/``, ``build/handoff/grade150/``, ``build/handoff/lanes4/``
 or ``build/handoff/base/``. They are made from the revision's final files as they
 are, and never rerun the flow. When those files are missing, the target stops
 and names them. Every view is then checked as the top level reads it (see

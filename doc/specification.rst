@@ -137,8 +137,10 @@ ends would share a slot, the loader pads the later row with zero entries
 starts with its diagonal. A row whose only entry is its diagonal is padded
 with a zero entry after the diagonal, and that entry carries the row end.
 Slots after the last row hold zero entries without a row end. A model fits
-when its entries, padding included, take at most 192 slots: 768 nonzeros at
-four lanes and 576 at three, with 128 rows.
+when its entries, padding included, take at most 192 slots of ``LANES``
+entries: 768 stored entries at four lanes and 576 at three, with 128 rows.
+The capacity counts the padding, so a model of exactly 768 nonzeros (576 at
+three lanes) fits only if it needs none.
 
 The solver always handles 128 rows. A model of fewer nodes is padded by the
 loader with rows whose only entry is a diagonal of 1, and sources of 0. The
@@ -644,9 +646,12 @@ unchanged.
      - 0.38 / 0.38 ns
 
 The grade's functional constraints (``constraints/alabaster_pcg_150_func.sdc``)
-read the base's and then redefine clk_core at 6.666 ns, which keeps the
-clock's uncertainty and every port delay that names it. Shift mode is the
-base's. Every figure that follows the core period is derived again:
+set the core period to 6.666 ns and then read the base's, which take the
+period from that setting (7.299 ns when nothing sets it). clk_core is so
+defined once, with the base's uncertainty and every port delay that names it.
+Shift mode is the base's. Every figure that follows the core period is
+derived again, and the base's constraints derive the crossing bound and the
+scan ports' functional budget from the period:
 
 .. list-table::
    :header-rows: 1
@@ -725,3 +730,162 @@ which the base does not. The grade adds:
 No region, net weight or timing exception is added. The cross-core nets of
 the register block and the vector unit are buffered by repair once it reads
 their extracted load (run 043).
+
+Four-lane derivative
+--------------------
+
+Release 1.4 adds the level ``alabaster_pcg_lanes4``: release 1.2's function
+with four product lanes and ten SRAMs, closed at 137 MHz in an outline, pin
+placement, layout, spare cells and hand-off views of its own. It holds 192
+slots of four entries, 768 stored nonzeros with padding included (see
+*Matrix packing*), and patch lists for 64 two-node switches, against 576 and
+48 at three lanes. The registers, status bits and every cycle count are the
+metal revision's (``UNCONVERGED`` included): the product runs all 192 slots
+at any lane count, so an iteration takes 608 cycles against the limit of
+460 + 768 / 4 = 652, the first beat leaves at cycle 6,400 and a step ends at
+6,463. The ``LANES`` register reads 4. It is not a drop-in for the three-lane
+block, whose outline and pins differ.
+
+Its source is a copy of its own: make applies ``eco/metal/unconverged.patch``
+to a fresh copy of ``rtl/``, the model and the bench in
+``build/lanes4/src`` and sets the top's ``LANES`` default to 4 there, since
+the bench overrides no parameter. ``rtl/``, the patch and the metal
+revision's patched copy stay as they are.
+
+Clocks, modes, port budgets and constraints are the base's
+(``constraints/alabaster_pcg_func.sdc`` and ``_shift.sdc``).
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The core is sized from the derivative's own first placement (run 047) for
+52.5% of the routed block, as the base is, so that a pin ECO's 3% of cells
+(about one point) still fits under 54%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells, synthesized
+     - 43,673, 704,769 um2
+   * - Cells, first placement, spares included
+     - 50,504, 869,074 um2
+   * - Routed cells expected, at the base's 1.060 from placement to routing
+     - 921,218 um2
+   * - SRAMs, four lanes
+     - ten, 582,269 um2 (eight of 49,488 um2 and two of 93,181 um2)
+   * - Core at 52.5%, on whole rows and sites
+     - 2,390.40 x 1,198.26 um (2,864,321 um2, 1.995:1)
+   * - Die, with margins of 9.6 and 7.56 um
+     - 2,409.60 x 1,213.38 um, 2.924 mm2
+
+The die area must lie between 2.75 and 3.06 mm2. The routed block must lie
+between 52% and 54% and the placed block between 50% and 51%, as in the base.
+
+Floorplan
+~~~~~~~~~
+
+The drawing of section *Floorplan* applies as drawn: banks 0 and 1 and store
+A along the north edge with gathers 0 and 1 and store B below them, lanes 2
+and 3 mirrored about the horizontal axis on the south side, the tree,
+sequencer and input unit in the middle row between the four lanes, and the
+output unit at the east end. Metal3 and Metal5 run east to west and Metal2
+and Metal4 north to south, and no signal crosses an SRAM strip. Each lane's
+bank and gather face its channel with their pins; the gathers turn their
+pinless edges to the middle row, so each lane's bus, the ``p`` broadcast to
+the south gathers and the host accesses reach the lanes through the gaps
+between the macro columns.
+
+The floorplan script gives every cell a unit (registers by their path, other
+gates by the nearest register along the nets), grows each unit's area by the
+routed-to-synthesized ratio and counts the nets between units. A lane channel
+holds its lane's cells at 70% density beside a 416.6 um bank and carries the
+nets that leave the lane on half of the Metal3 and Metal5 tracks, each net
+over half the channel. A gap carries the nets that pass it to the middle row
+on 45% of the Metal2 and Metal4 tracks, with a 20 um halo on either side.
+Each lane's nets to the tree, input unit and sequencer split between the two
+gaps beside its column; the vector unit's split between the vector gap and
+the free east column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel or gap
+     - Holds
+     - Needs
+     - Set
+   * - Lane channel, north (lanes 0, 1)
+     - 62,075 and 62,002 um2 routed, 570 and 524 nets
+     - 212.8 um for cells, 119.7 um for nets
+     - 219.24 um
+   * - Lane channel, south (lanes 2, 3)
+     - 62,213 and 63,446 um2, 539 and 774 nets
+     - 217.5 um for cells, 162.5 um for nets
+     - 219.24 um
+   * - Middle row
+     - tree, input unit and sequencer, 251,652 um2
+     - 339.4 um over the lane columns
+     - 278.12 um, the rest east of the lanes
+   * - Vector channel
+     - vector unit, 274,750 um2
+     - 500.3 um beside store A
+     - 219.24 um, the rest under store B
+   * - West gap
+     - 82 nets
+     - 84.0 um
+     - 84.00 um
+   * - Lane gap
+     - 191 nets
+     - 142.1 um
+     - 142.08 um
+   * - Vector gap
+     - 305 nets
+     - 203.0 um
+     - 203.04 um
+   * - East column
+     - output pins, free of macros
+     - 150 um
+     - 343.52 um
+
+The heights add up to 4 x 118.8 um of SRAM, 2 x 219.24 um of lane channel and
+278.12 um of middle row, 1,191.7 um of the core's 1,198.26 um. The derivation
+kept every orientation of the drawing.
+
+Two groups of registers are placed by the floorplan script against the data
+flow, each fenced in a region of its own found by query. The ``p``
+broadcast's 33 registers (``u_vector.gather_*``) sit at the middle of the four
+gathers, under the lane gap. Each lane's 93 bus registers (``lane_*``) sit where
+the lane gap opens into the middle row, under the north gathers for lanes 0
+and 1 and over the south gathers for lanes 2 and 3.
+
+The pins are placed by the base's rules (``flow/pins.tcl``): the input stream
+and step strobe at the middle of the west edge, the output stream from the
+middle of the east edge northwards, and the AHB, clock, reset and scan pins
+on the south edge east of the lanes. The spare groups follow the base's cover
+of the placed flops (52 groups).
+
+Clocking
+~~~~~~~~
+
+The clocks and the tree's structure are the base's. Ten SRAM clock pins join
+the register tree. Insertion must be at most 3.0 ns at four lanes and skew at
+most 0.6 ns over every register and SRAM clock pin, spare flops included, at
+the slow and fast corners, and the stream-port registers must clock within
+300 ps of the mean arrival. As in the 150 MHz grade, the clock tree check
+reports for each SRAM its read path's setup slack at slow on sign-off's
+parasitics, the lead of its read registers over its clock pin and the delay
+cells on its inputs.
+
+Flow
+~~~~
+
+``make LANES=4`` builds the derivative in ``build/lanes4``. The base flow
+scripts and constraints stay as they are. The derivative adds its floorplan
+script (``flow/lanes4/floorplan.tcl``) and its settings
+(``flow/lanes4/settings.tcl``), which every later stage, the clock tree stage
+included, reads after the shared ones. They give every estimate and
+extraction the via resistance and slow-corner capacitance that were
+calibrated against sign-off's extraction for the 150 MHz grade, and a hold
+margin of 0.07 ns. The scan chains end on flops that no unknown value reaches
+within three register stages after reset, as in the grade.

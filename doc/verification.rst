@@ -343,6 +343,11 @@ The number in the second column is the mutant's number in the draw's
    * - Store B's read enable high during writes
      - second 13
      - As for store A
+   * - Lane 0's bank read enable high during writes
+     - four lanes 111, control
+     - As for store A. A patch write shows on the bank's read data one cycle
+       after the walk has taken the next entry, and products and the register
+       block take their words three cycles after their own reads
    * - The scalar unit takes ``rz`` in every cycle but the capture pulse
      - default 9
      - ``rz`` is final six cycles before the pulse and held, so the same
@@ -549,6 +554,37 @@ named).
 
 The grade's placement stage and its early sign-off run, floorplan, scan and
 spare checks also run in CI.
+
+Four-lane derivative
+--------------------
+
+Release 1.4's derivative (``alabaster_pcg_lanes4``) has the metal revision's
+patched RTL, model and bench with the top's ``LANES`` default set to 4, so its
+function is checked by the same twelve runs at 7.299 ns. The bench reads
+``LANES`` from the register block and takes the four-lane cases of
+``tests/cases/lanes4``. In run 046 every run passed with 608 cycles an
+iteration, the first beat at 6,400 cycles and the step at 6,463, as at three
+lanes. The runs reached 99.5% of lines and 98.5% of branches and left the same
+branches unreached as at three lanes. The default draw caught 27 of 30
+mutants and 18 of 20 in control logic. Mutant 104 (the three-lane draw's
+105) was proved equivalent and mutant 97 was set aside by the RAM rule. The
+survivors are those of the three-lane draw, numbered 6, 9, 22 and 98 here, and
+one new one in the control draw, 111, which holds lane 0's bank read enable
+high during writes; the table above gives its reason. Each survivor was
+traced in the twelve runs beside the unmutated RTL, and no output differed
+but ``hrdata`` outside read data phases. None was proved by the sign-off
+command, and the bench is locked, so all five stay listed. The second draw
+was not run on the derivative, because the default draw met both bars.
+
+Its layout is checked as the grade's is (run 049): sign-off's ``equiv``,
+``rtl`` and ``gatesim`` on its own synthesis and final netlist, the
+equivalence checker on its placed netlist (``make LANES=4 equivalence``), the
+floorplan check with the derivative's settings, design and derived lane
+channel, utilization, spares, scan shift through its eight chains, the
+four-state check of its netlist with the four-lane design (``tools/xcheck.sh
+--design``), and the clock tree check with the 3.0 ns insertion limit of four
+lanes and all ten SRAMs' read paths. Its placement stage, early sign-off run
+and floorplan, scan and spare checks also run in CI.
 
 Known misses
 ------------
