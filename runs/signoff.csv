@@ -26,8 +26,8 @@ alabaster_pcg_150,bench_step_cycles,6463
 alabaster_pcg_150,cell_area_um2,863190
 alabaster_pcg_150,core_area_um2,2.54815e+06
 alabaster_pcg_150,die_area_um2,2.60423e+06
-alabaster_pcg_150,excepted_endpoints,1983
-alabaster_pcg_150,exceptions,13
+alabaster_pcg_150,excepted_endpoints,1856
+alabaster_pcg_150,exceptions,10
 alabaster_pcg_150,hold_slack_ns,0.0705
 alabaster_pcg_150,iteration_margin_cycles,108
 alabaster_pcg_150,max_delays_ns,13.965
