@@ -58,6 +58,25 @@ alabaster_pcg_eco,setup_slack_ns,0.558808
 alabaster_pcg_eco,synth_cells,40400
 alabaster_pcg_eco,timed_endpoints,30314
 alabaster_pcg_eco,wire_length_um,2.81265e+06
+alabaster_pcg_lanes4,bench_cycles,68113
+alabaster_pcg_lanes4,bench_first_beat_cycles,6400
+alabaster_pcg_lanes4,bench_iteration_cycles,608
+alabaster_pcg_lanes4,bench_lanes,4
+alabaster_pcg_lanes4,bench_step_cycles,6463
+alabaster_pcg_lanes4,cell_area_um2,932045
+alabaster_pcg_lanes4,core_area_um2,2.86432e+06
+alabaster_pcg_lanes4,die_area_um2,2.92376e+06
+alabaster_pcg_lanes4,excepted_endpoints,1922
+alabaster_pcg_lanes4,exceptions,10
+alabaster_pcg_lanes4,hold_slack_ns,0.091279
+alabaster_pcg_lanes4,iteration_margin_cycles,44
+alabaster_pcg_lanes4,max_delays_ns,7.299
+alabaster_pcg_lanes4,period_ns,7.299
+alabaster_pcg_lanes4,power_mw,55.9027
+alabaster_pcg_lanes4,setup_slack_ns,0.152832
+alabaster_pcg_lanes4,synth_cells,43673
+alabaster_pcg_lanes4,timed_endpoints,32786
+alabaster_pcg_lanes4,wire_length_um,3.28645e+06
 alabaster_pcg_metal,bench_cycles,68113
 alabaster_pcg_metal,bench_first_beat_cycles,6400
 alabaster_pcg_metal,bench_iteration_cycles,608
