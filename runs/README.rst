@@ -409,3 +409,48 @@ standard-cell area without fill (um2).
      - 0
      - 0
      - 854,795; grade 863,190
+   * - 046
+     - c425763
+     - four-lane derivative's bench, coverage and mutants at four lanes: lanes 4, iteration 608, 27 of 30 and 18 of 20
+     - not timed
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - not applicable
+   * - 047
+     - 87ad0e9
+     - four-lane first placement sizes the outline (2.924 mm2), channel and gap table
+     - placement 0.297 / not timed
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 869,074 placed
+   * - 048
+     - 87ad0e9
+     - four-lane routed and extracted on the first layout; sign-off slack +0.153 / +0.091
+     - 0.153 / 2.883 (sign-off); flow 0.121 / 2.770
+     - 0
+     - 0.391 / 0.091 (sign-off)
+     - 0
+     - 0
+     - 932,045
+   * - 051
+     - ab1a3b0
+     - CI with the derivative's placement, early run and checks and the patched copy's digest, 461 s
+     - four-lane placement 0.297 / not timed
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - not applicable
+   * - 053
+     - 358d9bf
+     - one clock definition in the grade's constraints, base own checks from a clean checkout; layouts unchanged
+     - as released
+     - 0
+     - as released
+     - 0
+     - 0
+     - as released
