@@ -307,6 +307,38 @@ A top level that swaps the grade in for the metal revision must balance its
 clock at the block's clock pins to these figures, about 0.3 ns later at the
 slow corner than the metal revision's.
 
+The four-lane derivative's tree is its own too, built on the same calibrated
+wire load with ten SRAM clock pins. Its models, timed on the sign-off
+parasitics of run 049 (run 052), give:
+
+.. list-table:: Clock tree delay of the four-lane derivative's models (ns)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` early
+     - ``clk_core`` late
+     - ``hclk`` early
+     - ``hclk`` late
+   * - slow
+     - 1.428
+     - 1.690
+     - 0.757
+     - 0.802
+   * - typ
+     - 0.907
+     - 1.112
+     - 0.482
+     - 0.521
+   * - fast
+     - 0.624
+     - 0.790
+     - 0.336
+     - 0.361
+
+Its clock ports sit on the south edge as in the three-lane block, and its
+insertion (at most 1.875 ns at slow on sign-off's parasitics) lies well
+inside the 3.0 ns that four lanes allow.
+
 Parasitics
 ----------
 

@@ -875,7 +875,52 @@ the slow and fast corners, and the stream-port registers must clock within
 300 ps of the mean arrival. As in the 150 MHz grade, the clock tree check
 reports for each SRAM its read path's setup slack at slow on sign-off's
 parasitics, the lead of its read registers over its clock pin and the delay
-cells on its inputs.
+cells on its inputs. On the signed-off layout (run 049, slow corner) the
+registers spread 0.249 ns and insertion reaches 1.875 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Clock pin
+     - Read registers
+     - Lead
+     - Read-path setup slack
+     - Delay cells on its inputs
+   * - lane 0 bank / gather
+     - 1.654 / 1.655 ns
+     - 1.749 / 1.758 ns
+     - 0.095 / 0.103 ns
+     - +1.345 / +0.947 ns
+     - 74 / 58
+   * - lane 1 bank / gather
+     - 1.684 / 1.684 ns
+     - 1.764 / 1.762 ns
+     - 0.080 / 0.077 ns
+     - +1.212 / +0.856 ns
+     - 82 / 76
+   * - lane 2 bank / gather
+     - 1.626 / 1.626 ns
+     - 1.759 / 1.756 ns
+     - 0.133 / 0.130 ns
+     - +1.340 / +0.997 ns
+     - 73 / 67
+   * - lane 3 bank / gather
+     - 1.652 / 1.652 ns
+     - 1.742 / 1.741 ns
+     - 0.090 / 0.089 ns
+     - +1.252 / +1.226 ns
+     - 81 / 76
+   * - store A / store B
+     - 1.669 / 1.653 ns
+     - 1.767 / 1.762 ns
+     - 0.097 / 0.109 ns
+     - +1.142 / +1.140 ns
+     - 143 / 128
+
+The 858 delay cells take the SRAM inputs' hold, up to 1.05 ns at slow. At the
+fast corner the leads are 0.019 to 0.044 ns, insertion 0.862 ns and skew
+0.156 ns.
 
 Flow
 ~~~~

@@ -454,3 +454,30 @@ standard-cell area without fill (um2).
      - 0
      - 0
      - as released
+   * - 049
+     - ab95df4
+     - four-lane derivative, whole sign-off PASS (30 passed) in make signoff's first group, own checks 7 of 7
+     - 0.153 / 2.883
+     - 0
+     - 0.391 / 0.091
+     - 0
+     - 0
+     - 932,045
+   * - 050
+     - ab95df4
+     - make signoff of four revisions in two groups of two: all SIGNOFF PASS, own checks 11, 8, 7, 7; 175 min, peak 31.9 GB
+     - 0.646 / 2.861 (metal), 0.559 / 2.122 (ECO), 0.417 / 2.262 (grade), 0.153 / 2.883 (four lanes)
+     - 0
+     - 0.371 / 0.066; grade 0.395 / 0.071; four lanes 0.391 / 0.091
+     - 0
+     - 0
+     - 854,795; grade 863,190; four lanes 932,045
+   * - 052
+     - ab95df4
+     - release runs of the four revisions PASS at the release commit, hand-off views of all four checked
+     - as run 050
+     - 0
+     - as run 050
+     - 0
+     - 0
+     - as run 050
