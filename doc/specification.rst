@@ -704,10 +704,14 @@ Floorplan and flow
 ~~~~~~~~~~~~~~~~~~
 
 ``make GRADE=150`` builds the grade in ``build/grade150``. ``flow/settings.tcl``,
-``flow/common.tcl``, the floorplan and clock tree scripts and the base
-constraints build release 1.1's base and stay as they are; the other stage
-scripts gained one line that reads a grade's settings where make names them,
-which the base does not. The grade adds:
+``flow/common.tcl`` and the floorplan script build release 1.1's base and stay
+as they are; the other stage scripts have one line that reads a grade's or
+derivative's settings where make names them (``LAYOUT_SETTINGS``), which the
+base does not. The clock tree script gained that line in release 1.4 for the
+four-lane derivative, and make runs the grade's tree stage without it, so
+that the grade's tree stays as released. Since release 1.4 the base's
+functional constraints take the core period from a variable that the grade
+sets (see above). The grade adds:
 
 * its own floorplan script (``flow/grade_150/floorplan.tcl``), which takes the
   outline, rows, tracks, pins, SRAM places and power grid from the base's

@@ -86,5 +86,11 @@ little longer than on a quiet machine; its peak came before them, and the
 machine stayed under about 33 GB. Builds took 8.5 minutes and the own checks
 about 8.
 
+The release digest was seen to fail once: a clean build of release 1.3 with
+the grade's hold margin raised from 0.07 to 0.08 ns in
+``flow/grade_150/settings.tcl`` gave ``release digest: FAIL
+build/grade150/6_final.def differs`` and the same for its netlist, 4 of 6 as
+recorded, and the change was taken out again.
+
 Not done: no grouping of three runs, which the measured peaks (16 GB each,
 together in the first minutes) rule out.
