@@ -17,6 +17,10 @@ LANES ?=
 LANES4_DIR := build/lanes4
 LANES4_DESIGN := $(LANES4_DIR)/design.json
 LANES4_SCRIPTS := flow/lanes4/settings.tcl flow/grade_150/layer_rc.tcl flow/pins.tcl
+# The floorplan check reads the derivative's settings after the shared ones, takes the lane count from its
+# design and judges the lane channel that its floorplan derived
+LANES4_FLOORPLAN_CHECK_ARGS := --settings flow/settings.tcl --settings flow/lanes4/settings.tcl \
+    --design $(LANES4_DESIGN) --floorplan-report $(LANES4_DIR)/2_1_floorplan.rpt
 ifneq ($(LANES),)
 ifneq ($(GRADE),)
 $(error GRADE and LANES select two designs)
@@ -337,8 +341,7 @@ bench-ci:
 # Floorplan, scan and spare cell targets of the placed design. The base and the grade size the core by the
 # base's synthesis; the derivative by its own settings, design and derived lane channel.
 ifeq ($(LANES),4)
-FLOORPLAN_CHECK_ARGS := --settings flow/settings.tcl --settings flow/lanes4/settings.tcl --design $(LANES4_DESIGN) \
-    --floorplan-report $(FLOW_DIR)/2_1_floorplan.rpt
+FLOORPLAN_CHECK_ARGS := $(LANES4_FLOORPLAN_CHECK_ARGS)
 else
 FLOORPLAN_CHECK_ARGS := --synth-json $(BASE_SYNTH_STATS)
 endif

@@ -331,12 +331,14 @@ def check_outline(findings, design, library, settings, synthesized, spare_area):
                     f"core of {figures['core_area']:,.0f} um2 is not the {planned:,.0f} um2 that {basis} size at "
                     f"{sized_for:.1%}")
 
-    spares = sum(library.master(c.master).area for name, c in design.components.items() if name.startswith(SPARE_PREFIX))
-    routed = ((figures["cell_area"] - spares) * TREE_AND_REPAIR + spares + figures["macro_area"]) / figures["core_area"]
     if placed:
         findings.note(f"placed standard cells {figures['cell_area']:,.0f} um2 against the {placed[0]:,.0f} um2 "
                       f"that sized the core")
         routed = (figures["cell_area"] * placed[1] + figures["macro_area"]) / figures["core_area"]
+    else:
+        spares = sum(library.master(c.master).area for name, c in design.components.items()
+                     if name.startswith(SPARE_PREFIX))
+        routed = ((figures["cell_area"] - spares) * TREE_AND_REPAIR + spares + figures["macro_area"]) / figures["core_area"]
     findings.note(f"routed block expected near {routed:.1%} after the clock trees and repair")
     return core
 

@@ -10,7 +10,7 @@ PAGE_KB = os.sysconf("SC_PAGE_SIZE") // 1024
 
 
 def children_of():
-    """Parent of every process, from /proc."""
+    """Children of every process, from the parents that /proc gives."""
     parents = {}
     for entry in os.listdir("/proc"):
         if not entry.isdigit():

@@ -48,10 +48,8 @@ lanes4-%: $(LANES4_DESIGN)
 	$(MAKE) --no-print-directory LANES=4 $*
 
 # The checks of the targets that sign-off does not measure, each one of the project's scripts on the
-# derivative's files. The floorplan check reads the derivative's settings after the shared ones, takes the lane
-# count from its design and judges the lane channel that its floorplan derived.
-LANES4_OWN_CHECKS = "python3 checks/floorplan_targets.py $(LANES4_DIR)/3_place.def --settings flow/settings.tcl \
-        --settings flow/lanes4/settings.tcl --design $(LANES4_DESIGN) --floorplan-report $(LANES4_DIR)/2_1_floorplan.rpt \
+# derivative's files
+LANES4_OWN_CHECKS = "python3 checks/floorplan_targets.py $(LANES4_DIR)/3_place.def $(LANES4_FLOORPLAN_CHECK_ARGS) \
         --stitch-json $(LANES4_DIR)/3_2_stitch.json --swap-json $(LANES4_DIR)/2_2_scan.json" \
     "python3 checks/utilization.py --run lanes4 $(LANES4_DIR)/6_final.def" \
     "python3 checks/spares.py --list $(LANES4_DIR)/6_final.spares.txt $(LANES4_DIR)/6_final.def" \
