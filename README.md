@@ -91,11 +91,16 @@ and grade layouts with final DEFs and netlists equal to release 1.3's
 (`eco/release-1.3.digest`), built the four-lane derivative, and gave SIGNOFF
 PASS for all four (30 checks passed for the derivative, which has no
 `[frozen]` table, and 31 for each other), with every own check passing (11,
-8, 7 and 7), in 175 minutes (run 050). `signoff run --release` then passed on all four at
-the same commit, and `make handoff` checked the four revisions' views
-(run 052). Release 1.4 is commit ab95df4; later commits add run records and
-documents only. CI passed at ab1a3b0 in 461 s (run 051). `signoff/pending` is
-empty.
+8, 7 and 7), in 175 minutes (run 050). `signoff run --release` then passed
+on all four at the same commit, and `make handoff` checked the four
+revisions' views (run 052). Release 1.4 is commit ab95df4. Later commits add
+run records and documents, and one tidy (commit 7002bb1: the derivative's
+floorplan check arguments in one make variable, the routed estimate of the
+floorplan check computed once) after which the floorplan check prints the
+same lines on the base, the derivative and its self-test and the derivative's
+own checks pass 7 of 7. CI passed at ab1a3b0 in 461 s (run 051) and at
+7002bb1 in 432 s.
+`signoff/pending` is empty.
 
 Release 1.4 adds the four-lane derivative and changes no RTL, bench or
 released layout:
