@@ -160,40 +160,25 @@ derivation in `eco/README.rst`, and the grade's and the derivative's flows in
 `doc/specification.rst`, sections *Speed grade at 150 MHz* and *Four-lane
 derivative*.
 
-Weaknesses that stay, each written down in the run records or
-`doc/verification.rst`: the sign-off rtl check leaves 438 compare points of
-the 137 MHz revisions, 440 of the grade and 492 of the four-lane derivative,
-all product bits of the multipliers, to random cycles (the equiv check and
-the equivalence checker prove them); the derivative's default draw leaves
-five survivors (four are the three-lane draw's, one new: lane 0's bank read
-enable), each traced in the twelve runs but none proved, and its second draw
-was not run; the derivative's closest class, the register block's read-back
-multiplexer over the ten SRAMs' read registers, keeps +0.153 ns at sign-off,
-the least of the four layouts; its channel and gap widths rest on fixed shares
-of the tracks, which only its global route (no overflow) checked; the grade's
-clock tree stage reads the shared settings, not the calibrated ones, so that
-its layout stays as released; the default mutant draw leaves survivors and a second draw
-catches 25 of 30 on every 137 MHz configuration, one under the bar, each
-survivor listed with the reason that no port shows it, and was not run on the
-grade, whose default draw has the metal revision's four survivors; mutants drawn from the
-register block and the sequencer alone leave two of eight draws under the bar
-(23 and 25 of 30, run 035), with every survivor listed with its reason, but
-none of those reasons proved; the bench's checks ride in the twelve existing
-runs, which are the most that the sign-off command takes; the same-cycle
-register sweeps reach the shared cycle through the phase window that the
-bench chooses, in zero-delay simulation; the grade's placement estimates still
-read the worst paths about 0.5 ns pessimistic and some long nets up to 0.9 ns
-optimistic, so its closure rests on the final repair on the calibrated
-extraction; the final repair reads fast-corner hold on the slow corner's wire
-load, which the grade's larger hold margin covers; the path-class script reads
-the kit's Liberty, whose pin capacitance ranges put its slacks up to 0.08 ns
-below sign-off's; no metal fill is drawn and density is not checked; the
-spare check cannot see dont_touch, which the DEF does not carry, does not
-judge which group's tie cells feed a spare, and takes a used flop's reset as
-sound when anything but a tie-low drives it; the metal revision changes Via3
-and Metal4 only because it routes two taps again whole; the placed-layout
-digest in CI does not cover the stages after placement, which only `make
-signoff`'s release 1.1 digest holds.
+These weaknesses stay. Each is written down where the last column says.
+
+| Item | Revision | Why it stays | Recorded in |
+|---|---|---|---|
+| The sign-off rtl check leaves the multipliers' product bits to random cycles: 438 compare points of the 137 MHz revisions, 440 of the grade, 492 of the derivative | all | its proof does not decide them, and the equiv check and the equivalence checker prove the netlists | runs 044 and 049 |
+| Default mutant draw: five survivors (four as in three lanes, one new: lane 0's bank read enable), traced in the twelve runs, none proved | four lanes | no port shows them in the bench's runs, and the bench is locked | run 049, `doc/verification.rst` *Four-lane derivative* |
+| The second mutant draw catches 25 of 30 on every 137 MHz configuration, one under the bar, and was not run on the grade | metal, ECO, base | each survivor has a listed reason that no port shows it, none proved | run 035, `doc/verification.rst` *Coverage and mutants* |
+| Mutants of the register block and sequencer alone leave two of eight draws under the bar (23 and 25 of 30) | metal | every survivor listed with its reason, none proved | run 035 |
+| The register block's read-back multiplexer over ten SRAMs' read registers keeps +0.153 ns, the least margin of the layouts | four lanes | it meets the target, and no class fails | run 049 |
+| Lane channel and gap widths rest on fixed shares of the tracks | four lanes | only the global route (no overflow) checks them | runs 047 and 048 |
+| The grade's clock tree stage reads the shared settings, not the calibrated ones | grade | so that its layout stays as released in 1.3 | run 048, `doc/specification.rst` *Four-lane derivative* |
+| The bench's checks ride in its twelve runs, and the same-cycle register sweeps reach the shared cycle through the phase window the bench picks, in zero-delay simulation | all | twelve runs are the most that sign-off takes, and the bench is locked | `doc/verification.rst` *Writes that meet a hardware event* |
+| Placement estimates read the worst paths about 0.5 ns pessimistic and some long nets up to 0.9 ns optimistic | grade | closure rests on the final repair on the calibrated extraction | run 043, grade RC correlation |
+| The final repair reads fast-corner hold on the slow corner's wire load | grade, four lanes | the 0.07 ns hold margin covers it (sign-off +0.071 and +0.091 ns) | runs 043 and 049 |
+| The path-class script reads the kit's Liberty, up to 0.08 ns below sign-off | grade, four lanes | it ranks classes, and sign-off judges them | run 040 |
+| No metal fill is drawn and density is not checked | all | the kit's decks as sign-off runs them report that density was not checked, and no fill step was written | run 005 |
+| The spare check cannot see dont_touch (the DEF does not carry it), does not judge which group's tie cells feed a spare, and takes a used flop's reset as sound when anything but a tie-low drives it | all | the DEF is the check's only input | `checks/README.rst` |
+| The metal revision changes Via3 and Metal4 because it routes two taps again whole | metal | keeping a tap's wires and routing only its new branch would save the two masks, and the stage does not do that | run 030 |
+| The placed-layout digest in CI covers placement only | base | `make signoff`'s release 1.1 digest holds the stages after placement | run 036 |
 
 ## Tools
 
