@@ -574,7 +574,9 @@ high during writes; the table above gives its reason. Each survivor was
 traced in the twelve runs beside the unmutated RTL, and no output differed
 but ``hrdata`` outside read data phases. None was proved by the sign-off
 command, and the bench is locked, so all five stay listed. The second draw
-was not run on the derivative, because the default draw met both bars.
+(``--seed 2``, run 055) caught 25 of 30, one under the bar, and 18 of 20,
+with the three-lane second draw's survivors (4, 8, 13, 22, 24, 97 and 108,
+the last numbered 106 at three lanes).
 
 Its layout is checked as the grade's is (run 049): sign-off's ``equiv``,
 ``rtl`` and ``gatesim`` on its own synthesis and final netlist, the
@@ -590,7 +592,8 @@ Known misses
 ------------
 
 - The second draw of mutants is one under the bar on the base, metal and pin
-  ECO configurations, with the survivors listed above.
+  ECO configurations and on the four-lane derivative (run 055), with the
+  survivors listed above.
 - Mutants drawn from the register block and the sequencer alone (``make
   metal-mutants-probe``, eight draws) were caught 205 of 240 in all and 133
   of 160 in control logic in run 033, and 210 of 240 and 145 of 160 with the

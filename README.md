@@ -166,6 +166,7 @@ These weaknesses stay. Each is written down where the last column says.
 |---|---|---|---|
 | The sign-off rtl check leaves the multipliers' product bits to random cycles: 438 compare points of the 137 MHz revisions, 440 of the grade, 492 of the derivative | all | its proof does not decide them, and the equiv check and the equivalence checker prove the netlists | runs 044 and 049 |
 | Default mutant draw: five survivors (four as in three lanes, one new: lane 0's bank read enable), traced in the twelve runs, none proved | four lanes | no port shows them in the bench's runs, and the bench is locked | run 049, `doc/verification.rst` *Four-lane derivative* |
+| The second mutant draw catches 25 of 30, one under the bar, with the three-lane second draw's survivors | four lanes | each survivor has a listed reason that no port shows it, none proved | run 055 |
 | The second mutant draw catches 25 of 30 on every 137 MHz configuration, one under the bar, and was not run on the grade | metal, ECO, base | each survivor has a listed reason that no port shows it, none proved | run 035, `doc/verification.rst` *Coverage and mutants* |
 | Mutants of the register block and sequencer alone leave two of eight draws under the bar (23 and 25 of 30) | metal | every survivor listed with its reason, none proved | run 035 |
 | The register block's read-back multiplexer over ten SRAMs' read registers keeps +0.153 ns, the least margin of the layouts | four lanes | it meets the target, and no class fails | run 049 |
