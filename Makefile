@@ -21,7 +21,27 @@ LANES4_SCRIPTS := flow/lanes4/settings.tcl flow/grade_150/layer_rc.tcl flow/pins
 # design and judges the lane channel that its floorplan derived
 LANES4_FLOORPLAN_CHECK_ARGS := --settings flow/settings.tcl --settings flow/lanes4/settings.tcl \
     --design $(LANES4_DESIGN) --floorplan-report $(LANES4_DIR)/2_1_floorplan.rpt
-ifneq ($(LANES),)
+# Power: empty builds the released designs, and low the low-power revision in a folder of its own, from a copy
+# of its own with the metal revision's patch and then the clock-gating patch, on the base's outline, pins and
+# SRAM places, with its floorplan script and settings read after the shared ones and its leaf drivers sized
+# after the clock tree. make lowpower-source writes its design description first.
+POWER ?=
+LOWPOWER_DIR := build/lowpower
+LOWPOWER_DESIGN := $(LOWPOWER_DIR)/design.json
+LOWPOWER_SCRIPTS := flow/low_power/settings.tcl flow/grade_150/layer_rc.tcl
+ifneq ($(POWER),)
+ifneq ($(GRADE)$(LANES),)
+$(error POWER selects a design of its own, so GRADE and LANES must be empty)
+endif
+ifneq ($(POWER),low)
+$(error POWER is empty or low, not $(POWER))
+endif
+DESIGN_JSON := $(LOWPOWER_DESIGN)
+FLOW_DIR := $(LOWPOWER_DIR)
+ifeq ($(wildcard $(LOWPOWER_DESIGN)),)
+$(error $(LOWPOWER_DESIGN) is missing, and make lowpower-source writes it)
+endif
+else ifneq ($(LANES),)
 ifneq ($(GRADE),)
 $(error GRADE and LANES select two designs)
 endif
@@ -108,6 +128,22 @@ export LAYOUT_SETTINGS := flow/lanes4/settings.tcl
 LANES4_RULES := $(FLOW_DIR)/rcx_slow.rules
 LAYOUT_COMMON += $(LANES4_RULES)
 SCAN_STITCH_ARGS := --held-ends 3
+else ifeq ($(POWER),low)
+SIGNOFF_CONFIG := signoff/alabaster_pcg_lp.toml
+FUNC_SDC := constraints/alabaster_pcg_func.sdc
+SDC_FILES := $(filter-out $(GRADE_SDC_FILES),$(wildcard constraints/*.sdc))
+LAYOUT_COMMON += $(LOWPOWER_SCRIPTS)
+FLOORPLAN_SCRIPT := flow/low_power/floorplan.tcl
+FLOORPLAN_START := build/flow/2_1_floorplan.def
+export LAYOUT_SETTINGS := flow/low_power/settings.tcl
+export FLOORPLAN_START
+# The revision's estimates and extraction read the platform's rules with sign-off's slow-corner capacitance,
+# as calibrated for the grade
+LOWPOWER_RULES := $(FLOW_DIR)/rcx_slow.rules
+LAYOUT_COMMON += $(LOWPOWER_RULES)
+SCAN_STITCH_ARGS := --held-ends 3
+# The tree is built by the shared stage, and its leaf drivers are then sized to their loads
+LEAF_SIZING_SCRIPT := flow/low_power/leaf_sizing.tcl
 else
 SIGNOFF_CONFIG := signoff/alabaster_pcg.toml
 FUNC_SDC := constraints/alabaster_pcg_func.sdc
@@ -129,8 +165,8 @@ export SYNTH_SDC := $(FUNC_SDC)
 export FLOW_SDC := $(FUNC_SDC)
 export FUNC_SDC SHIFT_SDC
 
-# Extraction rules of the grade and the derivative, from the platform's
-ifneq ($(GRADE)$(LANES),)
+# Extraction rules of the grade, the derivative and the low-power revision, from the platform's
+ifneq ($(GRADE)$(LANES)$(POWER),)
 $(FLOW_DIR)/rcx_slow.rules: flow/grade_150/scale_rules.py $(RCX_RULES)
 	@mkdir -p $(@D)
 	python3 flow/grade_150/scale_rules.py $(RCX_RULES) --capacitance $(CALIBRATED_CAPACITANCE) --out $@
@@ -235,12 +271,17 @@ $(FLOW_DIR)/3_timing_%.rpt: $(FLOW_DIR)/3_timing.stamp
 	$(call logged,TIMING_MODE=$* TIMING_SDC=$(if $(filter func,$*),$(FUNC_SDC),$(SHIFT_SDC)) $(call run_pnr,flow/timing.tcl),$(FLOW_DIR)/3_timing_$*.log)
 
 # Clock trees, the SRAMs' early branches and trees for small clocks
-$(FLOW_DIR)/4_1_tree.stamp: $(FLOW_DIR)/3_place.def flow/cts.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(LEFS) $(SLOW_LIBS) FORCE
+$(FLOW_DIR)/4_1_tree.stamp: $(FLOW_DIR)/3_place.def flow/cts.tcl $(LEAF_SIZING_SCRIPT) $(LAYOUT_COMMON) $(SDC_FILES) $(LEFS) $(SLOW_LIBS) FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 
 $(FLOW_DIR)/4_1_tree.odb: $(FLOW_DIR)/4_1_tree.stamp
 	$(call logged,$(TREE_ENV) $(call run_pnr,flow/cts.tcl),$(FLOW_DIR)/4_1_tree.log)
 	@grep -e '^clock tree:' -e 'CTS-0901' $(FLOW_DIR)/4_1_tree.log
+ifneq ($(LEAF_SIZING_SCRIPT),)
+	mv $@ $(FLOW_DIR)/4_1_built.odb
+	$(call logged,$(call run_pnr,$(LEAF_SIZING_SCRIPT)),$(FLOW_DIR)/4_1_leaves.log)
+	@grep '^leaf sizing:' $(FLOW_DIR)/4_1_leaves.log
+endif
 
 # Setup and hold repair behind the trees, both modes at both corners
 $(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/4_1_tree.odb flow/cts_repair.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(LEFS) $(SLOW_LIBS) $(FAST_LIBS) FORCE
@@ -290,7 +331,7 @@ timing-eco-budgets: $(FLOW_DIR)/6_final.def flow/port_timing.tcl $(SDC_FILES)
 	@grep ' ports ' $(FLOW_DIR)/6_timing_eco.rpt
 
 # Pictures of the routed block for the documents, and of the congestion at global route for the run records
-VARIANT := $(if $(LANES),lanes4,$(if $(GRADE),grade150,base))
+VARIANT := $(if $(POWER),lowpower,$(if $(LANES),lanes4,$(if $(GRADE),grade150,base)))
 LAYOUT_IMAGE ?= $(if $(filter base,$(VARIANT)),doc/layout.png,doc/layout_$(VARIANT).png)
 CONGESTION_IMAGE ?= $(FLOW_DIR)/5_1_congestion.png
 picture = QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
@@ -338,8 +379,8 @@ bench:
 bench-ci:
 	signoff run signoff/alabaster_pcg.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
-# Floorplan, scan and spare cell targets of the placed design. The base and the grade size the core by the
-# base's synthesis; the derivative by its own settings, design and derived lane channel.
+# Floorplan, scan and spare cell targets of the placed design. The base, the grade and the low-power revision
+# size the core by the base's synthesis; the derivative by its own settings, design and derived lane channel.
 ifeq ($(LANES),4)
 FLOORPLAN_CHECK_ARGS := $(LANES4_FLOORPLAN_CHECK_ARGS)
 else
@@ -366,70 +407,99 @@ placed-digest-record: $(FLOW_DIR)/3_place.def
 	python3 checks/placed_digest.py --def $(FLOW_DIR)/3_place.def --write $(PLACED_DIGEST)
 
 # Everything that CI runs
-ci: model-test bench-ci bench-periods flow-ci equivalence early floorplan-check placed-digest metal-source-digest grade-ci lanes4-ci
+ci: model-test bench-ci bench-periods flow-ci equivalence early floorplan-check placed-digest metal-source-digest grade-ci lanes4-ci \
+    lowpower-source lowpower-ci lowpower-proofs
 
-# The whole sign-off of the released revisions and the four-lane derivative. Release 1.1's base layout is
-# rebuilt and held to its digest, the metal revision, the pin ECO revision on it, the 150 MHz grade and the
-# derivative are built, and release 1.3's three layouts are held to their digests; a mismatch stops it. The
-# four sign-off runs then go in two groups of two, each run on SIGNOFF_THREADS threads, because each spends
-# most of its time in DRC and three side by side came near the machine's memory. A sampler beside each run,
-# and one beside the whole target, writes its peak resident memory and time to build/signoff/*.memory. The
-# project's own checks follow, one revision after the other, since they share work folders. Every part runs
-# even when an earlier one fails, and the target fails if any did. make base-signoff signs off the base
-# layout itself, as release 1.1 did.
+# The whole sign-off of the released revisions, the four-lane derivative and the low-power revision. Release
+# 1.1's base layout is rebuilt and held to its digest, the metal revision, the pin ECO revision on it, the
+# 150 MHz grade, the derivative and the low-power revision are built, and the final DEFs and netlists of
+# releases 1.3 and 1.4 are held to their digests; a mismatch stops it. The five sign-off runs then share two
+# slots, each run on SIGNOFF_THREADS threads, and the next run starts as soon as either slot frees. Each run
+# peaked near 16 GB in its first minutes and spends most of its time in DRC, so two at a time stay under the
+# 40 GB and within the cores that the machine allows. A sampler beside each run, and one beside the whole
+# target, writes its peak resident memory and time to build/signoff/*.memory. The project's own checks
+# follow, one revision after the other, since they share work folders. Every part runs even when an earlier
+# one fails, and the target fails if any did. make base-signoff signs off the base layout itself, as
+# release 1.1 did.
 SIGNOFF_OUT ?= build/signoff/alabaster_pcg
 SIGNOFF_ARGS ?=
 SIGNOFF_THREADS := 7
+SIGNOFF_SLOTS := 2
 signoff_run = signoff run $(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(2)
-# Start a run in the background with its sampler, leaving their process numbers in the shell variable named
-# first and in that name with _sampler. Arguments: variable, name, command line, output folder.
-signoff_start = $(3) > $(4).log 2>&1 & $(1)=$$!; \
-    python3 flow/memory_peak.py --pid $$$(1) --name $(2) --out $(4).memory > /dev/null 2>&1 & $(1)_sampler=$$!;
-# Run two revisions side by side and wait for both. Arguments: group name, then name, command and output
-# folder of each run.
-signoff_group = started=$$(date +%s); \
-    echo "sign-off group $(1): $(2) and $(5) started, logs in build/signoff/*.log"; \
-    $(call signoff_start,first,$(2),$(3),$(4)) \
-    $(call signoff_start,second,$(5),$(6),$(7)) \
-    wait $$first || status=1; \
-    wait $$second || status=1; \
-    wait $$first_sampler $$second_sampler; \
-    cat $(4).log $(7).log $(4).memory $(7).memory; \
-    echo "sign-off group $(1): $$(( ($$(date +%s) - started + 30) / 60 )) min"
+# The runs by their variables' prefix, in the order they start. On release 1.4's run times (ECO 81 min, metal
+# 90, grade 71, four lanes 68), with the metal revision's taken for the low-power revision, one slot then runs
+# the ECO, grade and derivative sign-offs and the other the metal and low-power ones, and the queue ends
+# after about 220 minutes.
+SIGNOFF_QUEUE := ECO METAL GRADE LOWPOWER LANES4
+# One run beside its sampler, in a subshell that ends with the run's status. Arguments: name, command line,
+# output folder.
+signoff_job = ( started=$$(date +%s); echo "sign-off $(1): started, log in $(3).log"; \
+    $(2) > $(3).log 2>&1 & run=$$!; \
+    python3 flow/memory_peak.py --pid $$run --name $(1) --out $(3).memory > /dev/null 2>&1 & sampler=$$!; \
+    wait $$run; result=$$?; wait $$sampler; \
+    cat $(3).log $(3).memory; \
+    echo "sign-off $(1): exit $$result after $$(( ($$(date +%s) - started + 30) / 60 )) min"; \
+    exit $$result )
+# Wait for one started run to end, take its status and free its slot. wait -n with process numbers needs bash,
+# and only the runs' subshells are waited for, never the whole target's sampler.
+signoff_free_slot = free_slot() { \
+    finished=; wait -n -p finished $$slots || status=1; \
+    if [ -z "$$finished" ]; then echo "sign-off: lost track of the runs $$slots"; status=1; slots=; fi; \
+    slots=$$(tr ' ' '\n' <<< "$$slots" | grep -vx "$$finished" | tr '\n' ' '); };
+# Start a run of the queue once a slot is free. Argument: the run's variable prefix.
+signoff_queued = while [ $$(wc -w <<< "$$slots") -ge $(SIGNOFF_SLOTS) ]; do free_slot; done; \
+    $(call signoff_job,$(notdir $($(1)_SIGNOFF_OUT)),$($(1)_SIGNOFF_RUN),$($(1)_SIGNOFF_OUT)) & slots="$$slots $$!";
 
+# The queue's recipe alone runs in bash, so that every other recipe keeps the shell it was built with
+signoff: SHELL := /bin/bash
 signoff:
 	@case " $(SIGNOFF_ARGS) " in *" --record "*) \
-	  echo "two runs would write runs/signoff.csv at once: record with make metal-signoff, eco-signoff, grade-signoff or lanes4-signoff"; \
+	  echo "two runs would write runs/signoff.csv at once: record with make metal-signoff, eco-signoff, grade-signoff, lanes4-signoff or lowpower-signoff"; \
 	  exit 1 ;; esac; \
 	$(MAKE) gds metal-digest || exit 1; \
-	$(MAKE) metal-gds metal-synth eco-gds metal-source grade-gds lanes4-gds || exit 1; \
+	$(MAKE) metal-gds metal-synth eco-gds metal-source grade-gds lanes4-gds lowpower-gds || exit 1; \
 	$(MAKE) release-digest || exit 1; \
 	mkdir -p build/signoff; \
 	python3 flow/memory_peak.py --pid $$$$ --name "make signoff" --out build/signoff/signoff.memory > /dev/null 2>&1 & \
 	status=0; \
-	$(call signoff_group,1,lanes4,$(LANES4_SIGNOFF_RUN),$(LANES4_SIGNOFF_OUT),metal,$(METAL_SIGNOFF_RUN),$(METAL_SIGNOFF_OUT)); \
-	$(call signoff_group,2,eco,$(ECO_SIGNOFF_RUN),$(ECO_SIGNOFF_OUT),grade150,$(GRADE_SIGNOFF_RUN),$(GRADE_SIGNOFF_OUT)); \
+	slots=; \
+	$(signoff_free_slot) \
+	$(foreach run,$(SIGNOFF_QUEUE),$(call signoff_queued,$(run))) \
+	while [ $$(wc -w <<< "$$slots") -gt 0 ]; do free_slot; done; \
 	$(MAKE) metal-own-checks || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
 	$(MAKE) grade-own-checks || status=1; \
 	$(MAKE) lanes4-own-checks || status=1; \
+	$(MAKE) lowpower-own-checks || status=1; \
 	exit $$status
 
-# Release 1.3's metal, pin ECO and grade revisions: their final DEFs and netlists against the committed digests,
-# so that a change to a shared script or setting that would move a released layout stops make signoff at once
+# Release 1.3's metal, pin ECO and grade revisions and release 1.4's four-lane derivative: their final DEFs and
+# netlists against the committed digests, so that a change to a shared script or setting that would move a
+# released layout stops make signoff at once
 RELEASE_DIGEST := eco/release-1.3.digest
 RELEASE_FILES := $(foreach folder,build/metal build/eco $(GRADE_DIR),$(folder)/6_final.def $(folder)/6_final.v)
+RELEASE_1_4_DIGEST := eco/release-1.4.digest
+RELEASE_1_4_FILES := $(LANES4_DIR)/6_final.def $(LANES4_DIR)/6_final.v
 
-.PHONY: release-digest release-digest-record
+.PHONY: release-digest release-digest-record release-1.4-digest-record
 
 release-digest:
 	python3 checks/release_digest.py --self-test
-	python3 checks/release_digest.py --check $(RELEASE_DIGEST)
+	@status=0; \
+	for digest in $(RELEASE_DIGEST) $(RELEASE_1_4_DIGEST); do \
+	  echo "python3 checks/release_digest.py --check $$digest"; \
+	  python3 checks/release_digest.py --check $$digest || status=1; \
+	done; \
+	exit $$status
 
 # Record the digests of the final files as built now, only where a released layout is meant to change
 release-digest-record:
 	python3 checks/release_digest.py --write $(RELEASE_DIGEST) \
 	    --generator "make release-digest-record (checks/release_digest.py) from a clean build of release 1.3" $(RELEASE_FILES)
+
+release-1.4-digest-record:
+	python3 checks/release_digest.py --write $(RELEASE_1_4_DIGEST) \
+	    --generator "make release-1.4-digest-record (checks/release_digest.py) from a clean build of release 1.4" $(RELEASE_1_4_FILES)
 
 base-signoff:
 	@$(MAKE) gds || exit 1; \
@@ -472,9 +542,9 @@ own-checks: $(OWN_SPEF_SLOW) $(OWN_SPEF_FAST)
 	@$(call run_checks,own checks,$(OWN_CHECKS))
 
 # Hand-off views of each revision, from its final files and sign-off folder. make handoff builds release 1.2's
-# metal and ECO revisions, the 150 MHz grade and the four-lane derivative; make handoff-base, handoff-metal,
-# handoff-eco, handoff-grade150 or handoff-lanes4 builds one, and HANDOFF_FINAL and HANDOFF_SIGNOFF can
-# point it elsewhere.
+# metal and ECO revisions, the 150 MHz grade, the four-lane derivative and the low-power revision; make
+# handoff-base, handoff-metal, handoff-eco, handoff-grade150, handoff-lanes4 or handoff-lowpower builds one,
+# and HANDOFF_FINAL and HANDOFF_SIGNOFF can point it elsewhere.
 REVISION ?= base
 HANDOFF_DIR ?= build/handoff
 HANDOFF_OUT := $(HANDOFF_DIR)/$(REVISION)
@@ -494,7 +564,13 @@ HANDOFF_SIGNOFF ?= build/signoff/alabaster_pcg_150
 else ifeq ($(REVISION),lanes4)
 HANDOFF_FINAL ?= $(LANES4_DIR)
 HANDOFF_SIGNOFF ?= build/signoff/alabaster_pcg_lanes4
+else ifeq ($(REVISION),lowpower)
+HANDOFF_FINAL ?= $(LOWPOWER_DIR)
+HANDOFF_SIGNOFF ?= build/signoff/alabaster_pcg_lp
 endif
+# The low-power revision is a drop-in for the base, so its views are checked against the base's stream
+# budgets and core period
+HANDOFF_CHECK_REVISION := $(if $(filter lowpower,$(REVISION)),base,$(REVISION))
 # The grade's functional constraints are its own
 handoff_sdc_func := $(if $(filter grade150,$(REVISION)),constraints/alabaster_pcg_150_func.sdc,constraints/alabaster_pcg_func.sdc)
 handoff_sdc_shift := constraints/alabaster_pcg_shift.sdc
@@ -515,16 +591,16 @@ HANDOFF_SOURCES := $(HANDOFF_FROM)/6_final.def $(HANDOFF_FROM)/6_final.odb flow/
 handoff_session = HANDOFF_FINAL=$(HANDOFF_FINAL) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_THREADS=$(HANDOFF_THREADS) \
     HANDOFF_VIEW=$(1) $(2) $(call run_pnr,flow/handoff.tcl)
 
-.PHONY: handoff-base handoff-metal handoff-eco handoff-grade150 handoff-lanes4 handoff-views
+.PHONY: handoff-base handoff-metal handoff-eco handoff-grade150 handoff-lanes4 handoff-lowpower handoff-views
 
-handoff: handoff-metal handoff-eco handoff-grade150 handoff-lanes4
+handoff: handoff-metal handoff-eco handoff-grade150 handoff-lanes4 handoff-lowpower
 
-handoff-base handoff-metal handoff-eco handoff-grade150 handoff-lanes4: handoff-%:
+handoff-base handoff-metal handoff-eco handoff-grade150 handoff-lanes4 handoff-lowpower: handoff-%:
 	$(MAKE) --no-print-directory handoff-views REVISION=$*
 
 # Check every view, then list them with their sources
 handoff-views: $(HANDOFF_VIEWS)
-	python3 checks/handoff_views.py $(HANDOFF_OUT) --revision $(REVISION) --router "$(run_pnr)"
+	python3 checks/handoff_views.py $(HANDOFF_OUT) --revision $(HANDOFF_CHECK_REVISION) --router "$(run_pnr)"
 	python3 flow/handoff_list.py $(HANDOFF_OUT) --final $(HANDOFF_FINAL) > $(HANDOFF_OUT)/views.txt
 	@cat $(HANDOFF_OUT)/views.txt
 
@@ -570,11 +646,67 @@ $(HANDOFF_OUT)/alabaster_pcg.pins: $(HANDOFF_FROM)/6_final.def flow/pin_order.py
 $(HANDOFF_FROM)/6_final.%:
 	@echo "handoff: $@ is missing, so the $(REVISION) revision is not built"; exit 1
 
+# Power of a sign-off run by unit and kind. POWER_FOLDER names a sign-off output folder whose power check ran,
+# such as build/signoff/alabaster_pcg_lp; each instance's power is taken again from its power folder, and the
+# table is summed beside sign-off's figures. POWER_BUSY may add UNIT=PIN pairs whose high share is shown.
+POWER_FOLDER ?=
+POWER_BUSY ?=
+POWER_WORK = build/power/$(notdir $(POWER_FOLDER))
+
+.PHONY: power-table
+
+power-table:
+	@test -n "$(POWER_FOLDER)" || { echo "power table: give POWER_FOLDER, a sign-off output folder with power/"; exit 1; }
+	@mkdir -p $(POWER_WORK)
+	$(call logged,POWER_OUT=$(POWER_FOLDER) POWER_TABLE=$(POWER_WORK)/instances.tsv openroad -no_init -exit flow/power_breakdown.tcl,$(POWER_WORK)/breakdown.log)
+	@grep '^power breakdown:' $(POWER_WORK)/breakdown.log | tail -1
+	python3 flow/power_table.py $(POWER_WORK)/instances.tsv --report $(POWER_FOLDER)/report.json \
+	    --activity $(POWER_FOLDER)/activity/activity.tcl $(foreach pair,$(POWER_BUSY),--busy $(pair))
+
+# Workload power of a layout stage before routing, to judge a change at placement (STAGE=place) or after the
+# clock trees (STAGE=cts); STAGE=final reads a routed layout the same way. The router writes the stage's
+# netlist and placement parasitics, the simulator runs the bench's workload on that netlist, and OpenROAD
+# reports the power at the typical corner, because the router's own power report reads the registers' clock
+# pins at half of sign-off's. make power-calibration runs it on the metal revision's routed layout and
+# netlist, whose power sign-off measured.
+STAGE ?= cts
+POWER_STAGE_FILES := place:3_place cts:4_cts final:6_final
+POWER_LAYOUT ?= $(FLOW_DIR)/$(patsubst $(STAGE):%,%,$(filter $(STAGE):%,$(POWER_STAGE_FILES))).def
+POWER_DESIGN ?= $(DESIGN_JSON)
+POWER_ESTIMATE_OUT ?= build/power-estimate/$(notdir $(FLOW_DIR))/$(STAGE)
+POWER_SIM_NETLIST ?= $(POWER_ESTIMATE_OUT).v
+POWER_BENCH_FILES = $(shell python3 -c "import json, sys; print(*json.load(open(sys.argv[1]))['bench']['files'])" $(POWER_DESIGN))
+POWER_ENV = POWER_STAGE=$(STAGE) POWER_DEF=$(POWER_LAYOUT) POWER_OUT=$(POWER_ESTIMATE_OUT)
+
+.PHONY: power-estimate power-calibration
+
+$(POWER_ESTIMATE_OUT).v $(POWER_ESTIMATE_OUT).spef &: $(POWER_LAYOUT) flow/power_estimate.tcl $(LAYOUT_COMMON) flow/grade_150/layer_rc.tcl
+	@test -n "$(filter $(STAGE),place cts final)" || { echo "power estimate: STAGE is place, cts or final, not $(STAGE)"; exit 1; }
+	@mkdir -p $(@D)
+	$(call logged,POWER_STEP=views $(POWER_ENV) $(call run_pnr,flow/power_estimate.tcl),$(POWER_ESTIMATE_OUT).views.log)
+
+$(POWER_ESTIMATE_OUT)/activity.saif: $(POWER_SIM_NETLIST) $(POWER_DESIGN) $(POWER_BENCH_FILES) tools/power_activity.sh
+	tools/power_activity.sh --netlist $(POWER_SIM_NETLIST) --design $(POWER_DESIGN) --work $(@D)
+
+power-estimate: $(POWER_ESTIMATE_OUT).spef $(POWER_ESTIMATE_OUT)/activity.saif
+	$(call logged,POWER_STEP=power $(POWER_ENV) POWER_ACTIVITY=$(POWER_ESTIMATE_OUT)/activity.saif \
+	    openroad -no_init -exit flow/power_estimate.tcl,$(POWER_ESTIMATE_OUT).power.log)
+	@grep '^power estimate:' $(POWER_ESTIMATE_OUT).power.log
+	@sed -n '1,/^Total/p' $(POWER_ESTIMATE_OUT).power.rpt
+	python3 flow/power_table.py $(POWER_ESTIMATE_OUT).power.tsv
+
+power-calibration:
+	$(MAKE) --no-print-directory power-estimate STAGE=final POWER_LAYOUT=$(METAL_DIR)/6_final.def \
+	    POWER_SIM_NETLIST=$(METAL_DIR)/6_final.v POWER_DESIGN=$(METAL_SRC)/design.json \
+	    POWER_ESTIMATE_OUT=build/power-estimate/metal/final
+
 # Metal revision of release 1.2, the ECO revision on it, the 150 MHz grade, whose own flow runs with GRADE=150,
-# and the four-lane derivative, whose own flow runs with LANES=4
-ifeq ($(GRADE)$(LANES),)
+# the four-lane derivative, whose own flow runs with LANES=4, and the low-power revision, whose own flow runs
+# with POWER=low
+ifeq ($(GRADE)$(LANES)$(POWER),)
 include eco/metal.mk
 include eco/eco.mk
 include flow/grade_150/grade.mk
 include flow/lanes4/lanes4.mk
+include flow/low_power/low_power.mk
 endif

@@ -223,7 +223,11 @@ proc report_timing_summary {file} {
 # through the uncertainty at their clock pins, which only the repairing session sees, since their hold at the
 # slow corner is close to 1 ns.
 proc repair_setup_and_hold {} {
-    repair_design
+    if {[info exists ::case_port_slew_margin]} {
+        repair_design -case_ports -slew_margin $::case_port_slew_margin
+    } else {
+        repair_design
+    }
     repair_timing -setup -setup_margin $::setup_margin
     unset_dont_use $::hold_cells
     foreach mode {func shift} {
