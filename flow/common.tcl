@@ -219,16 +219,49 @@ proc report_timing_summary {file} {
     report_checks -path_delay min -scenes func_fast -fields {slew capacitance fanout} -digits 3 >> $file
 }
 
+# Buffers and inverters fed from the scan ports through buffers and inverters alone
+proc case_port_buffers {} {
+    set block [ord::get_db_block]
+    set found {}
+    set nets {}
+    foreach name {scan_mode scan_en} {
+        set bterm [$block findBTerm $name]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend nets [$bterm getNet] }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] || [$inst getName] in $found} continue
+            lappend found [$inst getName]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+        }
+    }
+    return $found
+}
+
 # Repair slew and load, then setup, then hold with the delay cells freed. The SRAM inputs get an extra margin
 # through the uncertainty at their clock pins, which only the repairing session sees, since their hold at the
 # slow corner is close to 1 ns.
 proc repair_setup_and_hold {} {
+    repair_design
+    # Where the settings ask for it, keep the setup repair off the buffer trees of the ports that case analysis
+    # holds, since it sizes their untimed buffers down, and repair those trees' slew afterwards
+    set held {}
     if {[info exists ::case_port_slew_margin]} {
-        repair_design -case_ports -slew_margin $::case_port_slew_margin
-    } else {
-        repair_design
+        set held [get_cells [case_port_buffers]]
+        set_dont_touch $held
     }
     repair_timing -setup -setup_margin $::setup_margin
+    if {[info exists ::case_port_slew_margin]} {
+        unset_dont_touch $held
+        repair_design -case_ports -slew_margin $::case_port_slew_margin
+        puts "repair: [llength $held] buffers of the case-analysis ports kept through the setup repair"
+    }
     unset_dont_use $::hold_cells
     foreach mode {func shift} {
         set_mode $mode

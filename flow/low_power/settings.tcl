@@ -11,10 +11,10 @@ set rcx_rules $::env(FLOW_DIR)/rcx_slow.rules
 # The final repair extracts once for both corners, with the slow corner's capacitance, so it reads hold at
 # the fast corner on heavier wires than sign-off does
 set hold_margin 0.07
-# Repair scan_mode's tree at the clock tree and global route stages too, with a fifth of the slew kept in
-# hand. Its port buffers reach every clock gate's test pin, and the first layout left one buf_1 driving six
-# of them 0.074 ns over their 2.507 ns limit at sign-off's slow corner, since the later repairs skip a net
-# that case analysis holds.
+# Keep the setup repair off the buffer trees of scan_mode and scan_en, and repair their slew afterwards with
+# a fifth of it kept in hand. scan_mode's tree reaches every clock gate's test pin, and in the first layout
+# the tree stage's setup repair sized one of its untimed buffers down to buf_1, which then drove six of them
+# 0.074 ns over their 2.507 ns limit at sign-off's slow corner (flow/common.tcl, repair_setup_and_hold).
 set case_port_slew_margin 20
 
 # Clock tree leaf sizing
