@@ -77,6 +77,25 @@ alabaster_pcg_lanes4,setup_slack_ns,0.152832
 alabaster_pcg_lanes4,synth_cells,43673
 alabaster_pcg_lanes4,timed_endpoints,32786
 alabaster_pcg_lanes4,wire_length_um,3.28645e+06
+alabaster_pcg_lp,bench_cycles,68113
+alabaster_pcg_lp,bench_first_beat_cycles,6400
+alabaster_pcg_lp,bench_iteration_cycles,608
+alabaster_pcg_lp,bench_lanes,3
+alabaster_pcg_lp,bench_step_cycles,6463
+alabaster_pcg_lp,cell_area_um2,857745
+alabaster_pcg_lp,core_area_um2,2.54815e+06
+alabaster_pcg_lp,die_area_um2,2.60423e+06
+alabaster_pcg_lp,excepted_endpoints,1856
+alabaster_pcg_lp,exceptions,10
+alabaster_pcg_lp,hold_slack_ns,0.08864
+alabaster_pcg_lp,iteration_margin_cycles,108
+alabaster_pcg_lp,max_delays_ns,7.299
+alabaster_pcg_lp,period_ns,7.299
+alabaster_pcg_lp,power_mw,32.9419
+alabaster_pcg_lp,setup_slack_ns,0.667063
+alabaster_pcg_lp,synth_cells,40362
+alabaster_pcg_lp,timed_endpoints,30316
+alabaster_pcg_lp,wire_length_um,2.83258e+06
 alabaster_pcg_metal,bench_cycles,68113
 alabaster_pcg_metal,bench_first_beat_cycles,6400
 alabaster_pcg_metal,bench_iteration_cycles,608
