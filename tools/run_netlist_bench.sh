@@ -9,6 +9,7 @@ test_name=workload
 beat_log=""
 seed=1
 threads=4
+design=design.json
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=$2; shift 2 ;;
@@ -17,6 +18,7 @@ while [ $# -gt 0 ]; do
     --beat-log) beat_log=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
     *) echo "netlist bench: unknown option $1"; echo "netlist bench: FAIL"; exit 1 ;;
   esac
 done
@@ -40,14 +42,14 @@ files=$work/files.f
   echo "-v $ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   echo "-nospecify"
   echo "$netlist"
-  python3 -c "import json; [print(f) for f in json.load(open('design.json'))['bench']['files']]"
+  python3 -c "import json; [print(f) for f in json.load(open('$design'))['bench']['files']]"
 } > "$files"
 for file in $(grep -v '^[-+]' "$files" | sed 's/^-v //'); do
   if [ ! -f "$file" ]; then echo "netlist bench: no file $file"; echo "netlist bench: FAIL"; exit 1; fi
 done
 
-top=$(python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
-period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+top=$(python3 -c "import json; print(json.load(open('$design'))['bench']['top'])")
+period=$(python3 -c "import json; print(json.load(open('$design'))['clocks'][0]['period_ns'])")
 plusargs=("+test=$test_name" "+seed=$seed")
 if [ -n "$beat_log" ]; then
   rm -f "$beat_log"
