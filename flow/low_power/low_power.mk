@@ -6,7 +6,7 @@ LOWPOWER_PROOFS := lowpower/proofs
 LOWPOWER_SIGNOFF_OUT := build/signoff/alabaster_pcg_lp
 LOWPOWER_SIGNOFF_RUN = $(call signoff_run,signoff/alabaster_pcg_lp.toml,$(LOWPOWER_SIGNOFF_OUT))
 
-.PHONY: lowpower-source lowpower-ci lowpower-proofs lowpower-signoff lowpower-own-checks
+.PHONY: lowpower-source lowpower-ci lowpower-netlist-bench lowpower-proofs lowpower-signoff lowpower-own-checks
 
 # A fresh copy of rtl/, the model, the bench and the cases, with the locked patch and then the revision's own
 # applied. Neither may apply with fuzz, since a patch that lands on moved context is taken for a stale one.
@@ -28,12 +28,20 @@ $(LOWPOWER_DESIGN): $(LOWPOWER_SRC).stamp
 	sed -e 's#"\(rtl\|tb\|model\)/#"$(LOWPOWER_SRC)/\1/#g' $(LOWPOWER_SRC)/design.json > $@
 
 # What CI runs of the revision: the sign-off command's checks of its RTL and bench, the flow through placement
-# with its timing on the base floorplan, sign-off's early run on the placed layout, and the floorplan, scan and
-# spare checks
+# with its timing on the base floorplan, the bench's twelve runs on the placed netlist, sign-off's early run on
+# the placed layout, and the floorplan, scan and spare checks
 lowpower-ci: $(LOWPOWER_DESIGN)
 	signoff run signoff/alabaster_pcg_lp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-lp-ci
 	$(MAKE) --no-print-directory floorplan
-	$(MAKE) --no-print-directory POWER=low flow-ci early floorplan-check
+	$(MAKE) --no-print-directory POWER=low flow-ci
+	$(MAKE) --no-print-directory lowpower-netlist-bench
+	$(MAKE) --no-print-directory POWER=low early floorplan-check
+
+# The bench's twelve runs on the placed netlist, with release 1.2's iteration, first beat and step
+lowpower-netlist-bench: $(LOWPOWER_DESIGN)
+	python3 checks/netlist_bench.py --netlist $(LOWPOWER_DIR)/3_place.v --design $(LOWPOWER_DESIGN) \
+	    --work $(LOWPOWER_DIR)/netlist-bench --expect iteration_cycles=608 --expect first_beat_cycles=6400 \
+	    --expect step_cycles=6463 --jobs 4
 
 # Unit proofs of the clock gating, each run from its own folder. A proof that ends without a verdict passes
 # only as undecided, and only where lowpower/proofs/undecided.txt lists it with its depth and reason.
