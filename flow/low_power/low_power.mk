@@ -43,9 +43,10 @@ lowpower-netlist-bench: $(LOWPOWER_DESIGN)
 	    --work $(LOWPOWER_DIR)/netlist-bench --expect iteration_cycles=608 --expect first_beat_cycles=6400 \
 	    --expect step_cycles=6463 --jobs 4
 
-# Unit proofs of the clock gating, each run from its own folder. A proof that ends without a verdict passes
-# only as undecided, and only where lowpower/proofs/undecided.txt lists it with its depth and reason.
-lowpower-proofs: $(LOWPOWER_DESIGN)
+# Unit proofs of the clock gating against release 1.2's units, each run from its own folder. A proof that
+# ends without a verdict passes only as undecided, and only where lowpower/proofs/undecided.txt lists it with
+# its depth and reason.
+lowpower-proofs: $(LOWPOWER_DESIGN) $(METAL_SRC)/design.json
 	python3 flow/low_power/proofs.py --proofs $(LOWPOWER_PROOFS) --work $(LOWPOWER_DIR)/proofs
 
 # The revision's sign-off, then its own checks, which run even when the sign-off fails
