@@ -19,8 +19,9 @@ speed grade's plan. R29 and R32 are fixed in release 1.2.1, before the grade
 is built; R30, R31 and R33, on the grade's clock tree, its locked open-item
 list and its step goals, are fixed in release 1.3 with the grade's own layout
 and limits. Rows R34 to R37 come from the review of the four-lane
-derivative's plan and are fixed in release 1.4. The last column names the
-bench run or flow run that covers it.
+derivative's plan and are fixed in release 1.4. Rows R38 to R42 come from
+the review of the low-power revision's plan and are fixed in release 1.5.
+The last column names the bench run or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -404,3 +405,63 @@ bench run or flow run that covers it.
      - The core is sized for 52.5% of the routed block from the derivative's
        first placement, so the ECO's point still fits under 54%
      - run 048: routed utilization 52.87%, checked by the utilization script
+   * - R38
+     - Gating by load condition cannot reach the reduction, whose tree,
+       accumulator and row pipelines load about 1,500 flops in every cycle
+       with no condition, and a gate on the product's valid pipeline changes
+       what those registers hold while the lanes' patch walk runs with
+       ``lane_valid`` low. A proof that each gated register holds while its
+       enable is low is empty against the revision's own RTL
+     - high
+     - The reduction's three gates follow its stage valids. The claim is made
+       at the ports: from reset the revision gives release 1.2's outputs in
+       every cycle, data outputs compared where the interface makes them
+       valid, checked by the locked bench on the revision's RTL and netlist,
+       and each changed unit is proved against release 1.2's unit as a miter
+       on its outputs, each data output qualified by its consumer's valid
+     - CI: the locked bench's twelve runs on the revision's RTL and on its
+       placed netlist; ``make lowpower-proofs``, the unit miters (run 058)
+   * - R39
+     - A mutant that widens a gate's enable changes no port, the bench may
+       not look inside the design, and sign-off's proof that such a mutant
+       changes no output may not finish at this size, so it survives.
+       Keeping the enables out of the draw would hide it, and the draw is
+       never changed
+     - high
+     - Each gate's stop phases are stated in the specification, and the RTL
+       asserts them beside the gate (enable low in those phases, high at
+       every load), so every bench run checks the power intent. Each
+       assertion was seen to fail on a widened enable, and each load
+       assertion on a narrowed one. Mutants run in CI
+     - ``lowpower/widened_enables.py`` (run 058); sign-off's mutant check on
+       the revision in CI and in run 057
+   * - R40
+     - On the base's frozen outline the metal revision routes at 52.51%, so
+       only about 13,000 um2 of cells can go before the band's 52%. Leaf
+       drivers of ``buf_2`` in place of ``buf_8`` alone would take about
+       12,400 um2
+     - medium
+     - Utilization is read at placement, after the tree and routed, and the
+       leaf sizing estimates the routed figure after every step and stops
+       before 52%. No cell is added for the size
+     - run 056: 50.43% placed, 51.61% after the tree, 51.43% after sizing,
+       52.63% routed by ``checks/utilization.py``
+   * - R41
+     - A tree of fewer and smaller buffers measured 2.36 to 2.74 ns in run 003,
+       and a gate level adds 0.22 to 0.40 ns, so such a tree with gates
+       would pass the 2.7 ns insertion limit
+     - medium
+     - The trunk of ``buf_8`` and ``buf_16`` with 400 um hops stays as built,
+       only leaf drivers are sized, and each gate's level is counted in the
+       insertion and skew
+     - run 057: ``checks/clock_tree.tcl``, insertion 1.958 ns slow and
+       0.846 ns fast, skew 0.275 and 0.128 ns
+   * - R42
+     - The plan's SRAM-enable lever recovers nothing, because ``A_MEN`` is
+       already low in every idle cycle, and it named 690 SRAM input delay
+       cells for the base, which is the 150 MHz grade's count
+     - low
+     - The lever is dropped, and the delay cells are counted again for each
+       SRAM with its lead (624 in the base, 669 in the revision)
+     - run 054: the metal revision's power by unit and kind; run 057: the
+       clock tree check's count per SRAM

@@ -139,6 +139,40 @@ store B below them, lanes 2 and 3 mirrored on the south side, and the
 fenced registers of the lane buses and the ``p`` broadcast (grey) in the
 middle row under the lane gap.
 
+Low-power revision
+~~~~~~~~~~~~~~~~~~
+
+Release 1.5 adds ``alabaster_pcg_lp``, the metal revision's function with
+clock gates by phase, in a layout of its own at 137 MHz
+(``build/lowpower/6_final.*``, ``make lowpower-gds``). Its ports, pin shapes,
+pin places, pin order and outline are release 1.1's base's, as for the
+150 MHz grade, and its registers, status bits, stream and AHB budgets,
+clocks, resets, scan chains, modes and cycle counts are the metal
+revision's. On the bench's workload at the typical corner it draws 32.9 mW,
+where the metal revision draws 52.4 mW (runs 054 and 057).
+
+Take it in place of the metal revision wherever the chip runs the core clock
+at 137 MHz on today's pins and its power matters: it drops into the same
+place with the same function and pins. Its timing model, pin order and
+abstract replace the metal revision's one for one, but its clock tree is its
+own, so balance the top's clock to the latency below. It does not fit the ECO
+revision's moved output pins, and it has no spare-cell metal change of its
+own: a later metal-only change starts from its own spare list.
+
+The registers that its gates stop keep their last values while their stage
+is idle, so no register of the block may be read through scan or a debug
+path as if it were release 1.2's, and every output is release 1.2's only
+where *Alabaster-PCG interface* makes it valid (``m_axis_tdata`` and
+``hrdata`` outside their valid cycles may differ). In scan mode every gate
+is transparent.
+
+.. image:: layout_lowpower.png
+   :alt: Routed layout of the low-power revision
+
+The picture shows the revision's routed layout of run 056, which run 057
+signed off: the base's SRAM places and pins, with a placement, spare groups
+and clock trees of its own.
+
 Status bit of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

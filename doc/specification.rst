@@ -938,3 +938,323 @@ extraction the via resistance and slow-corner capacitance that were
 calibrated against sign-off's extraction for the 150 MHz grade, and a hold
 margin of 0.07 ns. The scan chains end on flops that no unknown value reaches
 within three register stages after reset, as in the grade.
+
+Low-power revision
+------------------
+
+Release 1.5 adds the level ``alabaster_pcg_lp``: release 1.2's function at
+137 MHz with the registers that the schedule leaves idle behind clock gates.
+It is a drop-in for the base revision, with the base's ports, pin shapes, pin
+places, pin order and outline, the locked bench and its cycle counts
+(iteration 608, first beat 6,400, step 6,463) and every timing and physical
+target of the base. Its goal is at most 44.5 mW on the bench's workload at
+the typical corner, 15% below the metal revision's 52.41 mW. The period, the
+uncertainties, scan, the resets and every function stay as they are, and the
+metal, pin ECO, 150 MHz and four-lane revisions are unchanged.
+
+Source
+~~~~~~
+
+The revision's change is ``lowpower/clock_gating.patch``. Make applies it to
+a fresh copy of ``rtl/``, the model and the bench in ``build/lowpower/src``,
+after the locked patch that makes release 1.2 (``make lowpower-source``).
+Neither patch may apply with fuzz. ``rtl/`` stays release 1.1's and the metal
+revision's patched copy stays as it is. The model and the bench are release
+1.2's, because the function does not change.
+
+Clock gates
+~~~~~~~~~~~
+
+Each new gate is a ``clock_gate`` instance, and ``scan_mode`` on its test
+input makes it transparent, so the reduction, the input unit and the output
+unit take ``scan_mode`` as a port in this revision, as the lanes, the vector
+unit and the scalar unit already do.
+The enables follow the stage valids, not the registers' load conditions,
+since the reduction writes most of its registers in every cycle. A register
+that the gate stops keeps its last value while its stage is empty, so every
+consumer reads it only under its valid (see *Alabaster-PCG
+microarchitecture*, section *Datapath ports*). The share is the part of the
+workload's cycles in which the enable is high, from sign-off's activity in
+run 057.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 30 26 8
+
+   * - Unit
+     - Gate
+     - Registers behind it (flops)
+     - Clock stops
+     - Share
+   * - Reduction
+     - ``u_tree_clock_gate``
+     - lane inputs, tree pairs, open and closed row, accumulator (928, of
+       which 92 are the fourth lane's constant inputs)
+     - when no lane output is valid, the input, tree and accumulate stages
+       are empty and ``spmv_start`` is low: outside the products and during
+       the patch walk
+     - 18.6%
+   * - Reduction
+     - ``u_row_clock_gate``
+     - ``q`` rounding and saturation, the reciprocal pipeline, the row
+       pipeline, ``row_index``, ``row_q``, ``row_dinv`` (614)
+     - when no closed row is valid and the six row stages are empty
+     - 18.7%
+   * - Reduction
+     - ``u_pq_clock_gate``
+     - ``pq_low``, ``pq_high``, ``pq_term``, ``pq`` (169)
+     - when no row of an iteration's product is in stage 2, no ``p q`` term is
+       valid and ``spmv_start`` is low, so through the whole warm product
+     - 16.3%
+   * - Vector unit
+     - ``u_sample_gate``
+     - pass slots, ``m``, ``k``, shift, ``row_q`` and ``row_dinv`` words
+       (220)
+     - in every cycle without ``pass_start``, ``spmv_start`` or
+       ``row_valid``
+     - 12.4%
+   * - Vector unit
+     - ``u_broadcast_gate``
+     - scaled value delay line, ``gather_addr``, ``gather_data`` (200)
+     - between passes, and in R0, pass 1 and the update
+     - 15.9%
+   * - Vector unit
+     - ``u_precondition_gate``
+     - inverse diagonal and the ``z`` pipeline (391)
+     - between passes, and in the update and the flush
+     - 28.8%
+   * - Vector unit
+     - ``u_rz_gate``
+     - ``rz_low``, ``rz_high``, ``rz_term``, ``rz`` (169)
+     - between passes, and in P0, pass 2, the update and the flush
+     - 14.6%
+   * - Vector unit
+     - ``u_store_gate``
+     - store A and B address and write data (144)
+     - when no pass is busy, no ``q`` or inverse-diagonal write is pending,
+       no gather or host access is requested and neither store was enabled
+       in the cycle before
+     - 52.0%
+   * - Input unit
+     - ``u_packet_gate``
+     - ``b_data``, ``b_index`` (70)
+     - while no step packet's beat is accepted
+     - 0.7%
+   * - Input unit
+     - ``u_patch_gate``
+     - ``new_state``, ``switch_state`` (128)
+     - except when the packet's state is loaded, the walk ends or the host
+       writes the switch state
+     - 0.02%
+   * - Output unit
+     - ``u_skid_gate``
+     - the six-entry skid buffer and the output beat (336)
+     - while no read of store A is issued or in flight and the stream has no
+       beat left to load
+     - 0.7%
+   * - Register block
+     - ``u_host_gate``
+     - the core-side host request: write, address, data, select (77)
+     - while the solver runs and in every cycle without a memory access
+     - 1.3%
+
+The twelve gates stop 3,446 flops. The gates of release 1.2 (each lane, the
+vector unit's pass registers, the divider and the bus registers) stay as
+they were.
+
+Beside each gate the RTL asserts its intent: the enable is low in the phases
+of the table (``*_stops``) and high at every load (``*_loads``, ``*_at_load``
+and the like). A failed assertion fails a bench run, so every run of the
+locked bench checks the power intent, which no port shows.
+``lowpower/widened_enables.py`` widens each gate's enable by one term and
+narrows it by one, and each edit trips its own assertion (run 058).
+
+Correctness
+~~~~~~~~~~~
+
+From reset the revision gives release 1.2's outputs in every cycle, with
+``m_axis_tdata`` and ``hrdata`` compared where *Alabaster-PCG interface*
+makes them valid. The locked bench checks that in its twelve runs on the
+revision's RTL and netlist, with release 1.2's cycle counts. Each changed
+unit is also proved against release 1.2's unit as a miter on its outputs,
+each data output qualified by the valid under which its consumer reads it,
+with ``scan_mode`` low and the gate modelled by its latch
+(``lowpower/proofs``, ``make lowpower-proofs``). A proof that does not decide
+is listed in ``lowpower/proofs/undecided.txt`` with its depth and never
+counts as a pass. Run 058 gives the verdicts.
+
+A register with a synchronous clear needs a clock edge in the cycle of the
+clear, so every clear term is in its gate's enable (``spmv_start`` in the
+reduction's tree and ``p q`` gates, for example).
+
+Clocking
+~~~~~~~~
+
+The tree is built as in the base, with the ``buf_8`` and ``buf_16`` trunk
+and 400 um hops. Each new gate is a sink of the register tree and drives a
+subtree of its own registers. A gate's enable must set up at the gate's own
+clock pin, which is earlier than its registers' by its subtree's insertion,
+so every enable is made of register outputs (stage valids and the
+sequencer's pulses) with little logic after them. After the tree
+stage each leaf driver is sized down to its load (``flow/low_power/leaf_sizing.tcl``)
+where the slew on its net stays within the tree's aim of 92.5 ps and no sink
+arrives later than the latest sink of its clock did before sizing. Of 933
+leaf drivers, 479 became ``buf_4`` and 19 ``buf_2`` (4,687 um2). The rest
+stayed, because their load or the arrival bound kept them.
+
+On sign-off's parasitics of run 057 (``checks/clock_tree.tcl``), over every
+register and SRAM clock pin, spare flops included, clk_core's insertion is
+1.958 ns at slow and 0.846 ns at fast (the base 1.672 and 0.738 ns), against
+the limit of 2.7 ns, and its skew is 0.275 and 0.128 ns against 0.6 ns. A
+gated branch carries one more cell than the base's, and the insertion at slow
+rose by 0.29 ns. The stream-port registers lie within 89 ps of the mean arrival at slow (52 ps at
+fast), and hclk's 104 registers spread 29 ps. Each SRAM's lead, read-path
+setup slack and input delay cells at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Clock pin
+     - Read registers
+     - Lead
+     - Read-path setup slack
+     - Delay cells on its inputs
+   * - lane 0 bank / gather
+     - 1.722 / 1.722 ns
+     - 1.860 / 1.885 ns
+     - 0.138 / 0.163 ns
+     - +1.363 / +0.839 ns
+     - 79 / 80
+   * - lane 1 bank / gather
+     - 1.683 / 1.683 ns
+     - 1.873 / 1.863 ns
+     - 0.190 / 0.180 ns
+     - +1.396 / +0.794 ns
+     - 81 / 74
+   * - lane 2 bank / gather
+     - 1.742 / 1.742 ns
+     - 1.913 / 1.889 ns
+     - 0.171 / 0.147 ns
+     - +0.760 / +0.767 ns
+     - 44 / 38
+   * - store A / store B
+     - 1.696 / 1.696 ns
+     - 1.902 / 1.885 ns
+     - 0.206 / 0.189 ns
+     - +0.765 / +0.645 ns
+     - 132 / 141
+
+The SRAMs take 669 delay cells, 45 more than the base's 624. The flow's hold
+repair places them as in the base, so they were counted again, not reduced.
+At fast the leads are 0.061 to 0.089 ns.
+
+Area
+~~~~
+
+The outline is the base's, so the band of 52% to 54% routed leaves little to
+remove. The gates cost less area than the load multiplexers that they
+replace (40,362 synthesized cells and 653,015 um2, against the metal
+revision's 40,400). The leaf sizing estimates the routed utilization from the
+area after the tree by the base's growth from the tree to routing (1.024) and
+stops before 52%. The revision reached 50.43% at placement, 51.61% after the
+tree, 51.43% after the leaf sizing and 52.63% routed (50,804 cells,
+857,745 um2).
+
+Flow
+~~~~
+
+``make POWER=low`` builds the revision in ``build/lowpower``. Its floorplan
+script (``flow/low_power/floorplan.tcl``) takes the base's outline, rows,
+tracks, pins, SRAM places and power grid from release 1.1's floorplan, and
+its settings (``flow/low_power/settings.tcl``), read by every stage after the
+shared ones, give every estimate and extraction the via resistance and
+slow-corner capacitance calibrated for the 150 MHz grade, a hold margin of
+0.07 ns and the leaf sizing. The revision places its own spare groups by the
+base's cover. The constraints are the base's, since every gate's enable is an
+ordinary register-to-gate path.
+
+``scan_mode`` now reaches every clock gate's test pin, and its tree is held
+by case analysis, so no timing repair sees it. The first layout's setup
+repair left one of its buffers at ``buf_1`` with six test pins at 2.58 ns of
+transition, over the 2.507 ns limit (run 056). The revision's settings
+therefore keep the setup repair off the ``scan_mode`` and ``scan_en`` trees
+and repair their slew afterwards with 20% in hand.
+
+Power
+~~~~~
+
+Sign-off's power check on the bench's workload at the typical corner, split
+by ``flow/power_breakdown.tcl`` into kinds and units (``make power-table``),
+gives before (metal revision, run 054) and after (run 057), in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Metal revision
+     - Low-power revision
+   * - Vector unit
+     - 14.259
+     - 10.651
+   * - Reduction
+     - 12.933
+     - 3.587
+   * - Three lanes
+     - 8.453
+     - 8.146
+   * - Top level (clock trunk, SRAM input delays, repair)
+     - 7.582
+     - 5.971
+   * - Output unit
+     - 2.656
+     - 0.351
+   * - Scalar unit
+     - 2.064
+     - 1.962
+   * - Input unit
+     - 1.779
+     - 0.370
+   * - Sequencer
+     - 1.444
+     - 1.350
+   * - Register block, core side
+     - 0.935
+     - 0.318
+   * - Bridge, AHB slave, reset synchronizers
+     - 0.304
+     - 0.236
+   * - Total
+     - 52.408
+     - 32.942
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Metal revision
+     - Low-power revision
+   * - Clock buffers and gates
+     - 15.262
+     - 7.891
+   * - Register clock pins
+     - 24.649
+     - 12.934
+   * - Register data
+     - 4.758
+     - 4.466
+   * - Logic
+     - 3.683
+     - 3.593
+   * - SRAMs
+     - 4.057
+     - 4.057
+
+The gates halve the power of the register clock pins and of the clock nets,
+which together drew 39.9 mW of the metal revision's 52.4 mW. Data, logic and
+the SRAMs barely change, since the gates stop clocks and not data. The lanes and the scalar
+unit were already gated by phase in release 1.2. The revision's 32.94 mW lies
+11.56 mW under the goal. Judged after the tree by the workload's activity on
+the stage's netlist and placement parasitics (``make POWER=low
+power-estimate STAGE=cts``), the layout read 32.53 mW, 1.2% under sign-off's
+figure of the routed layout.

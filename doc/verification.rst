@@ -588,9 +588,104 @@ four-state check of its netlist with the four-lane design (``tools/xcheck.sh
 lanes and all ten SRAMs' read paths. Its placement stage, early sign-off run
 and floorplan, scan and spare checks also run in CI.
 
+Low-power revision
+------------------
+
+Release 1.5's revision (``alabaster_pcg_lp``) changes the RTL, so its checks
+start from the ports. Its model and bench are release 1.2's, and from reset it
+must give release 1.2's outputs in every cycle, with ``m_axis_tdata`` and
+``hrdata`` compared where *Alabaster-PCG interface* makes them valid.
+
+The sign-off command's bench, coverage and mutant checks run the twelve runs
+on the revision's RTL in CI, and ``make lowpower-netlist-bench`` runs them on
+the placed netlist in the simulator (``checks/netlist_bench.py``), which also
+checks the workload's iteration (608 cycles), first beat (6,400) and step
+(6,463). Sign-off's gatesim runs them on the synthesized and the final
+netlist from four starts each. In run 057 every run passed with those counts.
+
+Each changed unit is proved against release 1.2's unit as a miter
+(``lowpower/proofs``, ``make lowpower-proofs``): both copies get the same
+inputs, clock and reset, with ``scan_mode`` low, and every control output is
+compared in every cycle and every data output under the valid that its
+consumer reads it by. The clock is a free input that toggles at every step
+of the solver (``multiclock on``), every gate is its latch
+(``clock_gate_formal.sv``), and the inputs change only at a rising edge, as
+if registers drove them. Induction is helped by invariants that the two
+copies' registers are equal, each of them asserted and none assumed.
+
+The five proofs end as follows in run 058 (k-induction on z3, all in CI):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Verdict
+     - Depth
+   * - Reduction (``reduce.sby``)
+     - proved
+     - 2 steps
+   * - Vector unit (``vector.sby``)
+     - proved
+     - 3 steps
+   * - Input unit, output unit, register block (``edge.sby``)
+     - proved
+     - 4 steps each
+
+Both the reduction's and the vector unit's proofs take the multipliers'
+products as equal whenever their operand registers are equal, because z3
+decided neither unit with two copies of its 48-bit product cones. That step
+holds for any multiplier that is a function of its operands, but it is not
+proved. Run 058 lists what else the proofs leave out: only three lanes, no
+reset in mid-run for the vector unit, and the input unit's ``walk_end`` only
+while a walk is open.
+
+Each miter was seen to fail once on a wrong revision. The files in
+``lowpower/proofs/faults`` apply a patch marked as a deliberate test bug to the
+revision's unit (the output unit's skid gate without its ``arrive`` term, for
+example) and find a counterexample on the compared outputs. The files in
+``lowpower/proofs/long`` hold the longer runs that CI does not make.
+
+``lowpower/widened_enables.py`` shows that the RTL's assertions of the power
+intent fail. For each of the twelve gates it widens the enable by one term,
+runs the bench run that reaches the gate's stop phase soonest, and requires
+the gate's own stop assertion to fail. It also narrows each enable by one
+load term and requires a load assertion to fail. Run 058 gives the result.
+
+The default mutant draw caught 26 of 30 mutants and 19 of 20 in control logic
+(run 057), at the bar. Mutants 27 and 104 were proved equivalent. The
+survivors are the base draw's 6, 9, 19 (numbered 20 here) and 99 (98 here),
+whose reasons are in the table above, and one new one, 29, which holds bit 4
+of the input unit's ``new_state`` at 0 on its hold path. The revision clocks
+``new_state`` only through the patch gate, which opens for a packet's state
+load, the walk's end or a host write of the switch state. Only the last two
+take the hold path, and after either the walk has ended, so the lanes no
+longer read ``patch_changed`` or ``patch_state``, and the next packet loads
+``new_state`` again before its walk starts. The register block passes a
+host write of the switch state on only while the solver is stopped, with no
+step active, so no walk is open then. Release
+1.2 clocks the register in every cycle, so the same mutant would clear the
+bit the cycle after the load there. The sign-off command did not prove it
+within its minute, and the bench is locked, so it stays listed.
+
+Its layout is checked as the derivative's is (run 057): sign-off's ``equiv``,
+``rtl`` and ``gatesim``, the equivalence checker on its placed netlist, the
+floorplan check sized by the base's synthesis, utilization, spares, the scan
+shift through the eight chains with ``scan_mode`` high so that every gate is
+transparent, the four-state check of its netlist with its own design, and the
+clock tree check with every SRAM's read path. Its placement stage, early
+sign-off run, the floorplan, scan and spare checks and the unit proofs run in
+CI.
+
 Known misses
 ------------
 
+- The low-power revision's default draw caught 26 of 30 mutants, at the bar,
+  and 19 of 20 in control logic, with release 1.2's four survivors and a new
+  one on the input unit's ``new_state`` hold path, each with its reason
+  above and none proved (run 057).
+- The low-power revision's reduction and vector unit proofs rest on the
+  multipliers' products being equal for equal operands, which the solver was
+  not asked to prove (run 058).
 - The second draw of mutants is one under the bar on the base, metal and pin
   ECO configurations and on the four-lane derivative (run 055), with the
   survivors listed above.

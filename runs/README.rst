@@ -481,3 +481,48 @@ standard-cell area without fill (um2).
      - 0
      - 0
      - as run 050
+   * - 054
+     - c007a04
+     - metal revision's power on the workload, by unit and kind (sign-off power check alone), before any low-power change
+     - as released
+     - 0
+     - as released
+     - 0
+     - 0
+     - 854,795
+   * - 055
+     - 9dec7a2
+     - four-lane derivative's second mutant draw: 25 of 30 (one under the bar) and 18 of 20
+     - as released
+     - 0
+     - as released
+     - 0
+     - 0
+     - as released
+   * - 056
+     - ab36627
+     - low-power revision's layout: first layout's scan_mode slew fixed, record run of its figures PASS (32.942 mW)
+     - 0.585 / 2.827 (flow); sign-off 0.667
+     - 0
+     - 0.372 / 0.091 (flow); sign-off 0.089
+     - 0
+     - 0
+     - 857,745
+   * - 058
+     - 818db84
+     - low-power revision's unit proofs (5 of 5 proved), widened and narrowed enables (24 of 24), mutants 26 of 30 and 19 of 20, netlist bench 12 of 12
+     - as run 056
+     - 0
+     - as run 056
+     - 0
+     - 0
+     - as run 056
+   * - 060
+     - c57f8dc
+     - CI with the low-power revision: make ci passed in 989 s on a loaded machine
+     - as run 056
+     - 0
+     - as run 056
+     - 0
+     - 0
+     - as run 056
