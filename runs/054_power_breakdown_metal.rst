@@ -170,3 +170,135 @@ cycle without an access; the SRAMs' 4.06 mW is their access power.
 Not checked here: the breakdown rests on sign-off's typical corner and
 workload activity, from a run without cell delays, so glitch power is not in
 it.
+
+After: the low-power revision
+-----------------------------
+
+The same table of the low-power revision's routed layout, from the power
+folder of its sign-off in run 057 (``make power-table``, 32.942 mW, the table
+equal to ``power_mw`` to 0.001 mW). The busy share of a unit is now the high
+share of its main gate's enable: the vector unit's pass gate, lane 0's gate,
+the reduction's tree gate, the divider gate, the packet gate, the skid gate
+and the host gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock buffers and gates
+     - Register clock pins
+     - Register data
+     - Logic
+     - SRAMs
+     - Total
+     - Before
+     - Busy share
+   * - Vector unit
+     - 1.722
+     - 3.927
+     - 2.221
+     - 0.382
+     - 2.399
+     - 10.651
+     - 14.259
+     - 43.4%
+   * - Reduction
+     - 0.687
+     - 1.680
+     - 1.106
+     - 0.113
+     - 0
+     - 3.587
+     - 12.933
+     - 18.6%
+   * - Three lanes
+     - 1.568
+     - 3.770
+     - 0.994
+     - 0.156
+     - 1.658
+     - 8.146
+     - 8.453
+     - 22.3%
+   * - Top level (clock trunk, SRAM input delays, repair)
+     - 2.699
+     - 0.348
+     - 0.008
+     - 2.916
+     - 0
+     - 5.971
+     - 7.582
+     - 
+   * - Output unit
+     - 0.105
+     - 0.226
+     - 0.018
+     - 0.002
+     - 0
+     - 0.351
+     - 2.656
+     - 0.7%
+   * - Scalar unit
+     - 0.527
+     - 1.400
+     - 0.032
+     - 0.003
+     - 0
+     - 1.962
+     - 2.064
+     - 4.5%
+   * - Input unit
+     - 0.118
+     - 0.233
+     - 0.009
+     - 0.010
+     - 0
+     - 0.370
+     - 1.779
+     - 0.7%
+   * - Sequencer
+     - 0.312
+     - 0.982
+     - 0.052
+     - 0.004
+     - 0
+     - 1.350
+     - 1.444
+     - 
+   * - Register block, core side
+     - 0.090
+     - 0.210
+     - 0.015
+     - 0.004
+     - 0
+     - 0.318
+     - 0.935
+     - 1.3%
+   * - Bridge, AHB slave, reset synchronizers
+     - 0.064
+     - 0.158
+     - 0.011
+     - 0.003
+     - 0
+     - 0.236
+     - 0.304
+     - 
+   * - Total
+     - 7.891
+     - 12.934
+     - 4.466
+     - 3.593
+     - 4.057
+     - 32.942
+     - 52.408
+     - 
+
+Sign-off's own split is clock 7.891, sequential 17.400, combinational 3.593
+and macro 4.057 mW (internal 25.576, switching 7.354, leakage 0.012). The
+reduction fell by 9.3 mW, the vector unit by 3.6, the output and input units
+by 3.7 together and the register block by 0.6, about what the ranking
+above expected of levers 1 to 4. The top level fell by 1.6 mW, since the
+trunk drives fewer and smaller leaves. The lanes, the scalar unit and the
+sequencer, which the revision does not gate anew, barely moved. The SRAM
+input delay cells were counted again (669, against 624 in the base) and not
+reduced.
