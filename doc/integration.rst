@@ -200,11 +200,14 @@ Views
 -----
 
 ``make handoff`` writes the views of release 1.2's two revisions, the
-150 MHz grade and the four-lane derivative, and ``make handoff-metal``,
-``make handoff-eco``, ``make handoff-grade150``, ``make handoff-lanes4`` or
-``make handoff-base`` those of one, into ``build/handoff/metal/``,
-``build/handoff/eco/``, ``build/handoff/grade150/``, ``build/handoff/lanes4/``
-or ``build/handoff/base/``. They are made from the revision's final files as they
+150 MHz grade, the four-lane derivative and the low-power revision, and
+``make handoff-metal``, ``make handoff-eco``, ``make handoff-grade150``,
+``make handoff-lanes4``, ``make handoff-lowpower`` or ``make handoff-base``
+those of one, into ``build/handoff/metal/``, ``build/handoff/eco/``,
+``build/handoff/grade150/``, ``build/handoff/lanes4/``,
+``build/handoff/lowpower/`` or ``build/handoff/base/``. The low-power
+revision's views are checked against the base's budgets, since it is a
+drop-in for the base. They are made from the revision's final files as they
 are, and never rerun the flow. When those files are missing, the target stops
 and names them. Every view is then checked as the top level reads it (see
 *Project checks*, section *Hand-off views*), and ``views.txt`` lists each file
@@ -373,13 +376,48 @@ Its clock ports sit on the south edge as in the three-lane block, and its
 insertion (at most 1.875 ns at slow on sign-off's parasitics) lies well
 inside the 3.0 ns that four lanes allow.
 
+The low-power revision's tree is its own, with its clock gates and sized
+leaf drivers. Its models, timed on the sign-off parasitics of run 057 and
+checked against the base's budgets (``handoff views: PASS``), give:
+
+.. list-table:: Clock tree delay of the low-power revision's models (ns)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` early
+     - ``clk_core`` late
+     - ``hclk`` early
+     - ``hclk`` late
+   * - slow
+     - 1.450
+     - 1.741
+     - 0.696
+     - 0.737
+   * - typ
+     - 0.919
+     - 1.113
+     - 0.443
+     - 0.480
+   * - fast
+     - 0.627
+     - 0.769
+     - 0.308
+     - 0.333
+
+A top level that swaps it in for the metal revision balances its clock to
+these figures. Its insertion over every register and SRAM clock pin is at
+most 1.958 ns at slow on sign-off's parasitics, inside the 2.7 ns of three
+lanes.
+
 Parasitics
 ----------
 
 Each corner's SPEF is copied from the revision's sign-off folder
 (``build/signoff/alabaster_pcg_metal/parasitics/`` for the metal revision,
 ``build/signoff/alabaster_pcg_eco/parasitics/`` for the ECO,
-``build/signoff/alabaster_pcg_150/parasitics/`` for the grade and
+``build/signoff/alabaster_pcg_150/parasitics/`` for the grade,
+``build/signoff/alabaster_pcg_lanes4/parasitics/`` for the derivative,
+``build/signoff/alabaster_pcg_lp/parasitics/`` for the low-power revision and
 ``build/signoff/alabaster_pcg/parasitics/`` for release 1.1's base) when that
 sign-off's report names the digest of the revision's final DEF. Sign-off
 scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the
