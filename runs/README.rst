@@ -526,3 +526,21 @@ standard-cell area without fill (um2).
      - 0
      - 0
      - as run 056
+   * - 057
+     - d209da1
+     - make signoff of five revisions in a queue of two slots: all SIGNOFF PASS, own checks of each; low power first
+     - 0.667 / 2.969 (low power), 0.153 / 2.883 (four lanes), 0.559 / 2.122 (ECO), 0.646 / 2.861 (metal), 0.417 / 2.262 (grade)
+     - 0
+     - 0.408 / 0.089 (low power); others as released
+     - 0
+     - 0
+     - 857,745 (low power); others as released
+   * - 059
+     - d209da1
+     - release runs of the five revisions PASS at the release commit, hand-off views of all five checked
+     - as run 057
+     - 0
+     - as run 057
+     - 0
+     - 0
+     - as run 057

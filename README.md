@@ -114,22 +114,20 @@ power-table` on sign-off's power folder, against the metal revision's
 
 ## Status
 
-The low-power revision, the four-lane derivative, the pin ECO revision and
-the metal revision are signed off; the 150 MHz grade's sign-off in the same
-run had not ended when this was written. One `make signoff` from a clean
-checkout of commit d209da1, beside the locked limits, rebuilt release 1.1's
-base layout and found it equal to that release's digest, rebuilt the metal,
-ECO, grade and derivative layouts with final DEFs and netlists equal to
-release 1.3's and 1.4's (`eco/release-1.3.digest`, `eco/release-1.4.digest`),
-built the low-power revision, and gave SIGNOFF PASS for the low-power (31
-checks), derivative (30), ECO (31) and metal (31) revisions (run 057).
-`signoff run --release` passed on all five at the same commit, and `make
-handoff` checked the five revisions' views (run 059). The low-power
-revision's own checks passed 7 of 7 on the same layout. Release 1.5 is
-commit d209da1 for its layouts and sign-off; later commits add the unit
-proofs, the netlist bench and the widened-enable check to CI and the
-documents, and change no file that a layout or a sign-off reads. CI passed
-at c57f8dc in 989 s (run 060). `signoff/pending` is empty.
+All five revisions are signed off. One `make signoff` from a clean checkout
+of commit d209da1, beside the locked limits, rebuilt release 1.1's base
+layout and found it equal to that release's digest, rebuilt the metal, ECO,
+grade and derivative layouts with final DEFs and netlists equal to release
+1.3's and 1.4's (`eco/release-1.3.digest`, `eco/release-1.4.digest`), built
+the low-power revision, and gave SIGNOFF PASS for all five (31 checks each,
+30 for the derivative, which has no `[frozen]` table), with every own check
+passing (11, 8, 7, 7 and 7), in 385 minutes (run 057). `signoff run
+--release` passed on all five at the same commit, and `make handoff` checked
+the five revisions' views (run 059). Release 1.5 is commit d209da1 for its
+layouts and sign-off; later commits add the unit proofs, the netlist bench
+and the widened-enable check to CI and the documents, and change no file
+that a layout or a sign-off reads. CI passed at c57f8dc in 989 s (run 060).
+`signoff/pending` is empty.
 
 Release 1.5 adds the low-power revision `alabaster_pcg_lp` and changes no
 released layout:
@@ -254,7 +252,7 @@ netlists to release 1.3's digests and the derivative's to release 1.4's
 slots on 7 threads each (low power and four lanes first, then ECO, metal and
 grade as slots free), and then the project's own checks of each; the base's
 own sign-off stays that of release 1.1 (`make base-signoff` runs it, and
-`make own-checks` its own checks). The queue's runs took 114 to 137 minutes each, near 16 GB at their peaks (run 057). Because two runs would write
+`make own-checks` its own checks). It took 385 minutes in the clean checkout of run 057 and peaked at 31.7 GB, each run at 15.6 to 17.0 GB in its first quarter hour and 114 to 137 minutes long, most of it in single-core DRC decks; two slots leave room for the release runs beside the queue's DRC decks (run 059). Because two runs would write
 `runs/signoff.csv` at once, it refuses `--record`: record a revision with
 `make metal-signoff`, `make eco-signoff`, `make grade-signoff`, `make
 lanes4-signoff` or `make lowpower-signoff`, or with `signoff run --only ...
