@@ -247,21 +247,24 @@ the low-power revision).
 holds it to that release's digest, builds the metal revision on it, the ECO
 revision on the metal revision, the 150 MHz grade, the four-lane derivative
 and the low-power revision, holds the metal, ECO and grade final DEFs and
-netlists to release 1.3's digests and the derivative's to release 1.4's
-(`make release-digest`), runs the five whole sign-offs in a queue of two
-slots on 7 threads each (low power and four lanes first, then ECO, metal and
-grade as slots free), and then the project's own checks of each; the base's
-own sign-off stays that of release 1.1 (`make base-signoff` runs it, and
-`make own-checks` its own checks). It took 385 minutes in the clean checkout of run 057 and peaked at 31.7 GB, each run at 15.6 to 17.0 GB in its first quarter hour and 114 to 137 minutes long, most of it in single-core DRC decks; two slots leave room for the release runs beside the queue's DRC decks (run 059). Because two runs would write
-`runs/signoff.csv` at once, it refuses `--record`: record a revision with
-`make metal-signoff`, `make eco-signoff`, `make grade-signoff`, `make
-lanes4-signoff` or `make lowpower-signoff`, or with `signoff run --only ...
---record`. `make handoff` writes the five revisions' hand-off views (routed
-database, GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode, the
-pin order and the spare list) into `build/handoff/metal/`,
-`build/handoff/eco/`, `build/handoff/grade150/`, `build/handoff/lanes4/` and
-`build/handoff/lowpower/`; `doc/integration.rst` describes them and which
-revision to take.
+netlists to release 1.3's digests and the derivative's to release 1.4's (`make
+release-digest`), runs the five whole sign-offs in a queue of two slots on 7
+threads each (low power and four lanes first, then ECO, metal and grade as
+slots free), and then the project's own checks of each; the base's own
+sign-off stays that of release 1.1 (`make base-signoff` runs it, and `make
+own-checks` its own checks). It took 385 minutes in the clean checkout of run
+057 and peaked at 31.7 GB, each run at 15.6 to 17.0 GB in its first quarter
+hour and 114 to 137 minutes long, most of it in single-core DRC decks; two
+slots leave room for the release runs beside the queue's DRC decks (run 059).
+Because two runs would write `runs/signoff.csv` at once, it refuses
+`--record`: record a revision with `make metal-signoff`, `make eco-signoff`,
+`make grade-signoff`, `make lanes4-signoff` or `make lowpower-signoff`, or
+with `signoff run --only ... --record`. `make handoff` writes the five
+revisions' hand-off views (routed database, GDS, LEF, Liberty at three
+corners, netlist, SPEF, SDC by mode, the pin order and the spare list) into
+`build/handoff/metal/`, `build/handoff/eco/`, `build/handoff/grade150/`,
+`build/handoff/lanes4/` and `build/handoff/lowpower/`; `doc/integration.rst`
+describes them and which revision to take.
 
 `make POWER=low TARGET` builds a flow target of the low-power revision in
 `build/lowpower` (`make lowpower-TARGET` does so after the base floorplan
