@@ -553,7 +553,8 @@ are asynchronous. The block's stream and AHB budgets count from the mean clock
 arrival at the block's registers, so the top must balance its own clock to
 that mean, which the block's Liberty models give as the clock pins' latency.
 Each reset must be held low for at least four hclk cycles with both clocks
-running.
+running. ``rst_core_n`` is released synchronously inside the block;
+``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite requires.
 
 Test
 ----

@@ -62,7 +62,9 @@ Ports
      - ``rst_core_n``, ``hresetn``
      - in
      -
-     - Active-low resets, asynchronous assertion
+     - Active-low resets, asynchronous assertion. ``rst_core_n`` is released
+       synchronously inside the block; ``hresetn`` must be released
+       synchronously to ``hclk``, as AHB-Lite requires
    * - south
      - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``
      - in
@@ -121,7 +123,8 @@ solver is enabled, the model is valid and no step is in progress. Otherwise
 the strobe starts nothing and its packet is discarded; a strobe that meets a
 step in progress also sets ``STROBE_REFUSED``. A step is in progress from its
 strobe up to and including the edge at which its last output beat is
-accepted, or its patch walk ends, whichever is later.
+accepted, or its patch walk ends (edge ``W`` of the schedule), whichever is
+later.
 
 Input packet
 ------------
@@ -149,8 +152,8 @@ or edge ``D``. A packet presented without gaps from edge 2 therefore ends at
 
 - **Discard.** Every strobe that starts no step adds one to a discard count.
   While the count is not zero, the input unit accepts and drops the next
-  packet through its ``tlast``, then lowers the count. The count holds up to
-  255.
+  packet through its ``tlast``, then lowers the count. The count saturates at
+  255, so at most 255 strobes may wait for their packets.
 - **Late packet.** If a step's packet has not ended by edge ``D = F - 8``, the
   step sets ``LATE_INPUT`` and streams the stored solution. The packet is
   dropped through its ``tlast``: a packet that had begun is dropped from where
@@ -166,8 +169,10 @@ or edge ``D``. A packet presented without gaps from edge 2 therefore ends at
   dropped, and a packet being dropped at that strobe is dropped through its
   ``tlast``. This removes the remainder of a packet that the reset cut.
 
-``s_axis_tready`` is low from edge ``D`` until the output unit has read its
-last word from store A, during any core reset, and whenever no packet is due.
+``s_axis_tready`` is low during any core reset, whenever no packet is due, and
+from edge ``D`` until the output unit has read its last word from store A,
+which happens once 57 or more, and fewer than all 64, of the step's output
+beats have been accepted.
 
 Output
 ------
@@ -213,18 +218,19 @@ strobe.
      - ``THRESH_LO``
      - RW
      - [31:0] convergence threshold, bits 31 to 0 (0); the 48-bit threshold
-       is compared with ``rz`` as a signed number
+       is compared with ``rz`` as a signed number. The threshold must not be
+       negative.
    * - 0x0010
      - ``THRESH_HI``
      - RW
      - [15:0] threshold bits 47 to 32 (0)
    * - 0x0014
      - ``SWITCH_LO``
-     - RW, stopped
+     - R; W stopped
      - [31:0] switch-state register, switches 0 to 31 (0)
    * - 0x0018
      - ``SWITCH_HI``
-     - RW, stopped
+     - R; W stopped
      - [31:0] switches 32 to 63 (0)
    * - 0x001C
      - ``STATUS``
@@ -264,11 +270,19 @@ strobe.
 
 "Stopped" means ``ENABLE`` is 0 and no step is in progress. A memory access or
 a switch-state write while the solver is not stopped receives an ERROR
-response and has no effect. Lanes beyond ``LANES`` are not mapped.
+response and has no effect. Lanes beyond ``LANES`` are not mapped. Bits that
+the table does not list read 0 and ignore writes.
+
+A strobe that starts a step clears ``STEP_INFO[9:0]`` and ``CYCLES[31:16]`` and
+counts the step in ``STEP_INFO[31:16]``; [3:0] counts iterations as they start,
+[9] is set when the solve is skipped, and [8] and ``CYCLES[31:16]`` take the
+result at the flush end.
 
 A 64-bit store word is written in two transfers, low half first: the low half
 is held, and the write of the high half writes the whole word. A read of
-either half reads the word. ``STATUS`` bits:
+either half reads the word. One held low half serves every word of both
+stores, so a high-half write takes the last low half written to either store.
+``STATUS`` bits:
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +318,8 @@ either half reads the word. ``STATUS`` bits:
    * - 6
      - ``OVERFLOW``
      - sticky
-     - a saturated value in a solve
+     - a saturated value in a solve, set at its flush end; a step skipped for
+       a model error leaves it
    * - 7
      - ``MODEL_ERROR``
      - sticky
@@ -313,7 +328,8 @@ either half reads the word. ``STATUS`` bits:
    * - 8
      - ``DISCARD_PENDING``
      - read only
-     - a packet still to be dropped
+     - a counted discard not yet dropped, or a packet being dropped (the rest
+       of a late or malformed packet, or beats after a core reset)
    * - 9
      - ``UNCONVERGED``
      - sticky
@@ -356,8 +372,8 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - Memory or switch-state access while a step runs or the solver is
-       enabled
+   * - Memory access or switch-state write while a step runs or the solver
+       is enabled
      - ERROR response, no effect
    * - Write of ``ENABLE`` in the same clk_core cycle as a strobe
      - The strobe sees the old value
@@ -382,19 +398,24 @@ Requests that meet
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously inside the
-block. Both clocks must run during a reset. Each must be held low for at least
-four hclk cycles (50 ns in functional operation), which lets the other
-domain's synchronizer see it.
+Each reset is asserted asynchronously. ``rst_core_n`` is released
+synchronously inside the block; ``hresetn`` must be released synchronously to
+``hclk``, as AHB-Lite requires. Both clocks must run during a reset. Each must
+be held low for at least four hclk cycles (50 ns in functional operation),
+which lets the other domain's synchronizer see it.
 
 - ``rst_core_n`` alone returns every clk_core register to its reset value
   (registers, step state, discard count), sets ``MODEL_INVALID`` and leaves
   every memory's content undefined. ``s_axis_tready`` and ``m_axis_tvalid`` are
-  low during the reset. An AHB access that is pending when the reset asserts,
-  or that starts while the hclk side still sees the core in reset (up to
-  about three hclk cycles after the core's logic leaves reset), ends with an
-  ERROR response; a write that meets the reset may or may not have taken
-  effect. After the reset the core acts on a request only once it has seen the
+  low during the reset. The core leaves reset at the second ``clk_core`` edge
+  after ``rst_core_n`` rises (the third if it rises close to an edge), and
+  samples ``step_strobe`` and the input stream from the edge after that. An
+  AHB access that is pending when the reset asserts ends with an ERROR
+  response; a write that meets the reset may or may not have taken effect. An
+  access whose address phase comes while ``rst_core_n`` is low ends with an
+  ERROR response, one whose address phase comes three or more hclk cycles
+  after the core leaves reset is performed, and one in between may get either.
+  After the reset the core acts on a request only once it has seen the
   request low, so no access is performed twice.
 - ``hresetn`` alone returns the AHB slave and the hclk half of the handshake to
   idle; the core's registers and any step keep going. A write that meets the

@@ -331,7 +331,8 @@ its switch is in the changed mask and its slot is not 255; the slot's
 coefficient then becomes ``(a + delta) mod 2^18`` if the switch closes and
 ``(a - delta) mod 2^18`` if it opens, and the column and row-end bits are
 kept. The loader keeps every coefficient in range in every reachable switch
-state. The switch-state register takes the packet's state when the walk ends.
+state. The switch-state register takes the packet's state at the edge after
+``W``.
 
 Product datapath
 ~~~~~~~~~~~~~~~~
@@ -415,10 +416,14 @@ Clocking and resets
 The clocks are asynchronous. Every AHB access crosses by a four-phase request
 and acknowledge handshake whose address and data are held stable while the
 request is high. Each domain has its own active-low reset (``rst_core_n``,
-``hresetn``), asserted asynchronously and released through ``reset_sync``; the
-hclk side sees the core's reset through a two-stage synchronizer. The reset
-rules that you see at the ports are given in *Alabaster-PCG interface*,
-section *Resets*.
+``hresetn``), asserted asynchronously. ``rst_core_n`` is released synchronously
+inside the block, through ``reset_sync``. The AHB slave takes ``hresetn``
+straight from the port, so that it can accept a transfer in the first cycle
+after the reset, and ``hresetn`` must therefore be released synchronously to
+``hclk``, as AHB-Lite requires. The bridge's hclk synchronizers are released
+through ``reset_sync``, and the hclk side sees the core's reset through a
+two-stage synchronizer. The reset rules that you see at the ports are given in
+*Alabaster-PCG interface*, section *Resets*.
 
 In mode ``shift`` both clock ports run at 25 MHz. There are eight scan chains,
 ``scan_in[6:0]`` to ``scan_out[6:0]`` on clk_core registers and chain 7 on hclk
