@@ -183,7 +183,7 @@ endef
 logged = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
 .PHONY: synth floorplan place timing flow-ci equivalence early log-excerpts clean-flow FORCE
-.PHONY: cts route final gds layout-image congestion-image timing-eco-budgets
+.PHONY: cts route final gds layout-image congestion-image timing-eco-budgets reset-timing
 .PHONY: ci model-test cases bench bench-ci floorplan-check placed-digest placed-digest-record
 .PHONY: signoff base-signoff own-checks handoff
 
@@ -329,6 +329,18 @@ timing-eco-budgets: $(FLOW_DIR)/6_final.def flow/port_timing.tcl $(SDC_FILES)
 	$(call logged,STREAM_BUDGET=eco $(call run_pnr,flow/port_timing.tcl),$(FLOW_DIR)/6_timing_eco.log)
 	@head -4 $(FLOW_DIR)/6_timing_eco.rpt
 	@grep ' ports ' $(FLOW_DIR)/6_timing_eco.rpt
+
+# Recovery and removal of the bus reset's release at the AHB slave, each corner in a run of its own, on the final
+# layout or on RESET_TIMING_DEF
+RESET_TIMING_DEF ?= $(FLOW_DIR)/6_final.def
+
+reset-timing: $(RESET_TIMING_DEF) flow/reset_timing.tcl $(SDC_FILES)
+	@mkdir -p $(FLOW_DIR)
+	@status=0; for corner in slow fast; do \
+	  log=$(FLOW_DIR)/6_reset_timing_$$corner.log; \
+	  RESET_TIMING_CORNER=$$corner RESET_TIMING_DEF=$(RESET_TIMING_DEF) $(call run_pnr,flow/reset_timing.tcl) > $$log 2>&1 || status=1; \
+	  grep '^reset timing:' $$log || tail -5 $$log; \
+	done; exit $$status
 
 # Pictures of the routed block for the documents, and of the congestion at global route for the run records
 VARIANT := $(if $(POWER),lowpower,$(if $(LANES),lanes4,$(if $(GRADE),grade150,base)))

@@ -13,9 +13,21 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to 
 # No hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 
-# Resets are asserted asynchronously and released through a synchronizer, so they are bounded like a crossing
-set reset_ports [get_ports {rst_core_n hresetn}]
-# Reset assertion is asynchronous to both clocks
-set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
-# Reset assertion has no hold relation to either clock
-set_false_path -hold -from $reset_ports
+# Resets
+
+# Bound the core reset like a crossing. rst_core_n is asynchronous to clk_core. It reaches only its synchronizer
+# in functional mode, and every core register in shift mode, where the tester holds it inactive while the
+# chains shift.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_core_n]
+# Drop its removal check, since the synchronizer takes a release at any time and shift mode holds it inactive
+set_false_path -hold -from [get_ports rst_core_n]
+
+# Bus reset synchronizer, the only place where hresetn is not timed as a bus input
+set bus_reset_synchronizer [get_cells u_bus_reset.*]
+# Bound the bus reset into its own synchronizer like a crossing. The bound counts from hclk's edge, as the port
+# has the bus input delay, so it is one core period past that delay.
+set_max_delay [expr {$crossing_bound + $bus_reset_delay}] -ignore_clock_latency -from [get_ports hresetn] \
+    -to $bus_reset_synchronizer
+# Drop the removal check there, since a release inside the first stage's window only delays the bridge's bus
+# side by an hclk cycle
+set_false_path -hold -from [get_ports hresetn] -to $bus_reset_synchronizer

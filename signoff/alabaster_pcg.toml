@@ -34,6 +34,11 @@ modes = ["shift"]
 input_ns = [0.0, 5.6]
 output_ns = [0.0, 5.6]
 
+# The bus reset's release is timed against hclk with the AHB input budget in both modes
+[[timing.port]]
+name = ["hresetn"]
+input_ns = [0.0, 5.6]
+
 # Scan ports: the outside budget while shifting, a quarter of the core period in functional mode
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
@@ -107,7 +112,7 @@ scheme = "other"
 from = ["hresetn"]
 to = ["u_ahb.request", "u_ahb.state", "u_ahb.hreadyout", "u_ahb.hresp", "u_ahb.hrdata"]
 modes = ["func"]
-reason = "the AHB-Lite slave is reset by HRESETn itself, which the bus asserts asynchronously and releases in step with HCLK, so that the slave takes a transfer in the first cycle after the reset"
+reason = "the AHB-Lite slave is reset by HRESETn itself, which the bus asserts asynchronously and releases in step with HCLK, so that the slave takes a transfer in the first cycle after the reset. The release has the AHB input delay and is timed by recovery and removal checks at these registers"
 
 # Crossings in shift mode
 [[crossing]]
