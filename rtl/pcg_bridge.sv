@@ -159,22 +159,13 @@ module pcg_bridge (
     .gated_clk   (response_clock)
   );
 
-  always_ff @(posedge response_clock or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      response_data <= 32'd0;
-    end else begin
-      response_data <= access_read_data;
-    end
-  end
-
-  // The error flag resets to 1, so that a bus side still waiting when the
-  // core enters reset takes an ERROR rather than the cleared data.
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      response_error <= 1'b1;
-    end else if (response_enable) begin
-      response_error <= access_error;
-    end
+  // The core reset leaves these alone, because the bus side takes them while
+  // its synchronized acknowledge still shows the answer, up to two hclk edges
+  // after the reset. An access that the reset cut before its answer ends with
+  // ERROR once the bus side sees the core in reset.
+  always_ff @(posedge response_clock) begin
+    response_data <= access_read_data;
+    response_error <= access_error;
   end
 
   // Check the handshake
@@ -186,5 +177,8 @@ module pcg_bridge (
 
   response_held: assert property (@(posedge clk) disable iff (!core_rst_n)
     acknowledge & $past(acknowledge) |-> $stable(response_data) & $stable(response_error));
+
+  response_held_for_bus: assert property (@(posedge hclk) disable iff (!bus_rst_n)
+    acknowledge_bus & $past(acknowledge_bus) |-> $stable(response_data) & $stable(response_error));
 
 endmodule
