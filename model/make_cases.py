@@ -14,6 +14,7 @@ FULL_SCALE = 1 << 23
 STEP_PERIOD = 6850
 PROMPT = 2
 SHORT_FIRST_BEAT = 200
+SHORT_STEP_FIRST_BEAT = 2000
 LONG_STALL = 8250
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -541,6 +542,14 @@ def strobes(lanes):
     refused = noise_beats(rng)
     early = source_beats(rng.getrandbits(64), [0] * pcg.NODES, rng)[:33]
     missing = source_beats(rng.getrandbits(64), [1000] * pcg.NODES, rng) + noise_beats(rng, 3)
+    # steps after the malformed packets, from a generator of their own
+    more = random.Random(seed + 3)
+    for _ in range(4):
+        states.append(toggle_legs(states[-1], network.legs, more, 2))
+    sequence = plant_steps(network, states[1:], initial)
+    beats += [source_beats(state, b, more) for state, (b, _) in zip(states[7:], sequence[6:])]
+    unended = source_beats(more.getrandbits(64), [2000] * pcg.NODES, more)
+    longer = source_beats(more.getrandbits(64), [3000] * pcg.NODES, more) + noise_beats(more, 5)
     case = Case("strobes", "", network, pcg.Settings(12, 8, 1 << 12), initial)
     case.stimuli = [
         prompt(STEP_PERIOD, beats[0], stall=700),
@@ -549,7 +558,13 @@ def strobes(lanes):
         prompt(STEP_PERIOD, beats[2]),
         prompt(STEP_PERIOD, early),
         prompt(STEP_PERIOD, missing),
-        prompt(0, beats[3]),
+        prompt(STEP_PERIOD, beats[3]),
+        pcg.Stimulus(2072, PROMPT, unended, None, first_beat=SHORT_STEP_FIRST_BEAT - 200),
+        pcg.Stimulus(2268, 0, beats[6], 64, first_beat=SHORT_STEP_FIRST_BEAT),
+        pcg.Stimulus(2268, 0, beats[7], 64, first_beat=SHORT_STEP_FIRST_BEAT),
+        pcg.Stimulus(STEP_PERIOD, 0, beats[8], 64, first_beat=SHORT_STEP_FIRST_BEAT),
+        prompt(STEP_PERIOD, longer),
+        prompt(0, beats[9]),
     ]
     case.summary = (
         "Strobes and malformed packets, QSHIFT = 12. Step 0's output is held back for 700 "
@@ -557,7 +572,12 @@ def strobes(lanes):
         "and its packet (noise) discarded. Steps 2 and 3 are clean and must use their own "
         "packets. Step 4's packet has tlast on beat 32, step 5's has no tlast on beat 64 "
         "and three more beats through a tlast: both set PACKET_ERROR, apply no switch "
-        "change and stream the stored solution. Step 6 is clean.")
+        "change and stream the stored solution. Step 6 is clean. Step 7 has F = 1800 "
+        "and steps 8 to 10 F = 2000. Step 7's packet has 65 beats and no tlast at all, and each of steps 8 "
+        "to 10 is strobed after the step before it has ended, with its packet presented "
+        "from edge 0: step 7 sets PACKET_ERROR, and steps 8 to 10 must use their own "
+        "packets. Step 11's packet has no tlast on beat 64 and five more beats through a "
+        "tlast on beat 69, and step 12 is clean.")
     return case
 
 
@@ -732,7 +752,9 @@ def check_case(case):
         covered &= case.expected[6].last % 2 == 1 and iterations[7] > 0
     if case.name == "strobes":
         covered &= [bool(value & pcg.FLAG_REFUSED) for value in flags].count(True) == 1
-        covered &= [bool(value & pcg.FLAG_PACKET_ERROR) for value in flags].count(True) == 2
+        errors = [index for index, value in enumerate(flags) if value & pcg.FLAG_PACKET_ERROR]
+        covered &= errors == [4, 5, 7, 11]
+        covered &= all(not results[index].skipped for index in (8, 9, 10, 12))
     if case.name == "breakdown":
         covered &= any(result.breakdown and result.iterations >= 2 for result in results)
         covered &= any(result.iterations == 0 and not result.skipped for result in results)

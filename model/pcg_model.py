@@ -846,6 +846,7 @@ def input_timeline(stimuli, slow):
     busy_end = -1
     free = 0
     windows = []
+    tail_end = None
     for stimulus in stimuli:
         if stimulus.start == NO_PACKET:
             raise ValueError("every strobe of a case carries a packet")
@@ -853,6 +854,10 @@ def input_timeline(stimuli, slow):
         if stimulus.tlast is not None and stimulus.tlast != beats - 1:
             raise ValueError("tlast must be on the last beat sent")
         present = max(strobe + stimulus.start + (stimulus.delay if slow else 0), free)
+        # beats that follow a packet without tlast without a gap are dropped with it
+        if tail_end is not None and present == tail_end + 1:
+            raise ValueError("a packet follows one without tlast without a gap")
+        tail_end = None
 
         # refused strobe: packet discarded
         if strobe <= busy_end:
@@ -878,11 +883,15 @@ def input_timeline(stimuli, slow):
         elif tlast == PACKET_BEATS - 1 and tlast < inside:
             status, last = "good", begin + tlast
         elif (tlast is None or tlast > PACKET_BEATS - 1) and PACKET_BEATS - 1 < inside:
-            if tlast is None:
-                raise ValueError("a packet without tlast runs into the next one")
+            if tlast is None and beats != PACKET_BEATS:
+                raise ValueError("a packet without tlast ends on beat 64")
             status = "missing"
         windows.append((deadline, read_end))
-        if last is None:
+        if status == "missing" and tlast is None:
+            # no further beats: the drop ends at the first gap
+            last_time = begin + PACKET_BEATS - 1
+            tail_end = last_time
+        elif last is None:
             # dropped through its tlast, after the output has read store A
             if tlast is None:
                 raise ValueError("a late packet needs a tlast")

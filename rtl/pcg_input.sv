@@ -67,31 +67,38 @@ module pcg_input (
   logic       resync;
   logic       in_packet;
   role_t      role;
+  logic       detached;
+  logic       tail;
   logic [6:0] beat_index;
   logic       due;
   logic [7:0] ahead;
   logic [7:0] discard_count;
   logic       drop_seen;
+  logic       taken_ahead;
   logic       hold;
 
   // The end of a dropped packet is registered first and counted a cycle
   // later, so that no arithmetic follows the port. The settled counts below
-  // include it.
+  // include it. A whole packet that a detached drop took while no discard
+  // was counted belongs to the next strobe, or to the due step if its packet
+  // had not begun, and is kept as taken ahead.
+  logic       count_taken;
   logic       ahead_taken;
+  logic       taken_settled;
   logic [7:0] count_settled;
   logic [7:0] ahead_settled;
 
-  assign ahead_taken = drop_seen & due & (ahead != 8'd0);
-  assign count_settled = discard_count - 8'(drop_seen);
+  assign count_taken = drop_seen & (discard_count != 8'd0);
+  assign ahead_taken = count_taken & due & (ahead != 8'd0);
+  assign taken_settled = taken_ahead | (drop_seen & (discard_count == 8'd0));
+  assign count_settled = discard_count - 8'(count_taken);
   assign ahead_settled = ahead - 8'(ahead_taken);
 
   // Role of the next packet to begin
   role_t next_role;
 
   always_comb begin
-    if (resync) begin
-      next_role = DROP_FREE;
-    end else if (due & (ahead_settled == 8'd0)) begin
+    if (due & (ahead_settled == 8'd0) & !taken_settled) begin
       next_role = STEP;
     end else if (count_settled != 8'd0) begin
       next_role = DROP_COUNTED;
@@ -108,6 +115,7 @@ module pcg_input (
   logic       step_good;
   logic       step_early;
   logic       step_missing;
+  logic       whole_dropped;
   logic       drop_done;
 
   assign transfer = s_axis_tvalid & s_axis_tready;
@@ -117,7 +125,8 @@ module pcg_input (
   assign step_good = step_beat & s_axis_tlast & (beat_number == LAST_BEAT);
   assign step_early = step_beat & s_axis_tlast & (beat_number != LAST_BEAT);
   assign step_missing = step_beat & !s_axis_tlast & (beat_number == LAST_BEAT);
-  assign drop_done = transfer & s_axis_tlast & (beat_role == DROP_COUNTED);
+  assign whole_dropped = (beat_role == DROP_FREE) & detached & (beat_number == LAST_BEAT);
+  assign drop_done = transfer & s_axis_tlast & ((beat_role == DROP_COUNTED) | whole_dropped);
 
   // A step packet that has not ended at the deadline is dropped from where it
   // stands, or counted as a discard if it has not begun.
@@ -129,6 +138,21 @@ module pcg_input (
   assign late_begun = late & in_packet & (role == STEP);
   assign refused = strobe & !step_accept;
 
+  // A packet taken ahead stands for the next refused strobe's discard, or
+  // for the due step's packet, whose deadline then counts no discard.
+  logic refused_paid;
+  logic late_paid;
+  logic taken_next;
+
+  logic refused_discard;
+  logic late_discard;
+
+  assign refused_paid = refused & taken_settled & !due;
+  assign late_paid = late & taken_settled;
+  assign taken_next = taken_settled & !refused_paid & !late_paid;
+  assign refused_discard = refused & !refused_paid;
+  assign late_discard = late & !late_begun & !late_paid;
+
   // Count the discards, saturating at 255
   logic [9:0] count_sum;
   logic [7:0] count_next;
@@ -136,70 +160,99 @@ module pcg_input (
   logic       count_next_several;
   logic [7:0] ahead_next;
 
-  assign count_sum = 10'(count_settled) + 10'(refused) + 10'(late & !late_begun);
+  assign count_sum = 10'(count_settled) + 10'(refused_discard) + 10'(late_discard);
   assign count_next = (count_sum > 10'(COUNT_MAX)) ? COUNT_MAX : count_sum[7:0];
   assign count_next_nonzero = count_sum != 10'd0;
   assign count_next_several = count_sum > 10'd1;
   assign ahead_next = step_accept ? count_next : ahead_settled;
 
-  // Next packet state
-  logic       resync_next;
-  logic       in_packet_next;
-  role_t      role_next;
-  logic       due_next;
-  logic       hold_next;
+  // After a core reset, a beat presented at the first edge begins the rest
+  // of a packet that the reset cut, which is dropped through its tlast. The
+  // further beats of a packet without tlast on beat 64 are dropped only
+  // while they follow without a gap, so that a packet that comes later waits
+  // for its strobe. Both drops count their beats from 0, to see a whole
+  // packet.
+  logic  cut_found;
+  logic  tail_gap;
+  logic  in_packet_next;
+  role_t role_next;
+  logic  detached_next;
+  logic  tail_next;
+  logic  due_next;
+  logic  hold_next;
 
-  assign resync_next = resync & !strobe;
-  assign in_packet_next = transfer ? !s_axis_tlast : in_packet;
+  assign cut_found = resync & s_axis_tvalid;
+  assign tail_gap = in_packet & tail & s_axis_tready & !s_axis_tvalid;
+  assign in_packet_next = transfer ? !s_axis_tlast : (in_packet | cut_found) & !tail_gap;
   assign due_next = step_accept | (due & !(step_good | step_early | step_missing | late));
   assign hold_next = (hold | input_close) & !read_done;
 
   always_comb begin
     role_next = role;
-    if (transfer) begin
+    detached_next = detached;
+    tail_next = tail;
+    if (cut_found) begin
+      role_next = DROP_FREE;
+      detached_next = 1'b1;
+      tail_next = 1'b0;
+    end else if (transfer) begin
       role_next = step_missing ? DROP_FREE : beat_role;
+      detached_next = step_missing | (in_packet & detached);
+      tail_next = step_missing | (in_packet & tail);
     end else if (late_begun) begin
       role_next = DROP_FREE;
+      detached_next = 1'b0;
+      tail_next = 1'b0;
     end
   end
 
   // The ready decision looks at the beat crossing now, so that tready falls
   // at the very edge that takes a packet's last wanted beat. Discards ahead
   // of a due step packet are part of the count, so a due packet or a non-zero
-  // count both mean that a packet is wanted.
-  logic strobe_coming;
+  // count both mean that a packet is wanted. A due step whose packet was
+  // taken ahead wants none, and a whole packet that ends with no discard
+  // counted is taken ahead from the next edge.
+  logic taken_coming;
   logic ready_next;
 
-  // While dropping after a core reset, tready also falls for the cycle after
-  // the strobe's edge, so that no beat is taken before the strobe is seen.
-  assign strobe_coming = resync & step_strobe & !strobe_sample;
-  assign ready_next = !hold_next & !strobe_coming
-                      & (in_packet_next | resync_next | due_next | (drop_done ? count_next_several : count_next_nonzero));
+  assign taken_coming = drop_done & !count_next_nonzero;
+  assign ready_next = !hold_next
+                      & (in_packet_next | (due_next & !taken_next & !taken_coming)
+                         | (drop_done ? count_next_several : count_next_nonzero));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       resync <= 1'b1;
       in_packet <= 1'b0;
       role <= NONE;
+      detached <= 1'b0;
+      tail <= 1'b0;
       beat_index <= 7'd0;
       due <= 1'b0;
       ahead <= 8'd0;
       discard_count <= 8'd0;
       drop_seen <= 1'b0;
+      taken_ahead <= 1'b0;
       hold <= 1'b0;
       s_axis_tready <= 1'b0;
     end else begin
-      resync <= resync_next;
+      resync <= 1'b0;
       in_packet <= in_packet_next;
       role <= role_next;
+      detached <= detached_next;
+      tail <= tail_next;
       due <= due_next;
       ahead <= ahead_next;
       discard_count <= count_next;
       drop_seen <= drop_done;
+      taken_ahead <= taken_next;
       hold <= hold_next;
       s_axis_tready <= ready_next;
-      if (transfer) begin
-        beat_index <= (beat_number == LAST_BEAT) ? beat_number : beat_number + 7'd1;
+      // Number a tail's beats from 0, and stop one past beat 64
+      if (step_missing) begin
+        beat_index <= 7'd0;
+      end else if (transfer) begin
+        beat_index <= (beat_number > LAST_BEAT) ? beat_number : beat_number + 7'd1;
       end
     end
   end

@@ -304,6 +304,8 @@ module alabaster_pcg_tb;
   longint     rec_packet_end [MAX_RECORDS];
   longint     rec_first_accept [MAX_RECORDS];
   logic [31:0] rec_extra_status [MAX_RECORDS];
+  int         rec_pause_beat [MAX_RECORDS];
+  longint     rec_resume_edge [MAX_RECORDS];
   logic [63:0] rec_packet [MAX_RECORDS][72];
   logic [63:0] rec_expect [MAX_RECORDS][64];
   int record_count = 0;
@@ -344,6 +346,8 @@ module alabaster_pcg_tb;
     rec_packet_end[r] = -1;
     rec_first_accept[r] = -1;
     rec_extra_status[r] = '0;
+    rec_pause_beat[r] = -1;
+    rec_resume_edge[r] = 0;
     rec_started_number[r] = 0;
     record_count = r + 1;
     return r;
@@ -390,6 +394,7 @@ module alabaster_pcg_tb;
   bit  source_active = 1'b0;
   int  source_record = 0;
   int  source_beat = 0;
+  bit  source_paused = 1'b0;
   longint beats_accepted = 0;
 
   function automatic void present_beat(input int r, input int beat);
@@ -412,9 +417,17 @@ module alabaster_pcg_tb;
         s_axis_tvalid <= 1'b0;
         s_axis_tlast  <= 1'b0;
         s_axis_tdata  <= {random_next(), random_next()};
+      end else if (source_beat == rec_pause_beat[source_record] &&
+                   core_edge + 1 < rec_resume_edge[source_record]) begin
+        source_paused = 1'b1;
+        s_axis_tvalid <= 1'b0;
       end else begin
         present_beat(source_record, source_beat);
       end
+    end
+    if (source_active && source_paused && core_edge + 1 >= rec_resume_edge[source_record]) begin
+      source_paused = 1'b0;
+      present_beat(source_record, source_beat);
     end
     if (!source_active && packet_queue.size() != 0) begin
       if (core_edge + 1 >= rec_packet_start[packet_queue[0]]) begin
@@ -1290,7 +1303,7 @@ module alabaster_pcg_tb;
 
   // runs the steps of a case, checking every output and register
   task automatic run_steps(input string case_name, input int first, input int count,
-                           input int hresetn_step = -1, input bit stop_last = 1'b0);
+                           input int hresetn_step = -1, input bit stop_last = 1'b0, input int lead = 0);
     int first_record;
     int last_record;
     longint first_strobe;
@@ -1302,11 +1315,13 @@ module alabaster_pcg_tb;
     @(posedge hclk);
     first_strobe = core_edge + 120;
     write_first_beat(int'(steps_mem[1 + STEP_WORDS * first + 1][15:0]), first_strobe, "the first step");
-    first_strobe = core_edge + 40;
+    first_strobe = core_edge + 40 + lead;
     first_record = plan_steps(first, count, first_strobe);
     last_record = record_count - 1;
     progress($sformatf("%s: steps %0d to %0d, first strobe at edge %0d", case_name, first, first + count - 1,
                        first_strobe));
+    // present the first packet ahead of its strobe
+    if (lead > 0) rec_packet_start[first_record] = first_strobe - lead;
 
     for (int r = first_record; r <= last_record; r++) begin
       if (rec_started[r]) begin
@@ -1345,6 +1360,19 @@ module alabaster_pcg_tb;
     if (!packets_drained())
       fail($sformatf("%s: packet of step %0d was never taken (%0d beats accepted)", case_name,
                      rec_case_step[source_active ? source_record : packet_queue[0]], source_beat));
+
+    // a packet ahead of its strobe waits, and is taken from edge 2 through L = 66
+    if (lead > 0) begin
+      if (rec_first_accept[first_record] < 0 ||
+          rec_first_accept[first_record] - rec_strobe_edge[first_record] != 2 ||
+          rec_tlast_edge[first_record] - rec_strobe_edge[first_record] != 66)
+        fail($sformatf("%s: packet presented %0d edges ahead of its strobe taken from edge %0d through %0d, expected 2 through 66",
+                       case_name, lead, rec_first_accept[first_record] - rec_strobe_edge[first_record],
+                       rec_tlast_edge[first_record] - rec_strobe_edge[first_record]));
+      else
+        progress($sformatf("%s: packet presented %0d edges ahead of its strobe taken from edge 2 through 66", case_name,
+                           lead));
+    end
     repeat (4) @(posedge hclk);
   endtask
 
@@ -1521,6 +1549,7 @@ module alabaster_pcg_tb;
     run_steps(case_name, 0, count, -1, !workload);
     last_output = -1;
     if (case_name == "strobes") steps_past_255(last_output_record());
+    if (case_name == "strobes") next_packet_behind_missing_tlast(last_output_record());
     last_output = last_output_record();
     if (last_output < 0) fail("no step gave output");
     if (workload) begin
@@ -1686,6 +1715,10 @@ module alabaster_pcg_tb;
     late_behind_reset_drop(count);
     run_steps("reload", 0, count, -1, 1'b1);
     check_stored_solution(last_output_record());
+
+    // packets ahead of their strobes after the resets
+    packet_ahead_after_resets();
+    reload_with_packets_ahead();
     finish_run();
   endtask
 
@@ -2025,19 +2058,38 @@ module alabaster_pcg_tb;
     longint strobe;
     longint deadline;
     logic [15:0] address;
+
+    // the packet that the reset cuts: its first beat waits at the reset and
+    // crosses once the core has left it, the other 71 come later
+    dropped = new_record();
+    rec_case_step[dropped] = step_number;
+    rec_beats[dropped] = 72;
+    rec_tlast_beat[dropped] = 71;
+    rec_pause_beat[dropped] = 1;
+    rec_resume_edge[dropped] = NEVER;
+    for (int b = 0; b < 72; b++) rec_packet[dropped][b] = {random_next(), random_next()};
+    @(posedge hclk);
+    queue_packet(dropped, core_edge + 2);
+    wait_core_edge(core_edge + 10);
+    if (s_axis_tvalid !== 1'b1 || s_axis_tready !== 1'b0)
+      fail($sformatf("bench: the packet to be cut does not wait (tvalid %b, tready %b)", s_axis_tvalid, s_axis_tready));
+    #0.7;
+    assert_core_reset();
+    #(4.0 * bus_period_ns);
+    release_core_reset();
+    recover_after_core_reset("core reset with a packet waiting for its strobe", 1'b0);
+    if (source_beat != 1)
+      fail($sformatf("the first beat of the packet at the core reset was not taken after it (%0d beats taken)",
+                     source_beat));
+    load_model("reload");
     bus_write(FIRST_BEAT_ADDRESS, 32'd64);
     current_first_beat = 64;
     @(posedge hclk);
     strobe = core_edge + 100;
 
-    // the drop takes 72 beats from six edges before the strobe, past D = 56
-    dropped = new_record();
-    rec_case_step[dropped] = step_number;
+    // the drop takes the other 71 beats from six edges before the strobe, past D = 56
     rec_strobe_edge[dropped] = strobe;
-    rec_beats[dropped] = 72;
-    rec_tlast_beat[dropped] = 71;
-    for (int b = 0; b < 72; b++) rec_packet[dropped][b] = {random_next(), random_next()};
-    queue_packet(dropped, strobe - 6);
+    rec_resume_edge[dropped] = strobe - 6;
 
     r = new_record();
     rec_case_step[r] = step_number;
@@ -2080,6 +2132,153 @@ module alabaster_pcg_tb;
     bus_write(STATUS_ADDRESS, STICKY_BITS);
     cleared_through = record_count - 1;
     progress("late step behind the drop after a core reset checked");
+  endtask
+
+  // Both resets at their minimum length, the model loaded, and the first
+  // step's packet presented 299 edges before its strobe: the packet waits, is
+  // taken from edge 2 and is solved in its own step.
+  task automatic packet_ahead_after_resets();
+    @(posedge hclk);
+    #0.5;
+    hresetn = 1'b0;
+    assert_core_reset();
+    #(4.0 * bus_period_ns);
+    hresetn = 1'b1;
+    release_core_reset();
+    recover_after_core_reset("both resets before a packet ahead of its strobe", 1'b0);
+    load_model("reload");
+    run_steps("reload", 0, 1, -1, 1'b0, 299);
+  endtask
+
+  // A core reset while a packet waits for its strobe. The strobes go on every
+  // 1,500 edges with their packets 299 edges ahead while the model is loaded
+  // again, and start nothing: each must drop its own packet, so that the
+  // first step after the load solves its own.
+  task automatic reload_with_packets_ahead();
+    int waiting;
+    int r;
+    longint strobe;
+    longint last_strobe;
+    @(posedge hclk);
+    strobe = core_edge + 400;
+    waiting = new_record();
+    rec_strobe_edge[waiting] = strobe;
+    rec_beats[waiting] = 65;
+    rec_tlast_beat[waiting] = 64;
+    for (int b = 0; b < 72; b++) rec_packet[waiting][b] = {random_next(), random_next()};
+    queue_packet(waiting, strobe - 299);
+    wait_core_edge(strobe - 150);
+    if (s_axis_tvalid !== 1'b1 || s_axis_tready !== 1'b0 || source_record != waiting)
+      fail($sformatf("bench: the packet ahead of its strobe does not wait (tvalid %b, tready %b)", s_axis_tvalid,
+                     s_axis_tready));
+    #0.7;
+    assert_core_reset();
+    #(4.0 * bus_period_ns);
+    release_core_reset();
+
+    // the reset took the strobe plan: the strobes come as the upstream sends them
+    last_strobe = core_edge + 20000;
+    plan_strobe(strobe, 2);
+    strobe += 1500;
+    while (strobe < last_strobe) begin
+      r = new_record();
+      rec_strobe_edge[r] = strobe;
+      rec_beats[r] = 65;
+      rec_tlast_beat[r] = 64;
+      for (int b = 0; b < 72; b++) rec_packet[r][b] = {random_next(), random_next()};
+      plan_strobe(strobe, 2);
+      queue_packet(r, strobe - 299);
+      strobe += 1500;
+    end
+    recover_after_core_reset("core reset with a packet ahead of its strobe", 1'b0);
+    load_model("reload");
+    if (core_edge < last_strobe + 100) fail("bench: the load ended before the last strobe that finds the model invalid");
+    run_steps("reload", 0, 1, -1, 1'b0, 299);
+    progress("strobes while the model was loaded again took their own packets");
+  endtask
+
+  // A packet without tlast on beat 64, and the next strobe's packet right
+  // behind it without a gap: that packet is dropped with it, so the next
+  // step streams the stored solution and counts no discard, and the strobe
+  // after it takes its own packet.
+  task automatic next_packet_behind_missing_tlast(input int last_output);
+    int unended;
+    int joined;
+    int own;
+    longint strobe;
+    longint deadline;
+    logic [31:0] switch_low;
+    logic [31:0] switch_high;
+    if (last_output < 0) return;
+    bus_read(SWITCH_LO_ADDRESS, switch_low);
+    bus_read(SWITCH_HI_ADDRESS, switch_high);
+    bus_write(CTRL_ADDRESS, load_ctrl);
+    @(posedge hclk);
+    strobe = core_edge + 60;
+    write_first_beat(400, strobe, "the packet without tlast");
+
+    unended = new_record();
+    rec_case_step[unended] = 2000;
+    rec_strobe_edge[unended] = strobe;
+    rec_first_beat[unended] = 400;
+    rec_flags[unended] = 8'h8A;
+    rec_cycles_high[unended] = 0;
+    rec_expected_l[unended] = 16'hFFFF;
+    rec_beats[unended] = 65;
+    for (int b = 0; b < 65; b++) rec_packet[unended][b] = {random_next(), random_next()};
+
+    joined = new_record();
+    rec_case_step[joined] = 2001;
+    rec_strobe_edge[joined] = strobe + 600;
+    rec_first_beat[joined] = 400;
+    rec_flags[joined] = 8'h86;
+    rec_cycles_high[joined] = 0;
+    rec_beats[joined] = 65;
+    rec_tlast_beat[joined] = 64;
+    for (int b = 0; b < 65; b++) rec_packet[joined][b] = {random_next(), random_next()};
+
+    own = new_record();
+    rec_case_step[own] = 2002;
+    rec_strobe_edge[own] = strobe + 1200;
+    rec_first_beat[own] = 200;
+    rec_flags[own] = 8'h86;
+    rec_cycles_high[own] = 0;
+    rec_expected_l[own] = 66;
+    rec_beats[own] = 65;
+    rec_tlast_beat[own] = 64;
+    rec_packet[own][0] = {switch_high, switch_low};
+    for (int b = 1; b < 65; b++) rec_packet[own][b] = {random_next(), random_next()};
+
+    for (int r = unended; r <= own; r++) begin
+      rec_started[r] = 1'b1;
+      rec_output[r] = 1'b1;
+      for (int k = 0; k < output_beats; k++) rec_expect[r][k] = rec_expect[last_output][k];
+      started_since_reset++;
+      rec_started_number[r] = started_since_reset;
+      plan_strobe(rec_strobe_edge[r], 2);
+    end
+    queue_packet(unended, strobe + 2);
+    queue_packet(joined, strobe + 2);
+    queue_packet(own, strobe + 1200);
+
+    wait (rec_done[unended]);
+    @(posedge hclk);
+    check_after_step(unended);
+    wait_core_then_bus(rec_strobe_edge[joined] + 3);
+    write_first_beat(200, rec_strobe_edge[own], "the step after the joined packet");
+    wait (rec_done[joined]);
+    @(posedge hclk);
+    check_after_step(joined);
+    if (!rec_packet_sent[joined] || rec_packet_end[joined] >= rec_strobe_edge[joined])
+      fail("the packet behind the one without tlast was not dropped with it before its strobe");
+    wait (rec_done[own]);
+    @(posedge hclk);
+    check_after_step(own);
+    deadline = core_edge + 2000;
+    while (!packets_drained() && core_edge < deadline) @(posedge clk_core);
+    if (!packets_drained()) fail("the packet of the step after the joined packet was never taken");
+    bus_check(STATUS_ADDRESS, 32'h0, 32'h101, "STATUS after the packets behind a missing tlast");
+    progress("a packet joined to one without tlast cost its own step only");
   endtask
 
   task automatic test_registers();
