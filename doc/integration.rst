@@ -555,6 +555,11 @@ that mean, which the block's Liberty models give as the clock pins' latency.
 Each reset must be held low for at least four hclk cycles with both clocks
 running. ``rst_core_n`` is released synchronously inside the block;
 ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite requires.
+The hand-off constraints therefore give ``hresetn`` the AHB input delay of
+5.6 ns against ``hclk``, so that your timing checks its release at the AHB
+slave's registers by recovery and removal. Its path into the bus reset
+synchronizer, and every path from ``rst_core_n``, are bounded like a clock
+crossing instead, because only a synchronizer takes them.
 
 Test
 ----

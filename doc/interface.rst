@@ -157,17 +157,41 @@ or edge ``D``. A packet presented without gaps from edge 2 therefore ends at
 - **Late packet.** If a step's packet has not ended by edge ``D = F - 8``, the
   step sets ``LATE_INPUT`` and streams the stored solution. The packet is
   dropped through its ``tlast``: a packet that had begun is dropped from where
-  it stands, and one that had not begun is counted as a discard. If the packet
-  ends in time but the warm start no longer fits (rule 2 of the schedule), the
-  packet is good, its switch changes are applied, ``LATE_INPUT`` is set and the
-  solve is skipped.
-- **Malformed packet.** A ``tlast`` before beat 64 ends the packet there. A beat
-  64 without ``tlast`` makes the input unit drop beats through the next
-  ``tlast``. Either way ``PACKET_ERROR`` is set, no switch change is applied and
-  the step streams the stored solution.
-- **After a core reset**, beats that arrive before the first strobe are
-  dropped, and a packet being dropped at that strobe is dropped through its
-  ``tlast``. This removes the remainder of a packet that the reset cut.
+  it stands, and one that had not begun is counted as a discard. This holds
+  whatever the input unit is dropping at edge ``D``: a step whose own packet
+  has not ended sets ``LATE_INPUT`` even while a discard, the rest of a packet
+  cut by a core reset or the further beats of a malformed packet are still
+  being dropped. If the packet ends in time but the warm start no longer fits
+  (rule 2 of the schedule), the packet is good, its switch changes are applied,
+  ``LATE_INPUT`` is set and the solve is skipped.
+- **Malformed packet.** A ``tlast`` before beat 64 ends the packet there. After
+  a beat 64 without ``tlast``, the input unit drops the beats that follow it
+  without a gap, through the next ``tlast``. The first cycle in which
+  ``s_axis_tready`` is high and ``s_axis_tvalid`` low ends that drop, and the
+  next beat begins a packet of its own, which waits for its strobe. Either way
+  ``PACKET_ERROR`` is set, no switch change is applied and the step streams the
+  stored solution. The fault costs the step its packet and nothing more when
+  the next packet is presented after a gap.
+- **After a core reset**, a beat that is presented (``s_axis_tvalid`` high) at
+  the first edge at which the core samples the stream begins the rest of a
+  packet that the reset cut. The input unit accepts it and drops beats through
+  the next ``tlast``, gaps included, and sets no status bit. If
+  ``s_axis_tvalid`` is low at that edge, nothing is dropped, and every packet
+  waits for its strobe. A beat accepted at the edge of the first strobe after a
+  core reset therefore belongs to that rest; with no rest being dropped, no
+  beat is accepted before edge 2 of that strobe. If a core reset cuts a packet,
+  its next beat must be presented by that first edge. AXI4-Stream already
+  keeps a beat that was presented before the reset valid until it is taken.
+- **Packet taken ahead.** The rest dropped after a core reset, or the beats
+  dropped after a missing ``tlast``, can turn out to be a whole packet: 65
+  beats with ``tlast`` on the last. That packet is a packet that waited for its
+  strobe at the reset, or the next packet presented without a gap, and it
+  counts as the packet of the next strobe, or of a step whose packet had not
+  begun. A strobe that starts no step then adds no discard, and a step whose
+  packet it was takes no other packet, sets ``LATE_INPUT`` at edge ``D``,
+  streams the stored solution and adds no discard. Every later strobe takes its
+  own packet. A malformed packet whose further beats are exactly one whole
+  packet cannot be told apart from this and is treated the same way.
 
 ``s_axis_tready`` is low during any core reset, whenever no packet is due, and
 from edge ``D`` until the output unit has read its last word from store A,
@@ -329,7 +353,7 @@ stores, so a high-half write takes the last low half written to either store.
      - ``DISCARD_PENDING``
      - read only
      - a counted discard not yet dropped, or a packet being dropped (the rest
-       of a late or malformed packet, or beats after a core reset)
+       of a late or malformed packet, or of a packet that a core reset cut)
    * - 9
      - ``UNCONVERGED``
      - sticky
@@ -411,7 +435,9 @@ which lets the other domain's synchronizer see it.
   after ``rst_core_n`` rises (the third if it rises close to an edge), and
   samples ``step_strobe`` and the input stream from the edge after that. An
   AHB access that is pending when the reset asserts ends with an ERROR
-  response; a write that meets the reset may or may not have taken effect. An
+  response, except a read that the core had already answered, which may
+  complete OKAY with the data read; a write that meets the reset may or may not
+  have taken effect. An
   access whose address phase comes while ``rst_core_n`` is low ends with an
   ERROR response, one whose address phase comes three or more hclk cycles
   after the core leaves reset is performed, and one in between may get either.
