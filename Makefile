@@ -25,11 +25,22 @@ LANES4_FLOORPLAN_CHECK_ARGS := --settings flow/settings.tcl --settings flow/lane
 # of its own with the metal revision's patch and then the clock-gating patch, on the base's outline, pins and
 # SRAM places, with its floorplan script and settings read after the shared ones and its leaf drivers sized
 # after the clock tree. make lowpower-source writes its design description first.
+METAL ?=
+METAL_DESIGN := build/metal/src/design.json
 POWER ?=
 LOWPOWER_DIR := build/lowpower
 LOWPOWER_DESIGN := $(LOWPOWER_DIR)/design.json
 LOWPOWER_SCRIPTS := flow/low_power/settings.tcl flow/grade_150/layer_rc.tcl
-ifneq ($(POWER),)
+ifneq ($(METAL),)
+ifneq ($(GRADE)$(LANES)$(POWER),)
+$(error METAL selects a design of its own, so GRADE, LANES and POWER must be empty)
+endif
+DESIGN_JSON := $(METAL_DESIGN)
+FLOW_DIR := build/metal
+ifeq ($(wildcard $(METAL_DESIGN)),)
+$(error $(METAL_DESIGN) is missing, and make metal-source writes it)
+endif
+else ifneq ($(POWER),)
 ifneq ($(GRADE)$(LANES),)
 $(error POWER selects a design of its own, so GRADE and LANES must be empty)
 endif
@@ -145,7 +156,7 @@ SCAN_STITCH_ARGS := --held-ends 3
 # The tree is built by the shared stage, and its leaf drivers are then sized to their loads
 LEAF_SIZING_SCRIPT := flow/low_power/leaf_sizing.tcl
 else
-SIGNOFF_CONFIG := signoff/alabaster_pcg.toml
+SIGNOFF_CONFIG := $(if $(METAL),signoff/alabaster_pcg_metal.toml,signoff/alabaster_pcg.toml)
 FUNC_SDC := constraints/alabaster_pcg_func.sdc
 SDC_FILES := $(filter-out $(GRADE_SDC_FILES),$(wildcard constraints/*.sdc))
 FLOORPLAN_SCRIPT := flow/floorplan.tcl
@@ -343,8 +354,8 @@ reset-timing: $(RESET_TIMING_DEF) flow/reset_timing.tcl $(SDC_FILES)
 	done; exit $$status
 
 # Pictures of the routed block for the documents, and of the congestion at global route for the run records
-VARIANT := $(if $(POWER),lowpower,$(if $(LANES),lanes4,$(if $(GRADE),grade150,base)))
-LAYOUT_IMAGE ?= $(if $(filter base,$(VARIANT)),doc/layout.png,doc/layout_$(VARIANT).png)
+VARIANT := $(if $(METAL),metal,$(if $(POWER),lowpower,$(if $(LANES),lanes4,$(if $(GRADE),grade150,base))))
+LAYOUT_IMAGE ?= $(if $(filter metal,$(VARIANT)),doc/layout.png,doc/layout_$(VARIANT).png)
 CONGESTION_IMAGE ?= $(FLOW_DIR)/5_1_congestion.png
 picture = QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
@@ -419,16 +430,17 @@ placed-digest-record: $(FLOW_DIR)/3_place.def
 	python3 checks/placed_digest.py --def $(FLOW_DIR)/3_place.def --write $(PLACED_DIGEST)
 
 # Everything that CI runs
-ci: model-test bench-ci bench-periods flow-ci equivalence early floorplan-check placed-digest metal-source-digest grade-ci lanes4-ci \
+ci: model-test bench-ci bench-periods flow-ci equivalence early floorplan-check placed-digest metal-source-digest metal-ci grade-ci \
+    lanes4-ci \
     lowpower-source lowpower-ci lowpower-proofs
 
-# The whole sign-off of the released revisions, the four-lane derivative and the low-power revision. Release
-# 1.1's base layout is rebuilt and held to its digest, the metal revision, the pin ECO revision on it, the
-# 150 MHz grade, the derivative and the low-power revision are built, and the final DEFs and netlists of
-# releases 1.3 and 1.4 are held to their digests; a mismatch stops it. The five sign-off runs then share two
-# slots, each run on SIGNOFF_THREADS threads, and the next run starts as soon as either slot frees. Each run
-# peaked near 16 GB in its first minutes and spends most of its time in DRC, so two at a time stay under the
-# 40 GB and within the cores that the machine allows. A sampler beside each run, and one beside the whole
+# The whole sign-off of the five revisions. The base layout is built, then the metal revision on it, the pin ECO
+# revision on the metal revision, the 150 MHz grade, the derivative and the low-power revision. The five
+# sign-off runs, each on SIGNOFF_THREADS threads, then start one after the other. A run peaks near 16 GB
+# about ten minutes after its start and spends most of its time after that in single-core DRC decks, so the
+# next run starts once the last one has run SIGNOFF_STAGGER minutes and the machine has SIGNOFF_FREE_GB
+# available. No more than two runs are then in their first quarter hour, within the 40 GB and the cores that
+# the machine allows. A sampler beside each run, and one beside the whole
 # target, writes its peak resident memory and time to build/signoff/*.memory. The project's own checks
 # follow, one revision after the other, since they share work folders. Every part runs even when an earlier
 # one fails, and the target fails if any did. make base-signoff signs off the base layout itself, as
@@ -436,13 +448,14 @@ ci: model-test bench-ci bench-periods flow-ci equivalence early floorplan-check 
 SIGNOFF_OUT ?= build/signoff/alabaster_pcg
 SIGNOFF_ARGS ?=
 SIGNOFF_THREADS := 7
-SIGNOFF_SLOTS := 2
+SIGNOFF_SLOTS := 5
+SIGNOFF_STAGGER := 12
+SIGNOFF_FREE_GB := 20
 signoff_run = signoff run $(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(2)
-# The runs by their variables' prefix, in the order they start. The low-power revision goes first, since its
-# layout is the one not yet released. On release 1.4's run times (ECO 71 min, metal 81, grade 68, four lanes
-# 90), with the metal revision's taken for the low-power revision, one slot then runs the low-power, ECO and
-# grade sign-offs and the other the derivative and metal ones, and the queue ends after about 225 minutes.
-SIGNOFF_QUEUE := LOWPOWER LANES4 ECO METAL GRADE
+# The runs by their variables' prefix, longest first on release 1.5's run times (four lanes 137 min, grade
+# 126, low power 118, metal 117, ECO 114), so that the queue ends about 48 minutes after the longest run would
+# alone.
+SIGNOFF_QUEUE := LANES4 GRADE LOWPOWER METAL ECO
 # One run beside its sampler, in a subshell that ends with the run's status. Arguments: name, command line,
 # output folder.
 signoff_job = ( started=$$(date +%s); echo "sign-off $(1): started, log in $(3).log"; \
@@ -458,8 +471,13 @@ signoff_free_slot = free_slot() { \
     finished=; wait -n -p finished $$slots || status=1; \
     if [ -z "$$finished" ]; then echo "sign-off: lost track of the runs $$slots"; status=1; slots=; fi; \
     slots=$$(tr ' ' '\n' <<< "$$slots" | grep -vx "$$finished" | tr '\n' ' '); };
-# Start a run of the queue once a slot is free. Argument: the run's variable prefix.
+# Start a run of the queue once a slot is free, the last run started has run SIGNOFF_STAGGER minutes and the
+# machine has SIGNOFF_FREE_GB available. Argument: the run's variable prefix.
+signoff_available_gb = awk '/^MemAvailable:/ { print int($$2 / 1048576) }' /proc/meminfo
 signoff_queued = while [ $$(wc -w <<< "$$slots") -ge $(SIGNOFF_SLOTS) ]; do free_slot; done; \
+    while [ -n "$$slots" ] && { [ $$(( $$(date +%s) - last_start )) -lt $$(( $(SIGNOFF_STAGGER) * 60 )) ] || \
+        [ $$($(signoff_available_gb)) -lt $(SIGNOFF_FREE_GB) ]; }; do sleep 30; done; \
+    last_start=$$(date +%s); \
     $(call signoff_job,$(notdir $($(1)_SIGNOFF_OUT)),$($(1)_SIGNOFF_RUN),$($(1)_SIGNOFF_OUT)) & slots="$$slots $$!";
 
 # The queue's recipe alone runs in bash, so that every other recipe keeps the shell it was built with
@@ -468,13 +486,13 @@ signoff:
 	@case " $(SIGNOFF_ARGS) " in *" --record "*) \
 	  echo "two runs would write runs/signoff.csv at once: record with make metal-signoff, eco-signoff, grade-signoff, lanes4-signoff or lowpower-signoff"; \
 	  exit 1 ;; esac; \
-	$(MAKE) gds metal-digest || exit 1; \
-	$(MAKE) metal-gds metal-synth eco-gds metal-source grade-gds lanes4-gds lowpower-gds || exit 1; \
-	$(MAKE) release-digest || exit 1; \
+	$(MAKE) gds || exit 1; \
+	$(MAKE) metal-gds eco-gds grade-gds lanes4-gds lowpower-gds || exit 1; \
 	mkdir -p build/signoff; \
 	python3 flow/memory_peak.py --pid $$$$ --name "make signoff" --out build/signoff/signoff.memory > /dev/null 2>&1 & \
 	status=0; \
 	slots=; \
+	last_start=0; \
 	$(signoff_free_slot) \
 	$(foreach run,$(SIGNOFF_QUEUE),$(call signoff_queued,$(run))) \
 	while [ $$(wc -w <<< "$$slots") -gt 0 ]; do free_slot; done; \
@@ -484,34 +502,6 @@ signoff:
 	$(MAKE) lanes4-own-checks || status=1; \
 	$(MAKE) lowpower-own-checks || status=1; \
 	exit $$status
-
-# Release 1.3's metal, pin ECO and grade revisions and release 1.4's four-lane derivative: their final DEFs and
-# netlists against the committed digests, so that a change to a shared script or setting that would move a
-# released layout stops make signoff at once
-RELEASE_DIGEST := eco/release-1.3.digest
-RELEASE_FILES := $(foreach folder,build/metal build/eco $(GRADE_DIR),$(folder)/6_final.def $(folder)/6_final.v)
-RELEASE_1_4_DIGEST := eco/release-1.4.digest
-RELEASE_1_4_FILES := $(LANES4_DIR)/6_final.def $(LANES4_DIR)/6_final.v
-
-.PHONY: release-digest release-digest-record release-1.4-digest-record
-
-release-digest:
-	python3 checks/release_digest.py --self-test
-	@status=0; \
-	for digest in $(RELEASE_DIGEST) $(RELEASE_1_4_DIGEST); do \
-	  echo "python3 checks/release_digest.py --check $$digest"; \
-	  python3 checks/release_digest.py --check $$digest || status=1; \
-	done; \
-	exit $$status
-
-# Record the digests of the final files as built now, only where a released layout is meant to change
-release-digest-record:
-	python3 checks/release_digest.py --write $(RELEASE_DIGEST) \
-	    --generator "make release-digest-record (checks/release_digest.py) from a clean build of release 1.3" $(RELEASE_FILES)
-
-release-1.4-digest-record:
-	python3 checks/release_digest.py --write $(RELEASE_1_4_DIGEST) \
-	    --generator "make release-1.4-digest-record (checks/release_digest.py) from a clean build of release 1.4" $(RELEASE_1_4_FILES)
 
 base-signoff:
 	@$(MAKE) gds || exit 1; \

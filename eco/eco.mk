@@ -10,8 +10,8 @@ eco: $(ECO_DIR)/6_final.def
 eco-gds: $(ECO_DIR)/6_final.gds
 eco-equivalence: $(ECO_DIR)/equivalence.pass
 
-# Copy of the metal revision's final views, which the ECO reads and never writes. Its synthesis netlist is
-# the metal revision's, and the synthesis stages are release 1.1's, as hints for the equivalence checker.
+# Copy of the metal revision's final views, which the ECO reads and never writes. Its synthesis netlist and
+# stages are the metal revision's, the stages as hints for the equivalence checker.
 ECO_START := $(METAL_DIR)
 
 $(ECO_DIR)/base.stamp: $(ECO_START)/6_final.def $(ECO_START)/1_synth.v $(ECO_START)/6_final.spares.txt FORCE
@@ -22,7 +22,7 @@ $(ECO_DIR)/base/6_final.odb: $(ECO_DIR)/base.stamp
 	mkdir -p $(ECO_DIR)/base
 	cp $(ECO_START)/6_final.odb $(ECO_START)/6_final.def $(ECO_START)/6_final.v $(ECO_START)/1_synth.v \
 	    $(ECO_START)/6_final.spares.txt $(ECO_DIR)/base/
-	cp -r $(ECO_START)/base/stages $(ECO_DIR)/base/stages
+	cp -r $(ECO_START)/stages $(ECO_DIR)/base/stages
 
 # Pins and port buffers moved, repair, incremental routing, fill and the final views
 $(ECO_DIR)/6_final.stamp: $(ECO_DIR)/base/6_final.odb eco/eco.tcl eco/eco_procs.tcl $(LAYOUT_COMMON) $(SDC_FILES) \

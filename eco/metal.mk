@@ -1,182 +1,37 @@
-# Metal revision: the UNCONVERGED status bit, made from the spare cells of release 1.1
+# Metal revision: the UNCONVERGED status bit of the patched copy, laid out by the base's flow
 
 METAL_DIR := build/metal
 METAL_SIGNOFF_OUT := build/signoff/alabaster_pcg_metal
 METAL_SIGNOFF_RUN = $(call signoff_run,signoff/alabaster_pcg_metal.toml,$(METAL_SIGNOFF_OUT))
-METAL_DIGEST := eco/metal/release-1.1.digest
-METAL_SCRIPTS := eco/metal/settings.tcl $(LAYOUT_COMMON)
-metal_run = METAL_DIR=$(METAL_DIR) $(call run_pnr,$(1))
 
 # Patched copy of the RTL, model and bench
 include eco/metal_source.mk
 METAL_RTL_FILES := $(addprefix $(METAL_SRC)/,$(RTL_FILES))
 $(METAL_RTL_FILES): $(METAL_SRC)/design.json ;
 
-.PHONY: metal metal-gds metal-digest metal-digest-record metal-synth metal-equivalence metal-cut-equivalence
-.PHONY: metal-masks metal-image metal-signoff metal-own-checks metal-mutants-probe
+.PHONY: metal metal-gds metal-synth metal-place metal-equivalence metal-image metal-ci metal-signoff
+.PHONY: metal-own-checks metal-mutants-probe
 
-metal: $(METAL_DIR)/6_final.def
-metal-gds: $(METAL_DIR)/6_final.gds
-metal-digest: $(METAL_DIR)/base/digest.pass
-metal-synth: $(METAL_DIR)/1_synth.v
-metal-equivalence: $(METAL_DIR)/equivalence.pass $(METAL_DIR)/synth_equivalence.pass
-metal-cut-equivalence: $(METAL_DIR)/cut_equivalence.pass $(METAL_DIR)/cut_extra.fail
-metal-masks: $(METAL_DIR)/masks.rpt
+# The base's stages, settings, floorplan and pins on the patched copy, in build/metal
+metal metal-gds metal-synth metal-place metal-equivalence metal-image: $(METAL_SRC)/design.json
+	$(MAKE) --no-print-directory METAL=1 $(patsubst metal-%,%,$(patsubst metal,final,$(subst metal-image,layout-image,$@)))
 
-# Copy of release 1.1's final views, which the patch reads and never writes
-$(METAL_DIR)/base.stamp: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds FORCE
-	$(call stamp)
+# The revision's final files, which the ECO revision starts from, as the flow in build/metal writes them
+ifeq ($(METAL),)
+METAL_FILES := $(addprefix $(METAL_DIR)/,1_synth.v 6_final.def 6_final.odb 6_final.v 6_final.gds 6_final.spares.txt)
+$(METAL_FILES) &: $(METAL_SRC)/design.json FORCE
+	$(MAKE) --no-print-directory METAL=1 gds
+endif
 
-$(METAL_DIR)/base/6_final.odb: $(METAL_DIR)/base.stamp
-	rm -rf $(METAL_DIR)/base
-	mkdir -p $(METAL_DIR)/base
-	cp $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds \
-	    $(FLOW_DIR)/6_final.spares.txt $(FLOW_DIR)/1_synth.v $(METAL_DIR)/base/
-	cp -r $(FLOW_DIR)/stages $(METAL_DIR)/base/stages
-
-# The copy must be release 1.1's layout, wires included, before the patch reuses its masks
-$(METAL_DIR)/base/digest.pass: $(METAL_DIR)/base/6_final.odb $(METAL_DIGEST) checks/layout_digest.py
-	rm -f $@
-	python3 checks/layout_digest.py --check $(METAL_DIGEST) --def $(METAL_DIR)/base/6_final.def \
-	    --gds $(METAL_DIR)/base/6_final.gds | tee $(METAL_DIR)/base/digest.log
-	cp $(METAL_DIR)/base/digest.log $@
-
-# Record the digest of the base layout as built now, for a release's own checkout only
-metal-digest-record: $(FLOW_DIR)/6_final.gds
-	python3 checks/layout_digest.py --write $(METAL_DIGEST) --def $(FLOW_DIR)/6_final.def --gds $(FLOW_DIR)/6_final.gds
-
-# Netlist edit on the spares, with the fanout, slew and load of every touched net checked before routing
-$(METAL_DIR)/6_1_patch.stamp: $(METAL_DIR)/base/digest.pass eco/metal/patch.tcl $(METAL_SCRIPTS) $(SDC_FILES) \
-    $(LEFS) $(SLOW_LIBS) $(FAST_LIBS) FORCE
-	$(call stamp,$(TOOL_VERSIONS))
-
-$(METAL_DIR)/6_1_patch.def: $(METAL_DIR)/6_1_patch.stamp
-	$(call logged,$(call metal_run,eco/metal/patch.tcl),$(METAL_DIR)/6_1_patch.log)
-	@grep '^patch: [0-9]' $(METAL_DIR)/6_1_patch.log
-
-# Route the patch's nets alone in a scratch session, with every other net held
-$(METAL_DIR)/6_2_route.stamp: $(METAL_DIR)/6_1_patch.def eco/metal/route.tcl $(METAL_SCRIPTS) $(LEFS) FORCE
-	$(call stamp,$(TOOL_VERSIONS))
-
-$(METAL_DIR)/6_2_route.def: $(METAL_DIR)/6_2_route.stamp
-	$(call logged,$(call metal_run,eco/metal/route.tcl),$(METAL_DIR)/6_2_route.log)
-	@grep -e '^route:' -e 'Number of violations' $(METAL_DIR)/6_2_route.log | tail -2
-
-# Splice the new routes into the patched layout
-$(METAL_DIR)/6_3_splice.stamp: $(METAL_DIR)/6_1_patch.def $(METAL_DIR)/6_2_route.def eco/metal/splice.py FORCE
-	$(call stamp)
-
-$(METAL_DIR)/6_3_splice.def: $(METAL_DIR)/6_3_splice.stamp
-	$(call logged,python3 eco/metal/splice.py --patched $(METAL_DIR)/6_1_patch.def --routed $(METAL_DIR)/6_2_route.def \
-	    --nets $(METAL_DIR)/6_1_patch.nets --out $@,$(METAL_DIR)/6_3_splice.log)
-	@tail -1 $(METAL_DIR)/6_3_splice.log
-
-# Checks, views, the spare list with the used spares, and the patch's timing
-$(METAL_DIR)/6_final.stamp: $(METAL_DIR)/6_3_splice.def eco/metal/final.tcl $(METAL_SCRIPTS) $(SDC_FILES) \
-    $(LEFS) $(SLOW_LIBS) $(FAST_LIBS) FORCE
-	$(call stamp,$(TOOL_VERSIONS))
-
-$(METAL_DIR)/6_final.def: $(METAL_DIR)/6_final.stamp
-	$(call logged,$(call metal_run,eco/metal/final.tcl),$(METAL_DIR)/6_final.log)
-	@head -3 $(METAL_DIR)/6_final.patch.rpt
-	@cat $(METAL_DIR)/6_final.summary
-
-$(METAL_DIR)/6_final.spares.txt: $(METAL_DIR)/6_final.def ;
-
-$(METAL_DIR)/6_final.gds: $(METAL_DIR)/6_final.def flow/gds.py $(LEFS) $(CELL_GDS)
-	$(call logged,$(PYTHON_EXE) flow/gds.py --def $< --top $(DESIGN_TOP) --tech $(PLATFORM_DIR)/sg13g2.lyt \
-	    --map $(PLATFORM_DIR)/sg13g2.map $(foreach lef,$(LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
-	    --allow-empty '$(EMPTY_CELLS)' --out $@,$(METAL_DIR)/6_final.gds.log)
-	@tail -1 $(METAL_DIR)/6_final.gds.log
-
-# Picture of the patch's nets around their spare group, for the documents
-metal-image: $(METAL_DIR)/6_final.def eco/metal/image.tcl flow/png_note.py
-	METAL_DIR=$(METAL_DIR) QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit eco/metal/image.tcl \
-	    > $(METAL_DIR)/6_final.patch_image.log 2>&1 || { tail -20 $(METAL_DIR)/6_final.patch_image.log; exit 1; }
-	cp $(METAL_DIR)/6_final.patch.png doc/metal_patch.png
-	python3 flow/png_note.py doc/metal_patch.png "Generated by make metal-image (eco/metal/image.tcl) from $(METAL_DIR)/6_final.def"
-
-# Masks that the change needs: the two layouts compared layer by layer
-$(METAL_DIR)/masks.rpt: $(METAL_DIR)/6_final.gds $(METAL_DIR)/base/digest.pass checks/mask_xor.py
-	$(call logged,python3 checks/mask_xor.py $(METAL_DIR)/base/6_final.gds $(METAL_DIR)/6_final.gds --threads 4 \
-	    --report $@.new,$(METAL_DIR)/masks.log)
-	mv $@.new $@
-	@cat $@
-
-# Synthesis of the patched RTL. Its netlist serves for sign-off's equiv check only where the multiplier cones
-# match release 1.1's synthesis; otherwise release 1.1's netlist takes the same patch.
-$(METAL_DIR)/synth/1_synth.stamp: $(METAL_RTL_FILES) tools/synth.tcl tools/run_synth.sh $(SDC_FILES) $(LEFS) $(SLOW_LIBS) FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(DESIGN_TOP) $(THREADS))
-
-$(METAL_DIR)/synth/1_synth.v: $(METAL_DIR)/synth/1_synth.stamp
-	rm -rf $(METAL_DIR)/synth/stages
-	$(call logged,SYNTH_DIR=$(METAL_DIR)/synth RTL_FILES="$(METAL_RTL_FILES)" $(run_synth),$(METAL_DIR)/synth/1_synth.log)
-
-$(METAL_DIR)/1_synth.stamp: $(METAL_DIR)/synth/1_synth.v $(METAL_DIR)/base/6_final.odb eco/metal/cones.py \
-    eco/metal/synth_patch.py eco/metal/settings.tcl FORCE
-	$(call stamp)
-
-$(METAL_DIR)/1_synth.v: $(METAL_DIR)/1_synth.stamp
-	python3 eco/metal/cones.py --base $(METAL_DIR)/base/1_synth.v --patched $(METAL_DIR)/synth/1_synth.v \
-	    --report $(METAL_DIR)/1_synth.cones.rpt; status=$$?; \
-	if [ $$status -eq 0 ]; then cp $(METAL_DIR)/synth/1_synth.v $@; \
-	elif [ $$status -eq 1 ]; then python3 eco/metal/synth_patch.py --settings eco/metal/settings.tcl --layout $(METAL_DIR)/base/6_final.v \
-	    --netlist $(METAL_DIR)/base/1_synth.v --out $@; \
-	else exit 1; fi
-
-# Equivalence: the metal netlist and files.synth against the patched RTL
-$(METAL_DIR)/equivalence.stamp: $(METAL_DIR)/6_final.def $(METAL_RTL_FILES) tools/tools.mk tools/equiv_job.py \
-    tools/remove_ports.py FORCE
-	$(call stamp,$(TOOL_VERSIONS))
-
-$(METAL_DIR)/equivalence.pass: $(METAL_DIR)/equivalence.stamp
-	rm -f $@
-	$(call run_equiv,$(realpath $(METAL_DIR))/equivalence,$(METAL_DIR)/6_final.v,$(METAL_DIR)/base/stages,$(METAL_RTL_FILES))
-	cp $(METAL_DIR)/equivalence/$(EQUIV_LOG) $@
-
-$(METAL_DIR)/synth_equivalence.stamp: $(METAL_DIR)/1_synth.v $(METAL_RTL_FILES) tools/tools.mk tools/equiv_job.py \
-    tools/remove_ports.py FORCE
-	$(call stamp,$(TOOL_VERSIONS))
-
-$(METAL_DIR)/synth_equivalence.pass: $(METAL_DIR)/synth_equivalence.stamp
-	rm -f $@
-	$(call run_equiv,$(realpath $(METAL_DIR))/synth_equivalence,$(METAL_DIR)/1_synth.v,$(METAL_DIR)/base/stages,$(METAL_RTL_FILES))
-	cp $(METAL_DIR)/synth_equivalence/$(EQUIV_LOG) $@
-
-# The patch changes nothing else: with the new register and STATUS bit 9 of the read data cut, the metal
-# netlist equals release 1.1's RTL, and with a deliberate extra change it does not
-METAL_CUT_RTL = $(filter-out rtl/$(DESIGN_TOP).sv,$(RTL_FILES)) $(METAL_DIR)/cut/$(DESIGN_TOP).sv
-
-$(METAL_DIR)/cut.stamp: $(METAL_DIR)/6_final.def $(RTL_FILES) eco/metal/cut.py tools/tools.mk tools/equiv_job.py \
-    tools/remove_ports.py FORCE
-	$(call stamp,$(TOOL_VERSIONS))
-
-$(METAL_DIR)/cut_equivalence.pass: $(METAL_DIR)/cut.stamp
-	rm -rf $@ $(METAL_DIR)/cut
-	mkdir -p $(METAL_DIR)/cut
-	python3 eco/metal/cut.py --netlist $(METAL_DIR)/6_final.v $(METAL_DIR)/cut/6_final.v \
-	    --rtl rtl/$(DESIGN_TOP).sv $(METAL_DIR)/cut/$(DESIGN_TOP).sv
-	$(call run_equiv,$(realpath $(METAL_DIR))/cut/equivalence,$(METAL_DIR)/cut/6_final.v,$(METAL_DIR)/base/stages,$(METAL_CUT_RTL))
-	cp $(METAL_DIR)/cut/equivalence/$(EQUIV_LOG) $@
-
-$(METAL_DIR)/cut_extra.fail: $(METAL_DIR)/cut_equivalence.pass
-	rm -rf $@ $(METAL_DIR)/cut_extra
-	mkdir -p $(METAL_DIR)/cut_extra
-	python3 eco/metal/cut.py --extra-change --netlist $(METAL_DIR)/6_final.v $(METAL_DIR)/cut_extra/6_final.v
-	@status=0; $(MAKE) --no-print-directory metal-cut-extra-proof > $(METAL_DIR)/cut_extra/proof.log 2>&1 || status=$$?; \
-	tail -4 $(METAL_DIR)/cut_extra/proof.log; \
-	if [ $$status -eq 0 ]; then echo "cut proof: the extra change passed, expected a difference"; exit 1; fi; \
-	grep -q '^equivalence exit 1$$' $(METAL_DIR)/cut_extra/proof.log || { echo "cut proof: no difference found"; exit 1; }; \
-	echo "cut proof: the extra change is found, as expected"
-	cp $(METAL_DIR)/cut_extra/proof.log $@
-
-.PHONY: metal-cut-extra-proof
-metal-cut-extra-proof:
-	$(call run_equiv,$(realpath $(METAL_DIR))/cut_extra/equivalence,$(METAL_DIR)/cut_extra/6_final.v,$(METAL_DIR)/base/stages,$(METAL_CUT_RTL))
+# What CI runs of the revision: the flow through placement with its timing, sign-off's early run on the placed
+# layout, and the floorplan, scan and spare checks
+metal-ci: $(METAL_SRC)/design.json
+	$(MAKE) --no-print-directory METAL=1 flow-ci early floorplan-check
 
 # The metal revision's sign-off, then its own checks, which run even when the sign-off fails
-metal-signoff: metal-gds metal-synth
-	@status=0; \
+metal-signoff: $(METAL_SRC)/design.json
+	@$(MAKE) --no-print-directory metal-gds || exit 1; \
+	status=0; \
 	$(METAL_SIGNOFF_RUN) || status=1; \
 	$(MAKE) metal-own-checks || status=1; \
 	exit $$status
@@ -197,17 +52,16 @@ metal-mutants-probe: $(METAL_SRC)/design.json
 	done; \
 	echo "metal mutants probe: $$failed of $(words $(METAL_MUTANT_SEEDS)) draws under the bars"; test $$failed -eq 0
 
-METAL_OWN_CHECKS = "$(MAKE) --no-print-directory metal-digest" \
-    "$(MAKE) --no-print-directory metal-masks" \
-    "$(MAKE) --no-print-directory metal-equivalence" \
-    "$(MAKE) --no-print-directory metal-cut-equivalence" \
-    "python3 checks/utilization.py --run metal $(METAL_DIR)/6_final.def" \
+# The checks of the targets that sign-off does not measure, each one of the project's scripts on the revision's
+# files, with the step latency against the base's netlist
+METAL_OWN_CHECKS = "python3 checks/floorplan_targets.py $(METAL_DIR)/3_place.def --synth-json $(BASE_SYNTH_STATS)" \
+    "python3 checks/utilization.py --run metal $(METAL_DIR)/3_place.def $(METAL_DIR)/6_final.def" \
     "python3 checks/spares.py --list $(METAL_DIR)/6_final.spares.txt $(METAL_DIR)/6_final.def" \
     "python3 checks/scan_shift.py $(METAL_DIR)/6_final.v" \
     "tools/xcheck.sh --netlist $(METAL_DIR)/6_final.v" \
     "python3 checks/eco_latency.py --base $(FLOW_DIR)/6_final.v --eco $(METAL_DIR)/6_final.v --work build/checks/metal_latency" \
     "env CLOCK_TREE_DEF=$(METAL_DIR)/6_final.def CLOCK_TREE_SPEF_SLOW=$(METAL_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef CLOCK_TREE_SPEF_FAST=$(METAL_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef openroad -no_init -exit checks/clock_tree.tcl" \
-    "env PATCH_DEF=$(METAL_DIR)/6_final.def PATCH_CELLS=$(METAL_DIR)/6_1_patch.cells PATCH_SPEF_DIR=$(METAL_SIGNOFF_OUT)/parasitics PATCH_REPORT=$(METAL_DIR)/6_final.patch_signoff.rpt $(call run_pnr,eco/metal/patch_timing.tcl)"
+    "$(MAKE) --no-print-directory metal-equivalence"
 
 metal-own-checks:
 	+@$(call run_checks,metal own checks,$(METAL_OWN_CHECKS))

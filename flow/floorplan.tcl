@@ -38,6 +38,9 @@ set spare_area [expr {($spare_groups_planned - 1) * [spare_group_area 0] + [spar
 set core_area [expr {($cell_area * $routed_cell_growth + $spare_area + $macro_area) / $utilization}]
 set core_height [snap_up [expr {sqrt($core_area * $aspect_ratio)}] $row_height]
 set core_width [snap_up [expr {$core_area / $core_height}] $site_width]
+# Keep the core that the same sizing gave the netlist at the RTL freeze, so that a later change of the logic
+# leaves the outline and the pins where the top level has them
+lassign $core_frozen core_width core_height
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set core_x0 $core_margin_x

@@ -25,6 +25,8 @@ set site CoreSite
 # from 653,982 um2 in synthesis to 838,888 um2 routed (runs 001 and 006), and the ECO may add up to one
 # point, so the base aims at 52.5% of the routed block.
 set utilization 0.525
+# Core width and height in um, frozen with the RTL
+set core_frozen {2254.56 1130.22}
 set routed_cell_growth 1.283
 set aspect_ratio 0.5
 set core_margin_x 9.6

@@ -59,11 +59,10 @@ synth = "build/lowpower/1_synth.v"
 def = "build/lowpower/6_final.def"
 gds = "build/lowpower/6_final.gds"
 
-# Against the copy of release 1.1's final layout that make holds to its digest. The revision is a drop-in for
-# the base revision, so its ports, pin shapes, pin order and outline are the base's; the rest of the layout
-# is its own.
+# Against the base's final layout. The revision is a drop-in for the base revision, so its ports, pin shapes,
+# pin order and outline are the base's; the rest of the layout is its own.
 [frozen]
-start = "build/metal/base/6_final.def"
+start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [[macro]]

@@ -59,13 +59,11 @@ synth = "build/metal/1_synth.v"
 def = "build/metal/6_final.def"
 gds = "build/metal/6_final.gds"
 
-# Against the copy of release 1.1's final layout that the patch starts from, after its digest check. The
-# change lies in Metal1 to Metal5 and their vias alone; the power grid's TopMetal1 straps and their vias
-# stay as released.
+# Against the base's final layout. The revision is laid out by the base's flow from the patched copy, so its
+# ports, pin shapes, pin order and outline are the base's; the rest of the layout is its own.
 [frozen]
-start = "build/metal/base/6_final.def"
-keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopVia1"]
+start = "build/flow/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
