@@ -21,7 +21,10 @@ list and its step goals, are fixed in release 1.3 with the grade's own layout
 and limits. Rows R34 to R37 come from the review of the four-lane
 derivative's plan and are fixed in release 1.4. Rows R38 to R42 come from
 the review of the low-power revision's plan and are fixed in release 1.5.
-The last column names the bench run or flow run that covers it.
+Rows R43 to R46 are faults of release 1.5's input unit, bridge and reset
+constraints, fixed since. The fixes of R43 and R44 replace the drops after a
+core reset and after a missing ``tlast`` that R12 and R6 give as fixes. The
+last column names the bench run or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -465,3 +468,56 @@ The last column names the bench run or flow run that covers it.
        SRAM with its lead (624 in the base, 669 in the revision)
      - run 054: the metal revision's power by unit and kind; run 057: the
        clock tree check's count per SRAM
+   * - R43
+     - After a core reset every beat before the first strobe is dropped. A
+       step packet presented 299 edges ahead of the first strobe, as the
+       interface allows, is dropped whole, so its step goes without it and
+       the stream stays misaligned for every later step
+     - high
+     - Only a beat presented at the first edge at which the core samples the
+       stream begins a drop, the rest of a packet that the reset cut, through
+       its ``tlast``. Otherwise every packet waits for its strobe. A drop that
+       is a whole packet counts as the next strobe's packet
+       (*Alabaster-PCG interface*, section *Input packet*)
+     - bench ``resets``: ``packet_ahead_after_resets`` and
+       ``reload_with_packets_ahead``, which fail on the old input unit, and
+       ``late_behind_reset_drop`` with a packet that the reset cuts
+   * - R44
+     - A step packet without ``tlast`` on beat 64 is dropped through the next
+       ``tlast``, which ends the next strobe's packet. That step is late, and
+       its late-step discard then drops the packet after it, so every later
+       step is late
+     - high
+     - Beats after a missing ``tlast`` are dropped only while they follow
+       without a gap, and a gap ends the drop. A joined whole packet counts
+       as the next strobe's packet, whose step sets ``LATE_INPUT`` and adds no
+       discard
+     - ``strobes`` case, steps 7 to 12; bench ``strobes``:
+       ``next_packet_behind_missing_tlast`` (``L = 66`` on the step after,
+       ``DISCARD_PENDING`` clear)
+   * - R45
+     - The core reset clears the bridge's response data and sets its error
+       flag while the hclk side, whose synchronized acknowledge still shows
+       the answer, may take them for two more hclk edges. A read that the
+       core answered just before the reset can complete with data and error
+       taken in the middle of that change
+     - medium
+     - The response registers have no reset and hold while the synchronized
+       acknowledge is high. An access cut before its answer ends with ERROR
+       once core-ready falls, and an answered read may complete OKAY with its
+       data (*Alabaster-PCG interface*, section *Resets*)
+     - hclk-side assertion ``response_held_for_bus`` in every bench run; it
+       fails on the old bridge in ``resets`` and both ``reset_sweep`` runs
+   * - R46
+     - ``hresetn`` resets the AHB slave's 38 registers straight from the
+       port, but the constraints bounded it like a crossing and dropped its
+       removal check, so neither sign-off nor the top level timed its
+       release against ``hclk``. A release that misses removal at some of
+       those registers lets them leave reset a cycle apart
+     - high
+     - ``hresetn`` has the AHB input delay of 5.6 ns against ``hclk``, so
+       recovery and removal are timed at the slave at both corners. Its path
+       into the bus reset synchronizer keeps a crossing bound of one core
+       period past that delay, with no removal check
+     - ``make reset-timing``: recovery and removal from ``hresetn`` into
+       ``u_ahb`` at each corner, which the old constraints left unconstrained

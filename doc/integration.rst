@@ -8,15 +8,12 @@ ports, registers and reset rules are in *Alabaster-PCG interface*.
 Revisions
 ---------
 
-Release 1.2 delivers the block in two revisions, both built on the signed-off
-layout of release 1.1. The metal revision adds the sticky ``STATUS`` bit 9,
-``UNCONVERGED`` (below), in the metal and via layers alone, from release 1.1's
-spare cells. The ECO revision is the pin ECO of release 1.1, run again on the
-metal revision. Both share the RTL with the new bit, the clock tree, the SRAM
-placement, the power grid and every pin except those of the output stream.
-Release 1.2.1 changes only the testbench, the bench part of the metal patch
-and CI, so its two revisions are release 1.2's layouts and hand-off views,
-signed off again with the new bench.
+The metal and ECO revisions run at 137 MHz on the three-lane outline. The
+metal revision is the base design with the sticky ``STATUS`` bit 9,
+``UNCONVERGED`` (below), laid out by the base's flow on the base's outline and
+pins. The ECO revision is the pin ECO run on the metal revision. Both share
+the RTL with the new bit, the clock tree, the SRAM placement, the power grid
+and every pin except those of the output stream.
 
 .. list-table::
    :header-rows: 1
@@ -34,12 +31,11 @@ signed off again with the new bench.
      - 3.65 ns and 4.0 ns
      - ``build/eco/6_final.*`` (``make eco-gds``)
 
-Take the metal revision. It replaces release 1.1's base revision on today's
-pins, and it stays the one to use while the top-level revision that moves the
-DAC interface block awaits approval. The ECO revision serves that moved
-floorplan, in which both stream routes at the top are longer: its output pins
-face the DAC interface block's new place, and its ports meet the larger input
-and output delays that the longer routes leave.
+Take the metal revision on today's pins. It stays the one to use while the
+top-level revision that moves the DAC interface block awaits approval. The ECO
+revision serves that moved floorplan, in which both stream routes at the top
+are longer: its output pins face the DAC interface block's new place, and its
+ports meet the larger input and output delays that the longer routes leave.
 
 Speed grade at 150 MHz
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -47,8 +43,8 @@ Speed grade at 150 MHz
 Release 1.3 adds ``alabaster_pcg_150``, the metal revision's function in a
 layout of its own, closed with clk_core at 6.666 ns (``build/grade150/6_final.*``,
 ``make grade-gds``). Its ports, pin shapes, pin places, pin order and outline
-are release 1.1's base's, which the metal revision keeps, so it drops into the
-same place at the top level. Its registers, status bits and cycle counts are
+are the base's, as are the metal revision's, so it drops into the same place
+at the top level. Its registers, status bits and cycle counts are
 the metal revision's, ``UNCONVERGED`` included. Its stream budgets are the
 base's, 2.9 ns west and 3.3 ns east outside the block, so it does not fit the
 ECO revision's moved output pins or longer routes.
@@ -62,16 +58,17 @@ once the moved floorplan is approved. The grade's own views and clock
 latency are below; its timing model, pin order and abstract replace the
 metal revision's one for one.
 
-Release 1.1's base revision (``build/flow/6_final.*``, ``make gds``) is the
-start of both and is rebuilt by every ``make signoff``, which holds it to
-release 1.1's digest before the metal revision reads it. To build release 1.1
-itself, check out its commit (see the README).
-
-The grade's routed layout, signed off in run 044, has the base's outline, SRAM
-places and pins with a placement and trees of its own:
+Every ``make signoff`` builds the base layout (``build/flow/6_final.*``,
+``make gds``), because the grade and the low-power revision take its floorplan
+and sign-off compares their ports, pins, pin order and outline, and the metal
+revision's, with its final DEF. To build an earlier release, check out its
+commit (see the README).
 
 .. image:: layout_grade150.png
    :alt: Routed layout of the 150 MHz grade
+
+The picture shows the grade's routed layout of run 044, which has the base's
+outline, SRAM places and pins with a placement and trees of its own.
 
 Four-lane derivative
 ~~~~~~~~~~~~~~~~~~~~
@@ -91,11 +88,11 @@ the simulator must load:
      - Two-node switches
      - Die
      - Pins
-   * - three lanes (metal, ECO, 150 MHz grade)
+   * - three lanes (metal, ECO, 150 MHz grade, low power)
      - 192 slots of three entries, 576 stored nonzeros
      - 48
      - 2,273.76 x 1,145.34 um, 2.60 mm2
-     - release 1.1's
+     - the base's
    * - four lanes (derivative)
      - 192 slots of four entries, 768 stored nonzeros
      - 64
@@ -109,8 +106,8 @@ padding. The derivative is not a drop-in for the three-lane block: its
 outline is 136 um wider and 68 um taller, and every pin lies elsewhere. Its
 stream and AHB budgets, clocks, resets, scan chains and modes are the base's.
 There is no pin ECO revision of the derivative; its floorplan keeps the
-150 um east column free and its utilization (52.87%) leaves the point that
-such an ECO would need.
+150 um east column free and its utilization (52.87% in run 048) leaves the
+point that such an ECO would need.
 
 .. list-table:: Derivative's pins (lower left of the die at 0, 0)
    :header-rows: 1
@@ -145,26 +142,26 @@ Low-power revision
 Release 1.5 adds ``alabaster_pcg_lp``, the metal revision's function with
 clock gates by phase, in a layout of its own at 137 MHz
 (``build/lowpower/6_final.*``, ``make lowpower-gds``). Its ports, pin shapes,
-pin places, pin order and outline are release 1.1's base's, as for the
-150 MHz grade, and its registers, status bits, stream and AHB budgets,
-clocks, resets, scan chains, modes and cycle counts are the metal
-revision's. On the bench's workload at the typical corner it draws 32.9 mW,
-where the metal revision draws 52.4 mW (runs 054 and 057).
+pin places, pin order and outline are the base's, as for the 150 MHz grade,
+and its registers, status bits, stream and AHB budgets, clocks, resets, scan
+chains, modes and cycle counts are the metal revision's. On the bench's
+workload at the typical corner it drew 32.9 mW in run 057, where the metal
+revision drew 52.4 mW in run 054.
 
 Take it in place of the metal revision wherever the chip runs the core clock
 at 137 MHz on today's pins and its power matters: it drops into the same
 place with the same function and pins. Its timing model, pin order and
 abstract replace the metal revision's one for one, but its clock tree is its
 own, so balance the top's clock to the latency below. It does not fit the ECO
-revision's moved output pins, and it has no spare-cell metal change of its
-own: a later metal-only change starts from its own spare list.
+revision's moved output pins. A later metal-only change of it starts from its
+own spare list.
 
-The registers that its gates stop keep their last values while their stage
-is idle, so no register of the block may be read through scan or a debug
-path as if it were release 1.2's, and every output is release 1.2's only
+The registers that its gates stop keep their last values while their stage is
+idle, so no register of the block may be read through scan or a debug path as
+if it were the metal revision's, and every output is the metal revision's only
 where *Alabaster-PCG interface* makes it valid (``m_axis_tdata`` and
-``hrdata`` outside their valid cycles may differ). In scan mode every gate
-is transparent.
+``hrdata`` outside their valid cycles may differ). In scan mode every gate is
+transparent.
 
 .. image:: layout_lowpower.png
    :alt: Routed layout of the low-power revision
@@ -187,19 +184,14 @@ gives the rules.
 Masks
 ~~~~~
 
-The metal revision differs from release 1.1 in six masks: Metal2, Via1, Via2,
-Metal3, Via3 and Metal4 (``build/metal/masks.rpt``, from ``make
-metal-masks``). Every front-end mask, Metal1, Via4, Metal5, TopVia1,
-TopMetal1 and the rest are release 1.1's. The new routes lie on Metal2 and
-Metal3 and reach the cells' pins through Via1 and Via2; Via3 and Metal4 change
-because two taps' old Metal4 segments go when their nets are routed again.
-The ECO revision moves 67 buffers, so it needs a full mask set, as in
-release 1.1.
+Every revision needs a full mask set. The metal revision is a layout of its
+own, and the ECO revision moves 67 buffers of it. Releases 1.2 to 1.5 made
+the metal revision in six metal and via masks of release 1.1.
 
 Views
 -----
 
-``make handoff`` writes the views of release 1.2's two revisions, the
+``make handoff`` writes the views of the metal and ECO revisions, the
 150 MHz grade, the four-lane derivative and the low-power revision, and
 ``make handoff-metal``, ``make handoff-eco``, ``make handoff-grade150``,
 ``make handoff-lanes4``, ``make handoff-lowpower`` or ``make handoff-base``
@@ -282,39 +274,15 @@ and late delay from the port to the block's registers and SRAMs by the input
 transition at the port. Every setup, hold and clock-to-output arc counts from
 the clock port, so it includes this delay. Do not add the block's insertion
 delay again, and balance the top's clock at the block's clock pins with this
-latency in view. The models of run 032's metal revision, timed on its sign-off
-parasitics, gave these figures for a rising edge at zero input transition;
-the ECO revision of run 024 and release 1.1's base (run 014) gave the same,
-since all three share release 1.1's clock tree. Each revision's ``views.txt``
-gives the figures of its own models.
+latency in view. Each revision's ``views.txt`` gives the figures of its own
+models, for a rising edge at zero input transition. The ECO revision keeps
+the metal revision's clock tree, so its models give the same figures.
 
-.. list-table:: Clock tree delay of the metal revision's models (ns)
-   :header-rows: 1
-
-   * - Corner
-     - ``clk_core`` early
-     - ``clk_core`` late
-     - ``hclk`` early
-     - ``hclk`` late
-   * - slow
-     - 1.237
-     - 1.493
-     - 0.556
-     - 0.643
-   * - typ
-     - 0.782
-     - 0.968
-     - 0.355
-     - 0.417
-   * - fast
-     - 0.533
-     - 0.671
-     - 0.247
-     - 0.286
+.. FIGURE: clock tree delay of the metal revision's models (clk_core and hclk, early and late, slow, typ and fast), timed on its sign-off parasitics, with the run
 
 The 150 MHz grade has a tree of its own, built on the flow's heavier
-slow-corner wires, and its models carry a longer latency. Its figures, from
-the models timed on the sign-off parasitics of run 044:
+slow-corner wires. Its figures, from the models timed on the sign-off
+parasitics of run 044:
 
 .. list-table:: Clock tree delay of the grade's models (ns)
    :header-rows: 1
@@ -341,8 +309,7 @@ the models timed on the sign-off parasitics of run 044:
      - 0.380
 
 A top level that swaps the grade in for the metal revision must balance its
-clock at the block's clock pins to these figures, about 0.3 ns later at the
-slow corner than the metal revision's.
+clock at the block's clock pins to the grade's own figures.
 
 The four-lane derivative's tree is its own too, built on the same calibrated
 wire load with ten SRAM clock pins. Its models, timed on the sign-off
@@ -373,8 +340,8 @@ parasitics of run 049 (run 052), give:
      - 0.361
 
 Its clock ports sit on the south edge as in the three-lane block, and its
-insertion (at most 1.875 ns at slow on sign-off's parasitics) lies well
-inside the 3.0 ns that four lanes allow.
+insertion (at most 1.875 ns at slow on sign-off's parasitics of run 049)
+lies well inside the 3.0 ns that four lanes allow.
 
 The low-power revision's tree is its own, with its clock gates and sized
 leaf drivers. Its models, timed on the sign-off parasitics of run 057 and
@@ -405,9 +372,9 @@ checked against the base's budgets (``handoff views: PASS``), give:
      - 0.333
 
 A top level that swaps it in for the metal revision balances its clock to
-these figures. Its insertion over every register and SRAM clock pin is at
-most 1.958 ns at slow on sign-off's parasitics, inside the 2.7 ns of three
-lanes.
+these figures. Its insertion over every register and SRAM clock pin was at
+most 1.958 ns at slow on sign-off's parasitics of run 057, inside the 2.7 ns
+of three lanes.
 
 Parasitics
 ----------
@@ -418,7 +385,7 @@ Each corner's SPEF is copied from the revision's sign-off folder
 ``build/signoff/alabaster_pcg_150/parasitics/`` for the grade,
 ``build/signoff/alabaster_pcg_lanes4/parasitics/`` for the derivative,
 ``build/signoff/alabaster_pcg_lp/parasitics/`` for the low-power revision and
-``build/signoff/alabaster_pcg/parasitics/`` for release 1.1's base) when that
+``build/signoff/alabaster_pcg/parasitics/`` for the base) when that
 sign-off's report names the digest of the revision's final DEF. Sign-off
 scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the
 fast corner. Otherwise the router extracts the parasitics from the routed
@@ -469,16 +436,15 @@ block (see the LEF abstract).
 Spare cells
 -----------
 
-Release 1.1's base revision holds 51 groups of spare cells for a change made
-in the metal and via layers alone. The metal revision of release 1.2 uses eight
-of them, all in group g29 (a flop, two NAND2, two inverters, the AND2, the
-AOI21 and the OAI21), and the ECO revision keeps every group where the base
-has it. Each group has two scan flops, two NAND2, two NOR2, an AND2, an OR2, two
-inverters, a buffer, a MUX2, an XNOR2, an AOI21, an OAI21 and its tie cells,
-and one group near the bus interface has two more flops on the hclk tree. Every
-flop of the block lies within 200 um (Manhattan) of a group's centre. The
-cells, their connections and the reason for their sizes are given in
-*Alabaster-PCG specification*, section *Floorplan*.
+Each revision holds groups of spare cells for a change made in the metal and
+via layers alone, placed by its flow, and every spare is free. The ECO
+revision keeps every group where the metal revision has it. Each group has two
+scan flops, two NAND2, two NOR2, an AND2, an OR2, two inverters, a buffer, a
+MUX2, an XNOR2, an AOI21, an OAI21 and its tie cells, and one group near the
+bus interface has two more flops on the hclk tree. Every flop of the block
+lies within 200 um (Manhattan) of a group's centre. The cells, their
+connections and the reason for their sizes are given in *Alabaster-PCG
+specification*, section *Floorplan*.
 
 Every spare gate has its inputs tied low and its output open. A spare flop has
 D tied low, its reset tied inactive and its clock on an ungated leaf of its
@@ -488,17 +454,15 @@ edit of the tree or the chains. Find the cells by name: they are
 ``spare_gNN_high_K``. The spare gates and tie cells are kept out of every
 repair by the flow, so they keep their size and connections.
 
-1,014 spare cells remain free in release 1.2: 50 whole groups, and in g29 the
-second flop, both NOR2, the OR2, the buffer, the MUX2 and the XNOR2 with their
-tie cells. The MUX2 of g29 has no free access to its output under the wires
-around it, so a change that needs it must move those wires too. A further
-metal-only change starts from the metal revision and its spare list.
+A metal-only change starts from the revision's routed layout and its spare
+list.
 
 ``alabaster_pcg.spares`` lists every spare cell on the routed layout. A line
 that starts with ``#`` is a comment, the next line is the header, and every
-other line has nine fields separated by tabs, for example
-``g00	55.78	894.91	spare_g00_a21oi_0	sg13g2_a21oi_2	-	61.44	893.97	free``.
-Release 1.1's list has the first eight.
+other line has eight fields separated by tabs, for example
+``g00	55.78	894.91	spare_g00_a21oi_0	sg13g2_a21oi_2	-	61.44	893.97``.
+The list of a layout that a metal-only change has used has a ninth field,
+``use``.
 
 .. list-table::
    :header-rows: 1
@@ -518,8 +482,8 @@ Release 1.1's list has the first eight.
    * - x_um, y_um
      - centre of the cell in um from the die's lower-left corner
    * - use
-     - ``used`` for a spare that the metal revision's patch takes, ``free``
-       for one still tied
+     - only after a metal-only change: ``used`` for a spare that the change
+       takes, ``free`` for one still tied
 
 Placement at the top
 --------------------

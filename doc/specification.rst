@@ -206,7 +206,8 @@ Cycle numbers count clk_core rising edges from the edge at which the step
 strobe is sampled (edge 0). ``L`` is the edge at which the input packet's last
 beat is accepted at the port, and ``F`` the programmed first-beat time. Every
 phase has a fixed length, so the schedule depends only on ``L``, ``F``, the
-iteration limit and the data.
+iteration limit and the data. Which packet a step takes, and when a packet is
+dropped, is given in *Alabaster-PCG interface*, section *Input packet*.
 
 .. list-table::
    :header-rows: 1
@@ -316,10 +317,11 @@ A solve that ran and reports no convergence sets the sticky status bit
 covers a solve ended by rule 4, whether by the iteration limit or for want of
 room before the first beat, a breakdown (rule 5) and a solve that saturated a
 value. A skipped solve (rule 2, a late or malformed packet, or a model error)
-does not set it. The bit is a change of release 1.2, made in the metal layers
-from the spare cells (see *Spare cells*), and release 1.1 reads 0 at bit 9.
-*Alabaster-PCG interface*, section *Registers*, gives its clear and reset
-rules.
+does not set it. The bit came with release 1.2. It is the change of
+``eco/metal/unconverged.patch``, which the metal revision and every revision
+after it carry, and the base design in ``rtl/`` reads 0 at bit 9, as release
+1.1 did. *Alabaster-PCG interface*, section *Registers*, gives its clear and
+reset rules.
 
 Patch walk
 ~~~~~~~~~~
@@ -422,8 +424,18 @@ straight from the port, so that it can accept a transfer in the first cycle
 after the reset, and ``hresetn`` must therefore be released synchronously to
 ``hclk``, as AHB-Lite requires. The bridge's hclk synchronizers are released
 through ``reset_sync``, and the hclk side sees the core's reset through a
-two-stage synchronizer. The reset rules that you see at the ports are given in
+two-stage synchronizer. The bridge's response data and error registers have no
+reset, so that the hclk side can still take an answer that the core gave
+before a core reset. The reset rules that you see at the ports are given in
 *Alabaster-PCG interface*, section *Resets*.
+
+``hresetn`` has the AHB input delay of 5.6 ns against ``hclk``, so its release
+at the AHB slave's 38 asynchronously reset registers is timed by recovery and
+removal at both corners. Its path into the bus reset synchronizer, and every
+path from ``rst_core_n``, are bounded like a crossing instead and have no
+removal check. The bound is one core period for ``rst_core_n``, and one core
+period past the 5.6 ns input delay for ``hresetn``, whose delay counts from
+the edge of ``hclk``.
 
 In mode ``shift`` both clock ports run at 25 MHz. There are eight scan chains,
 ``scan_in[6:0]`` to ``scan_out[6:0]`` on clk_core registers and chain 7 on hclk
@@ -488,9 +500,12 @@ repair grow the cell area well beyond the synthesized netlist's, so the core is
 sized for the routed area. From synthesis (run 001) to the routed block (run
 006) the cell area grew by a factor of 1.283, and the core takes 52.5% of the
 routed block. The floorplan stage applies that factor to the synthesized area
-of the netlist it is given, so the outline follows the netlist by a few
-microns. At three lanes the eight SRAMs take 483,292 um2 (six of 49,488 um2
-and two of 93,181 um2). At four lanes the ten SRAMs take 582,269 um2.
+of its netlist. The core that this sizing gave at the RTL freeze (run 013) is
+frozen as ``core_frozen`` in ``flow/settings.tcl``, and the floorplan stage
+takes it whatever the netlist, so a change of the logic leaves the outline and
+the pins where the top level has them. At three lanes the eight SRAMs take
+483,292 um2 (six of 49,488 um2 and two of 93,181 um2). At four lanes the ten
+SRAMs take 582,269 um2.
 
 .. list-table::
    :header-rows: 1
@@ -505,18 +520,18 @@ and two of 93,181 um2). At four lanes the ten SRAMs take 582,269 um2.
      - 838,888 um2
    * - Routed block, cells and SRAMs
      - 1,322,180 um2
-   * - Planned spare cells, 50 groups (release 1.1)
+   * - Planned spare cells, 50 groups
      - 16,097 um2
    * - Core area at 52.5%, with the spares
      - 2,549,099 um2
-   * - Core, on whole rows (3.78 um) and sites (0.48 um), run 013
+   * - Core, on whole rows (3.78 um) and sites (0.48 um), run 013, frozen
      - 2,254.56 x 1,130.22 um
    * - Die, with margins of 9.6 and 7.56 um, run 013
      - 2,273.76 x 1,145.34 um, 2.60 mm2
 
 The die area must stay between 2.47 and 2.63 mm2 from RTL freeze on.
 
-The base and the ECO revision share one outline. The ECO may touch up to 3%
+The three-lane revisions share this outline. The ECO may touch up to 3%
 of the base revision's standard cells (about 1,480 cells and 25,000 um2), which
 adds about one point of utilization. The base is therefore sized near 52.5%,
 and both revisions must lie between 52% and 54% on their routed layouts.
@@ -605,12 +620,8 @@ of the clock trees and count in their skew and insertion.
    * - Routed utilization, base and ECO revision
      - 52.51% and 52.51%
 
-Release 1.2's metal revision builds ``UNCONVERGED`` from eight spares of
-group g29, which lies within 150 um of every signal that the bit needs: one
-flop, two NAND2, two inverters, the AND2, the AOI21 and the OAI21. The flop
-keeps its clock leaf and its place in its chain, and takes its reset from a
-leaf of the core reset tree. Every tap is a net with at most seven loads, since
-no buffer can be added. The other 1,014 spares stay tied.
+Every revision places its own groups by this cover, and every spare is tied.
+A metal-only change of a revision starts from its spare list.
 
 The power grid uses Metal1 rails, Metal5 horizontal stripes and TopMetal1
 vertical stripes, with the block's supply pins on TopMetal1. Each SRAM's
@@ -618,18 +629,34 @@ Metal4 supply pins are crossed by Metal5 stripes. Signals use Metal1 to
 Metal5, and TopMetal2 is left to the top level. Static IR drop is at most 3%
 per rail.
 
+Metal revision
+--------------
+
+The metal revision is the base design with ``UNCONVERGED``. Make applies
+``eco/metal/unconverged.patch`` to a copy of ``rtl/``, the model and the bench
+in ``build/metal/src`` (``make metal-source``), and ``make METAL=1`` runs the
+base's flow, stages and settings on that copy in ``build/metal``. The
+floorplan takes the frozen core, and the pins follow the base's rules, so the
+revision has the base's ports, pin shapes, pin places, pin order and outline.
+Its placement, spare groups, clock trees and routing are its own. Its limits
+hold the bench's iteration, first beat and step to the base's 608, 6,400 and
+6,463 cycles. The pin ECO revision is built on it.
+
+Releases 1.2 to 1.5 made the bit from spare cells of release 1.1, eight cells
+of group g29 routed in the metal and via layers. The stages stay in
+``eco/metal`` and run at commit d209da1.
+
 Speed grade at 150 MHz
 ----------------------
 
-Release 1.3 adds a second implementation of release 1.2's function, closed
-at 150 MHz, as the level ``alabaster_pcg_150``. The RTL, the bench and every
+Release 1.3 adds a second implementation of the function, closed at 150 MHz,
+as the level ``alabaster_pcg_150``. The RTL, the bench and every
 cycle count are those of the metal revision (``rtl/`` with
 ``eco/metal/unconverged.patch``), so a step of 6,463 cycles takes 43.1 us and
 the simulation step can shrink to 45 us (6,750 cycles at 6.666 ns). The grade
 is a drop-in for the base revision: its ports, pin shapes, pin places, pin
 order and outline are the base's, and its placement, spare cells, clock
-trees, routing and hand-off views are its own. The 137 MHz revisions are
-unchanged.
+trees, routing and hand-off views are its own.
 
 .. list-table::
    :header-rows: 1
@@ -677,10 +704,14 @@ scan ports' functional budget from the period:
      - 4.40 / 4.00 ns
      - 3.77 / 3.37 ns
      - period less the outside budget of 2.9 / 3.3 ns
-   * - Crossings and reset assertion
+   * - Crossings and ``rst_core_n``
      - 7.299 ns
      - 6.666 ns
      - one core period, ``set_max_delay -ignore_clock_latency``
+   * - ``hresetn`` into the bus reset synchronizer
+     - 12.899 ns
+     - 12.266 ns
+     - one core period past the 5.6 ns AHB input delay
    * - Scan ports in functional mode
      - 1.80 ns
      - 1.65 ns
@@ -709,19 +740,18 @@ Floorplan and flow
 ~~~~~~~~~~~~~~~~~~
 
 ``make GRADE=150`` builds the grade in ``build/grade150``. ``flow/settings.tcl``,
-``flow/common.tcl`` and the floorplan script build release 1.1's base and stay
-as they are; the other stage scripts have one line that reads a grade's or
-derivative's settings where make names them (``LAYOUT_SETTINGS``), which the
-base does not. The clock tree script gained that line in release 1.4 for the
-four-lane derivative, and make runs the grade's tree stage without it, so
-that the grade's tree stays as released. Since release 1.4 the base's
-functional constraints take the core period from a variable that the grade
-sets (see above). The grade adds:
+``flow/common.tcl`` and ``flow/floorplan.tcl`` are the base's, which the
+metal revision shares. Every other stage script has one line that reads a
+variant's settings where make names them (``LAYOUT_SETTINGS``), which the base
+and the metal revision do not. Make runs the grade's tree stage without them,
+as release 1.3 built the grade's tree. The base's functional constraints take
+the core period from a variable that the grade sets (see above). The grade
+adds:
 
 * its own floorplan script (``flow/grade_150/floorplan.tcl``), which takes the
   outline, rows, tracks, pins, SRAM places and power grid from the base's
-  floorplan DEF onto the grade's netlist, so that these are the base's by
-  construction;
+  floorplan DEF (``build/flow/2_1_floorplan.def``) onto the grade's netlist,
+  so that these are the base's by construction;
 * its settings (``flow/grade_150/settings.tcl``), which every later stage but
   the clock tree reads after the shared ones. They give every estimate and
   extraction the wire load that sign-off extracts at the slow corner: the
@@ -743,14 +773,14 @@ their extracted load (run 043).
 Four-lane derivative
 --------------------
 
-Release 1.4 adds the level ``alabaster_pcg_lanes4``: release 1.2's function
-with four product lanes and ten SRAMs, closed at 137 MHz in an outline, pin
-placement, layout, spare cells and hand-off views of its own. It holds 192
-slots of four entries, 768 stored nonzeros with padding included (see
-*Matrix packing*), and patch lists for 64 two-node switches, against 576 and
-48 at three lanes. The registers, status bits and every cycle count are the
-metal revision's (``UNCONVERGED`` included): the product runs all 192 slots
-at any lane count, so an iteration takes 608 cycles against the limit of
+Release 1.4 adds the level ``alabaster_pcg_lanes4``: the metal revision's
+function with four product lanes and ten SRAMs, closed at 137 MHz in an
+outline, pin placement, layout, spare cells and hand-off views of its own. It
+holds 192 slots of four entries, 768 stored nonzeros with padding included
+(see *Matrix packing*), and patch lists for 64 two-node switches, against 576
+and 48 at three lanes. The registers, status bits and every cycle count are
+the metal revision's (``UNCONVERGED`` included): the product runs all 192
+slots at any lane count, so an iteration takes 608 cycles against the limit of
 460 + 768 / 4 = 652, the first beat leaves at cycle 6,400 and a step ends at
 6,463. The ``LANES`` register reads 4. It is not a drop-in for the three-lane
 block, whose outline and pins differ.
@@ -872,7 +902,7 @@ The pins are placed by the base's rules (``flow/pins.tcl``): the input stream
 and step strobe at the middle of the west edge, the output stream from the
 middle of the east edge northwards, and the AHB, clock, reset and scan pins
 on the south edge east of the lanes. The spare groups follow the base's cover
-of the placed flops (52 groups).
+of the placed flops (52 groups in run 049).
 
 Clocking
 ~~~~~~~~
@@ -934,9 +964,9 @@ fast corner the leads are 0.019 to 0.044 ns, insertion 0.862 ns and skew
 Flow
 ~~~~
 
-``make LANES=4`` builds the derivative in ``build/lanes4``. The base flow
-scripts and constraints stay as they are. The derivative adds its floorplan
-script (``flow/lanes4/floorplan.tcl``) and its settings
+``make LANES=4`` builds the derivative in ``build/lanes4``. It changes no
+shared flow script or constraint, and adds its floorplan script
+(``flow/lanes4/floorplan.tcl``) and its settings
 (``flow/lanes4/settings.tcl``), which every later stage, the clock tree stage
 included, reads after the shared ones. They give every estimate and
 extraction the via resistance and slow-corner capacitance that were
@@ -947,25 +977,24 @@ within three register stages after reset, as in the grade.
 Low-power revision
 ------------------
 
-Release 1.5 adds the level ``alabaster_pcg_lp``: release 1.2's function at
-137 MHz with the registers that the schedule leaves idle behind clock gates.
-It is a drop-in for the base revision, with the base's ports, pin shapes, pin
-places, pin order and outline, the locked bench and its cycle counts
-(iteration 608, first beat 6,400, step 6,463) and every timing and physical
-target of the base. Its goal is at most 44.5 mW on the bench's workload at
-the typical corner, 15% below the metal revision's 52.41 mW. The period, the
-uncertainties, scan, the resets and every function stay as they are, and the
-metal, pin ECO, 150 MHz and four-lane revisions are unchanged.
+Release 1.5 adds the level ``alabaster_pcg_lp``: the metal revision's function
+at 137 MHz with the registers that the schedule leaves idle behind clock
+gates. It is a drop-in for the base revision, with the base's ports, pin
+shapes, pin places, pin order and outline, the locked bench and its cycle
+counts (iteration 608, first beat 6,400, step 6,463) and every timing and
+physical target of the base. Its goal is at most 44.5 mW on the bench's
+workload at the typical corner, 15% below the 52.41 mW that the metal revision
+drew in run 054. The period, the uncertainties, scan and the resets are the
+metal revision's.
 
 Source
 ~~~~~~
 
 The revision's change is ``lowpower/clock_gating.patch``. Make applies it to
 a fresh copy of ``rtl/``, the model and the bench in ``build/lowpower/src``,
-after the locked patch that makes release 1.2 (``make lowpower-source``).
-Neither patch may apply with fuzz. ``rtl/`` stays release 1.1's and the metal
-revision's patched copy stays as it is. The model and the bench are release
-1.2's, because the function does not change.
+after the metal revision's locked patch (``make lowpower-source``). Neither
+patch may apply with fuzz. The model and the bench are the metal revision's,
+because the function does not change.
 
 Clock gates
 ~~~~~~~~~~~
@@ -1063,9 +1092,9 @@ run 057.
      - while the solver runs and in every cycle without a memory access
      - 1.3%
 
-The twelve gates stop 3,446 flops. The gates of release 1.2 (each lane, the
+The twelve gates stop 3,446 flops. The metal revision's gates (each lane, the
 vector unit's pass registers, the divider and the bus registers) stay as
-they were.
+they are.
 
 Beside each gate the RTL asserts its intent: the enable is low in the phases
 of the table (``*_stops``) and high at every load (``*_loads``, ``*_at_load``
@@ -1077,11 +1106,12 @@ narrows it by one, and each edit trips its own assertion (run 058).
 Correctness
 ~~~~~~~~~~~
 
-From reset the revision gives release 1.2's outputs in every cycle, with
-``m_axis_tdata`` and ``hrdata`` compared where *Alabaster-PCG interface*
+From reset the revision gives the metal revision's outputs in every cycle,
+with ``m_axis_tdata`` and ``hrdata`` compared where *Alabaster-PCG interface*
 makes them valid. The locked bench checks that in its twelve runs on the
-revision's RTL and netlist, with release 1.2's cycle counts. Each changed
-unit is also proved against release 1.2's unit as a miter on its outputs,
+revision's RTL and netlist, with the metal revision's cycle counts. Each
+changed unit is also proved against the metal revision's unit (in
+``build/metal/src``) as a miter on its outputs,
 each data output qualified by the valid under which its consumer reads it,
 with ``scan_mode`` low and the gate modelled by its latch
 (``lowpower/proofs``, ``make lowpower-proofs``). A proof that does not decide
@@ -1103,9 +1133,9 @@ so every enable is made of register outputs (stage valids and the
 sequencer's pulses) with little logic after them. After the tree
 stage each leaf driver is sized down to its load (``flow/low_power/leaf_sizing.tcl``)
 where the slew on its net stays within the tree's aim of 92.5 ps and no sink
-arrives later than the latest sink of its clock did before sizing. Of 933
-leaf drivers, 479 became ``buf_4`` and 19 ``buf_2`` (4,687 um2). The rest
-stayed, because their load or the arrival bound kept them.
+arrives later than the latest sink of its clock did before sizing. In run 056,
+479 of 933 leaf drivers became ``buf_4`` and 19 ``buf_2`` (4,687 um2). The
+rest stayed, because their load or the arrival bound kept them.
 
 On sign-off's parasitics of run 057 (``checks/clock_tree.tcl``), over every
 register and SRAM clock pin, spare flops included, clk_core's insertion is
@@ -1159,19 +1189,19 @@ Area
 
 The outline is the base's, so the band of 52% to 54% routed leaves little to
 remove. The gates cost less area than the load multiplexers that they
-replace (40,362 synthesized cells and 653,015 um2, against the metal
-revision's 40,400). The leaf sizing estimates the routed utilization from the
-area after the tree by the base's growth from the tree to routing (1.024) and
-stops before 52%. The revision reached 50.43% at placement, 51.61% after the
-tree, 51.43% after the leaf sizing and 52.63% routed (50,804 cells,
-857,745 um2).
+replace (40,362 synthesized cells and 653,015 um2 in run 056, against the
+metal revision's 40,400). The leaf sizing estimates the routed utilization
+from the area after the tree by the base's growth from the tree to routing
+(1.024) and stops before 52%. In run 056 the revision reached 50.43% at
+placement, 51.61% after the tree, 51.43% after the leaf sizing and 52.63%
+routed (50,804 cells, 857,745 um2).
 
 Flow
 ~~~~
 
 ``make POWER=low`` builds the revision in ``build/lowpower``. Its floorplan
 script (``flow/low_power/floorplan.tcl``) takes the base's outline, rows,
-tracks, pins, SRAM places and power grid from release 1.1's floorplan, and
+tracks, pins, SRAM places and power grid from the base's floorplan DEF, and
 its settings (``flow/low_power/settings.tcl``), read by every stage after the
 shared ones, give every estimate and extraction the via resistance and
 slow-corner capacitance calibrated for the 150 MHz grade, a hold margin of
@@ -1191,7 +1221,7 @@ Power
 
 Sign-off's power check on the bench's workload at the typical corner, split
 by ``flow/power_breakdown.tcl`` into kinds and units (``make power-table``),
-gives before (metal revision, run 054) and after (run 057), in mW:
+gave before (metal revision, run 054) and after (run 057), in mW:
 
 .. list-table::
    :header-rows: 1
@@ -1257,9 +1287,9 @@ gives before (metal revision, run 054) and after (run 057), in mW:
 
 The gates halve the power of the register clock pins and of the clock nets,
 which together drew 39.9 mW of the metal revision's 52.4 mW. Data, logic and
-the SRAMs barely change, since the gates stop clocks and not data. The lanes and the scalar
-unit were already gated by phase in release 1.2. The revision's 32.94 mW lies
-11.56 mW under the goal. Judged after the tree by the workload's activity on
-the stage's netlist and placement parasitics (``make POWER=low
-power-estimate STAGE=cts``), the layout read 32.53 mW, 1.2% under sign-off's
-figure of the routed layout.
+the SRAMs barely change, since the gates stop clocks and not data. The lanes
+and the scalar unit were already gated by phase in the metal revision. The
+revision's 32.94 mW lies 11.56 mW under the goal. Judged after the tree by the
+workload's activity on the stage's netlist and placement parasitics (``make
+POWER=low power-estimate STAGE=cts``), the layout read 32.53 mW, 1.2% under
+sign-off's figure of the routed layout.

@@ -9,16 +9,19 @@ function checks, and the project's own checks in ``checks/``.
 RTL freeze
 ----------
 
-The RTL was frozen at commit df7a26f. One change has been made since, for a
-failing test: commit 92e45ab makes the vector unit take its store-B operand as
-zero in a pass whose step is zero, because the four-state run of ``patch_max``
-streamed unknown values (see *Four-state runs*). Two-state results are the same
-as before. Commit dafe2d2 declares the vector unit's ``node_valid`` pipeline as a
-packed vector, because the sign-off command's rtl check read the unpacked
-array's elements in the reverse order and paired 215 registers with the wrong
-stage (run 010); synthesis gives the same registers either way. Any further
-RTL change needs a reason from a report, a review or a failing test, and a run
-record.
+The RTL was frozen at commit df7a26f. Commit 92e45ab makes the vector unit
+take its store-B operand as zero in a pass whose step is zero, because the
+four-state run of ``patch_max`` streamed unknown values (see *Four-state
+runs*). Two-state results are the same as before. Commit dafe2d2 declares the
+vector unit's ``node_valid`` pipeline as a packed vector, because the sign-off
+command's rtl check read the unpacked array's elements in the reverse order
+and paired 215 registers with the wrong stage (run 010); synthesis gives the
+same registers either way. Commit 55829ff changes the input unit's drops after
+a core reset and after a missing ``tlast``, and commit dcbcacd takes the core
+reset off the bridge's response registers, for the faults of *Design review*,
+rows R43 to R45. Their tests are in *Input rules and the bridge after a core
+reset*. Any further RTL change needs a reason from a report, a review or a
+failing test, and a run record.
 
 Reference model
 ---------------
@@ -81,19 +84,24 @@ sets passed in 6.5 s, 6.5 s, 8.3 s and 8.4 s of run time.
        back for 8,250 cycles
    * - ``strobes``
      - Backpressure across a strobe, early and missing ``tlast`` (R6, R11,
-       R12); 254 more steps at ``F = 64``, so that ``STEP_INFO`` counts past
-       255
+       R12), a packet without any ``tlast`` and one with ``tlast`` on beat 69
+       (R44); 254 more steps at ``F = 64``, so that ``STEP_INFO`` counts past
+       255; a packet joined without a gap behind one without ``tlast`` (R44)
    * - ``breakdown``
      - ``pq <= 0`` after an iteration, warm start without room for an
        iteration (R9), an overflow first raised in pass R0
    * - ``resets``
      - Each reset alone in mid-traffic, a core reset in mid-step with refused
        strobes and a reload (R7, R10, R12), accesses in the first cycle after
-       each reset, resets at their minimum length alone and together
+       each reset, resets at their minimum length alone and together; a late
+       step behind the rest of a packet that a core reset cut, a packet ahead
+       of its strobe after both resets, and a core reset while a packet waits
+       for its strobe (R43); the bridge's response registers held for the bus
+       side at each core reset (R45)
    * - ``reset_sweep`` (two hclk phases)
-     - A core or bus reset in each cycle of an AHB transfer (R14); ``hresetn``
-       at 56 points an eighth of an hclk cycle apart across a gather read or
-       write, then an access in the first cycle after it
+     - A core or bus reset in each cycle of an AHB transfer (R14, R45);
+       ``hresetn`` at 56 points an eighth of an hclk cycle apart across a
+       gather read or write, then an access in the first cycle after it
    * - ``registers``
      - Every register's reset value, fields, ERROR cases, AHB bursts; one word
        of every lane's bank and gather copy read back in both lane orders and
@@ -105,6 +113,64 @@ sets passed in 6.5 s, 6.5 s, 8.3 s and 8.4 s of run time.
 The workload run gives the figures that the specification's step goals read:
 three lanes, 608 cycles an iteration (limit 716), the first beat at 6,400
 cycles and the step at 6,463 cycles (limit 6,850).
+
+Input rules and the bridge after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input unit's rules after a core reset and after a missing ``tlast`` are
+those of *Alabaster-PCG interface*, section *Input packet*. The model accepts
+a 65-beat packet without ``tlast`` and refuses a packet that follows one
+without ``tlast`` without a gap, and the ``strobes`` cases of both lane counts
+gained steps 7 to 12 from it. The bridge's hclk side asserts
+``response_held_for_bus``: the response data and error registers hold while
+its synchronized acknowledge is high. The table gives each check's result on
+the RTL before commits 55829ff and dcbcacd and after them. After them all
+twelve runs pass on ``rtl/``, on the metal revision's patched copy and on the
+low-power revision's copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - Check
+     - Run
+     - Before
+     - After
+   * - ``packet_ahead_after_resets``: both resets at their minimum length,
+       the model loaded, the first packet presented 299 edges ahead of its
+       strobe
+     - ``resets``
+     - Packet dropped, step 0's output wrong
+     - Packet taken from edge 2 through 66 and solved
+   * - ``reload_with_packets_ahead``: a core reset while a packet waits for
+       its strobe, then strobes every 1,500 edges with packets 299 edges
+       ahead during the reload
+     - ``resets``
+     - Step 0's output wrong
+     - The first step after the load solves its own packet
+   * - ``late_behind_reset_drop``: a core reset cuts a packet whose first
+       beat waits at the reset, and the rest comes later, across ``D`` of
+       the next step
+     - ``resets``
+     - Not run in this form
+     - The rest is dropped and the step is late, with the checks as before
+   * - Case steps 7 to 12: 65 beats without ``tlast`` (``F = 1800``), three
+       steps strobed after it with packets from edge 0 (``F = 2000``),
+       ``tlast`` on beat 69, a clean step
+     - ``strobes``
+     - Step 8's output wrong
+     - Steps 8 to 10 solve their own packets
+   * - ``next_packet_behind_missing_tlast``: a packet joined without a gap
+       behind one without ``tlast``
+     - ``strobes``
+     - ``tlast`` at edge 64, where 66 was expected, and a discard left
+       pending
+     - The next step is lost with ``LATE_INPUT`` and no discard, the step
+       after it takes its packet at ``L = 66``, ``DISCARD_PENDING`` clear
+   * - ``response_held_for_bus``
+     - ``resets``, both ``reset_sweep``
+     - Fails at the first core reset that meets an answered read
+     - Holds
 
 Writes that meet a hardware event
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -179,16 +245,15 @@ netlist in the four-state simulator.
 UNCONVERGED (release 1.2)
 -------------------------
 
-Release 1.2 adds the sticky ``STATUS`` bit 9, ``UNCONVERGED``, in the metal
-layers. The repository keeps the release 1.1 sources, and
-``eco/metal/unconverged.patch`` holds the change to the RTL, the model and the
-testbench. ``make metal-source`` (``eco/metal_source.mk``) copies ``rtl/``,
-``model/``, ``tb/``, ``tests/cases`` and ``design.json`` into
-``build/metal/src``, applies the patch and points the copy's design
-description at the copied files, so that a sign-off configuration at the
-repository root can name ``build/metal/src/design.json``. ``make
-metal-model-test`` and ``make metal-bench`` run the model's checks and the
-testbench on the copy.
+Release 1.2 added the sticky ``STATUS`` bit 9, ``UNCONVERGED``. ``rtl/`` holds
+the base design without it, and ``eco/metal/unconverged.patch`` holds the
+change to the RTL, the model and the testbench. ``make metal-source``
+(``eco/metal_source.mk``) copies ``rtl/``, ``model/``, ``tb/``,
+``tests/cases`` and ``design.json`` into ``build/metal/src``, applies the
+patch and points the copy's design description at the copied files, so that a
+sign-off configuration at the repository root can name
+``build/metal/src/design.json``. ``make metal-model-test`` and ``make
+metal-bench`` run the model's checks and the testbench on the copy.
 
 The model gives each step the ``STATUS`` bits that it sets, with bit 9 for a
 solve that ran and did not converge, and its checks cover the iteration
@@ -423,17 +488,17 @@ run passes in place, and all twelve runs pass in four states.
 Spare cells
 -----------
 
-The spare cells of release 1.1 (see *Alabaster-PCG specification*, section
-*Floorplan*) are checked as follows. The figures are those of run 013's
-layout, which run 014 rebuilt from a clean checkout.
+The spare cells (see *Alabaster-PCG specification*, section *Floorplan*) are
+checked as follows. The figures are those of run 013's base layout, which run
+014 rebuilt from a clean checkout.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - What it does with the spares
-   * - ``checks/spares.py`` on the placed layout (CI) and on both final
-       layouts (own checks)
+   * - ``checks/spares.py`` on the placed layout (CI) and on every final
+       layout (own checks)
      - Counts each group's cells by kind and clock, and fails on a floating
        or wrongly tied input, a tie cell over eight pins, a loaded spare
        output, a spare flop off its clock's ungated tree or SCE tree, a spare
@@ -468,48 +533,55 @@ layout, which run 014 rebuilt from a clean checkout.
 Metal revision
 --------------
 
-Release 1.2's metal revision (``eco/metal/README.rst``) is checked as follows,
-in runs 031 and 032 unless another run is named.
+The metal revision (``eco/metal/README.rst``) is laid out by the base's flow
+from the patched copy, so it is checked as a layout of its own. In CI, ``make
+metal-ci`` runs its flow through placement with the timing report, sign-off's
+early run and the floorplan, scan and spare checks. After its sign-off,
+``make metal-own-checks`` runs these eight checks:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - What it shows
-   * - ``checks/layout_digest.py`` against ``eco/metal/release-1.1.digest``
-     - The rebuilt base is release 1.1's layout: its final DEF as a whole and
-       each of the 34 GDS layers. Its self-test fails on a DEF with one wire
-       point moved, on one moved shape and on an added layer (run 030).
-   * - Sign-off ``frozen``
-     - No cell added, removed, moved or resized; the base layers, clock
-       tree, ports, pins, pin order, outline, TopMetal1 and TopVia1 as in
-       release 1.1; 21 nets rerouted, against a goal of at most 21.
-   * - ``checks/mask_xor.py``
-     - Only Metal2, Via1, Via2, Metal3, Via3 and Metal4 differ from release
-       1.1's GDS. Its self-test fails on front-end changes.
-   * - Sign-off ``equiv`` and ``rtl``
-     - The metal netlist against ``build/metal/1_synth.v`` (release 1.1's
-       synthesis with the same patch) and against the patched RTL.
-   * - Equivalence checker
-     - The metal netlist and ``1_synth.v`` each equal to the patched RTL; the
-       metal netlist with the new register and the read-back cut equal to
-       release 1.1's RTL, and not equal once a deliberate extra change is
-       planted (``make metal-equivalence``, ``make metal-cut-equivalence``).
+   * - Floorplan check
+     - The placed revision against the floorplan and scan targets, with the
+       core sized by the base's synthesis
+   * - ``checks/utilization.py``
+     - Routed utilization in 52% to 54%
    * - ``checks/spares.py``
-     - The eight used spares listed as used and driven, the other 1,014
-       tied as before, every spare flop on its tree and chain.
-   * - Scan shift, four-state and clock tree checks
-     - Pass on the metal netlist and layout; the used flop stays in its
-       chain, and the clock tree is release 1.1's.
-   * - ``checks/eco_latency.py`` against release 1.1's final netlist
-     - The workload gives the same 640 beats, first beat and step ends in the
-       same cycles with the same data.
-   * - ``eco/metal/patch_timing.tcl``
-     - Setup and hold through the patch on sign-off's parasitics, one corner
-       a session.
-   * - Sign-off ``bench`` and ``gatesim``
-     - The patched bench, with the bit's checks, on the patched RTL and the
-       metal netlist.
+     - Its own groups within 200 um of every flop, every spare tied and on
+       its tree and chain, and the spare list true of the layout
+   * - Scan shift
+     - Shifts through the eight chains of the final netlist
+   * - Four-state check
+     - No control output unknown after reset on the final netlist
+   * - ``checks/eco_latency.py`` against the base's final netlist
+     - The workload gives the same beats, first beats and step ends in the
+       same cycles with the same data
+   * - Clock tree check
+     - Insertion, skew and the stream registers at both corners on
+       sign-off's parasitics
+   * - Equivalence checker
+     - The placed netlist equal to the patched RTL (``make
+       metal-equivalence``)
+
+Sign-off's ``frozen`` table holds the ports, pins, pin order and outline to
+the base's final layout (``build/flow/6_final.def``), its ``equiv`` and
+``rtl`` checks take the revision's own synthesis (``build/metal/1_synth.v``),
+and its ``bench`` and ``gatesim`` run the patched bench, with the bit's
+checks, on the patched RTL and the netlists. Its limits hold the step, first
+beat and iteration to the base's cycles.
+
+.. FIGURE: results of the metal revision's sign-off and own checks, with the run that gave them
+
+Releases 1.2 to 1.5 checked the spare-cell metal revision with the layout
+digest of release 1.1 (``checks/layout_digest.py``), the mask comparison
+(``checks/mask_xor.py``), the cut equivalence against release 1.1's RTL, the
+patch timing (``eco/metal/patch_timing.tcl``), and a ``frozen`` table and
+goals that kept release 1.1's cells, base layers and clock tree and held the
+rerouted nets to 21 (runs 031 and 032). Those checks ran up to commit d209da1
+and are not run now.
 
 150 MHz grade
 -------------
@@ -527,7 +599,7 @@ named).
 
    * - Check
      - What it shows
-   * - Sign-off ``frozen`` against release 1.1's rebuilt base
+   * - Sign-off ``frozen`` against the base's final layout
      - Ports, pin shapes, pin order and outline as the base's, so the grade
        is a drop-in
    * - Sign-off ``equiv`` and ``rtl``
@@ -592,9 +664,10 @@ Low-power revision
 ------------------
 
 Release 1.5's revision (``alabaster_pcg_lp``) changes the RTL, so its checks
-start from the ports. Its model and bench are release 1.2's, and from reset it
-must give release 1.2's outputs in every cycle, with ``m_axis_tdata`` and
-``hrdata`` compared where *Alabaster-PCG interface* makes them valid.
+start from the ports. Its model and bench are the metal revision's, and from
+reset it must give the metal revision's outputs in every cycle, with
+``m_axis_tdata`` and ``hrdata`` compared where *Alabaster-PCG interface* makes
+them valid.
 
 The sign-off command's bench, coverage and mutant checks run the twelve runs
 on the revision's RTL in CI, and ``make lowpower-netlist-bench`` runs them on
@@ -603,7 +676,7 @@ checks the workload's iteration (608 cycles), first beat (6,400) and step
 (6,463). Sign-off's gatesim runs them on the synthesized and the final
 netlist from four starts each. In run 057 every run passed with those counts.
 
-Each changed unit is proved against release 1.2's unit as a miter
+Each changed unit is proved against the metal revision's unit as a miter
 (``lowpower/proofs``, ``make lowpower-proofs``): both copies get the same
 inputs, clock and reset, with ``scan_mode`` low, and every control output is
 compared in every cycle and every data output under the valid that its
@@ -676,9 +749,23 @@ clock tree check with every SRAM's read path. Its placement stage, early
 sign-off run, the floorplan, scan and spare checks and the unit proofs run in
 CI.
 
+Reset timing
+------------
+
+``make reset-timing`` checks the release of ``hresetn`` at the AHB slave
+(``flow/reset_timing.tcl``). It reads the final DEF, or ``RESET_TIMING_DEF``,
+with one corner's libraries in each of two runs, extracts it, reports the
+worst paths from ``hresetn`` into ``u_ahb`` and fails when the recovery or
+removal check against ``hclk`` is missing or has negative slack. With the
+constraints before commit cb23b77 it found both checks missing.
+
+.. FIGURE: worst recovery and removal slack at slow and fast on each revision's final layout, with the run
+
 Known misses
 ------------
 
+- Reset timing (``make reset-timing``) runs only by hand. Neither CI,
+  ``make signoff`` nor the own checks run it.
 - The low-power revision's default draw caught 26 of 30 mutants, at the bar,
   and 19 of 20 in control logic, with release 1.2's four survivors and a new
   one on the input unit's ``new_state`` hold path, each with its reason

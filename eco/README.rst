@@ -10,20 +10,20 @@ layout scripts of the base revision stay as they are. The ECO is a script that
 works on a copy of a routed database, so ``make`` rebuilds every revision from
 one checkout.
 
-In release 1.2 the ECO starts from the metal revision (``eco/metal/README.rst``),
-the base layout of release 1.1 with the ``UNCONVERGED`` status bit made from
-its spare cells. The stage itself is unchanged. Its start, its synthesis
-netlist, its frozen table, its equivalence and its latency check point at the
-metal revision, and its RTL is the metal revision's patched copy, which the pin
-stage does not change. Releases 1.0 and 1.1 ran the same stage on the base
-revision.
+The ECO starts from the metal revision (``eco/metal/README.rst``), the base
+design with the ``UNCONVERGED`` status bit in a layout of its own, which the
+base's flow builds in ``build/metal`` on the base's outline and pins. Its
+start, its synthesis netlist and stages, its frozen table, its equivalence and
+its latency check point at the metal revision, and its RTL is the metal
+revision's patched copy, which the pin stage does not change. Releases 1.0
+and 1.1 ran the same stage on the base revision, and releases 1.2 to 1.5 on
+the metal revision made from release 1.1's spare cells.
 
 Building it
 -----------
 
 The targets are in ``eco/eco.mk``, which the ``Makefile`` includes. ``make eco``
-builds the base revision and the metal revision first if their inputs have
-changed.
+builds the metal revision first if its inputs have changed.
 
 ========================= ================================================================
 Target                    Result
@@ -35,13 +35,13 @@ Target                    Result
 ``make eco-equivalence``  the ECO netlist against the RTL, in ``build/eco/equivalence``
 ``make eco-signoff``      ``signoff/alabaster_pcg_eco.toml`` into
                           ``build/signoff/alabaster_pcg_eco``, then ``make eco-own-checks``
-``make eco-own-checks``   the frozen-part and step-latency checks against the base, and the
-                          base's utilization, spare, scan shift, four-state and clock tree
-                          checks on the ECO's files
+``make eco-own-checks``   the frozen-part and step-latency checks against the metal
+                          revision, and the utilization, spare, scan shift, four-state and
+                          clock tree checks on the ECO's files
 ========================= ================================================================
 
 ``make eco`` first copies the metal revision's ``6_final.odb``, ``.def``,
-``.v``, its synthesis netlist and release 1.1's synthesis stages into
+``.v``, its spare list, its synthesis netlist and its synthesis stages into
 ``build/eco/base/``. The ECO reads only that copy, and sign-off compares the
 ECO with it. The files in ``build/eco/`` carry the same names as the base
 revision's in ``build/flow/``, so that the hand-off and the checks can point
@@ -66,22 +66,23 @@ both corners against the ECO budgets:
    incremental session and routes in detail. It then extracts the wires and
    writes ``6_eco_moved.rpt``.
 #. It runs ``repair_design`` and a setup repair that only sizes and buffers,
-   in a second incremental session, with the clock tree and the base
-   revision's spare cells and tie nets marked ``dont_touch``. Any cell that they add or resize is legalized and its nets
-   are routed again in the same way.
+   in a second incremental session, with the clock tree and the metal
+   revision's spare cells and tie nets marked ``dont_touch``. Any cell that
+   they add or resize is legalized and its nets are routed again in the same
+   way.
 #. It fills the gaps, checks routing, antennas, placement and supplies,
    writes the views and the spare list ``6_final.spares.txt``, extracts again
    and writes ``6_final.rpt``, ``6_final.clock.rpt``, ``6_eco_final.rpt`` and
    ``6_final.summary``.
 
-The base revision's spare cells lie outside the part of the east column that
+The metal revision's spare cells lie outside the part of the east column that
 the ECO uses, so the stage moves none of them, and ``make eco-own-checks``
 runs the spare check on the ECO's final layout as well. The ``dont_touch``
 and the list in ``eco/eco.tcl`` and that check in ``eco/eco.mk`` are the
 only changes that the spares brought to the ECO.
 
 The stage fails on a router marker, an antenna or wiring fault, or more
-touched cells than 3% of the base revision's standard cells.
+touched cells than 3% of the start's standard cells.
 
 Boundary paths
 --------------
@@ -98,26 +99,27 @@ Register to ``m_axis_*`` output  7.299 - 4.0 - 0.22 = 3.079 ns
 ``s_axis_*``, ``step_strobe``    7.299 - 3.65 - 0.22 = 3.429 ns, less setup
 ================================ ============================================
 
-The stream registers clock between 0.030 ns before and 0.028 ns after the
-mean arrival, so their offset costs at most 0.03 ns. On the base layout the
-worst output path leaves 2.04 ns of its 3.079 ns, ``m_axis_tready`` leaves
-0.69 ns and ``s_axis_tvalid`` 0.36 ns.
+On the base layout of run 020 the stream registers clocked between 0.030 ns
+before and 0.028 ns after the mean arrival, so their offset cost at most
+0.03 ns. The worst output path left 2.04 ns of its 3.079 ns,
+``m_axis_tready`` 0.69 ns and ``s_axis_tvalid`` 0.36 ns.
 
 Moving the pins north lengthens each output net by about 297 um. On Metal3
 (1.54 ohm/um and 0.183 fF/um in the platform's values) that is 457 ohm and
 54 fF. The wire's own delay is about 12 ps, and a one-times buffer driving the
-extra load adds about 0.25 ns at the slow corner. The routed layout shows
-0.14 ns on ``m_axis_tready`` and 0.18 to 0.73 ns on the outputs, the most on
-the sign-extension bits, whose register drives nine port buffers. Against
-2.04 ns of slack on the worst output path and 0.69 ns on ``m_axis_tready``,
-buffering is enough and the output registers stay where they are. The buffers already on the port nets move to the new pins, which
+extra load adds about 0.25 ns at the slow corner. Run 020's routed layout
+showed 0.14 ns on ``m_axis_tready`` and 0.18 to 0.73 ns on the outputs, the
+most on the sign-extension bits, whose register drives nine port buffers.
+Against 2.04 ns of slack on the worst output path and 0.69 ns on
+``m_axis_tready``, buffering is enough and the output registers stay where
+they are. The buffers already on the port nets move to the new pins, which
 keeps the top level's load at the port short. A register would have to move
 only if a path lost its whole slack, about three times what the longer route
-costs on the sign-extension bits. Hold improves, since the longer route only adds delay. The west ports
-and their cells are not touched.
+costs on the sign-extension bits. Hold improves, since the longer route only
+adds delay. The west ports and their cells are not touched.
 
-The figures below were measured on the base layout with the 2261.76 x
-1137.78 um die, in the flow's own extraction (``6_eco_base.rpt`` and
+The figures below are those of run 020, measured on the base layout with the
+2261.76 x 1137.78 um die, in the flow's own extraction (``6_eco_base.rpt`` and
 ``6_eco_final.rpt``, worst slack in ns).
 
 ================== ============ ============ ============ ============
@@ -132,13 +134,13 @@ east, ECO          0.555        2.024        0.501        0.170
 Cell budget
 -----------
 
-The base revision has 49,168 standard cells without fill, so the ECO may
-add, resize or move at most 1,475. It moved 67 (the buffer on each port net),
-added none and resized none, which is 0.14%. The repair round found nothing
-to do. The count is taken from the base's final DEF, as every component that
-is neither a fill cell nor an SRAM, and ``signoff/alabaster_pcg_eco.limits.toml``
-holds it. When the base revision's cell count changes, you must update that
-figure.
+The ECO may add, resize or move at most 3% of its start's standard cells
+without fill. The goal in ``signoff/alabaster_pcg_eco.limits.toml`` takes the
+start's count from the ECO's own placed cells, less those that it added and
+plus those that it removed, so the bar follows the start. In run 020, on a
+base of 49,168 cells (at most 1,475), the stage moved 67 (the buffer on each
+port net), added none and resized none, which is 0.14%, and the repair round
+found nothing to do.
 
 Sign-off
 --------
@@ -151,7 +153,8 @@ ECO's own goals hold the sum of ``cells_added``, ``cells_resized`` and
 ``cells_moved`` to the budget above, and the bench's step, first-beat and
 iteration cycles to the base revision's recorded figures. Its ``design`` is the
 metal revision's patched copy, ``build/metal/src/design.json``, and its
-``files.synth`` the metal revision's synthesis netlist.
+``files.synth`` the metal revision's synthesis netlist, copied to
+``build/eco/base/1_synth.v``.
 
 The ``[frozen]`` table compares the final layout with ``build/eco/base/6_final.def``.
 It keeps the ports, the clock tree, the logic, the outline, the pins and
