@@ -40,6 +40,7 @@ SETTINGS = ["site", "tech_lef", "stdcell_lef", "sram_lefs", "utilization", "rout
             "pin_layer_vertical", "signal_layers", "spare_cells", "spare_groups_planned", "spare_bus_flops",
             "spare_tie_fanout", "spare_tie_low", "spare_tie_high"]
 PLACED_SETTINGS = ["placed_cell_area", "placed_to_routed_growth"]
+OPTIONAL_SETTINGS = [*PLACED_SETTINGS, "core_frozen"]
 SPARE_PREFIX = "spare_"
 DEFAULT_SETTINGS = os.path.join(ROOT, "flow", "settings.tcl")
 LANE_SRAM = re.compile(r"^((?:g_\w+\.)*u_lane_(\d+))\.u_(?:bank|gather)\.u_macro$")
@@ -326,10 +327,21 @@ def check_outline(findings, design, library, settings, synthesized, spare_area):
         basis = f"{synthesized:,.0f} um2 synthesized x {growth:g}, {spare_area:,.0f} um2 of spares and the SRAMs"
     site_width = library.sites[settings["site"]][0] if settings["site"] in library.sites else 0.0
     excess = figures["core_area"] - planned
-    findings.expect(-1.0 <= excess <= height * site_width + 1.0,
-                    f"core of {figures['core_area']:,.0f} um2 sized for {basis} at {sized_for:.1%}",
-                    f"core of {figures['core_area']:,.0f} um2 is not the {planned:,.0f} um2 that {basis} size at "
-                    f"{sized_for:.1%}")
+    frozen = settings.get("core_frozen", "").split()
+    if frozen:
+        # A frozen core keeps its size, and the sizing is only reported
+        frozen_width, frozen_height = (float(value) for value in frozen)
+        findings.expect(abs(width - frozen_width) < 0.01 and abs(height - frozen_height) < 0.01,
+                        f"core {width:.2f} x {height:.2f} um as frozen",
+                        f"core {width:.2f} x {height:.2f} um is not the frozen {frozen_width:.2f} x "
+                        f"{frozen_height:.2f} um")
+        findings.note(f"{basis} size {planned:,.0f} um2 at {sized_for:.1%}, the frozen core "
+                      f"{figures['core_area']:,.0f} um2")
+    else:
+        findings.expect(-1.0 <= excess <= height * site_width + 1.0,
+                        f"core of {figures['core_area']:,.0f} um2 sized for {basis} at {sized_for:.1%}",
+                        f"core of {figures['core_area']:,.0f} um2 is not the {planned:,.0f} um2 that {basis} size "
+                        f"at {sized_for:.1%}")
 
     if placed:
         findings.note(f"placed standard cells {figures['cell_area']:,.0f} um2 against the {placed[0]:,.0f} um2 "
@@ -687,7 +699,7 @@ def run(args):
 
         # The layout settings may name the flow's results folder, which is the DEF's own
         environment = dict(os.environ, FLOW_DIR=os.path.dirname(os.path.abspath(args.def_file)))
-        settings = read_settings(settings_paths, SETTINGS, PLACED_SETTINGS, environment)
+        settings = read_settings(settings_paths, SETTINGS, OPTIONAL_SETTINGS, environment)
         library = Library()
         for lef in [settings["tech_lef"], settings["stdcell_lef"], *settings["sram_lefs"].split()]:
             library.read(lef)

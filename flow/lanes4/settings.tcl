@@ -28,3 +28,6 @@ set gap_min 60.0
 set west_margin_min 60.0
 # Registers placed by the floorplan are fenced in regions at this density
 set region_density 0.5
+
+# The derivative sizes a core of its own
+set core_frozen {}

@@ -334,6 +334,9 @@ def variants(base, settings_text):
 
     layers = settings_text.replace("set signal_layers Metal2-Metal5", "set signal_layers Metal2-TopMetal1")
     synthesized = re.sub(r"(?m)^set utilization \S+", "set utilization 0.53", settings_text)
+    core = base.die[2] / DBU - 2 * float(re.search(r"(?m)^set core_margin_x (\S+)", settings_text).group(1))
+    frozen = settings_text + f"set core_frozen {{{core:.2f} {CORE_HEIGHT:.2f}}}\n"
+    frozen_wider = settings_text + f"set core_frozen {{{core + 0.96:.2f} {CORE_HEIGHT:.2f}}}\n"
     return [
         ("good", base, "PASS", "", None),
         ("gather_orientation", changed(turn("u_lane_0.u_gather.u_macro", "N")), "FAIL",
@@ -358,6 +361,8 @@ def variants(base, settings_text):
         ("broken_chain", changed(broken), "FAIL", "chain 4 breaks after u_unit_4.state[1]", None),
         ("unread_line", changed(unread), "FAIL", "check could not run", None),
         ("sized_without_spares", changed(without_spares), "FAIL", "um2 of spares and the SRAMs size at 52.5%", None),
+        ("frozen_core", changed(without_spares), "PASS", "as frozen", frozen),
+        ("frozen_core_wider", base, "FAIL", "is not the frozen", frozen_wider),
     ]
 
 
@@ -371,8 +376,12 @@ def main():
     library = Library()
     for lef in [settings["tech_lef"], settings["stdcell_lef"], *settings["sram_lefs"].split()]:
         library.read(lef)
+    # The cases are sized by their synthesis, unless a case freezes the core itself
     with open(args.settings) as source:
-        settings_text = source.read()
+        settings_text = re.sub(r"(?m)^set core_frozen .*$", "set core_frozen {}", source.read())
+    unfrozen_settings = os.path.join(args.out, "settings.tcl")
+    with open(unfrozen_settings, "w") as out:
+        out.write(settings_text)
 
     cases = []
     for name, case, expect, says, new_settings in variants(build(settings, library), settings_text):
@@ -382,7 +391,7 @@ def main():
         case.write_def(def_path)
         case.write_reports(os.path.join(folder, "3_2_stitch.json"), os.path.join(folder, "2_2_scan.json"))
         case.write_synthesis(os.path.join(folder, "1_synth.stats.json"))
-        settings_path = os.path.abspath(args.settings)
+        settings_path = unfrozen_settings
         if new_settings:
             settings_path = os.path.join(folder, "settings.tcl")
             with open(settings_path, "w") as out:
