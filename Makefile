@@ -418,7 +418,7 @@ floorplan-check: $(FLOW_DIR)/3_place.def
 	python3 checks/spares.py --list $(FLOW_DIR)/3_place.spares.txt $(FLOW_DIR)/3_place.def
 
 # The base flow's placed layout against its committed digest, so that a change to the shared flow scripts,
-# settings or constraints shows in CI and not only when sign-off rebuilds release 1.1
+# settings or constraints shows in CI and not only in make signoff
 PLACED_DIGEST := flow/3_place.digest
 
 placed-digest: $(FLOW_DIR)/3_place.def
@@ -543,7 +543,7 @@ OWN_CHECKS = "python3 checks/floorplan_targets.py $(FLOW_DIR)/3_place.def" \
 own-checks: $(OWN_SPEF_SLOW) $(OWN_SPEF_FAST)
 	@$(call run_checks,own checks,$(OWN_CHECKS))
 
-# Hand-off views of each revision, from its final files and sign-off folder. make handoff builds release 1.2's
+# Hand-off views of each revision, from its final files and sign-off folder. make handoff builds the
 # metal and ECO revisions, the 150 MHz grade, the four-lane derivative and the low-power revision; make
 # handoff-base, handoff-metal, handoff-eco, handoff-grade150, handoff-lanes4 or handoff-lowpower builds one,
 # and HANDOFF_FINAL and HANDOFF_SIGNOFF can point it elsewhere.
@@ -702,7 +702,7 @@ power-calibration:
 	    POWER_SIM_NETLIST=$(METAL_DIR)/6_final.v POWER_DESIGN=$(METAL_SRC)/design.json \
 	    POWER_ESTIMATE_OUT=build/power-estimate/metal/final
 
-# Metal revision of release 1.2, the ECO revision on it, the 150 MHz grade, whose own flow runs with GRADE=150,
+# Metal revision, the ECO revision on it, the 150 MHz grade, whose own flow runs with GRADE=150,
 # the four-lane derivative, whose own flow runs with LANES=4, and the low-power revision, whose own flow runs
 # with POWER=low
 ifeq ($(GRADE)$(LANES)$(POWER),)

@@ -752,20 +752,21 @@ CI.
 Reset timing
 ------------
 
-``make reset-timing`` checks the release of ``hresetn`` at the AHB slave
-(``flow/reset_timing.tcl``). It reads the final DEF, or ``RESET_TIMING_DEF``,
-with one corner's libraries in each of two runs, extracts it, reports the
-worst paths from ``hresetn`` into ``u_ahb`` and fails when the recovery or
-removal check against ``hclk`` is missing or has negative slack. With the
-constraints before commit cb23b77 it found both checks missing.
+The constraints give ``hresetn`` the AHB input delay, so the release at the
+AHB slave's registers is timed by recovery and removal against ``hclk`` in
+every timing run of the flow and of sign-off. ``make reset-timing``
+(``flow/reset_timing.tcl``) reports those paths alone: it reads the final DEF,
+or ``RESET_TIMING_DEF``, with one corner's libraries in each of two runs,
+extracts it, reports the worst paths from ``hresetn`` into ``u_ahb`` and fails
+when the recovery or removal check against ``hclk`` is missing or has negative
+slack. With the constraints before commit cb23b77 it found both checks
+missing. You run it by hand, for the run records.
 
 .. FIGURE: worst recovery and removal slack at slow and fast on each revision's final layout, with the run
 
 Known misses
 ------------
 
-- Reset timing (``make reset-timing``) runs only by hand. Neither CI,
-  ``make signoff`` nor the own checks run it.
 - The low-power revision's default draw caught 26 of 30 mutants, at the bar,
   and 19 of 20 in control logic, with release 1.2's four survivors and a new
   one on the input unit's ``new_state`` hold path, each with its reason

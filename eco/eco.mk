@@ -65,7 +65,7 @@ ECO_OWN_CHECKS = "python3 checks/eco_frozen.py --self-test" \
     "python3 checks/eco_latency.py --base $(ECO_START)/6_final.v --eco $(ECO_DIR)/6_final.v" \
     "python3 checks/utilization.py --run eco $(ECO_DIR)/6_final.def" \
     "python3 checks/spares.py --list $(ECO_DIR)/6_final.spares.txt $(ECO_DIR)/6_final.def" \
-    "python3 checks/scan_shift.py $(ECO_DIR)/6_final.v" \
+    "python3 checks/scan_shift.py $(ECO_DIR)/6_final.v --scan-json $(ECO_START)/3_2_stitch.json" \
     "tools/xcheck.sh --netlist $(ECO_DIR)/6_final.v" \
     "env CLOCK_TREE_DEF=$(ECO_DIR)/6_final.def CLOCK_TREE_SPEF_SLOW=$(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef CLOCK_TREE_SPEF_FAST=$(ECO_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef openroad -no_init -exit checks/clock_tree.tcl"
 

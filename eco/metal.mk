@@ -54,10 +54,11 @@ metal-mutants-probe: $(METAL_SRC)/design.json
 
 # The checks of the targets that sign-off does not measure, each one of the project's scripts on the revision's
 # files, with the step latency against the base's netlist
-METAL_OWN_CHECKS = "python3 checks/floorplan_targets.py $(METAL_DIR)/3_place.def --synth-json $(BASE_SYNTH_STATS)" \
+METAL_OWN_CHECKS = "python3 checks/floorplan_targets.py $(METAL_DIR)/3_place.def --synth-json $(BASE_SYNTH_STATS) \
+        --stitch-json $(METAL_DIR)/3_2_stitch.json --swap-json $(METAL_DIR)/2_2_scan.json" \
     "python3 checks/utilization.py --run metal $(METAL_DIR)/3_place.def $(METAL_DIR)/6_final.def" \
     "python3 checks/spares.py --list $(METAL_DIR)/6_final.spares.txt $(METAL_DIR)/6_final.def" \
-    "python3 checks/scan_shift.py $(METAL_DIR)/6_final.v" \
+    "python3 checks/scan_shift.py $(METAL_DIR)/6_final.v --scan-json $(METAL_DIR)/3_2_stitch.json" \
     "tools/xcheck.sh --netlist $(METAL_DIR)/6_final.v" \
     "python3 checks/eco_latency.py --base $(FLOW_DIR)/6_final.v --eco $(METAL_DIR)/6_final.v --work build/checks/metal_latency" \
     "env CLOCK_TREE_DEF=$(METAL_DIR)/6_final.def CLOCK_TREE_SPEF_SLOW=$(METAL_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef CLOCK_TREE_SPEF_FAST=$(METAL_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef openroad -no_init -exit checks/clock_tree.tcl" \

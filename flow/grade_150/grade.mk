@@ -1,4 +1,4 @@
-# 150 MHz grade: release 1.2's function in a layout of its own at 6.666 ns
+# 150 MHz grade: the metal revision's function in a layout of its own at 6.666 ns
 
 GRADE_PERIOD := 6.666
 GRADE_SIGNOFF_OUT := build/signoff/alabaster_pcg_150

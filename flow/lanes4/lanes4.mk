@@ -1,4 +1,4 @@
-# Four-lane derivative: release 1.2's function with LANES = 4 in a layout of its own at 137 MHz
+# Four-lane derivative: the metal revision's function with LANES = 4 in a layout of its own at 137 MHz
 
 LANES4_SRC := $(LANES4_DIR)/src
 LANES4_SIGNOFF_OUT := build/signoff/alabaster_pcg_lanes4

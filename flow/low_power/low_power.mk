@@ -1,4 +1,4 @@
-# Low-power revision: release 1.2's function with clock gating added, on the base's outline and pins at 137 MHz
+# Low-power revision: the metal revision's function with clock gating added, on the base's outline and pins at 137 MHz
 
 LOWPOWER_SRC := $(LOWPOWER_DIR)/src
 LOWPOWER_PATCH := lowpower/clock_gating.patch
@@ -37,13 +37,13 @@ lowpower-ci: $(LOWPOWER_DESIGN)
 	$(MAKE) --no-print-directory lowpower-netlist-bench
 	$(MAKE) --no-print-directory POWER=low early floorplan-check
 
-# The bench's twelve runs on the placed netlist, with release 1.2's iteration, first beat and step
+# The bench's twelve runs on the placed netlist, with the metal revision's iteration, first beat and step
 lowpower-netlist-bench: $(LOWPOWER_DESIGN)
 	python3 checks/netlist_bench.py --netlist $(LOWPOWER_DIR)/3_place.v --design $(LOWPOWER_DESIGN) \
 	    --work $(LOWPOWER_DIR)/netlist-bench --expect iteration_cycles=608 --expect first_beat_cycles=6400 \
 	    --expect step_cycles=6463 --jobs 4
 
-# Unit proofs of the clock gating against release 1.2's units, each run from its own folder. A proof that
+# Unit proofs of the clock gating against the metal revision's units, each run from its own folder. A proof that
 # ends without a verdict passes only as undecided, and only where lowpower/proofs/undecided.txt lists it with
 # its depth and reason.
 lowpower-proofs: $(LOWPOWER_DESIGN) $(METAL_SRC)/design.json
