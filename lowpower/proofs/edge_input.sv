@@ -56,6 +56,9 @@ module edge_input #(
   logic [7:0]  reference_ahead, revision_ahead;
   logic [7:0]  reference_discard_count, revision_discard_count;
   logic        reference_drop_seen, revision_drop_seen;
+  logic        reference_detached, revision_detached;
+  logic        reference_tail, revision_tail;
+  logic        reference_taken_ahead, revision_taken_ahead;
   logic        reference_hold, revision_hold;
   logic        reference_state_load, revision_state_load;
   logic [63:0] reference_new_state, revision_new_state;
@@ -97,6 +100,9 @@ module edge_input #(
     .ahead             (reference_ahead),
     .discard_count     (reference_discard_count),
     .drop_seen         (reference_drop_seen),
+    .detached          (reference_detached),
+    .tail              (reference_tail),
+    .taken_ahead       (reference_taken_ahead),
     .hold              (reference_hold),
     .state_load        (reference_state_load),
     .new_state         (reference_new_state)
@@ -140,6 +146,9 @@ module edge_input #(
     .ahead             (revision_ahead),
     .discard_count     (revision_discard_count),
     .drop_seen         (revision_drop_seen),
+    .detached          (revision_detached),
+    .tail              (revision_tail),
+    .taken_ahead       (revision_taken_ahead),
     .hold              (revision_hold),
     .state_load        (revision_state_load),
     .new_state         (revision_new_state)
@@ -211,6 +220,9 @@ module edge_input #(
       assert (revision_ahead == reference_ahead);
       assert (revision_discard_count == reference_discard_count);
       assert (revision_drop_seen == reference_drop_seen);
+      assert (revision_detached == reference_detached);
+      assert (revision_tail == reference_tail);
+      assert (revision_taken_ahead == reference_taken_ahead);
       assert (revision_hold == reference_hold);
       assert (revision_state_load == reference_state_load);
       if (reference_state_load) begin
