@@ -161,7 +161,9 @@ FUNC_SDC := constraints/alabaster_pcg_func.sdc
 SDC_FILES := $(filter-out $(GRADE_SDC_FILES),$(wildcard constraints/*.sdc))
 FLOORPLAN_SCRIPT := flow/floorplan.tcl
 FLOORPLAN_START :=
-SCAN_STITCH_ARGS :=
+# End each chain on a flop that no unknown value reaches within three register stages after reset, as the
+# grade does, since the metal revision's first layout ended chain 5 on a flop that is unknown after reset
+SCAN_STITCH_ARGS := --held-ends 3
 endif
 # Sign-off's extraction of the slow corner, against the platform's rules
 CALIBRATED_CAPACITANCE := 1.12
