@@ -71,15 +71,11 @@ foreach inst [$block getInsts] {
         [expr {[microns [$box xMax]] + $macro_halo}] [expr {[microns [$box yMax]] + $macro_halo}]]
     set east_x [expr {max($east_x, [microns [$box xMax]] + $macro_halo)}]
 }
-# The east column's northern third is kept for the pin ECO's port buffers, and takes a group only for a flop
-# that no other place reaches
-set reserved [list $east_x [expr {2 * $die_height / 3}] $core_x1 $core_y1]
+lappend blocked [list $east_x [expr {2 * $die_height / 3}] $core_x1 $core_y1]
 
-proc free_box {x0 y0 x1 y1 {in_reserve 0}} {
+proc free_box {x0 y0 x1 y1} {
     if {$x0 < $::core_x0 || $y0 < $::core_y0 || $x1 > $::core_x1 || $y1 > $::core_y1} { return 0 }
-    set boxes $::blocked
-    if {!$in_reserve} { lappend boxes $::reserved }
-    foreach box $boxes {
+    foreach box $::blocked {
         lassign $box bx0 by0 bx1 by1
         if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} { return 0 }
     }
@@ -104,18 +100,11 @@ set candidates {}
 set pitch $spare_grid
 for {set x [expr {$core_x0 + $pitch / 2}]} {$x < $core_x1} {set x [expr {$x + $pitch}]} {
     for {set y [expr {$core_y0 + $pitch / 2}]} {$y < $core_y1} {set y [expr {$y + $pitch}]} {
-        set box [list [expr {$x - $group_width / 2 - $site_width}] [expr {$y - $group_height / 2 - $row_height}] \
-                     [expr {$x + $group_width / 2 + $site_width}] [expr {$y + $group_height / 2 + $row_height}]]
-        if {[free_box {*}$box]} {
-            set in_reserve 0
-        } elseif {[free_box {*}$box 1]} {
-            set in_reserve 1
-        } else {
-            continue
-        }
+        if {![free_box [expr {$x - $group_width / 2 - $site_width}] [expr {$y - $group_height / 2 - $row_height}] \
+                  [expr {$x + $group_width / 2 + $site_width}] [expr {$y + $group_height / 2 + $row_height}]]} continue
         set fill [density $x $y]
         if {$fill > $spare_max_density} continue
-        lappend candidates [list $x $y $fill $in_reserve]
+        lappend candidates [list $x $y $fill]
     }
 }
 puts "spares: [llength $candidates] candidate centres on a $pitch um grid"
@@ -139,25 +128,18 @@ foreach point $flops {
     set column [expr {int(($fx - $core_x0) / $pitch)}]
     set row [expr {int(($fy - $core_y0) / $pitch)}]
     set near {}
-    set near_reserve {}
     for {set i [expr {$column - $span}]} {$i <= $column + $span} {incr i} {
         for {set j [expr {$row - $span}]} {$j <= $row + $span} {incr j} {
             if {![info exists at($i,$j)]} continue
             set candidate $at($i,$j)
-            lassign [lindex $candidates $candidate] x y fill in_reserve
+            lassign [lindex $candidates $candidate] x y
             if {abs($x - $fx) + abs($y - $fy) > $reach} continue
-            if {$in_reserve} { lappend near_reserve $candidate } else { lappend near $candidate }
+            lappend near $candidate
+            lappend members($candidate) $flop
+            incr gain($candidate)
         }
     }
-    if {![llength $near]} {
-        set near $near_reserve
-        if {[llength $near]} { puts "spares: the flop at [format %.1f,%.1f $fx $fy] is reached only from the east column's northern third" }
-    }
     if {![llength $near]} { error "spares: no free place within $reach um of the flop at [format %.1f,%.1f $fx $fy]" }
-    foreach candidate $near {
-        lappend members($candidate) $flop
-        incr gain($candidate)
-    }
     set covers($flop) $near
     incr flop
 }
