@@ -72,6 +72,12 @@ foreach inst [$block getInsts] {
     set east_x [expr {max($east_x, [microns [$box xMax]] + $macro_halo)}]
 }
 lappend blocked [list $east_x [expr {2 * $die_height / 3}] $core_x1 $core_y1]
+# A fence region takes its own cells only, so legalization would push a group out of one
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend blocked [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+}
 
 proc free_box {x0 y0 x1 y1} {
     if {$x0 < $::core_x0 || $y0 < $::core_y0 || $x1 > $::core_x1 || $y1 > $::core_y1} { return 0 }

@@ -292,6 +292,12 @@ foreach lane $lanes {
     }
 }
 
+# Centre the output unit's skid buffer east of the stores, halfway between the middle and the northern third
+# of the east edge, since the spare cover and the pin ECO keep the east column's northern third for port buffers
+set skid_width [expr {$east_width - $macro_halo}]
+fence output_skid [registers_named u_output.buffer*] [expr {$core_x1 - $skid_width / 2}] [expr {7 * $die_height / 12}] \
+    $skid_width
+
 # Place the pins on the base's edges, the south ones east of the lanes
 place_block_pins $die_width $die_height [expr {[lindex $column_x 1] + $lane_sram_width + $macro_halo}] \
     [expr {$core_x1 - $macro_halo}]
