@@ -762,7 +762,26 @@ when the recovery or removal check against ``hclk`` is missing or has negative
 slack. With the constraints before commit cb23b77 it found both checks
 missing. You run it by hand, for the run records.
 
-.. FIGURE: worst recovery and removal slack at slow and fast on each revision's final layout, with the run
+On the final layouts of run 063 the worst slack, in ns, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Recovery slow / fast
+     - Removal slow / fast
+   * - metal and ECO
+     - 4.350 / 5.613
+     - 0.766 / 0.097
+   * - 150 MHz grade
+     - 4.726 / 5.768
+     - 0.893 / 0.139
+   * - four lanes
+     - 4.235 / 5.564
+     - 0.766 / 0.090
+   * - low power
+     - 4.579 / 5.708
+     - 0.899 / 0.151
 
 Known misses
 ------------

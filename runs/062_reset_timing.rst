@@ -48,8 +48,8 @@ meet both checks at both corners:
      - 4.726 / 5.768
      - 0.893 / 0.139
    * - four lanes
-     - 4.725 / 5.772
-     - 0.866 / 0.131
+     - 4.235 / 5.564
+     - 0.766 / 0.090
    * - low power
      - 4.579 / 5.708
      - 0.899 / 0.151
