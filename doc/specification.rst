@@ -590,9 +590,10 @@ and 0.71 ns).
 
 Groups are placed by a cover of the placed flops, not by unit, because the
 units are not compact regions. After global placement the flow takes every
-point of a 20 um grid where a group fits outside the SRAM halos and outside the
-part of the east column north of two thirds of the die height, where the ECO
-revision moves the output stream pins and their buffers, and chooses the
+point of a 20 um grid where a group fits outside the SRAM halos, outside any
+fence region (which takes its own cells only) and outside the part of the east
+column north of two thirds of the die height, where the ECO revision moves the
+output stream pins and their buffers, and chooses the
 points greedily until every flop lies within 190 um Manhattan distance of one,
 which leaves 10 um for legalization. Every flop must lie within 200 um of a
 group's centre.
@@ -891,18 +892,22 @@ The heights add up to 4 x 118.8 um of SRAM, 2 x 219.24 um of lane channel and
 278.12 um of middle row, 1,191.7 um of the core's 1,198.26 um. The derivation
 kept every orientation of the drawing.
 
-Two groups of registers are placed by the floorplan script against the data
+Three groups of registers are placed by the floorplan script against the data
 flow, each fenced in a region of its own found by query. The ``p``
 broadcast's 33 registers (``u_vector.gather_*``) sit at the middle of the four
 gathers, under the lane gap. Each lane's 93 bus registers (``lane_*``) sit where
 the lane gap opens into the middle row, under the north gathers for lanes 0
-and 1 and over the south gathers for lanes 2 and 3.
+and 1 and over the south gathers for lanes 2 and 3. The output unit's skid
+buffer (288 registers, ``u_output.buffer*``) sits east of the stores, centred
+halfway between the middle and the northern third of the east edge, because
+the placer otherwise put some of its flops deep in the east column's northern
+third, out of reach of any spare group.
 
 The pins are placed by the base's rules (``flow/pins.tcl``): the input stream
 and step strobe at the middle of the west edge, the output stream from the
 middle of the east edge northwards, and the AHB, clock, reset and scan pins
 on the south edge east of the lanes. The spare groups follow the base's cover
-of the placed flops (52 groups in run 049).
+of the placed flops (53 groups in run 063).
 
 Clocking
 ~~~~~~~~
@@ -964,8 +969,7 @@ fast corner the leads are 0.019 to 0.044 ns, insertion 0.862 ns and skew
 Flow
 ~~~~
 
-``make LANES=4`` builds the derivative in ``build/lanes4``. It changes no
-shared flow script or constraint, and adds its floorplan script
+``make LANES=4`` builds the derivative in ``build/lanes4``. It adds its floorplan script
 (``flow/lanes4/floorplan.tcl``) and its settings
 (``flow/lanes4/settings.tcl``), which every later stage, the clock tree stage
 included, reads after the shared ones. They give every estimate and
