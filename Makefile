@@ -439,10 +439,9 @@ ci: model-test bench-ci bench-periods flow-ci equivalence early floorplan-check 
 # The whole sign-off of the five revisions. The base layout is built, then the metal revision on it, the pin ECO
 # revision on the metal revision, the 150 MHz grade, the derivative and the low-power revision. The five
 # sign-off runs, each on SIGNOFF_THREADS threads, then start one after the other. A run peaks near 16 GB
-# about ten minutes after its start and spends most of its time after that in single-core DRC decks, so the
-# next run starts once the last one has run SIGNOFF_STAGGER minutes and the machine has SIGNOFF_FREE_GB
-# available. No more than two runs are then in their first quarter hour, within the 40 GB and the cores that
-# the machine allows. A sampler beside each run, and one beside the whole
+# about ten minutes after its start and then holds about 13 GB through its DRC decks, which run side by side,
+# so the next run starts once the last one has run SIGNOFF_STAGGER minutes and the machine has SIGNOFF_FREE_GB
+# available, and three runs at a time fill the machine. A sampler beside each run, and one beside the whole
 # target, writes its peak resident memory and time to build/signoff/*.memory. The project's own checks
 # follow, one revision after the other, since they share work folders. Every part runs even when an earlier
 # one fails, and the target fails if any did. make base-signoff signs off the base layout itself, as

@@ -544,3 +544,39 @@ standard-cell area without fill (um2).
      - 0
      - 0
      - as run 057
+   * - 061
+     - 55829ff, dcbcacd
+     - bench before and after the input unit and bridge mend: the new tests fail on release 1.5's units (8 of 12 runs) and pass on the new ones (12 of 12 on rtl/, the metal copy and the low-power copy)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+   * - 062
+     - cb23b77
+     - hresetn's release at the AHB slave: recovery and removal unconstrained with the old constraints, met at both corners on every new layout
+     - removal 0.766 / 0.097 (metal)
+     - 0
+     - not timed
+     - as run 063
+     - as run 063
+     - as run 063
+   * - 063
+     - aab9476
+     - the five layouts on the new sources, the metal revision by the base's flow, the four-lane derivative's spare cover after three failed layouts
+     - 0.639 / 2.853 (metal), 0.279 / 2.134 (grade), 0.558 / 2.766 (four lanes), 0.509 / 2.742 (low power)
+     - 0
+     - 0.332 / 0.065 (metal), 0.370 / 0.088 (grade), 0.365 / 0.091 (four lanes), 0.329 / 0.091 (low power)
+     - 0
+     - 0
+     - 859,220 (metal)
+   * - 064
+     - b0384aa
+     - CI from a clean checkout with an empty HOME: make ci passed in 1,063 s beside make signoff, with the metal revision's placement added
+     - as run 063
+     - 0
+     - as run 063
+     - 0
+     - 0
+     - as run 063
