@@ -109,7 +109,6 @@ alabaster_pcg_metal,exceptions,12
 alabaster_pcg_metal,hold_slack_ns,0.061756
 alabaster_pcg_metal,iteration_margin_cycles,108
 alabaster_pcg_metal,max_delays_ns,20.198
-alabaster_pcg_metal,metal_cells_touched,0
 alabaster_pcg_metal,period_ns,7.299
 alabaster_pcg_metal,power_mw,52.3879
 alabaster_pcg_metal,setup_slack_ns,0.587491
