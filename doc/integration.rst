@@ -278,7 +278,8 @@ latency in view. Each revision's ``views.txt`` gives the figures of its own
 models, for a rising edge at zero input transition. The ECO revision keeps
 the metal revision's clock tree, so its models give the same figures.
 
-.. FIGURE: clock tree delay of the metal revision's models (clk_core and hclk, early and late, slow, typ and fast), timed on its sign-off parasitics, with the run
+The metal revision's models of this release were not yet written (run 065);
+``make handoff-metal`` writes them and gives their clock latency.
 
 The 150 MHz grade has a tree of its own, built on the flow's heavier
 slow-corner wires. Its figures, from the models timed on the sign-off

@@ -580,3 +580,12 @@ standard-cell area without fill (um2).
      - 0
      - 0
      - as run 063
+   * - 065
+     - aab9476
+     - make signoff of five revisions: SIGNOFF PASS on ECO, grade, four lanes and low power, metal 30 passed and record failed on a stale row (removed in fb297ed); own checks 8, 8, 7, 7 and 7 passed
+     - 0.587 / 2.935 (metal), 0.222 / 2.185 (ECO), 0.353 / 2.234 (grade), 0.624 / 2.923 (four lanes), 0.621 / 2.893 (low power)
+     - 0
+     - 0.351 / 0.062 (metal, ECO), 0.400 / 0.086 (grade), 0.386 / 0.083 (four lanes), 0.377 / 0.088 (low power)
+     - 0
+     - 0
+     - 859,220 (metal)

@@ -8,87 +8,86 @@ gradients (Jacobi preconditioner, warm start from the previous step), in
 on a 64-bit AXI4-Stream port, node voltages leave on another at a programmed
 cycle, and an AHB-Lite slave loads the model. The block `alabaster_pcg` is
 hardened flat in IHP SG13G2 at 137 MHz with three product lanes and eight
-SRAMs. Release 1.5 delivers it in five revisions: the metal revision on
-today's pins, which is release 1.1's base layout with a sticky `STATUS` bit
-(`UNCONVERGED`) made in the metal and via layers from its spare cells; an ECO
-revision built on it whose output stream pins sit in the northern third of
+SRAMs. Release 1.6 delivers it in five revisions, each laid out again with the
+input unit, bridge and reset-timing repairs of this release: the metal
+revision on today's pins, which is the base design with a sticky `STATUS` bit
+(`UNCONVERGED`), laid out by the base's flow on the base's outline and pins; an
+ECO revision built on it whose output stream pins sit in the northern third of
 the east edge; a 150 MHz speed grade, `alabaster_pcg_150`, with the metal
-revision's function in a layout of its own on the base's pins and outline, so
-that the simulation step can shrink to 45 us; and a four-lane derivative,
+revision's function in a layout of its own on the same pins and outline, so
+that the simulation step can shrink to 45 us; a four-lane derivative,
 `alabaster_pcg_lanes4`, with the metal revision's function, four lanes and ten
 SRAMs at 137 MHz in an outline and pin placement of its own, which holds 768
 stored nonzeros and 64 two-node switches where the three-lane block holds 576
 and 48; and a low-power revision, `alabaster_pcg_lp`, with the metal
-revision's function and clock gates by phase, a drop-in for the base on its
-pins and outline, which draws 32.9 mW on the workload where the metal
-revision draws 52.4 mW.
+revision's function and clock gates by phase, a drop-in for the metal revision
+on its pins and outline.
 
 ![Routed block](doc/layout.png)
 
-The picture shows the signed-off base layout of run 014 (north edge: the banks
-of lanes 0 and 1 and store A; below them their gather copies and store B;
-south-west: lane 2's gather copy and bank; output pins in the middle of the
-east edge). At this scale the metal revision looks the same. Its 51 spare
-groups, 42 x 11 um each, are too small to pick out; the spare list gives
-their places. The second picture shows the metal revision's patch: the 21
-nets that it routes again (yellow), around spare group g29 near the register
-block, over a 200 x 180 um window.
+The picture shows the metal revision's layout (north edge: the banks of lanes
+0 and 1 and store A; below them their gather copies and store B; south-west:
+lane 2's gather copy and bank; output pins in the middle of the east edge).
+Its 50 spare groups, 42 x 11 um each, are too small to pick out; the spare
+list gives their places.
 
-![Metal patch](doc/metal_patch.png)
-
-The 150 MHz grade keeps this outline, the SRAM places, the power grid and
-every pin, with a placement, spare groups and clock trees of its own, and so
-does the low-power revision. The four-lane derivative has an outline 136 um
+The ECO revision keeps this layout and moves 67 port buffers with the output
+pins. The 150 MHz grade and the low-power revision keep the outline, the SRAM
+places, the power grid and every pin, with a placement, spare groups and
+clock trees of their own. The four-lane derivative has an outline 136 um
 wider and 68 um taller, with lanes 2 and 3 mirrored on the south side.
 `doc/integration.rst` shows the three layouts.
 
 ## Targets and results
 
 Release 1.2 added `STATUS` bit 9, `UNCONVERGED`, set when a solve that ran
-ends without converging (`doc/interface.rst`, section *Registers*). It is made
-from eight spare cells of release 1.1 in six metal and via masks, with no
-cell added, removed, moved or resized (`eco/metal/README.rst`,
-`doc/integration.rst`). Release 1.3 added the 150 MHz grade, whose limits are
-the base's with clk_core at 6.666 ns and a step of at most 6,750 cycles or
-45 us. Release 1.4 adds the four-lane derivative, whose limits are the base's
-with an iteration of at most 460 + 768 / 4 = 652 cycles, four lanes read by
-the bench and a die area of 2.75 to 3.06 mm2. Release 1.5 adds the low-power
-revision, whose limits are the base's, with the base's die-area window, three
-lanes read by the bench and at most 44.5 mW on the workload
-(`doc/specification.rst`, sections *Speed grade at 150 MHz*, *Four-lane
-derivative* and *Low-power revision*). The bench and cycle counts of all five
+ends without converging (`doc/interface.rst`, section *Registers*). Releases
+1.2 to 1.5 made it from spare cells of release 1.1's layout in six metal and
+via masks; since release 1.6 the metal revision is laid out by the base's flow
+from the patched sources (`eco/metal/README.rst`). Release 1.3 added the
+150 MHz grade, whose limits are the base's with clk_core at 6.666 ns and a
+step of at most 6,750 cycles or 45 us. Release 1.4 added the four-lane
+derivative, whose limits are the base's with an iteration of at most 460 +
+768 / 4 = 652 cycles, four lanes read by the bench and a die area of 2.75 to
+3.06 mm2. Release 1.5 added the low-power revision, whose limits are the
+base's, with the base's die-area window, three lanes read by the bench and at
+most 44.5 mW on the workload (`doc/specification.rst`, sections *Speed grade
+at 150 MHz*, *Four-lane derivative* and *Low-power revision*). Release 1.6
+repairs the input unit's packet rules after a core reset and after a missing
+`tlast`, the bridge's response registers under a core reset and the timing of
+`hresetn`'s release, in every revision. The bench and cycle counts of all five
 are the metal revision's, and the RTL of all but the low-power revision.
 Every sign-off figure comes from one `make signoff` from a clean checkout of
-commit d209da1 (run 057), which signed off the five layouts; the metal, ECO
-and grade final DEFs and netlists equal release 1.3's, and the derivative's
-release 1.4's, byte for byte. Other sources are named in the row.
+commit aab9476 (run 065), and the reset-timing figures from run 062. Other
+sources are named in the row.
 
 | Target (the specification's) | Limit | Metal revision | ECO revision | 150 MHz grade | Four lanes | Low power | Source |
 |---|---|---|---|---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C), 5% OCV | 7.299 ns (grade 6.666 ns), 0.22 ns uncertainty | slack +0.646 ns (+2.861 ns fast) | slack +0.559 ns (+2.122 ns fast) | slack +0.417 ns (+2.262 ns fast) | slack +0.153 ns (+2.883 ns fast) | slack +0.667 ns (+2.969 ns fast) | sign-off |
-| Hold at slow and fast | 0.05 ns uncertainty | +0.371 ns slow, +0.066 ns fast | +0.371 ns slow, +0.066 ns fast | +0.395 ns slow, +0.071 ns fast | +0.391 ns slow, +0.091 ns fast | +0.408 ns slow, +0.089 ns fast | sign-off |
+| Core clock, setup at slow (1.08 V, 125 C), 5% OCV | 7.299 ns (grade 6.666 ns), 0.22 ns uncertainty | slack +0.587 ns (+2.935 ns fast) | slack +0.222 ns (+2.185 ns fast) | slack +0.353 ns (+2.234 ns fast) | slack +0.624 ns (+2.923 ns fast) | slack +0.621 ns (+2.893 ns fast) | sign-off |
+| Hold at slow and fast | 0.05 ns uncertainty | +0.351 ns slow, +0.062 ns fast | +0.351 ns slow, +0.062 ns fast | +0.400 ns slow, +0.086 ns fast | +0.386 ns slow, +0.083 ns fast | +0.377 ns slow, +0.088 ns fast | sign-off |
+| Release of `hresetn` at the AHB slave, recovery and removal | against hclk, 5.6 ns AHB input delay | removal +0.766 ns slow, +0.097 ns fast | the same | +0.893 / +0.139 ns | +0.766 / +0.090 ns | +0.899 / +0.151 ns | sign-off, `make reset-timing` (run 062) |
 | Fabric clock, scan shift mode | 12.5 ns; 40 ns | met in both modes at both corners | met | met | met | met | sign-off |
-| Input stream and strobe budget (west) | 2.9 ns, ECO 3.65 ns | met; as in release 1.1 (worst port +1.656 ns setup slow, +0.101 ns hold fast, run 014) | met; worst +0.906 ns setup slow, +0.101 ns hold fast (ECO stage report) | met at 6.666 ns | met | met | sign-off, `flow/port_timing.tcl`, `eco/eco.tcl` report |
-| Output stream budget (east) | 3.3 ns, ECO 4.0 ns | met; as in release 1.1 (worst port +1.382 ns setup slow) | met; worst +0.559 ns setup slow (`m_axis_tready`) | met at 6.666 ns | met | met | sign-off, `eco/eco.tcl` report |
-| Clock insertion | at most 2.7 ns at three lanes, 3.0 ns at four | 1.672 ns slow, 0.738 ns fast | the same (tree frozen) | 2.058 ns slow, 0.902 ns fast | 1.875 ns slow, 0.862 ns fast | 1.958 ns slow, 0.846 ns fast | `checks/clock_tree.tcl` |
-| Clock skew over every register and SRAM clock pin, spare flops included | at most 0.6 ns | 0.243 ns slow, 0.129 ns fast | the same | 0.305 ns slow, 0.147 ns fast | 0.249 ns slow, 0.156 ns fast | 0.275 ns slow, 0.128 ns fast | `checks/clock_tree.tcl` |
-| Stream-port registers from the mean clock arrival | within 300 ps | 22 ps | 22 ps | 53 ps slow, 39 ps fast | 48 ps slow, 35 ps fast | 89 ps slow, 52 ps fast | `checks/clock_tree.tcl` |
-| SRAM read paths (per SRAM, R30) | setup slack at slow not negative | in the setup slack above | the same | +0.40 to +0.77 ns, read registers 0.12 to 0.19 ns after the SRAM (kit Liberty) | +0.86 to +1.35 ns for all ten, read registers 0.08 to 0.13 ns after the SRAM (kit Liberty) | +0.65 to +1.40 ns, read registers 0.14 to 0.21 ns after the SRAM, 669 delay cells (kit Liberty) | `checks/clock_tree.tcl` |
-| Outline | about 2:1, 53% | die 2273.76 x 1145.34 um (2.604 mm2, locked window 2.47 to 2.63), core 2254.56 x 1130.22 um; 52.51% routed | same outline; 52.51% | same outline, pins and pin order (sign-off `frozen`); 52.84% | die 2409.60 x 1213.38 um (2.924 mm2, locked window 2.75 to 3.06), core 2390.40 x 1198.26 um; 52.87% routed | same outline, pins and pin order (sign-off `frozen`); 52.63% | `checks/utilization.py`, band 52% to 54% |
-| Cells | about 30,000, three to four lanes (ceiling 60,000) | 49,807 routed, none added, removed, moved or resized; 21 nets routed again | 67 moved, none added or resized (0.13% of 49,807, limit 3%) | 50,908 routed (40,698 synthesized) | 54,763 routed (43,673 synthesized) | 50,804 routed (40,362 synthesized), 12 new clock gates | sign-off `frozen`, `checks/eco_frozen.py`, flow |
-| Spare cells | every flop within 200 um of a group | 51 groups; 8 used in g29, 1,014 free; largest flop-to-group distance 191.6 um | the metal revision's, none moved | its own 46 groups, 922 cells, 14,820 um2, none used; 192.3 um | its own 52 groups, 1,042 cells, 16,736 um2, none used; 194.5 um | its own 45 groups, 902 cells, 14,501 um2, none used; 198.6 um | `checks/spares.py` |
-| Masks against release 1.1 | metal and via layers only | 6: Metal2, Via1, Via2, Metal3, Via3, Metal4 | full set (67 buffers moved) | full set (own layout) | full set (own layout and outline) | full set (own layout) | `checks/mask_xor.py` |
+| Input and output stream budgets (west, east) | 2.9 and 3.3 ns, ECO 3.65 and 4.0 ns | met | met; worst west +0.294 ns, east +0.566 ns setup slow (ECO stage report) | met at 6.666 ns | met | met | sign-off, `eco/eco.tcl` report |
+| Clock insertion | at most 2.7 ns at three lanes, 3.0 ns at four | 1.804 ns slow, 0.791 ns fast | the same (tree frozen) | 1.786 ns slow, 0.775 ns fast | 1.773 ns slow, 0.781 ns fast | 1.864 ns slow, 0.844 ns fast | `checks/clock_tree.tcl` |
+| Clock skew over every register and SRAM clock pin, spare flops included | at most 0.6 ns | 0.251 ns slow, 0.136 ns fast | the same | 0.258 ns slow, 0.110 ns fast | 0.244 ns slow, 0.130 ns fast | 0.244 ns slow, 0.169 ns fast | `checks/clock_tree.tcl` |
+| Stream-port registers from the mean clock arrival | within 300 ps | 64 ps slow, 38 ps fast | the same | 46 ps slow, 27 ps fast | 48 ps slow, 30 ps fast | 111 ps slow, 66 ps fast | `checks/clock_tree.tcl` |
+| SRAM read paths (per SRAM, R30) | setup slack at slow not negative | +0.57 to +1.42 ns, read registers 0.17 to 0.20 ns after the SRAM, 625 delay cells (kit Liberty) | the same | +0.47 to +0.79 ns, read registers 0.16 to 0.19 ns after the SRAM (kit Liberty) | +0.82 to +1.35 ns for all ten, read registers 0.10 to 0.14 ns after the SRAM (kit Liberty) | +0.61 to +1.34 ns, read registers 0.08 to 0.12 ns after the SRAM, 720 delay cells (kit Liberty) | `checks/clock_tree.tcl` |
+| Outline | about 2:1, 53% | die 2273.76 x 1145.34 um (2.604 mm2, locked window 2.47 to 2.63), core 2254.56 x 1130.22 um, frozen; 52.69% routed | same outline and pins; 52.69% | same outline, pins and pin order (sign-off `frozen`); 52.88% | die 2409.60 x 1213.38 um (2.924 mm2, locked window 2.75 to 3.06); 52.74% routed | same outline, pins and pin order (sign-off `frozen`); 52.62% | `checks/utilization.py`, band 52% to 54% |
+| Cells | about 30,000, three to four lanes (ceiling 60,000) | 50,361 routed (40,356 synthesized) | 67 moved, none added or resized (0.13%, limit 3%) | 51,095 routed (40,826 synthesized) | 54,407 routed (43,696 synthesized) | 50,807 routed (40,345 synthesized), 12 clock gates of its own | sign-off, `checks/eco_frozen.py` |
+| Spare cells | every flop within 200 um of a group | 50 groups, 1,002 cells, 16,097 um2, none used; 196.2 um | the metal revision's, none moved | 47 groups, 942 cells, 15,139 um2; 192.6 um | 53 groups, 1,062 cells, 17,055 um2; 195.0 um | 48 groups, 962 cells, 15,459 um2; 192.6 um | `checks/spares.py` |
 | Iteration length | at most 460 + 768 / lanes: 716 cycles at three lanes, 652 at four | 608 | 608 | 608 | 608 (lanes 4) | 608 | bench `workload` |
-| First beat | at most 6,400 cycles | 6,400, every beat in release 1.1's cycle | 6,400, every beat in the same cycle | 6,400 | 6,400 | 6,400 | bench, `checks/eco_latency.py` |
+| First beat | at most 6,400 cycles | 6,400, every beat in the base's cycle | 6,400, every beat in the same cycle | 6,400 | 6,400 | 6,400 | bench, `checks/eco_latency.py` |
 | Step | at most 6,850 cycles (grade 6,750 cycles, 45 us) | 6,463 | 6,463 | 6,463 cycles, 43.08 us | 6,463 | 6,463 | bench `workload`, sign-off goals |
-| Static IR drop, block's share | at most 3% per rail | 0.050% | 0.050% | 0.050% VDD, 0.064% VSS | 0.050% VDD, 0.048% VSS | 0.030% VDD, 0.051% VSS | sign-off |
+| Static IR drop, block's share | at most 3% per rail | 0.063% VDD, 0.037% VSS | the same | 0.049% VDD, 0.049% VSS | 0.068% VDD, 0.063% VSS | 0.034% VDD, 0.042% VSS | sign-off |
 | Layers | signals Metal1 to Metal5, supply on Metal5 and TopMetal1, no TopMetal2 | signals on Metal2 to Metal5 | same | same | same | same | sign-off |
 | DRC, LVS, antennas, router markers | none | none | none | none | none | none | sign-off |
-| Power on the workload, typical corner | at most 44.5 mW (low-power revision) | 52.41 mW | 52.4 mW | 57.04 mW at 150 MHz | 55.90 mW | 32.94 mW, breakdown below | sign-off `power` |
+| Mutants, default draw | the sign-off's bars (85% of all, 70% in control logic) | 27 of 30, 19 of 20 | the same RTL | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 | sign-off |
+| Power on the workload, typical corner | at most 44.5 mW (low-power revision) | 52.39 mW | 52.39 mW | 57.04 mW at 150 MHz | 55.52 mW | 32.91 mW | sign-off `power` |
 
 The low-power revision's power, split by unit and kind with `make
-power-table` on sign-off's power folder, against the metal revision's
-(run 054 before any change, run 057 after), in mW:
+power-table` on sign-off's power folder, against the metal revision's, on
+release 1.5's layouts (run 054 before any change, run 057 after). On this
+release's layouts sign-off gives 52.39 and 32.91 mW (run 065). The split, in mW:
 
 | Kind | Metal revision | Low power |
 |---|---|---|
@@ -114,66 +113,66 @@ power-table` on sign-off's power folder, against the metal revision's
 
 ## Status
 
-All five revisions are signed off. One `make signoff` from a clean checkout
-of commit d209da1, beside the locked limits, rebuilt release 1.1's base
-layout and found it equal to that release's digest, rebuilt the metal, ECO,
-grade and derivative layouts with final DEFs and netlists equal to release
-1.3's and 1.4's (`eco/release-1.3.digest`, `eco/release-1.4.digest`), built
-the low-power revision, and gave SIGNOFF PASS for all five (31 checks each,
-30 for the derivative, which has no `[frozen]` table), with every own check
-passing (11, 8, 7, 7 and 7), in 385 minutes (run 057). `signoff run
---release` passed on all five at the same commit, and `make handoff` checked
-the five revisions' views (run 059). Release 1.5 is commit d209da1 for its
-layouts and sign-off; later commits add the unit proofs, the netlist bench
-and the widened-enable check to CI and the documents, and change no file
-that a layout or a sign-off reads. CI passed at c57f8dc in 989 s (run 060).
-`signoff/pending` is empty.
+Release 1.6 is not yet signed off as a whole. One `make signoff` from a clean
+checkout of commit aab9476, beside the locked limits, built the six layouts
+and gave SIGNOFF PASS for the ECO revision, the 150 MHz grade, the four-lane
+derivative and the low-power revision (31, 31, 30 and 31 checks). The metal
+revision passed 30 checks and failed `record` alone, because
+`runs/signoff.csv` still held a figure of a goal that this release dropped
+(`metal_cells_touched`); commit fb297ed removes the row, and a run of the
+metal revision's bench, layout, timing, power, goals and record checks then
+passed `record` (run 065). The metal revision needs a whole sign-off again,
+best in a whole `make signoff`, before release 1.6 counts as signed off.
+The project's own checks of all five passed (8, 8, 7, 7 and 7), and `make handoff` checked the grade's, the derivative's and the low-power revision's views. CI passed from a clean checkout in 1,063 s (run 064).
+`signoff/pending` is empty, since no check fails on the committed files.
 
-Release 1.5 adds the low-power revision `alabaster_pcg_lp` and changes no
-released layout:
+Release 1.6 repairs three faults at the ports and one in the constraints, in
+every revision:
 
-- Its source is `lowpower/clock_gating.patch`, applied by make after the
-  locked patch to a fresh copy of `rtl/`, the model and the bench in
-  `build/lowpower/src`; `rtl/` stays release 1.1's and the metal revision's
-  patched copy stays as it is, held to its digest in CI. The patch adds
-  twelve clock gates that follow the stage valids (the reduction's tree, row
-  and `p q` pipelines, five groups of the vector unit's registers by pass,
-  the input unit's packet and switch-state registers, the output unit's
-  skid buffer and the register block's host request), 3,446 flops in all,
-  each gate transparent in scan mode and asserted beside it: enable low in
-  its stop phases, high at every load.
-- From reset it gives release 1.2's outputs: the locked bench's twelve runs
-  pass on its RTL, its placed netlist (in CI) and its final netlist, with
-  iteration 608, first beat 6,400 and step 6,463; each changed unit is
-  proved against release 1.2's by induction in CI (five proofs, with the
-  multipliers taken as equal for equal operands); each assertion failed on
-  an enable widened or narrowed by one term (run 058).
-- `make POWER=low` builds it in `build/lowpower` on the base's outline,
-  pins, SRAM places and power grid, with the calibrated extraction in every
-  stage, its own spare groups, leaf drivers of the clock tree sized to their
-  loads (479 to `buf_4`, 19 to `buf_2`) and the `scan_mode` tree kept out of
-  the setup repair (run 056). It closed on its first layout with no ECO
-  stage.
-- Its power on the workload is 32.94 mW, 37% under the metal revision's
-  52.41 mW and 11.56 mW under the goal of 44.5 mW. The clock nets fell from
-  15.26 to 7.89 mW and the registers' clock pins from 24.65 to 12.93 mW; the
-  reduction alone fell from 12.93 to 3.59 mW (runs 054 and 057).
-- `make signoff` runs the five sign-offs in a queue of two slots, CI runs
-  the revision's bench, mutants, placement, netlist bench, early run,
-  floorplan, scan and spare checks and unit proofs, and `make handoff`
-  writes and checks its views against the base's budgets.
-- The four-lane derivative's second mutant draw ran (run 055: 25 of 30, one
-  under the bar, and 18 of 20), and the weaknesses below are a table.
+- After a core reset the input unit drops only the rest of a packet that the
+  reset cut (a beat presented at the first edge at which the core samples
+  the stream, through its `tlast`); every packet that begins later waits for
+  its strobe. After a beat 64 without `tlast` it drops only the beats that
+  follow without a gap. A whole packet taken by either drop counts as the
+  next strobe's packet, so that a fault costs at most one more step and every
+  later strobe takes its own packet (`doc/interface.rst`, *Input packet*).
+  Two new tests in the `resets` run, steps 7 to 12 of the `strobes` case and
+  a new test in the `strobes` run fail on release 1.5's input unit and pass
+  on the new one (run 061).
+- The core reset no longer clears the bridge's response registers, which the
+  bus side may still take for two hclk edges after the reset; an hclk-side
+  assertion holds them while the synchronized acknowledge is high, and fails
+  on release 1.5's bridge in three runs (run 061).
+- `hresetn`'s release is timed at the AHB slave's registers against `hclk`,
+  with the AHB input delay, by recovery and removal, in the block's and the
+  hand-off constraints. `make reset-timing` found both checks missing before
+  and met at both corners on every new layout (run 062).
+- Every revision is laid out again (run 063). The spare-cell patch of
+  releases 1.2 to 1.5 names release 1.1's nets, which the new netlist does not
+  have, so the metal revision is now laid out by the base's own flow from the
+  patched copy, on the base's outline and pins; the ECO revision is built on
+  it as before. The spare-cell stages and the digests of releases 1.1, 1.3 and
+  1.4 stay in the tree, outside the build and CI, and run at commit d209da1
+  (`eco/metal/README.rst`).
+- The core is frozen at 2,254.56 x 1,130.22 um, so that the few flops that the
+  input unit gained do not move the outline or the pins. The four-lane
+  derivative fences its output skid buffer below the east column's northern
+  third, and the spare cover keeps its groups out of fence regions.
+- `make signoff` starts its five runs longest first, one after the other as
+  memory allows, and CI places the metal revision too (run 064).
 
-Release 1.4 (commit ab95df4, runs 049, 050 and 052), which added the
-four-lane derivative, release 1.3 (commit 1a88f2e, runs 038, 026, 044 and
-019), release 1.2.1 (commit 8d92b1c, runs 037, 025 and 018), release 1.2
-(commit f38efcb, runs 032, 024 and 017), release 1.1 (commit 34d7993, runs
-014, 015 and 022) and release 1.0 (commit 0362abc, runs 011, 012 and 021)
-stay as history. Release 1.2.1 made the testbench run at any core clock period from
-6.666 to 7.299 ns and signed both revisions off again with it. Release 1.1's
-base revision is the start of the metal and ECO revisions and is rebuilt by
-`make signoff`; its own sign-off is run 014.
+Release 1.5 (commit d209da1, runs 057, 059 and 060), which added the
+low-power revision, release 1.4 (commit ab95df4, runs 049, 050 and 052),
+which added the four-lane derivative, release 1.3 (commit 1a88f2e, runs 038,
+026, 044 and 019), release 1.2.1 (commit 8d92b1c, runs 037, 025 and 018),
+release 1.2 (commit f38efcb, runs 032, 024 and 017), release 1.1 (commit
+34d7993, runs 014, 015 and 022) and release 1.0 (commit 0362abc, runs 011, 012
+and 021) stay as history. Release 1.2.1 made the testbench run at any core
+clock period from 6.666 to 7.299 ns and signed both revisions off again with
+it. The base layout is built by `make signoff` as the start of the grade's
+and the low-power revision's floorplans and as the reference of their and the
+metal revision's `[frozen]` tables; it is not delivered, and `make
+base-signoff` signs it off on its own.
 
 Which revision and grade to take, the masks, the spare cells that remain and
 the hand-off views of each are described in `doc/integration.rst`. The metal
@@ -186,22 +185,22 @@ These weaknesses stay. Each is written down where the last column says.
 
 | Item | Revision | Why it stays | Recorded in |
 |---|---|---|---|
-| The sign-off rtl check leaves the multipliers' product bits to random cycles: 438 compare points of the 137 MHz revisions, 440 of the grade, 492 of the derivative | all | its proof does not decide them, and the equiv check and the equivalence checker prove the netlists | runs 044 and 049 |
-| Default mutant draw: five survivors (four as in three lanes, one new: lane 0's bank read enable), traced in the twelve runs, none proved | four lanes | no port shows them in the bench's runs, and the bench is locked | run 049, `doc/verification.rst` *Four-lane derivative* |
+| A malformed packet whose further beats are exactly one whole packet is taken for a faulty packet with the next packet joined behind it, and a packet that a core reset cuts must present its next beat by the first edge after the reset; otherwise one more step loses its packet | all | the port marks no packet's start, so the two cannot be told apart; `doc/interface.rst` states both rules | run 061, `doc/interface.rst` *Input packet* |
+| The sign-off rtl check leaves the multipliers' product bits to random cycles: 439 compare points of the three-lane revisions, 492 of the derivative | all | its proof does not decide them, and the equiv check and the equivalence checker prove the netlists | run 065 |
+| Default mutant draw: three survivors and one in control logic, the three-lane draw's under new numbers, none proved | four lanes | no port shows them in the bench's runs | run 065, `doc/verification.rst` *Four-lane derivative* |
 | The second mutant draw catches 25 of 30, one under the bar, with the three-lane second draw's survivors | four lanes | each survivor has a listed reason that no port shows it, none proved | run 055 |
 | The second mutant draw catches 25 of 30 on every 137 MHz configuration, one under the bar, and was not run on the grade | metal, ECO, base | each survivor has a listed reason that no port shows it, none proved | run 035, `doc/verification.rst` *Coverage and mutants* |
 | Mutants of the register block and sequencer alone leave two of eight draws under the bar (23 and 25 of 30) | metal | every survivor listed with its reason, none proved | run 035 |
 | The register block's read-back multiplexer over ten SRAMs' read registers keeps +0.153 ns, the least margin of the layouts | four lanes | it meets the target, and no class fails | run 049 |
 | Lane channel and gap widths rest on fixed shares of the tracks | four lanes | only the global route (no overflow) checks them | runs 047 and 048 |
-| The grade's clock tree stage reads the shared settings, not the calibrated ones | grade | so that its layout stays as released in 1.3 | run 048, `doc/specification.rst` *Four-lane derivative* |
+| The grade's clock tree stage reads the shared settings, not the calibrated ones | grade | the stage was kept as released in 1.3 when the grade was laid out again | run 048, `doc/specification.rst` *Four-lane derivative* |
 | The bench's checks ride in its twelve runs, and the same-cycle register sweeps reach the shared cycle through the phase window the bench picks, in zero-delay simulation | all | twelve runs are the most that sign-off takes, and the bench is locked | `doc/verification.rst` *Writes that meet a hardware event* |
 | Placement estimates read the worst paths about 0.5 ns pessimistic and some long nets up to 0.9 ns optimistic | grade | closure rests on the final repair on the calibrated extraction | run 043, grade RC correlation |
 | The final repair reads fast-corner hold on the slow corner's wire load | grade, four lanes | the 0.07 ns hold margin covers it (sign-off +0.071 and +0.091 ns) | runs 043 and 049 |
 | The path-class script reads the kit's Liberty, up to 0.08 ns below sign-off | grade, four lanes | it ranks classes, and sign-off judges them | run 040 |
 | No metal fill is drawn and density is not checked | all | the kit's decks as sign-off runs them report that density was not checked, and no fill step was written | run 005 |
 | The spare check cannot see dont_touch (the DEF does not carry it), does not judge which group's tie cells feed a spare, and takes a used flop's reset as sound when anything but a tie-low drives it | all | the DEF is the check's only input | `checks/README.rst` |
-| The metal revision changes Via3 and Metal4 because it routes two taps again whole | metal | keeping a tap's wires and routing only its new branch would save the two masks, and the stage does not do that | run 030 |
-| The placed-layout digest in CI covers placement only | base | `make signoff`'s release 1.1 digest holds the stages after placement | run 036 |
+| The placed-layout digest in CI covers placement only, and no digest holds the final layouts | base, all | the released layouts' digests hold release 1.5's layouts, which this release replaces | runs 036 and 063 |
 | The unit proofs take the multipliers' products as equal for equal operands, prove three lanes only, and the vector unit's holds the reset high after its first two edges | low power | z3 decided neither the reduction nor the vector unit with two copies of the 48-bit product cones | run 058 |
 | Default mutant draw at the bar, 26 of 30, with release 1.2's four survivors and a new one on the input unit's `new_state` hold path, none proved | low power | no port shows them in the bench's runs, and the bench is locked | run 058, `doc/verification.rst` *Low-power revision* |
 | The SRAM input delay cells were counted again (669, the base 624), not reduced | low power | the power goal was met by the clock gates and leaf sizing alone | run 054 |
@@ -231,9 +230,10 @@ against its committed digest (`make placed-digest`, `flow/3_place.digest`)
 and the metal revision's patched copy against its digest (`make
 metal-source-digest`, `eco/metal/source.digest`), so that a change to the
 shared flow or to the released source fails CI and not only `make signoff`.
-It then places the 150 MHz grade and the four-lane derivative and runs their
-early sign-off and their floorplan, scan and spare checks (`make grade-ci`,
-`make lanes4-ci`), and for the low-power revision runs the sign-off
+It then places the metal revision, the 150 MHz grade and the four-lane
+derivative and runs their early sign-off and their floorplan, scan and spare
+checks (`make metal-ci`, `make grade-ci`, `make lanes4-ci`), and for the
+low-power revision runs the sign-off
 command's bench, coverage and mutant checks on its RTL, its flow through
 placement, the bench's twelve runs on its placed netlist with the cycle
 counts checked (`make lowpower-netlist-bench`), its early sign-off run, its
@@ -243,19 +243,16 @@ floorplan, scan and spare checks (`make lowpower-ci`) and its unit proofs
 (run 060), against CI's aim of 20 minutes (461 s at commit ab1a3b0, before
 the low-power revision).
 
-`make signoff` rebuilds release 1.1's base layout from a clean checkout and
-holds it to that release's digest, builds the metal revision on it, the ECO
-revision on the metal revision, the 150 MHz grade, the four-lane derivative
-and the low-power revision, holds the metal, ECO and grade final DEFs and
-netlists to release 1.3's digests and the derivative's to release 1.4's (`make
-release-digest`), runs the five whole sign-offs in a queue of two slots on 7
-threads each (low power and four lanes first, then ECO, metal and grade as
-slots free), and then the project's own checks of each; the base's own
-sign-off stays that of release 1.1 (`make base-signoff` runs it, and `make
-own-checks` its own checks). It took 385 minutes in the clean checkout of run
-057 and peaked at 31.7 GB, each run at 15.6 to 17.0 GB in its first quarter
-hour and 114 to 137 minutes long, most of it in single-core DRC decks; two
-slots leave room for the release runs beside the queue's DRC decks (run 059).
+`make signoff` builds the base layout from a clean checkout, the metal
+revision by the base's flow on the patched copy, the ECO revision on the metal
+revision, the 150 MHz grade, the four-lane derivative and the low-power
+revision, runs the five whole sign-offs on 7 threads each, longest first, each
+started once the last one has run 12 minutes and 30 GB are free, and then the
+project's own checks of each. A run peaks near 16 GB in its first quarter hour
+and then holds about 13 GB through its DRC decks, which run side by side, so
+three runs at a time fill the machine. In run 065, started with a bound of
+20 GB, three ran at a time, the target took 267 minutes (16,008 s) and peaked
+at 45.8 GB, over the 40 GB aim, so the bound is now 30 GB.
 Because two runs would write `runs/signoff.csv` at once, it refuses
 `--record`: record a revision with `make metal-signoff`, `make eco-signoff`,
 `make grade-signoff`, `make lanes4-signoff` or `make lowpower-signoff`, or
@@ -282,22 +279,27 @@ on the four-lane derivative (it calls `make LANES=4 TARGET` after writing the
 derivative's copy of the sources), and `make LANES=4 congestion-image` draws
 its congestion at global route.
 
-To build release 1.1 itself, check out commit 34d7993 into an empty folder
-and run `make signoff` there: it builds that release's base and ECO revisions
-and signs both off.
+To build an earlier release, check out its commit into an empty folder and
+run `make signoff` there. Release 1.5's commit d209da1 builds the metal
+revision from release 1.1's spare cells with the stages that stay in
+`eco/metal/`, and holds its layouts to the digests of releases 1.1, 1.3 and
+1.4 (`eco/metal/release-1.1.digest`, `eco/release-1.3.digest`,
+`eco/release-1.4.digest`), which the build no longer reads. Release 1.1's
+commit 34d7993 builds that release's base and ECO revisions and signs both
+off.
 
 ## Layout of the repository
 
 | Folder | Holds |
 |---|---|
-| `rtl/` | SystemVerilog of release 1.1, one module per file; release 1.2's change to it, the model and the bench is `eco/metal/unconverged.patch`, which make applies to a copy |
+| `rtl/` | SystemVerilog of the base design, one module per file; the metal revision's change to it, the model and the bench is `eco/metal/unconverged.patch`, which make applies to a copy |
 | `tb/` | self-checking testbench, its run script and the design description at another core clock period (`make bench-periods`) |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated test cases |
 | `constraints/` | SDC by mode, clock and interface |
 | `flow/` | floorplan, pin, placement, clock tree, routing, GDS, picture, power and hand-off scripts; the 150 MHz grade's floorplan, settings, analysis scripts and make include in `flow/grade_150/`; the four-lane derivative's in `flow/lanes4/`; the low-power revision's floorplan, settings, leaf sizing, proof runner and make include in `flow/low_power/` |
 | `lowpower/` | the low-power revision's RTL patch (`clock_gating.patch`), its unit proofs (`proofs/`) and the check of its power-intent assertions (`widened_enables.py`) |
-| `eco/` | the metal revision's patch, stages and proofs (`eco/metal/`), the ECO revision's stage, their make includes, and the digests of release 1.3's layouts and of the patched copy |
+| `eco/` | the metal revision's patch and the digest of its patched copy, the spare-cell stages of releases 1.2 to 1.5, which the build no longer runs (`eco/metal/`), the ECO revision's stage, their make includes, and the digests of release 1.3's and 1.4's layouts |
 | `tools/` | tool-specific make include, synthesis script and log excerpts |
 | `checks/` | the project's own checks beside the sign-off command |
 | `signoff/` | sign-off configurations of the base, metal and ECO revisions, the 150 MHz grade, the four-lane derivative and the low-power revision, the metal revision's mutant probe (`make metal-mutants-probe`), locked limits and open items |
