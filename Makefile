@@ -442,8 +442,8 @@ ci: model-test bench-ci bench-periods flow-ci equivalence early floorplan-check 
 # about ten minutes after its start and then holds about 13 GB through its DRC decks, which run side by side,
 # so the next run starts once the last one has run SIGNOFF_STAGGER minutes and the machine has SIGNOFF_FREE_GB
 # available. With 20 GB, three runs ran at a time and the target peaked at 45.8 GB (run 065), over the 40 GB
-# that the machine allows, so the bound is 30 GB, which keeps two runs at a time. A sampler beside each run, and one beside the whole
-# target, writes its peak resident memory and time to build/signoff/*.memory. The project's own checks
+# that the machine allows, so the bound is 30 GB, which keeps two runs at a time. A sampler beside each run,
+# and one beside the whole target, writes its peak resident memory and time to build/signoff/*.memory. The project's own checks
 # follow, one revision after the other, since they share work folders. Every part runs even when an earlier
 # one fails, and the target fails if any did. make base-signoff signs off the base layout itself, as
 # release 1.1 did.
@@ -455,8 +455,7 @@ SIGNOFF_STAGGER := 12
 SIGNOFF_FREE_GB := 30
 signoff_run = signoff run $(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(2)
 # The runs by their variables' prefix, longest first on release 1.5's run times (four lanes 137 min, grade
-# 126, low power 118, metal 117, ECO 114), so that the queue ends about 48 minutes after the longest run would
-# alone.
+# 126, low power 118, metal 117, ECO 114); in run 065 they took 105 to 121 minutes each.
 SIGNOFF_QUEUE := LANES4 GRADE LOWPOWER METAL ECO
 # One run beside its sampler, in a subshell that ends with the run's status. Arguments: name, command line,
 # output folder.
