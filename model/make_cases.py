@@ -576,7 +576,8 @@ def strobes(lanes):
         "and steps 8 to 10 F = 2000. Step 7's packet has 65 beats and no tlast at all, and each of steps 8 "
         "to 10 is strobed after the step before it has ended, with its packet presented "
         "from edge 0: step 7 sets PACKET_ERROR, and steps 8 to 10 must use their own "
-        "packets. Step 11's packet has no tlast on beat 64 and five more beats through a "
+        "packets. Step 8's strobe ends the drop after step 7's packet, so its first beat is "
+        "taken at edge 0 and L = 64. Step 11's packet has no tlast on beat 64 and five more beats through a "
         "tlast on beat 69, and step 12 is clean.")
     return case
 

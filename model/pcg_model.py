@@ -847,6 +847,7 @@ def input_timeline(stimuli, slow):
     free = 0
     windows = []
     tail_end = None
+    tail_open = False
     for stimulus in stimuli:
         if stimulus.start == NO_PACKET:
             raise ValueError("every strobe of a case carries a packet")
@@ -854,17 +855,23 @@ def input_timeline(stimuli, slow):
         if stimulus.tlast is not None and stimulus.tlast != beats - 1:
             raise ValueError("tlast must be on the last beat sent")
         present = max(strobe + stimulus.start + (stimulus.delay if slow else 0), free)
-        # beats that follow a packet without tlast without a gap are dropped with it
-        if tail_end is not None and present == tail_end + 1:
-            raise ValueError("a packet follows one without tlast without a gap")
+        # beats that follow a packet without tlast before the next strobe are dropped with it
+        if tail_end is not None and present < strobe:
+            raise ValueError("a packet is presented before its strobe behind one without tlast")
+        # the strobe ends that drop, and a beat waiting at its edge is taken there
+        first_accept = 0 if tail_open else FIRST_ACCEPT
         tail_end = None
+        tail_open = False
 
         # refused strobe: packet discarded
         if strobe <= busy_end:
-            if stimulus.tlast is None:
-                raise ValueError("a discarded packet needs a tlast")
-            times = accept_times(max(present, strobe + FIRST_ACCEPT), beats, windows)
+            if stimulus.tlast is None and beats != PACKET_BEATS:
+                raise ValueError("a discarded packet without tlast ends on beat 64")
+            times = accept_times(max(present, strobe + first_accept), beats, windows)
             free = times[-1] + 1
+            if stimulus.tlast is None:
+                tail_end = times[-1]
+                tail_open = True
             arrivals.append(Arrival(False, "refused", None))
             strobe += stimulus.gap
             continue
@@ -873,7 +880,7 @@ def input_timeline(stimuli, slow):
         deadline = strobe + stimulus.first_beat - PREFETCH
         read_end = (strobe + stimulus.first_beat + stimulus.stall + 72 if slow
                     else deadline + OUTPUT_BEATS - 1)
-        begin = max(present, strobe + FIRST_ACCEPT)
+        begin = max(present, strobe + first_accept)
         inside = max(0, deadline - begin)
         tlast = stimulus.tlast
         status = "late"
@@ -888,9 +895,10 @@ def input_timeline(stimuli, slow):
             status = "missing"
         windows.append((deadline, read_end))
         if status == "missing" and tlast is None:
-            # no further beats: the drop ends at the first gap
+            # no further beats: the drop goes on up to the next strobe
             last_time = begin + PACKET_BEATS - 1
             tail_end = last_time
+            tail_open = True
         elif last is None:
             # dropped through its tlast, after the output has read store A
             if tlast is None:

@@ -69,6 +69,7 @@ module pcg_input (
   role_t      role;
   logic       detached;
   logic       tail;
+  logic       tail_beat;
   logic [6:0] beat_index;
   logic       due;
   logic [7:0] ahead;
@@ -106,27 +107,6 @@ module pcg_input (
       next_role = NONE;
     end
   end
-
-  // Take the beat that crosses the port at the next edge
-  logic       transfer;
-  role_t      beat_role;
-  logic [6:0] beat_number;
-  logic       step_beat;
-  logic       step_good;
-  logic       step_early;
-  logic       step_missing;
-  logic       whole_dropped;
-  logic       drop_done;
-
-  assign transfer = s_axis_tvalid & s_axis_tready;
-  assign beat_role = in_packet ? role : next_role;
-  assign beat_number = in_packet ? beat_index : 7'd0;
-  assign step_beat = transfer & (beat_role == STEP);
-  assign step_good = step_beat & s_axis_tlast & (beat_number == LAST_BEAT);
-  assign step_early = step_beat & s_axis_tlast & (beat_number != LAST_BEAT);
-  assign step_missing = step_beat & !s_axis_tlast & (beat_number == LAST_BEAT);
-  assign whole_dropped = (beat_role == DROP_FREE) & detached & (beat_number == LAST_BEAT);
-  assign drop_done = transfer & s_axis_tlast & ((beat_role == DROP_COUNTED) | whole_dropped);
 
   // A step packet that has not ended at the deadline is dropped from where it
   // stands, or counted as a discard if it has not begun.
@@ -166,14 +146,73 @@ module pcg_input (
   assign count_next_several = count_sum > 10'd1;
   assign ahead_next = step_accept ? count_next : ahead_settled;
 
+  // A strobe that wants a packet ends the drop of a tail. A tail beat taken
+  // at the strobe's own edge is already the first beat of the strobe's
+  // packet, which goes on from beat 1. No step beat is taken in a tail, so
+  // the step events can be left out of the due term here.
+  role_t strobe_role;
+  logic  tail_cut;
+  logic  reopen;
+  logic  reopen_state;
+
+  always_comb begin
+    if ((step_accept | (due & !late)) & (ahead_next == 8'd0) & !taken_next) begin
+      strobe_role = STEP;
+    end else if (count_next != 8'd0) begin
+      strobe_role = DROP_COUNTED;
+    end else begin
+      strobe_role = NONE;
+    end
+  end
+
+  assign tail_cut = strobe & in_packet & tail & (strobe_role != NONE);
+  assign reopen = tail_cut & tail_beat;
+  assign reopen_state = reopen & (strobe_role == STEP);
+
+  // Take the beat that crosses the port at the next edge. Any packet or drop
+  // that reaches beat 64 without tlast ends there, and its further beats are
+  // dropped as a tail, numbered from 0.
+  logic       transfer;
+  role_t      beat_role;
+  logic [6:0] beat_number;
+  logic       missing;
+  logic       step_beat;
+  logic       step_good;
+  logic       step_early;
+  logic       step_missing;
+  logic       whole_dropped;
+  logic       drop_done;
+
+  assign transfer = s_axis_tvalid & s_axis_tready;
+
+  always_comb begin
+    if (tail_cut) begin
+      beat_role = strobe_role;
+      beat_number = {6'd0, reopen};
+    end else if (in_packet) begin
+      beat_role = role;
+      beat_number = beat_index;
+    end else begin
+      beat_role = next_role;
+      beat_number = 7'd0;
+    end
+  end
+
+  assign missing = transfer & !s_axis_tlast & (beat_number == LAST_BEAT);
+  assign step_beat = transfer & (beat_role == STEP);
+  assign step_good = step_beat & s_axis_tlast & (beat_number == LAST_BEAT);
+  assign step_early = step_beat & s_axis_tlast & (beat_number != LAST_BEAT);
+  assign step_missing = missing & (beat_role == STEP);
+  assign whole_dropped = (beat_role == DROP_FREE) & detached & (beat_number == LAST_BEAT);
+  assign drop_done = transfer & (((beat_role == DROP_COUNTED) & (s_axis_tlast | (beat_number == LAST_BEAT)))
+                                 | (s_axis_tlast & whole_dropped));
+
   // After a core reset, a beat presented at the first edge begins the rest
-  // of a packet that the reset cut, which is dropped through its tlast. The
-  // further beats of a packet without tlast on beat 64 are dropped only
-  // while they follow without a gap, so that a packet that comes later waits
-  // for its strobe. Both drops count their beats from 0, to see a whole
+  // of a packet that the reset cut, which is dropped through its tlast. A
+  // tail is dropped through its tlast, gaps included, or up to a strobe that
+  // wants a packet. Both drops count their beats from 0, to see a whole
   // packet.
   logic  cut_found;
-  logic  tail_gap;
   logic  in_packet_next;
   role_t role_next;
   logic  detached_next;
@@ -182,8 +221,7 @@ module pcg_input (
   logic  hold_next;
 
   assign cut_found = resync & s_axis_tvalid;
-  assign tail_gap = in_packet & tail & s_axis_tready & !s_axis_tvalid;
-  assign in_packet_next = transfer ? !s_axis_tlast : (in_packet | cut_found) & !tail_gap;
+  assign in_packet_next = transfer ? !s_axis_tlast : tail_cut ? reopen : in_packet | cut_found;
   assign due_next = step_accept | (due & !(step_good | step_early | step_missing | late));
   assign hold_next = (hold | input_close) & !read_done;
 
@@ -196,9 +234,13 @@ module pcg_input (
       detached_next = 1'b1;
       tail_next = 1'b0;
     end else if (transfer) begin
-      role_next = step_missing ? DROP_FREE : beat_role;
-      detached_next = step_missing | (in_packet & detached);
-      tail_next = step_missing | (in_packet & tail);
+      role_next = missing ? DROP_FREE : beat_role;
+      detached_next = missing | (!tail_cut & in_packet & detached);
+      tail_next = missing | (!tail_cut & in_packet & tail);
+    end else if (tail_cut) begin
+      role_next = strobe_role;
+      detached_next = 1'b0;
+      tail_next = 1'b0;
     end else if (late_begun) begin
       role_next = DROP_FREE;
       detached_next = 1'b0;
@@ -227,6 +269,7 @@ module pcg_input (
       role <= NONE;
       detached <= 1'b0;
       tail <= 1'b0;
+      tail_beat <= 1'b0;
       beat_index <= 7'd0;
       due <= 1'b0;
       ahead <= 8'd0;
@@ -241,6 +284,7 @@ module pcg_input (
       role <= role_next;
       detached <= detached_next;
       tail <= tail_next;
+      tail_beat <= transfer & !tail_cut & in_packet & tail & !s_axis_tlast;
       due <= due_next;
       ahead <= ahead_next;
       discard_count <= count_next;
@@ -249,10 +293,12 @@ module pcg_input (
       hold <= hold_next;
       s_axis_tready <= ready_next;
       // Number a tail's beats from 0, and stop one past beat 64
-      if (step_missing) begin
+      if (missing) begin
         beat_index <= 7'd0;
       end else if (transfer) begin
         beat_index <= (beat_number > LAST_BEAT) ? beat_number : beat_number + 7'd1;
+      end else if (reopen) begin
+        beat_index <= 7'd1;
       end
     end
   end
@@ -285,11 +331,12 @@ module pcg_input (
     end
   end
 
-  // Keep the packet's switch state for the walk
+  // Keep the packet's switch state for the walk. A first beat taken in a
+  // tail is loaded at the edge after it, while it is still in b_data.
   logic [63:0] new_state;
 
   always_ff @(posedge clk) begin
-    if (state_load) begin
+    if (state_load | reopen_state) begin
       new_state <= b_data;
     end
   end

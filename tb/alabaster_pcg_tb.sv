@@ -1303,7 +1303,8 @@ module alabaster_pcg_tb;
 
   // runs the steps of a case, checking every output and register
   task automatic run_steps(input string case_name, input int first, input int count,
-                           input int hresetn_step = -1, input bit stop_last = 1'b0, input int lead = 0);
+                           input int hresetn_step = -1, input bit stop_last = 1'b0, input int lead = 0,
+                           input bit from_edge_0 = 1'b0);
     int first_record;
     int last_record;
     longint first_strobe;
@@ -1322,6 +1323,9 @@ module alabaster_pcg_tb;
                        first_strobe));
     // present the first packet ahead of its strobe
     if (lead > 0) rec_packet_start[first_record] = first_strobe - lead;
+    // or every packet from its strobe's own edge
+    if (from_edge_0)
+      for (int r = first_record; r <= last_record; r++) rec_packet_start[r] = rec_strobe_edge[r];
 
     for (int r = first_record; r <= last_record; r++) begin
       if (rec_started[r]) begin
@@ -1719,6 +1723,10 @@ module alabaster_pcg_tb;
     // packets ahead of their strobes after the resets
     packet_ahead_after_resets();
     reload_with_packets_ahead();
+
+    // a step's packet and a discard without tlast on beat 64
+    steps_behind_unended_packet(1'b0);
+    steps_behind_unended_packet(1'b1);
     finish_run();
   endtask
 
@@ -2195,6 +2203,80 @@ module alabaster_pcg_tb;
     if (core_edge < last_strobe + 100) fail("bench: the load ended before the last strobe that finds the model invalid");
     run_steps("reload", 0, 1, -1, 1'b0, 299);
     progress("strobes while the model was loaded again took their own packets");
+  endtask
+
+  // A packet without tlast on beat 64, then three steps of the reload case
+  // strobed after it, each with its packet presented from the strobe's own
+  // edge. As a step's packet, it has two further beats, a gap of seven edges
+  // and three more through a tlast on beat 69, all before the next strobe.
+  // As a discard (CTRL.ENABLE 0 at its strobe), it has no further beats. In
+  // both, each of the three steps must solve its own packet.
+  task automatic steps_behind_unended_packet(input bit discarded);
+    int unended;
+    longint strobe;
+    logic [15:0] address;
+    string what;
+    what = discarded ? "a discard without tlast" : "a step packet without tlast and further beats after a gap";
+    @(posedge hclk);
+    #0.5;
+    assert_core_reset();
+    #(4.0 * bus_period_ns);
+    release_core_reset();
+    recover_after_core_reset(what, 1'b0);
+    load_model("reload");
+
+    @(posedge hclk);
+    strobe = core_edge + 120;
+    write_first_beat(2000, strobe, what);
+    unended = new_record();
+    rec_case_step[unended] = discarded ? 3100 : 3000;
+    rec_strobe_edge[unended] = strobe;
+    rec_first_beat[unended] = 2000;
+    if (discarded) begin
+      rec_beats[unended] = 65;
+    end else begin
+      rec_started[unended] = 1'b1;
+      rec_output[unended] = 1'b1;
+      rec_flags[unended] = 8'h8A;
+      rec_cycles_high[unended] = 0;
+      rec_expected_l[unended] = 16'hFFFE;
+      rec_beats[unended] = 70;
+      rec_tlast_beat[unended] = 69;
+      rec_pause_beat[unended] = 67;
+      rec_resume_edge[unended] = strobe + 76;
+      started_since_reset++;
+      rec_started_number[unended] = started_since_reset;
+
+      // the skipped step streams the solution that the load wrote into store A
+      for (int k = 0; k < output_beats; k++) rec_expect[unended][k] = 'x;
+      for (int i = 0; i < LOAD_WORDS && load_mem[i] != 48'hFFFF_FFFF_FFFF; i++) begin
+        address = load_mem[i][47:32];
+        if (address >= STORE_A_BASE && address < STORE_A_BASE + 16'h200) begin
+          if (address[2]) rec_expect[unended][(address - STORE_A_BASE) >> 3][63:32] = load_mem[i][31:0];
+          else rec_expect[unended][(address - STORE_A_BASE) >> 3][31:0] = load_mem[i][31:0];
+        end
+      end
+    end
+    for (int b = 0; b < 72; b++) rec_packet[unended][b] = {random_next(), random_next()};
+    if (discarded) bus_write(CTRL_ADDRESS, load_ctrl & ~CTRL_ENABLE);
+    plan_strobe(strobe, 2);
+    queue_packet(unended, strobe + 2);
+
+    // the strobe starts nothing when the solver is stopped
+    if (discarded) begin
+      wait_core_then_bus(strobe + 10);
+      bus_write(CTRL_ADDRESS, load_ctrl);
+      wait_core_edge(strobe + 100);
+      if (!rec_packet_sent[unended]) fail($sformatf("%s: the discarded packet was not taken", what));
+    end else begin
+      wait (rec_done[unended]);
+      @(posedge hclk);
+      check_after_step(unended);
+      if (!rec_packet_sent[unended] || rec_packet_end[unended] - strobe != 78)
+        fail($sformatf("%s: its last further beat was not taken at edge 78", what));
+    end
+    run_steps("reload", 0, 3, -1, 1'b0, 0, 1'b1);
+    progress($sformatf("the steps behind %s solved their own packets", what));
   endtask
 
   // A packet without tlast on beat 64, and the next strobe's packet right
@@ -2936,7 +3018,7 @@ module alabaster_pcg_tb;
       begin
         // Stop a run at about twice the longest seen, counted in clk_core
         // cycles so that it follows the period.
-        repeat (test_name == "resets" ? 320_000 : test_name == "reset_sweep" ? 60_000 : 280_000) @(posedge clk_core);
+        repeat (test_name == "resets" ? 650_000 : test_name == "reset_sweep" ? 60_000 : 280_000) @(posedge clk_core);
         fail($sformatf("watchdog: test %s still running at clk_core edge %0d (%0t)", test_name, core_edge, $realtime));
         finish_run();
       end

@@ -58,9 +58,11 @@ module edge_input #(
   logic        reference_drop_seen, revision_drop_seen;
   logic        reference_detached, revision_detached;
   logic        reference_tail, revision_tail;
+  logic        reference_tail_beat, revision_tail_beat;
   logic        reference_taken_ahead, revision_taken_ahead;
   logic        reference_hold, revision_hold;
   logic        reference_state_load, revision_state_load;
+  logic        reference_reopen_state, revision_reopen_state;
   logic [63:0] reference_new_state, revision_new_state;
 
   pcg_input_reference u_reference (
@@ -102,9 +104,11 @@ module edge_input #(
     .drop_seen         (reference_drop_seen),
     .detached          (reference_detached),
     .tail              (reference_tail),
+    .tail_beat         (reference_tail_beat),
     .taken_ahead       (reference_taken_ahead),
     .hold              (reference_hold),
     .state_load        (reference_state_load),
+    .reopen_state      (reference_reopen_state),
     .new_state         (reference_new_state)
   );
 
@@ -148,9 +152,11 @@ module edge_input #(
     .drop_seen         (revision_drop_seen),
     .detached          (revision_detached),
     .tail              (revision_tail),
+    .tail_beat         (revision_tail_beat),
     .taken_ahead       (revision_taken_ahead),
     .hold              (revision_hold),
     .state_load        (revision_state_load),
+    .reopen_state      (revision_reopen_state),
     .new_state         (revision_new_state)
   );
 
@@ -202,7 +208,7 @@ module edge_input #(
   logic state_loaded = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reference_state_load) begin
+    if (reference_state_load | reference_reopen_state) begin
       state_loaded <= 1'b1;
     end
   end
@@ -222,17 +228,19 @@ module edge_input #(
       assert (revision_drop_seen == reference_drop_seen);
       assert (revision_detached == reference_detached);
       assert (revision_tail == reference_tail);
+      assert (revision_tail_beat == reference_tail_beat);
       assert (revision_taken_ahead == reference_taken_ahead);
       assert (revision_hold == reference_hold);
       assert (revision_state_load == reference_state_load);
-      if (reference_state_load) begin
+      assert (revision_reopen_state == reference_reopen_state);
+      if (reference_state_load | (reference_tail_beat & reference_tail & reference_in_packet)) begin
         assert (revision_b_data == reference_b_data);
       end
       if (state_loaded) begin
         assert (revision_new_state == reference_new_state);
       end
       if (reference_in_packet & (reference_role == STEP)) begin
-        assert (state_loaded | reference_state_load);
+        assert (state_loaded | reference_state_load | reference_reopen_state);
       end
       if (reference_packet_good | walk_open) begin
         assert (state_loaded);
