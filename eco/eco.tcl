@@ -79,13 +79,40 @@ extract_parasitics -for_timing
 report_stream_ports $results/6_eco_moved.rpt
 
 # Repair slew, load and setup that the longer nets miss by sizing and buffering, on extracted wires and
-# with the clock network left alone
+# with the clock network left alone. Only the moved buffers' nets and the cells on them are open to it:
+# left free, the repair also buffers nets beside the new routes against crosstalk, which no limit asks
+# for, and shifts some 1,500 cells by a site or so to make room for them.
 global_route -start_incremental
 set before_repair [cell_state]
 set clock_network [clock_network]
 foreach object $clock_network { $object setDoNotTouch 1 }
+set open_nets {}
+set open_cells {}
+foreach inst $port_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set open_nets $net 1
+        foreach other [$net getITerms] { dict set open_cells [$other getInst] 1 }
+    }
+}
+set held {}
+foreach net [$block getNets] {
+    if {![dict exists $open_nets $net] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $open_cells $inst] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+puts "eco: repair open to [dict size $open_nets] nets and [dict size $open_cells] cells"
 repair_design
 repair_timing -setup -setup_margin 0 -sequence {size buffer} -skip_last_gasp
+foreach object $held { $object setDoNotTouch 0 }
 foreach object $clock_network { $object setDoNotTouch 0 }
 set repaired [changed_cells $before_repair]
 puts "eco: [llength $repaired] cells added or resized by repair"
