@@ -856,37 +856,44 @@ the free east column.
      - Needs
      - Set
    * - Lane channel, north (lanes 0, 1)
-     - 62,075 and 62,002 um2 routed, 570 and 524 nets
-     - 212.8 um for cells, 119.7 um for nets
+     - 62,083 and 62,095 um2 routed, 569 and 531 nets
+     - 212.9 um for cells, 119.5 um for nets
      - 219.24 um
    * - Lane channel, south (lanes 2, 3)
-     - 62,213 and 63,446 um2, 539 and 774 nets
-     - 217.5 um for cells, 162.5 um for nets
+     - 62,135 and 63,591 um2, 522 and 768 nets
+     - 218.0 um for cells, 161.3 um for nets
      - 219.24 um
    * - Middle row
-     - tree, input unit and sequencer, 251,652 um2
-     - 339.4 um over the lane columns
+     - tree, input unit and sequencer, 251,665 um2
+     - 340.5 um over the lane columns
      - 278.12 um, the rest east of the lanes
    * - Vector channel
-     - vector unit, 274,750 um2
-     - 500.3 um beside store A
+     - vector unit, 273,980 um2
+     - 498.9 um beside store A
      - 219.24 um, the rest under store B
    * - West gap
-     - 82 nets
-     - 84.0 um
-     - 84.00 um
+     - 83 nets
+     - 84.48 um
+     - 84.96 um
    * - Lane gap
-     - 191 nets
-     - 142.1 um
-     - 142.08 um
+     - 181 nets
+     - 136.80 um
+     - 137.76 um
    * - Vector gap
-     - 305 nets
-     - 203.0 um
-     - 203.04 um
+     - 304 nets
+     - 202.56 um
+     - 202.56 um
    * - East column
      - output pins, free of macros
      - 150 um
-     - 343.52 um
+     - 347.36 um
+
+Each gap is then widened by whole sites until both halo edges of the macro
+column east of it lie clear of the TopMetal1 straps. A halo edge inside a
+strap cuts the strap short, and a strap cut to about 2 um leaves room for only
+one cut in the via that joins it to the rails, under the kit's minimum cut
+count for the wide Metal5 wire beneath it. The figures are those of the
+layout of run 066.
 
 The heights add up to 4 x 118.8 um of SRAM, 2 x 219.24 um of lane channel and
 278.12 um of middle row, 1,191.7 um of the core's 1,198.26 um. The derivation

@@ -195,6 +195,28 @@ foreach {west east} {0 1 2 3} {
 set west_gap [snap_up [expr {max($west_margin_min, [gap_width [dict get $gap_nets west]])}] $site_width]
 set lane_gap [snap_up [gap_width [dict get $gap_nets lane]] $site_width]
 set vector_gap [snap_up [gap_width [dict get $gap_nets vector]] $site_width]
+
+# Widen each gap by whole sites until the halo edges of the column east of it keep clear of the TopMetal1
+# straps. A halo edge inside a strap cuts it short, and a strap cut to about 2 um has room for a single
+# cut in its via to the rails, under the kit's minimum cut count for the Metal5 wire beneath it.
+proc clear_of_straps {x width} {
+    foreach edge [list [expr {$x - $::macro_halo}] [expr {$x + $width + $::macro_halo}]] {
+        set phase [expr {fmod($edge - $::core_x0 - $::tm1_offset, $::tm1_pitch)}]
+        if {$phase < 0} { set phase [expr {$phase + $::tm1_pitch}] }
+        if {$phase < $::tm1_width / 2 || $phase > $::tm1_pitch - $::tm1_width / 2} { return 0 }
+    }
+    return 1
+}
+while {![clear_of_straps [expr {$core_x0 + $west_gap}] $lane_sram_width]} {
+    set west_gap [expr {$west_gap + $site_width}]
+}
+while {![clear_of_straps [expr {$core_x0 + $west_gap + $lane_sram_width + $lane_gap}] $lane_sram_width]} {
+    set lane_gap [expr {$lane_gap + $site_width}]
+}
+while {![clear_of_straps [expr {$core_x0 + $west_gap + 2 * $lane_sram_width + $lane_gap + $vector_gap}] \
+        $vector_sram_width]} {
+    set vector_gap [expr {$vector_gap + $site_width}]
+}
 foreach gap {west lane vector} {
     lappend table [format "gap %s: %4d nets, %6.1f um" $gap [dict get $gap_nets $gap] [set ${gap}_gap]]
 }
