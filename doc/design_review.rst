@@ -22,7 +22,8 @@ and limits. Rows R34 to R37 come from the review of the four-lane
 derivative's plan and are fixed in release 1.4. Rows R38 to R42 come from
 the review of the low-power revision's plan and are fixed in release 1.5.
 Rows R43 to R46 are faults of release 1.5's input unit, bridge and reset
-constraints, fixed since. The fixes of R43 and R44 replace the drops after a
+constraints, and R47 and R48 faults of release 1.6's input unit, fixed
+since. The fixes of R43 and R44 replace the drops after a
 core reset and after a missing ``tlast`` that R12 and R6 give as fixes. The
 last column names the bench run or flow run that covers it.
 
@@ -488,13 +489,15 @@ last column names the bench run or flow run that covers it.
        its late-step discard then drops the packet after it, so every later
        step is late
      - high
-     - Beats after a missing ``tlast`` are dropped only while they follow
-       without a gap, and a gap ends the drop. A joined whole packet counts
-       as the next strobe's packet, whose step sets ``LATE_INPUT`` and adds no
-       discard
-     - ``strobes`` case, steps 7 to 12; bench ``strobes``:
-       ``next_packet_behind_missing_tlast`` (``L = 66`` on the step after,
-       ``DISCARD_PENDING`` clear)
+     - Every packet and drop ends at a beat 64 without ``tlast``. The beats
+       after it are dropped, gaps included, through the next ``tlast`` or up
+       to the next strobe that wants a packet, and a beat taken at that
+       strobe's edge is its packet's first beat. A whole packet among them
+       counts as the next strobe's packet, whose step sets ``LATE_INPUT`` and
+       adds no discard
+     - ``strobes`` case, steps 7 to 12 (step 8 from edge 0, ``L = 64``);
+       bench ``strobes``: ``next_packet_behind_missing_tlast`` (``L = 66`` on
+       the step after, ``DISCARD_PENDING`` clear)
    * - R45
      - The core reset clears the bridge's response data and sets its error
        flag while the hclk side, whose synchronized acknowledge still shows
@@ -521,3 +524,24 @@ last column names the bench run or flow run that covers it.
        period past that delay, with no removal check
      - ``make reset-timing``: recovery and removal from ``hresetn`` into
        ``u_ahb`` at each corner, which the old constraints left unconstrained
+   * - R47
+     - After a step packet without ``tlast`` on beat 64, the drop of its
+       further beats ends in the first idle cycle, so further beats that
+       follow a gap of a few cycles wait as a packet of their own. The next
+       step takes them, ends them early, and every later step solves the
+       packet of the strobe before it
+     - high
+     - As R44: a gap no longer ends the drop, the next strobe does
+     - bench ``resets``: ``steps_behind_unended_packet`` with two further
+       beats, seven idle edges and three more through a ``tlast`` on beat
+       69, then three steps of the ``reload`` case from edge 0
+   * - R48
+     - A discard without ``tlast`` on beat 64 is dropped through the next
+       ``tlast``, the next step's. That step is late and its late-step
+       discard takes the packet after it, so every later step is late
+     - high
+     - A discard ends at beat 64 like a step's packet, and its further beats
+       are dropped as in R44
+     - bench ``resets``: ``steps_behind_unended_packet`` with a strobe at
+       ``CTRL.ENABLE`` 0 and a 65-beat packet without ``tlast``, then three
+       steps of the ``reload`` case from edge 0

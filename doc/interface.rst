@@ -148,50 +148,66 @@ accepted from its strobe on. A packet that arrives before its strobe waits
 the first beat of a step's packet can be accepted at edge 2 at the earliest,
 and ``s_axis_tready`` then stays high until the packet's ``tlast`` is accepted
 or edge ``D``. A packet presented without gaps from edge 2 therefore ends at
-``L = 66``.
+``L = 66``. The one exception is a strobe that ends the drop of a malformed
+packet's further beats (below): a beat accepted at its edge 0 is already the
+first beat of its packet, so such a packet presented from edge 0 ends at
+``L = 64``.
 
 - **Discard.** Every strobe that starts no step adds one to a discard count.
   While the count is not zero, the input unit accepts and drops the next
-  packet through its ``tlast``, then lowers the count. The count saturates at
-  255, so at most 255 strobes may wait for their packets.
+  packet, then lowers the count. The packet ends at its ``tlast``, or at its
+  beat 64 if that beat has no ``tlast``. The count saturates at 255, so at
+  most 255 strobes may wait for their packets.
 - **Late packet.** If a step's packet has not ended by edge ``D = F - 8``, the
-  step sets ``LATE_INPUT`` and streams the stored solution. The packet is
-  dropped through its ``tlast``: a packet that had begun is dropped from where
-  it stands, and one that had not begun is counted as a discard. This holds
-  whatever the input unit is dropping at edge ``D``: a step whose own packet
-  has not ended sets ``LATE_INPUT`` even while a discard, the rest of a packet
-  cut by a core reset or the further beats of a malformed packet are still
-  being dropped. If the packet ends in time but the warm start no longer fits
-  (rule 2 of the schedule), the packet is good, its switch changes are applied,
-  ``LATE_INPUT`` is set and the solve is skipped.
-- **Malformed packet.** A ``tlast`` before beat 64 ends the packet there. After
-  a beat 64 without ``tlast``, the input unit drops the beats that follow it
-  without a gap, through the next ``tlast``. The first cycle in which
-  ``s_axis_tready`` is high and ``s_axis_tvalid`` low ends that drop, and the
-  next beat begins a packet of its own, which waits for its strobe. Either way
-  ``PACKET_ERROR`` is set, no switch change is applied and the step streams the
-  stored solution. The fault costs the step its packet and nothing more when
-  the next packet is presented after a gap.
+  step sets ``LATE_INPUT`` and streams the stored solution. A packet that had
+  begun is dropped from where it stands, through its ``tlast`` or its beat 64,
+  counted from its first beat. One that had not begun is counted as a
+  discard. This holds whatever the input unit is dropping at edge ``D``: a
+  step whose own packet has not ended sets ``LATE_INPUT`` even while a
+  discard, the rest of a packet cut by a core reset or the further beats of a
+  malformed packet are still being dropped. If the packet ends in time but
+  the warm start no longer fits (rule 2 of the schedule), the packet is good,
+  its switch changes are applied, ``LATE_INPUT`` is set and the solve is
+  skipped.
+- **Malformed packet.** A ``tlast`` before beat 64 ends the packet there, and
+  so does a beat 64 without ``tlast``. A step's malformed packet sets
+  ``PACKET_ERROR``, applies no switch change, and the step streams the stored
+  solution. After a beat 64 without ``tlast``, whether the packet was a
+  step's, a discard, the rest of a late packet or the rest that a core reset
+  cut, the beats that follow are its further beats. The input unit accepts
+  and drops them, gaps included, through the next ``tlast`` or up to the next
+  strobe that wants a packet, whichever comes first, and sets no status bit.
+  That strobe's edge decides: a beat accepted before it is a further beat,
+  and a beat accepted at it or later belongs to the strobe's own packet. The
+  further beats must therefore end before the next strobe. Beats that go on
+  past it are taken as that strobe's packet, and if that strobe starts a
+  step, the step ends its packet early with ``PACKET_ERROR``.
 - **After a core reset**, a beat that is presented (``s_axis_tvalid`` high) at
   the first edge at which the core samples the stream begins the rest of a
   packet that the reset cut. The input unit accepts it and drops beats through
-  the next ``tlast``, gaps included, and sets no status bit. If
-  ``s_axis_tvalid`` is low at that edge, nothing is dropped, and every packet
-  waits for its strobe. A beat accepted at the edge of the first strobe after a
-  core reset therefore belongs to that rest; with no rest being dropped, no
-  beat is accepted before edge 2 of that strobe. If a core reset cuts a packet,
-  its next beat must be presented by that first edge. AXI4-Stream already
-  keeps a beat that was presented before the reset valid until it is taken.
-- **Packet taken ahead.** The rest dropped after a core reset, or the beats
-  dropped after a missing ``tlast``, can turn out to be a whole packet: 65
-  beats with ``tlast`` on the last. That packet is a packet that waited for its
-  strobe at the reset, or the next packet presented without a gap, and it
+  the next ``tlast``, gaps included, or through the rest's beat 64, counted
+  from that first beat. It sets no status bit. If ``s_axis_tvalid`` is low at
+  that edge, nothing is dropped, and every packet waits for its strobe. A beat
+  accepted at the edge of the first strobe after a core reset therefore
+  belongs to that rest; with no rest being dropped, no beat is accepted before
+  edge 2 of that strobe. If a core reset cuts a packet, its next beat must be
+  presented by that first edge. AXI4-Stream already keeps a beat that was
+  presented before the reset valid until it is taken.
+- **Packet taken ahead.** The rest dropped after a core reset, or the further
+  beats of a malformed packet, can turn out to be a whole packet: 65 beats
+  with ``tlast`` on the last. That packet is a packet that waited for its
+  strobe at the reset, or the next packet presented before its strobe, and it
   counts as the packet of the next strobe, or of a step whose packet had not
   begun. A strobe that starts no step then adds no discard, and a step whose
   packet it was takes no other packet, sets ``LATE_INPUT`` at edge ``D``,
-  streams the stored solution and adds no discard. Every later strobe takes its
-  own packet. A malformed packet whose further beats are exactly one whole
-  packet cannot be told apart from this and is treated the same way.
+  streams the stored solution and adds no discard. Every later strobe takes
+  its own packet. Further beats that are exactly one whole packet cannot be
+  told apart from this and are treated the same way. A strobe whose packet
+  was taken ahead wants none, so it leaves the drop of further beats running.
+
+A malformed packet thus costs its own step and at most one more: the next
+step loses its packet only when that packet is presented before its strobe
+and is taken ahead, or when the further beats go on past the strobe.
 
 ``s_axis_tready`` is low during any core reset, whenever no packet is due, and
 from edge ``D`` until the output unit has read its last word from store A,

@@ -97,7 +97,8 @@ sets passed in 6.5 s, 6.5 s, 8.3 s and 8.4 s of run time.
        step behind the rest of a packet that a core reset cut, a packet ahead
        of its strobe after both resets, and a core reset while a packet waits
        for its strobe (R43); the bridge's response registers held for the bus
-       side at each core reset (R45)
+       side at each core reset (R45); a step's packet and a discard without
+       ``tlast`` on beat 64, each before three steps (R47, R48)
    * - ``reset_sweep`` (two hclk phases)
      - A core or bus reset in each cycle of an AHB transfer (R14, R45);
        ``hresetn`` at 56 points an eighth of an hclk cycle apart across a
@@ -119,9 +120,10 @@ Input rules and the bridge after a core reset
 
 The input unit's rules after a core reset and after a missing ``tlast`` are
 those of *Alabaster-PCG interface*, section *Input packet*. The model accepts
-a 65-beat packet without ``tlast`` and refuses a packet that follows one
-without ``tlast`` without a gap, and the ``strobes`` cases of both lane counts
-gained steps 7 to 12 from it. The bridge's hclk side asserts
+a 65-beat packet without ``tlast``, as a step's packet or as a discard, keeps
+the drop of its further beats open up to the next strobe, and refuses a
+packet presented before that strobe. The ``strobes`` cases of both lane
+counts take steps 7 to 12 from it. The bridge's hclk side asserts
 ``response_held_for_bus``: the response data and error registers hold while
 its synchronized acknowledge is high. The table gives each check's result on
 the RTL before commits 55829ff and dcbcacd and after them. After them all
@@ -171,6 +173,43 @@ low-power revision's copy.
      - ``resets``, both ``reset_sweep``
      - Fails at the first core reset that meets an answered read
      - Holds
+
+The drop of a malformed packet's further beats now ends at the next strobe
+rather than at the first idle cycle, and a discard or a late packet's rest
+ends at beat 64 like a step's packet. The next table gives the checks that
+this changed, run with the input unit of commit 608f10a and with the current one
+(run 066). All twelve runs pass with the current input unit on ``rtl/``, on
+the metal revision's patched copy and on the low-power revision's copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - Check
+     - Run
+     - Input unit of 608f10a
+     - Current input unit
+   * - ``steps_behind_unended_packet``, step's packet: 65 beats without
+       ``tlast``, two further beats, seven idle edges and three more through
+       a ``tlast`` on beat 69, then three steps of the ``reload`` case with
+       packets from edge 0
+     - ``resets``
+     - The last further beats wait, the first ``reload`` step takes them as
+       its packet and streams a wrong output
+     - All further beats dropped by edge 78, the three steps solve their
+       own packets
+   * - ``steps_behind_unended_packet``, discard: a strobe at ``CTRL.ENABLE``
+       0 and its 65-beat packet without ``tlast``, then the same three steps
+     - ``resets``
+     - The discard runs through the first step's packet, and the first
+       step's output is wrong
+     - The strobe of the first step ends the drop, its packet is taken from
+       edge 0 (``L = 64``), and the three steps solve their own packets
+   * - Case step 8 behind the 65-beat packet without ``tlast`` of step 7
+     - ``strobes``
+     - ``tlast`` at edge 66 and the flush at 1,706, where the model gives 64
+       and 1,704
+     - Taken from edge 0, ``L = 64``, output as the model's
 
 Writes that meet a hardware event
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

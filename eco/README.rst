@@ -66,10 +66,13 @@ both corners against the ECO budgets:
    incremental session and routes in detail. It then extracts the wires and
    writes ``6_eco_moved.rpt``.
 #. It runs ``repair_design`` and a setup repair that only sizes and buffers,
-   in a second incremental session, with the clock tree and the metal
-   revision's spare cells and tie nets marked ``dont_touch``. Any cell that
-   they add or resize is legalized and its nets are routed again in the same
-   way.
+   in a second incremental session. Only the moved buffers' nets and the
+   cells on them are open to the repair: every other net and cell, the clock
+   tree and the spare cells among them, is marked ``dont_touch`` for it.
+   Otherwise the repair also buffers nets that run beside the new routes
+   against crosstalk, which no limit asks for, and shifts cells to make room.
+   Any cell that it adds or resizes is legalized and its nets are routed
+   again in the same way.
 #. It fills the gaps, checks routing, antennas, placement and supplies,
    writes the views and the spare list ``6_final.spares.txt``, extracts again
    and writes ``6_final.rpt``, ``6_final.clock.rpt``, ``6_eco_final.rpt`` and
@@ -140,7 +143,9 @@ start's count from the ECO's own placed cells, less those that it added and
 plus those that it removed, so the bar follows the start. In run 020, on a
 base of 49,168 cells (at most 1,475), the stage moved 67 (the buffer on each
 port net), added none and resized none, which is 0.14%, and the repair round
-found nothing to do.
+found nothing to do. In run 066, on the metal revision's layout of 50,415
+cells (at most 1,512), it again moved the 67 port buffers and nothing else
+(0.13%).
 
 Sign-off
 --------
