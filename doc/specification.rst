@@ -902,7 +902,8 @@ kept every orientation of the drawing.
 Three groups of registers are placed by the floorplan script against the data
 flow, each fenced in a region of its own found by query. The ``p``
 broadcast's 33 registers (``u_vector.gather_*``) sit at the middle of the four
-gathers, under the lane gap. Each lane's 93 bus registers (``lane_*``) sit where
+gathers, under the lane gap, in the band that the lane bus regions leave
+between them, since a cell in two overlapping regions is placed illegally. Each lane's 93 bus registers (``lane_*``) sit where
 the lane gap opens into the middle row, under the north gathers for lanes 0
 and 1 and over the south gathers for lanes 2 and 3. The output unit's skid
 buffer (288 registers, ``u_output.buffer*``) sits east of the stores, centred

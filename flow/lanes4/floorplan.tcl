@@ -268,20 +268,23 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Fence registers into a region of their own, sized for their area after the scan swap, centred on x and
 # with y as its centre, its top (below) or its foot (above)
-proc fence {name insts x y width {side centre}} {
+proc fence_area {insts} {
     set area 0.0
     foreach inst $insts {
         set master [$inst getMaster]
         set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
     }
-    set area [expr {$area * $::scan_flop_growth / $::region_density}]
-    set height [snap_up [expr {$area / $width}] $::row_height]
+    return [expr {$area * $::scan_flop_growth / $::region_density}]
+}
+proc fence {name insts x y width {side centre}} {
+    set height [snap_up [expr {[fence_area $insts] / $width}] $::row_height]
     set x0 [snap_site [expr {$x - $width / 2}]]
     set y0 [dict get [dict create centre [expr {$y - $height / 2}] below [expr {$y - $height}] above $y] $side]
     set y0 [snap_row $y0 [expr {$side eq "above" ? "up" : "down"}]]
     set region [odb::dbRegion_create $::block $name]
     odb::dbBox_create $region [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
         [expr {round(($x0 + $width) * $::dbu)}] [expr {round(($y0 + $height) * $::dbu)}]
+    dict set ::fence_boxes $name [list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]]
     set group [odb::dbGroup_create $region $name]
     foreach inst $insts { $group addInst $inst }
     lappend ::table [format "region %s: %d registers, %.1f x %.1f um at (%.1f, %.1f)" $name [llength $insts] $width $height $x0 $y0]
@@ -296,11 +299,7 @@ proc registers_named {pattern} {
 }
 set scan_flop_growth 1.3
 
-# Place the p broadcast's registers at the middle of the four gathers, under the lane gap
 set lane_gap_x [expr {[lindex $column_x 0] + $lane_sram_width + $lane_gap / 2}]
-set middle_y [expr {$south_gather_y + $sram_height + $middle_band / 2}]
-fence broadcast [registers_named u_vector.gather_*] $lane_gap_x $middle_y [expr {$lane_gap / 2}]
-
 # Place each lane's bus registers where its bus leaves the lane gap for the tree: the west lanes west of
 # the gap's centre line and the east lanes east of it, the north lanes under the north gathers' halo and the
 # south lanes over the south gathers' halo
@@ -313,6 +312,16 @@ foreach lane $lanes {
         fence lane_bus_$lane [registers_named $path.lane_*] $x [expr {$south_gather_y + $sram_height + $macro_halo}] $lane_gap above
     }
 }
+
+# Place the p broadcast's registers at the middle of the four gathers, under the lane gap, in the band that
+# the lane bus regions leave free, widened beyond half the gap where the band is too low for them, since
+# overlapping regions leave the cells in both illegal
+set band_low [expr {max([lindex [dict get $fence_boxes lane_bus_2] 3], [lindex [dict get $fence_boxes lane_bus_3] 3])}]
+set band_high [expr {min([lindex [dict get $fence_boxes lane_bus_0] 1], [lindex [dict get $fence_boxes lane_bus_1] 1])}]
+set broadcast_registers [registers_named u_vector.gather_*]
+set broadcast_width [snap_up [expr {max($lane_gap / 2, [fence_area $broadcast_registers] / ($band_high - $band_low))}] \
+    [expr {2 * $site_width}]]
+fence broadcast $broadcast_registers $lane_gap_x [expr {($band_low + $band_high) / 2}] $broadcast_width
 
 # Centre the output unit's skid buffer east of the stores, halfway between the middle and the northern third
 # of the east edge, since the spare cover and the pin ECO keep the east column's northern third for port buffers
