@@ -131,14 +131,20 @@ every revision:
 
 - After a core reset the input unit drops only the rest of a packet that the
   reset cut (a beat presented at the first edge at which the core samples
-  the stream, through its `tlast`); every packet that begins later waits for
-  its strobe. After a beat 64 without `tlast` it drops only the beats that
-  follow without a gap. A whole packet taken by either drop counts as the
-  next strobe's packet, so that a fault costs at most one more step and every
-  later strobe takes its own packet (`doc/interface.rst`, *Input packet*).
-  Two new tests in the `resets` run, steps 7 to 12 of the `strobes` case and
-  a new test in the `strobes` run fail on release 1.5's input unit and pass
-  on the new one (run 061).
+  the stream); every packet that begins later waits for its strobe. Every
+  packet and every drop, a step's packet, a discard, the rest of a late
+  packet or that of a cut packet, ends at a beat 64 without `tlast`. The
+  beats after it are dropped, gaps included, through their `tlast` or up to
+  the next strobe that wants a packet, and a beat taken at that strobe's edge
+  begins the strobe's packet. A whole packet among dropped beats counts as
+  the next strobe's packet. A malformed packet thus costs its own step, and
+  the next step too only when the next packet is presented before its strobe
+  or the further beats go on past it (`doc/interface.rst`, *Input packet*).
+  Two tests in the `resets` run, steps 7 to 12 of the `strobes` case and a
+  test in the `strobes` run fail on release 1.5's input unit and pass on the
+  new one (run 061); two more tests in the `resets` run and step 8 of the
+  `strobes` case fail on the input unit of commit 608f10a and pass on the
+  current one (run 066).
 - The core reset no longer clears the bridge's response registers, which the
   bus side may still take for two hclk edges after the reset; an hclk-side
   assertion holds them while the synchronized acknowledge is high, and fails
@@ -185,7 +191,8 @@ These weaknesses stay. Each is written down where the last column says.
 
 | Item | Revision | Why it stays | Recorded in |
 |---|---|---|---|
-| A malformed packet whose further beats are exactly one whole packet is taken for a faulty packet with the next packet joined behind it, and a packet that a core reset cuts must present its next beat by the first edge after the reset; otherwise one more step loses its packet | all | the port marks no packet's start, so the two cannot be told apart; `doc/interface.rst` states both rules | run 061, `doc/interface.rst` *Input packet* |
+| A malformed packet whose further beats are exactly one whole packet is taken for a faulty packet with the next packet presented behind it before its strobe, and a packet that a core reset cuts must present its next beat by the first edge after the reset; otherwise one more step loses its packet | all | the port marks no packet's start, so the two cannot be told apart; `doc/interface.rst` states both rules | runs 061 and 066, `doc/interface.rst` *Input packet* |
+| Further beats of a malformed packet that go on past the next strobe are taken as that strobe's packet. If the strobe starts a step, the step ends that packet early with `PACKET_ERROR`, the next packet waits for the strobe after it, and each later step solves the packet of the strobe before it until a core reset | all | the strobe's edge is the only mark between further beats and the next packet; the interface requires the further beats to end before the next strobe, and no test presents them past it | run 066, `doc/interface.rst` *Input packet* |
 | The sign-off rtl check leaves the multipliers' product bits to random cycles: 439 compare points of the three-lane revisions, 492 of the derivative | all | its proof does not decide them, and the equiv check and the equivalence checker prove the netlists | run 065 |
 | Default mutant draw: three survivors and one in control logic, the three-lane draw's under new numbers, none proved | four lanes | no port shows them in the bench's runs | run 065, `doc/verification.rst` *Four-lane derivative* |
 | The second mutant draw catches 25 of 30, one under the bar, with the three-lane second draw's survivors | four lanes | each survivor has a listed reason that no port shows it, none proved | run 055 |
