@@ -67,8 +67,9 @@ commit (see the README).
 .. image:: layout_grade150.png
    :alt: Routed layout of the 150 MHz grade
 
-The picture shows the grade's routed layout of run 044, which has the base's
-outline, SRAM places and pins with a placement and trees of its own.
+The picture shows the grade's routed layout of run 066, signed off in run
+067, which has the base's outline, SRAM places and pins with a placement and
+trees of its own.
 
 Four-lane derivative
 ~~~~~~~~~~~~~~~~~~~~
@@ -123,15 +124,15 @@ point that such an ECO would need.
      - y 606.90 to 772.80 um, from the middle of the edge northwards
    * - south, Metal4
      - clocks, resets, scan, AHB-Lite (112 pins)
-     - x 1,091.52 to 1,624.32 um, east of the lanes
+     - x 1,088.16 to 1,620.96 um, east of the lanes
 
 The pin order file of the derivative's hand-off gives every pin's place.
 
 .. image:: layout_lanes4.png
    :alt: Routed layout of the four-lane derivative
 
-The picture shows the derivative's routed layout of run 048, signed off in
-run 049: banks 0 and 1 and store A on the north edge, gathers 0 and 1 and
+The picture shows the derivative's routed layout of run 066, signed off in
+run 067: banks 0 and 1 and store A on the north edge, gathers 0 and 1 and
 store B below them, lanes 2 and 3 mirrored on the south side, and the
 fenced registers of the lane buses and the ``p`` broadcast (grey) in the
 middle row under the lane gap.
@@ -166,7 +167,7 @@ transparent.
 .. image:: layout_lowpower.png
    :alt: Routed layout of the low-power revision
 
-The picture shows the revision's routed layout of run 056, which run 057
+The picture shows the revision's routed layout of run 066, which run 067
 signed off: the base's SRAM places and pins, with a placement, spare groups
 and clock trees of its own.
 

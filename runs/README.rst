@@ -589,3 +589,12 @@ standard-cell area without fill (um2).
      - 0
      - 0
      - 859,220 (metal)
+   * - 066
+     - d1cb690, 1ad8796, 225c642, 31d6d80
+     - the drop of further beats up to the next strobe and every drop ended at beat 64: the two new tests fail on the input unit of 608f10a and pass on the new one; the six layouts again, the ECO's repair confined to the moved nets (1,587 touched, then 67), the four-lane gaps clear of the TopMetal1 straps (7 router markers, then none) and its broadcast region out of lane 2's (2 flops failed placement, then none)
+     - 0.515 / 2.790 (metal), 0.515 / 2.057 (ECO), 0.368 / 2.035 (grade), 0.651 / 2.763 (four lanes), 0.533 / 2.670 (low power)
+     - 0
+     - 0.309 / 0.066 (metal, ECO), 0.360 / 0.094 (grade), 0.367 / 0.091 (four lanes), 0.302 / 0.086 (low power)
+     - 1 to 9 in global route, 0 after detailed route
+     - 0
+     - 856,270 (metal)

@@ -28,7 +28,7 @@ on its pins and outline.
 The picture shows the metal revision's layout (north edge: the banks of lanes
 0 and 1 and store A; below them their gather copies and store B; south-west:
 lane 2's gather copy and bank; output pins in the middle of the east edge).
-Its 50 spare groups, 42 x 11 um each, are too small to pick out; the spare
+Its 47 spare groups, 42 x 11 um each, are too small to pick out; the spare
 list gives their places.
 
 The ECO revision keeps this layout and moves 67 port buffers with the output
