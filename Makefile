@@ -165,6 +165,15 @@ FLOORPLAN_START :=
 # grade does, since the metal revision's first layout ended chain 5 on a flop that is unknown after reset
 SCAN_STITCH_ARGS := --held-ends 3
 endif
+# The base's legalization after the spare cover moved store B's read registers 17 um, one of them to 205 um
+# from its group (run 067), so the base's cover keeps 20 um of the reach in hand where the revisions keep the
+# shared 10 um. A revision built from the base's make must not inherit the base's figure.
+ifeq ($(METAL)$(GRADE)$(LANES)$(POWER),)
+export SPARE_COVER_MARGIN := 20.0
+else
+SPARE_COVER_MARGIN :=
+unexport SPARE_COVER_MARGIN
+endif
 # Sign-off's extraction of the slow corner, against the platform's rules
 CALIBRATED_CAPACITANCE := 1.12
 SCAN := openroad -python -exit flow/scan.py $(foreach lef,$(LEFS),--lef $(lef))
@@ -253,7 +262,7 @@ $(FLOW_DIR)/3_1_global.def: $(FLOW_DIR)/3_1_global.stamp
 
 # Spare cell groups over the placed flops
 $(FLOW_DIR)/3_1_spares.stamp: $(FLOW_DIR)/3_1_global.def flow/spares.tcl $(LAYOUT_COMMON) $(LEFS) $(SLOW_LIBS) FORCE
-	$(call stamp,$(TOOL_VERSIONS))
+	$(call stamp,$(TOOL_VERSIONS)$(if $(SPARE_COVER_MARGIN), margin $(SPARE_COVER_MARGIN)))
 
 $(FLOW_DIR)/3_1_spares.def: $(FLOW_DIR)/3_1_spares.stamp
 	$(call logged,$(call run_pnr,flow/spares.tcl),$(FLOW_DIR)/3_1_spares.log)

@@ -116,6 +116,10 @@ for {set x [expr {$core_x0 + $pitch / 2}]} {$x < $core_x1} {set x [expr {$x + $p
 puts "spares: [llength $candidates] candidate centres on a $pitch um grid"
 
 # Link each flop to the candidates within the cover's reach
+# A layout whose legalization moves flops further after the cover keeps more of the reach in hand
+if {[info exists ::env(SPARE_COVER_MARGIN)] && $::env(SPARE_COVER_MARGIN) ne ""} {
+    set spare_cover_margin $::env(SPARE_COVER_MARGIN)
+}
 set reach [expr {$spare_reach - $spare_cover_margin}]
 set columns [expr {int(ceil(($core_x1 - $core_x0) / $pitch))}]
 array set at {}
