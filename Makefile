@@ -166,7 +166,7 @@ FLOORPLAN_START :=
 SCAN_STITCH_ARGS := --held-ends 3
 endif
 # The base's legalization after the spare cover moved store B's read registers 17 um, one of them to 205 um
-# from its group (run 067), so the base's cover keeps 20 um of the reach in hand where the revisions keep the
+# from its group (run 068), so the base's cover keeps 20 um of the reach in hand where the revisions keep the
 # shared 10 um. A revision built from the base's make must not inherit the base's figure.
 ifeq ($(METAL)$(GRADE)$(LANES)$(POWER),)
 export SPARE_COVER_MARGIN := 20.0
