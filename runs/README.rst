@@ -598,3 +598,12 @@ standard-cell area without fill (um2).
      - 1 to 9 in global route, 0 after detailed route
      - 0
      - 856,270 (metal)
+   * - 068
+     - 3c6964f, f23fee7
+     - CI from a clean checkout with an empty HOME: the base's spare reach failed at 205.0 um on 3c6964f; with the base's cover margin at 20 um make ci passed in 1,481 s beside make signoff
+     - as run 066
+     - 0
+     - as run 066
+     - as run 066
+     - 0
+     - as run 066
