@@ -803,7 +803,7 @@ when the recovery or removal check against ``hclk`` is missing or has negative
 slack. With the constraints before commit cb23b77 it found both checks
 missing. You run it by hand, for the run records.
 
-On the final layouts of run 063 the worst slack, in ns, is:
+On the final layouts of run 066 the worst slack, in ns, is:
 
 .. list-table::
    :header-rows: 1
@@ -812,17 +812,17 @@ On the final layouts of run 063 the worst slack, in ns, is:
      - Recovery slow / fast
      - Removal slow / fast
    * - metal and ECO
-     - 4.350 / 5.613
-     - 0.766 / 0.097
+     - 4.741 / 5.784
+     - 0.781 / 0.096
    * - 150 MHz grade
-     - 4.726 / 5.768
-     - 0.893 / 0.139
+     - 4.212 / 5.551
+     - 0.933 / 0.152
    * - four lanes
-     - 4.235 / 5.564
-     - 0.766 / 0.090
+     - 4.536 / 5.694
+     - 0.910 / 0.146
    * - low power
-     - 4.579 / 5.708
-     - 0.899 / 0.151
+     - 3.780 / 5.362
+     - 0.953 / 0.170
 
 Known misses
 ------------

@@ -148,3 +148,31 @@ constrained, power and goals, each in a work tree of its own with the shared
 build, and the rows of each revision taken into the project's file. The
 ECO's ``eco_touched_share`` row, which the frozen check measures, stays at
 0.001345; the new share, 67 of 50,415 cells, is 0.001329.
+
+Reset timing
+------------
+
+``make reset-timing`` on each new final layout (the ECO's with
+``RESET_TIMING_DEF=build/eco/6_final.def``) times the release of ``hresetn``
+at the AHB slave's 38 registers, each corner in a run of its own. Worst
+removal slack, slow / fast (ns); recovery keeps 3.780 ns or more at slow and
+5.362 ns or more at fast everywhere:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Removal slow
+     - Removal fast
+   * - Metal revision and ECO revision
+     - +0.781
+     - +0.096
+   * - 150 MHz grade
+     - +0.933
+     - +0.152
+   * - Four-lane derivative
+     - +0.910
+     - +0.146
+   * - Low-power revision
+     - +0.953
+     - +0.170

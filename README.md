@@ -65,7 +65,7 @@ sources are named in the row.
 |---|---|---|---|---|---|---|---|
 | Core clock, setup at slow (1.08 V, 125 C), 5% OCV | 7.299 ns (grade 6.666 ns), 0.22 ns uncertainty | slack +0.587 ns (+2.935 ns fast) | slack +0.222 ns (+2.185 ns fast) | slack +0.353 ns (+2.234 ns fast) | slack +0.624 ns (+2.923 ns fast) | slack +0.621 ns (+2.893 ns fast) | sign-off |
 | Hold at slow and fast | 0.05 ns uncertainty | +0.351 ns slow, +0.062 ns fast | +0.351 ns slow, +0.062 ns fast | +0.400 ns slow, +0.086 ns fast | +0.386 ns slow, +0.083 ns fast | +0.377 ns slow, +0.088 ns fast | sign-off |
-| Release of `hresetn` at the AHB slave, recovery and removal | against hclk, 5.6 ns AHB input delay | removal +0.766 ns slow, +0.097 ns fast | the same | +0.893 / +0.139 ns | +0.766 / +0.090 ns | +0.899 / +0.151 ns | sign-off, `make reset-timing` (run 062) |
+| Release of `hresetn` at the AHB slave, recovery and removal | against hclk, 5.6 ns AHB input delay | removal +0.781 ns slow, +0.096 ns fast | the same | +0.933 / +0.152 ns | +0.910 / +0.146 ns | +0.953 / +0.170 ns | sign-off, `make reset-timing` (run 066) |
 | Fabric clock, scan shift mode | 12.5 ns; 40 ns | met in both modes at both corners | met | met | met | met | sign-off |
 | Input and output stream budgets (west, east) | 2.9 and 3.3 ns, ECO 3.65 and 4.0 ns | met | met; worst west +0.294 ns, east +0.566 ns setup slow (ECO stage report) | met at 6.666 ns | met | met | sign-off, `eco/eco.tcl` report |
 | Clock insertion | at most 2.7 ns at three lanes, 3.0 ns at four | 1.804 ns slow, 0.791 ns fast | the same (tree frozen) | 1.786 ns slow, 0.775 ns fast | 1.773 ns slow, 0.781 ns fast | 1.864 ns slow, 0.844 ns fast | `checks/clock_tree.tcl` |
