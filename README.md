@@ -67,7 +67,7 @@ sources are named in the row.
 | Hold at slow and fast | 0.05 ns uncertainty | +0.351 ns slow, +0.062 ns fast | +0.351 ns slow, +0.062 ns fast | +0.400 ns slow, +0.086 ns fast | +0.386 ns slow, +0.083 ns fast | +0.377 ns slow, +0.088 ns fast | sign-off |
 | Release of `hresetn` at the AHB slave, recovery and removal | against hclk, 5.6 ns AHB input delay | removal +0.781 ns slow, +0.096 ns fast | the same | +0.933 / +0.152 ns | +0.910 / +0.146 ns | +0.953 / +0.170 ns | sign-off, `make reset-timing` (run 066) |
 | Fabric clock, scan shift mode | 12.5 ns; 40 ns | met in both modes at both corners | met | met | met | met | sign-off |
-| Input and output stream budgets (west, east) | 2.9 and 3.3 ns, ECO 3.65 and 4.0 ns | met | met; worst west +0.294 ns, east +0.566 ns setup slow (ECO stage report) | met at 6.666 ns | met | met | sign-off, `eco/eco.tcl` report |
+| Input and output stream budgets (west, east) | 2.9 and 3.3 ns, ECO 3.65 and 4.0 ns | met | met; worst west +0.761 ns, east +0.733 ns setup slow (ECO stage report, run 066) | met at 6.666 ns | met | met | sign-off, `eco/eco.tcl` report |
 | Clock insertion | at most 2.7 ns at three lanes, 3.0 ns at four | 1.804 ns slow, 0.791 ns fast | the same (tree frozen) | 1.786 ns slow, 0.775 ns fast | 1.773 ns slow, 0.781 ns fast | 1.864 ns slow, 0.844 ns fast | `checks/clock_tree.tcl` |
 | Clock skew over every register and SRAM clock pin, spare flops included | at most 0.6 ns | 0.251 ns slow, 0.136 ns fast | the same | 0.258 ns slow, 0.110 ns fast | 0.244 ns slow, 0.130 ns fast | 0.244 ns slow, 0.169 ns fast | `checks/clock_tree.tcl` |
 | Stream-port registers from the mean clock arrival | within 300 ps | 64 ps slow, 38 ps fast | the same | 46 ps slow, 27 ps fast | 48 ps slow, 30 ps fast | 111 ps slow, 66 ps fast | `checks/clock_tree.tcl` |
