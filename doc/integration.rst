@@ -107,7 +107,7 @@ padding. The derivative is not a drop-in for the three-lane block: its
 outline is 136 um wider and 68 um taller, and every pin lies elsewhere. Its
 stream and AHB budgets, clocks, resets, scan chains and modes are the base's.
 There is no pin ECO revision of the derivative; its floorplan keeps the
-150 um east column free and its utilization (52.87% in run 048) leaves the
+150 um east column free and its utilization (52.92% in run 067) leaves the
 point that such an ECO would need.
 
 .. list-table:: Derivative's pins (lower left of the die at 0, 0)
@@ -284,7 +284,7 @@ The metal revision's models of this release were not yet written (run 065);
 
 The 150 MHz grade has a tree of its own, built on the flow's heavier
 slow-corner wires. Its figures, from the models timed on the sign-off
-parasitics of run 044:
+parasitics of run 067:
 
 .. list-table:: Clock tree delay of the grade's models (ns)
    :header-rows: 1
@@ -295,27 +295,27 @@ parasitics of run 044:
      - ``hclk`` early
      - ``hclk`` late
    * - slow
-     - 1.533
-     - 1.853
-     - 0.769
-     - 0.840
+     - 1.273
+     - 1.593
+     - 0.686
+     - 0.720
    * - typ
-     - 0.972
-     - 1.196
-     - 0.493
-     - 0.548
+     - 0.800
+     - 1.053
+     - 0.442
+     - 0.469
    * - fast
-     - 0.665
-     - 0.826
-     - 0.340
-     - 0.380
+     - 0.541
+     - 0.741
+     - 0.304
+     - 0.324
 
 A top level that swaps the grade in for the metal revision must balance its
 clock at the block's clock pins to the grade's own figures.
 
 The four-lane derivative's tree is its own too, built on the same calibrated
 wire load with ten SRAM clock pins. Its models, timed on the sign-off
-parasitics of run 049 (run 052), give:
+parasitics of run 067, give:
 
 .. list-table:: Clock tree delay of the four-lane derivative's models (ns)
    :header-rows: 1
@@ -326,23 +326,23 @@ parasitics of run 049 (run 052), give:
      - ``hclk`` early
      - ``hclk`` late
    * - slow
-     - 1.428
-     - 1.690
-     - 0.757
-     - 0.802
+     - 1.394
+     - 1.680
+     - 0.607
+     - 0.672
    * - typ
-     - 0.907
-     - 1.112
-     - 0.482
-     - 0.521
+     - 0.882
+     - 1.095
+     - 0.388
+     - 0.437
    * - fast
-     - 0.624
-     - 0.790
-     - 0.336
-     - 0.361
+     - 0.606
+     - 0.764
+     - 0.263
+     - 0.303
 
 Its clock ports sit on the south edge as in the three-lane block, and its
-insertion (at most 1.875 ns at slow on sign-off's parasitics of run 049)
+insertion (at most 1.888 ns at slow on sign-off's parasitics of run 067)
 lies well inside the 3.0 ns that four lanes allow.
 
 The low-power revision's tree is its own, with its clock gates and sized
