@@ -346,7 +346,7 @@ insertion (at most 1.888 ns at slow on sign-off's parasitics of run 067)
 lies well inside the 3.0 ns that four lanes allow.
 
 The low-power revision's tree is its own, with its clock gates and sized
-leaf drivers. Its models, timed on the sign-off parasitics of run 057 and
+leaf drivers. Its models, timed on the sign-off parasitics of run 067 and
 checked against the base's budgets (``handoff views: PASS``), give:
 
 .. list-table:: Clock tree delay of the low-power revision's models (ns)
@@ -358,24 +358,24 @@ checked against the base's budgets (``handoff views: PASS``), give:
      - ``hclk`` early
      - ``hclk`` late
    * - slow
-     - 1.450
-     - 1.741
-     - 0.696
-     - 0.737
-   * - typ
-     - 0.919
-     - 1.113
-     - 0.443
-     - 0.480
-   * - fast
-     - 0.627
+     - 1.448
+     - 1.744
      - 0.769
-     - 0.308
-     - 0.333
+     - 0.845
+   * - typ
+     - 0.914
+     - 1.145
+     - 0.492
+     - 0.549
+   * - fast
+     - 0.616
+     - 0.801
+     - 0.344
+     - 0.380
 
 A top level that swaps it in for the metal revision balances its clock to
 these figures. Its insertion over every register and SRAM clock pin was at
-most 1.958 ns at slow on sign-off's parasitics of run 057, inside the 2.7 ns
+most 1.945 ns at slow on sign-off's parasitics of run 067, inside the 2.7 ns
 of three lanes.
 
 Parasitics

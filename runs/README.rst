@@ -607,3 +607,12 @@ standard-cell area without fill (um2).
      - as run 066
      - 0
      - as run 066
+   * - 067
+     - 3c6964f
+     - make signoff of five revisions, stopped with the session: SIGNOFF PASS on four lanes, grade and low power; the metal run in its DRC decks and the ECO run started at 00:31, neither ended; own checks of the three ended revisions by hand, 7, 7 and 7 passed
+     - 0.397 / 2.235 (grade), 0.759 / 2.899 (four lanes), 0.635 / 2.796 (low power)
+     - 0
+     - 0.371 / 0.069 (grade), 0.401 / 0.090 (four lanes), 0.337 / 0.082 (low power)
+     - as run 066
+     - 0
+     - 858,157 (grade)

@@ -57,37 +57,40 @@ repairs the input unit's packet rules after a core reset and after a missing
 `tlast`, the bridge's response registers under a core reset and the timing of
 `hresetn`'s release, in every revision. The bench and cycle counts of all five
 are the metal revision's, and the RTL of all but the low-power revision.
-Every sign-off figure comes from one `make signoff` from a clean checkout of
-commit aab9476 (run 065), and the reset-timing figures from run 062. Other
+The grade's, the derivative's and the low-power revision's sign-off figures
+come from one `make signoff` from a clean checkout of commit 3c6964f (run
+067), the metal revision's from run 065 on the earlier layout, and the ECO
+revision's from the runs of run 066, as do the reset-timing figures. Other
 sources are named in the row.
 
 | Target (the specification's) | Limit | Metal revision | ECO revision | 150 MHz grade | Four lanes | Low power | Source |
 |---|---|---|---|---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C), 5% OCV | 7.299 ns (grade 6.666 ns), 0.22 ns uncertainty | slack +0.587 ns (+2.935 ns fast) | slack +0.222 ns (+2.185 ns fast) | slack +0.353 ns (+2.234 ns fast) | slack +0.624 ns (+2.923 ns fast) | slack +0.621 ns (+2.893 ns fast) | sign-off |
-| Hold at slow and fast | 0.05 ns uncertainty | +0.351 ns slow, +0.062 ns fast | +0.351 ns slow, +0.062 ns fast | +0.400 ns slow, +0.086 ns fast | +0.386 ns slow, +0.083 ns fast | +0.377 ns slow, +0.088 ns fast | sign-off |
+| Core clock, setup at slow (1.08 V, 125 C), 5% OCV | 7.299 ns (grade 6.666 ns), 0.22 ns uncertainty | slack +0.587 ns (+2.935 ns fast) | slack +0.427 ns (+2.201 ns fast), record run of run 066 | slack +0.397 ns (+2.235 ns fast) | slack +0.759 ns (+2.899 ns fast) | slack +0.635 ns (+2.796 ns fast) | sign-off |
+| Hold at slow and fast | 0.05 ns uncertainty | +0.351 ns slow, +0.062 ns fast | +0.359 ns slow, +0.053 ns fast, record run of run 066 | +0.371 ns slow, +0.069 ns fast | +0.401 ns slow, +0.090 ns fast | +0.337 ns slow, +0.082 ns fast | sign-off |
 | Release of `hresetn` at the AHB slave, recovery and removal | against hclk, 5.6 ns AHB input delay | removal +0.781 ns slow, +0.096 ns fast | the same | +0.933 / +0.152 ns | +0.910 / +0.146 ns | +0.953 / +0.170 ns | sign-off, `make reset-timing` (run 066) |
 | Fabric clock, scan shift mode | 12.5 ns; 40 ns | met in both modes at both corners | met | met | met | met | sign-off |
 | Input and output stream budgets (west, east) | 2.9 and 3.3 ns, ECO 3.65 and 4.0 ns | met | met; worst west +0.761 ns, east +0.733 ns setup slow (ECO stage report, run 066) | met at 6.666 ns | met | met | sign-off, `eco/eco.tcl` report |
-| Clock insertion | at most 2.7 ns at three lanes, 3.0 ns at four | 1.804 ns slow, 0.791 ns fast | the same (tree frozen) | 1.786 ns slow, 0.775 ns fast | 1.773 ns slow, 0.781 ns fast | 1.864 ns slow, 0.844 ns fast | `checks/clock_tree.tcl` |
-| Clock skew over every register and SRAM clock pin, spare flops included | at most 0.6 ns | 0.251 ns slow, 0.136 ns fast | the same | 0.258 ns slow, 0.110 ns fast | 0.244 ns slow, 0.130 ns fast | 0.244 ns slow, 0.169 ns fast | `checks/clock_tree.tcl` |
-| Stream-port registers from the mean clock arrival | within 300 ps | 64 ps slow, 38 ps fast | the same | 46 ps slow, 27 ps fast | 48 ps slow, 30 ps fast | 111 ps slow, 66 ps fast | `checks/clock_tree.tcl` |
-| SRAM read paths (per SRAM, R30) | setup slack at slow not negative | +0.57 to +1.42 ns, read registers 0.17 to 0.20 ns after the SRAM, 625 delay cells (kit Liberty) | the same | +0.47 to +0.79 ns, read registers 0.16 to 0.19 ns after the SRAM (kit Liberty) | +0.82 to +1.35 ns for all ten, read registers 0.10 to 0.14 ns after the SRAM (kit Liberty) | +0.61 to +1.34 ns, read registers 0.08 to 0.12 ns after the SRAM, 720 delay cells (kit Liberty) | `checks/clock_tree.tcl` |
-| Outline | about 2:1, 53% | die 2273.76 x 1145.34 um (2.604 mm2, locked window 2.47 to 2.63), core 2254.56 x 1130.22 um, frozen; 52.69% routed | same outline and pins; 52.69% | same outline, pins and pin order (sign-off `frozen`); 52.88% | die 2409.60 x 1213.38 um (2.924 mm2, locked window 2.75 to 3.06); 52.74% routed | same outline, pins and pin order (sign-off `frozen`); 52.62% | `checks/utilization.py`, band 52% to 54% |
-| Cells | about 30,000, three to four lanes (ceiling 60,000) | 50,361 routed (40,356 synthesized) | 67 moved, none added or resized (0.13%, limit 3%) | 51,095 routed (40,826 synthesized) | 54,407 routed (43,696 synthesized) | 50,807 routed (40,345 synthesized), 12 clock gates of its own | sign-off, `checks/eco_frozen.py` |
-| Spare cells | every flop within 200 um of a group | 50 groups, 1,002 cells, 16,097 um2, none used; 196.2 um | the metal revision's, none moved | 47 groups, 942 cells, 15,139 um2; 192.6 um | 53 groups, 1,062 cells, 17,055 um2; 195.0 um | 48 groups, 962 cells, 15,459 um2; 192.6 um | `checks/spares.py` |
+| Clock insertion | at most 2.7 ns at three lanes, 3.0 ns at four | 1.804 ns slow, 0.791 ns fast | the same (tree frozen) | 1.770 ns slow, 0.810 ns fast | 1.888 ns slow, 0.841 ns fast | 1.945 ns slow, 0.876 ns fast | `checks/clock_tree.tcl` |
+| Clock skew over every register and SRAM clock pin, spare flops included | at most 0.6 ns | 0.251 ns slow, 0.136 ns fast | the same | 0.311 ns slow, 0.194 ns fast | 0.275 ns slow, 0.149 ns fast | 0.278 ns slow, 0.173 ns fast | `checks/clock_tree.tcl` |
+| Stream-port registers from the mean clock arrival | within 300 ps | 64 ps slow, 38 ps fast | the same | 75 ps slow, 37 ps fast | 51 ps slow, 26 ps fast | 128 ps slow, 67 ps fast | `checks/clock_tree.tcl` |
+| SRAM read paths (per SRAM, R30) | setup slack at slow not negative | +0.57 to +1.42 ns, read registers 0.17 to 0.20 ns after the SRAM, 625 delay cells (kit Liberty) | the same | +0.39 to +0.82 ns, read registers 0.16 to 0.23 ns after the SRAM, 681 delay cells (kit Liberty) | +0.95 to +1.34 ns for all ten, read registers 0.09 to 0.15 ns after the SRAM (kit Liberty) | +0.62 to +1.28 ns, read registers 0.09 ns before to 0.10 ns after the SRAM, 736 delay cells (kit Liberty) | `checks/clock_tree.tcl` |
+| Outline | about 2:1, 53% | die 2273.76 x 1145.34 um (2.604 mm2, locked window 2.47 to 2.63), core 2254.56 x 1130.22 um, frozen; 52.69% routed | same outline and pins; 52.57% (record run of run 066) | same outline, pins and pin order (sign-off `frozen`); 52.64% | die 2409.60 x 1213.38 um (2.924 mm2, locked window 2.75 to 3.06); 52.92% routed | same outline, pins and pin order (sign-off `frozen`); 52.64% | `checks/utilization.py`, band 52% to 54% |
+| Cells | about 30,000, three to four lanes (ceiling 60,000) | 50,361 routed (40,356 synthesized) | 67 moved, none added or resized (0.13%, limit 3%) | 50,514 routed (40,559 synthesized) | 54,711 routed (43,747 synthesized) | 50,949 routed (40,433 synthesized), 12 clock gates of its own | sign-off, `checks/eco_frozen.py` |
+| Spare cells | every flop within 200 um of a group | 50 groups, 1,002 cells, 16,097 um2, none used; 196.2 um | the metal revision's, none moved | 51 groups, 1,022 cells, 16,417 um2; 194.3 um | 53 groups, 1,062 cells, 17,055 um2; 192.4 um | 49 groups, 982 cells, 15,778 um2; 191.7 um | `checks/spares.py` |
 | Iteration length | at most 460 + 768 / lanes: 716 cycles at three lanes, 652 at four | 608 | 608 | 608 | 608 (lanes 4) | 608 | bench `workload` |
-| First beat | at most 6,400 cycles | 6,400, every beat in the base's cycle | 6,400, every beat in the same cycle | 6,400 | 6,400 | 6,400 | bench, `checks/eco_latency.py` |
+| First beat | at most 6,400 cycles | 6,400, every beat in the base's cycle | 6,400 (bench); the latency check against the metal revision not run on this layout | 6,400 | 6,400 | 6,400 | bench, `checks/eco_latency.py` |
 | Step | at most 6,850 cycles (grade 6,750 cycles, 45 us) | 6,463 | 6,463 | 6,463 cycles, 43.08 us | 6,463 | 6,463 | bench `workload`, sign-off goals |
-| Static IR drop, block's share | at most 3% per rail | 0.063% VDD, 0.037% VSS | the same | 0.049% VDD, 0.049% VSS | 0.068% VDD, 0.063% VSS | 0.034% VDD, 0.042% VSS | sign-off |
+| Static IR drop, block's share | at most 3% per rail | 0.063% VDD, 0.037% VSS | not run on this layout | 0.045% VDD, 0.059% VSS | 0.102% VDD, 0.056% VSS | 0.036% VDD, 0.053% VSS | sign-off |
 | Layers | signals Metal1 to Metal5, supply on Metal5 and TopMetal1, no TopMetal2 | signals on Metal2 to Metal5 | same | same | same | same | sign-off |
-| DRC, LVS, antennas, router markers | none | none | none | none | none | none | sign-off |
-| Mutants, default draw | the sign-off's bars (85% of all, 70% in control logic) | 27 of 30, 19 of 20 | the same RTL | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 | sign-off |
-| Power on the workload, typical corner | at most 44.5 mW (low-power revision) | 52.39 mW | 52.39 mW | 57.04 mW at 150 MHz | 55.52 mW | 32.91 mW | sign-off `power` |
+| DRC, LVS, antennas, router markers | none | none | router markers and antennas none (ECO stage); DRC and LVS not run on this layout | none | none | none | sign-off |
+| Mutants, default draw | the sign-off's bars (85% of all, 70% in control logic) | 27 of 30, 19 of 20 | the same RTL | 27 of 30, 19 of 20 | 27 of 30, 18 of 20 | 26 of 30, 19 of 20 | sign-off |
+| Power on the workload, typical corner | at most 44.5 mW (low-power revision) | 52.39 mW | 52.16 mW (record run of run 066) | 56.72 mW at 150 MHz | 56.01 mW | 33.00 mW | sign-off `power` |
 
 The low-power revision's power, split by unit and kind with `make
 power-table` on sign-off's power folder, against the metal revision's, on
 release 1.5's layouts (run 054 before any change, run 057 after). On this
-release's layouts sign-off gives 52.39 and 32.91 mW (run 065). The split, in mW:
+release's layouts the metal revision's record run gives 52.16 mW (run 066)
+and sign-off gives the low-power revision 33.00 mW (run 067). The split, in mW:
 
 | Kind | Metal revision | Low power |
 |---|---|---|
@@ -114,16 +117,20 @@ release's layouts sign-off gives 52.39 and 32.91 mW (run 065). The split, in mW:
 ## Status
 
 Release 1.6 is not yet signed off as a whole. One `make signoff` from a clean
-checkout of commit aab9476, beside the locked limits, built the six layouts
-and gave SIGNOFF PASS for the ECO revision, the 150 MHz grade, the four-lane
-derivative and the low-power revision (31, 31, 30 and 31 checks). The metal
-revision passed 30 checks and failed `record` alone, because
-`runs/signoff.csv` still held a figure of a goal that this release dropped
-(`metal_cells_touched`); commit fb297ed removes the row, and a run of the
-metal revision's bench, layout, timing, power, goals and record checks then
-passed `record` (run 065). The metal revision needs a whole sign-off again,
-best in a whole `make signoff`, before release 1.6 counts as signed off.
-The project's own checks of all five passed (8, 8, 7, 7 and 7), and `make handoff` checked the grade's, the derivative's and the low-power revision's views. CI passed from a clean checkout in 1,063 s (run 064).
+checkout of commit 3c6964f, beside the locked limits, built the six layouts
+and gave SIGNOFF PASS for the 150 MHz grade, the four-lane derivative and the
+low-power revision (31, 30 and 31 checks, run 067). The metal revision's run
+was still in its DRC decks, and the ECO revision's run had started only when
+memory allowed, when the session had to stop, so neither revision and none
+of the queue's own checks are signed off in that run. The metal column still
+gives release 1.6's earlier sign-off figures (run 065), on a layout that
+this one replaces. The ECO revision's new layout passed its stage's checks
+and a sign-off run of bench, layout, timing, power and goals (run 066). The
+own checks of the three ended revisions, run by hand in the same clone after
+their runs, passed (7, 7 and 7), and `make handoff` wrote and checked their
+views. One whole `make signoff` of all five is still to be run; the queue now
+lets a third run start beside two in their DRC decks, so that it should end
+in about five hours. CI passed from a clean checkout in 1,481 s (run 068).
 `signoff/pending` is empty, since no check fails on the committed files.
 
 Release 1.6 repairs three faults at the ports and one in the constraints, in
