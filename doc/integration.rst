@@ -279,7 +279,7 @@ latency in view. Each revision's ``views.txt`` gives the figures of its own
 models, for a rising edge at zero input transition. The ECO revision keeps
 the metal revision's clock tree, so its models give the same figures.
 
-The metal revision's models of this release were not yet written (run 065);
+The metal revision's models of this release were not yet written (runs 065 and 067);
 ``make handoff-metal`` writes them and gives their clock latency.
 
 The 150 MHz grade has a tree of its own, built on the flow's heavier
