@@ -451,9 +451,10 @@ ci: model-test bench-ci bench-periods flow-ci equivalence early floorplan-check 
 # about ten minutes after its start and then holds about 13 GB through its DRC decks, which run side by side,
 # so the next run starts once the last one has run SIGNOFF_STAGGER minutes and the machine has SIGNOFF_FREE_GB
 # available. With 20 GB, three runs ran at a time and the target peaked at 45.8 GB (run 065), over the 40 GB
-# that the machine allows. With 30 GB the third run waited until an earlier one had ended, and the queue needed
-# about six hours, while two runs in their DRC decks left 23 to 30 GB available (run 067). At 24 GB a third
-# run starts beside two in their decks and peaks near 40 GB in use. A sampler beside each run,
+# that the machine allows. With 30 GB the last runs waited until an earlier one had ended, so the queue would
+# have needed about six hours, while two runs in their DRC decks left 23 to 30 GB available (run 067). At 24 GB
+# a third run starts beside two in their decks, and should peak near 40 GB in use; no run has measured it yet.
+# A sampler beside each run,
 # and one beside the whole target, writes its peak resident memory and time to build/signoff/*.memory. The project's own checks
 # follow, one revision after the other, since they share work folders. Every part runs even when an earlier
 # one fails, and the target fails if any did. make base-signoff signs off the base layout itself, as

@@ -214,11 +214,12 @@ the metal revision's patched copy and on the low-power revision's copy.
 In the sign-off runs of run 067 the twelve runs reached 99.10% of lines and
 97.70% of branches on the grade and the four-lane derivative, against 99.5%
 and 98.5% before. Four of the twelve points left are in the new input unit.
-No run ends a drop of further beats at a strobe without a beat at the
-strobe's edge 0 or 1, which takes the branches of ``tail_cut`` without a
-transfer (``pcg_input.sv`` lines 224, 240 and 300). The index of a dropped
-beat is still held one past beat 64 (line 299), which no input reaches any
-more, because every packet and drop now ends at its beat 64. Both stay as
+No run ends a drop of further beats at a strobe with no beat at the
+strobe's edge 0 or 1, so the branches of ``tail_cut`` without a transfer
+(``pcg_input.sv`` lines 224, 240 and 300) are not reached. The beat index is
+still held one past beat 64 (line 299), which no input reaches any more,
+because every packet and drop now ends at its beat 64, so that hold is dead
+logic. Both stay as
 they are in this release, which was laid out and signed off with them. The
 default draws caught 27 of 30 mutants on both, and 19 of 20 (grade) and 18 of
 20 (four lanes) in control logic. Their survivors are the ones in the table
