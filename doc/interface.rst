@@ -149,9 +149,9 @@ the first beat of a step's packet can be accepted at edge 2 at the earliest,
 and ``s_axis_tready`` then stays high until the packet's ``tlast`` is accepted
 or edge ``D``. A packet presented without gaps from edge 2 therefore ends at
 ``L = 66``. The one exception is a strobe that ends the drop of a malformed
-packet's further beats (below): a beat accepted at its edge 0 is already the
-first beat of its packet, so such a packet presented from edge 0 ends at
-``L = 64``.
+packet's further beats (below): a beat without ``tlast`` accepted at its edge
+0 is already the first beat of its packet, so such a packet presented from
+edge 0 ends at ``L = 64``.
 
 - **Discard.** Every strobe that starts no step adds one to a discard count.
   While the count is not zero, the input unit accepts and drops the next
@@ -177,11 +177,14 @@ first beat of its packet, so such a packet presented from edge 0 ends at
   cut, the beats that follow are its further beats. The input unit accepts
   and drops them, gaps included, through the next ``tlast`` or up to the next
   strobe that wants a packet, whichever comes first, and sets no status bit.
-  That strobe's edge decides: a beat accepted before it is a further beat,
-  and a beat accepted at it or later belongs to the strobe's own packet. The
-  further beats must therefore end before the next strobe. Beats that go on
-  past it are taken as that strobe's packet, and if that strobe starts a
-  step, the step ends its packet early with ``PACKET_ERROR``.
+  That strobe's edge decides: a beat accepted before it, or a ``tlast``
+  accepted at its edge, is a further beat, and any other beat accepted at it
+  or later belongs to the strobe's own packet. The further beats must
+  therefore end by that edge. Beats that go on past it are taken as that
+  strobe's packet, and if that strobe starts a step, the step ends its packet
+  early with ``PACKET_ERROR``. A packet whose beat 64 lacks ``tlast`` has
+  ended for the rule of edge ``D``, so the drop of its further beats sets no
+  ``LATE_INPUT``.
 - **After a core reset**, a beat that is presented (``s_axis_tvalid`` high) at
   the first edge at which the core samples the stream begins the rest of a
   packet that the reset cut. The input unit accepts it and drops beats through
@@ -192,7 +195,10 @@ first beat of its packet, so such a packet presented from edge 0 ends at
   belongs to that rest; with no rest being dropped, no beat is accepted before
   edge 2 of that strobe. If a core reset cuts a packet, its next beat must be
   presented by that first edge. AXI4-Stream already keeps a beat that was
-  presented before the reset valid until it is taken.
+  presented before the reset valid until it is taken. A core reset forgets
+  the strobes sampled before it, so the packet of such a strobe must not be
+  presented after the reset, other than the rest of a packet that the reset
+  cut. Reset the upstream's stream with ``rst_core_n`` to meet this.
 - **Packet taken ahead.** The rest dropped after a core reset, or the further
   beats of a malformed packet, can turn out to be a whole packet: 65 beats
   with ``tlast`` on the last. That packet is a packet that waited for its

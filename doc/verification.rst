@@ -591,7 +591,7 @@ checked as follows. The figures are those of run 013's base layout, which run
 Metal revision
 --------------
 
-The metal revision (``eco/metal/README.rst``) is laid out by the base's flow
+The metal revision (*Metal revision*) is laid out by the base's flow
 from the patched copy, so it is checked as a layout of its own. In CI, ``make
 metal-ci`` runs its flow through placement with the timing report, sign-off's
 early run and the floorplan, scan and spare checks. After its sign-off,
@@ -879,7 +879,7 @@ Known misses
 Project checks
 --------------
 
-``checks/README.rst`` lists the project's own checks: the floorplan and scan
+*Project checks* lists the project's own checks: the floorplan and scan
 targets, the scan shift through every chain, the unknown-value check of the
 control outputs after reset, the clock insertion and skew measurement, and
 utilization.

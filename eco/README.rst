@@ -10,7 +10,7 @@ layout scripts of the base revision stay as they are. The ECO is a script that
 works on a copy of a routed database, so ``make`` rebuilds every revision from
 one checkout.
 
-The ECO starts from the metal revision (``eco/metal/README.rst``), the base
+The ECO starts from the metal revision (*Metal revision*), the base
 design with the ``UNCONVERGED`` status bit in a layout of its own, which the
 base's flow builds in ``build/metal`` on the base's outline and pins. Its
 start, its synthesis netlist and stages, its frozen table, its equivalence and

@@ -2,7 +2,7 @@ Run 030: the metal revision's patch
 ===================================
 
 Release 1.2 adds the sticky ``STATUS`` bit 9, ``UNCONVERGED``, in the metal
-and via layers of release 1.1, from its spare cells (``eco/metal/README.rst``).
+and via layers of release 1.1, from its spare cells (*Metal revision*).
 This run built the patch stage and its checks on the working copy, from
 commit 4c788df on, with release 1.1's layout rebuilt by the flow in
 ``build/flow`` (its final DEF has the digest of release 1.1's clean build,

@@ -8,7 +8,7 @@ bench is ``eco/metal/unconverged.patch``, which ``make`` applies to a copy in
 out by the base's own flow, stages and settings from that copy, in
 ``build/metal/``, on the base's frozen outline and with the base's pins, so it
 is a drop-in for the base. The pin ECO revision is built on it
-(``eco/README.rst``).
+(*ECO revision*).
 
 Building it
 -----------
@@ -62,5 +62,5 @@ folder and are no longer part of the build or of CI: ``patch.tcl``,
 ``release-1.1.digest``. ``settings.tcl`` names the nets and the spare group
 g29 of release 1.1's netlist, which a base with another netlist does not
 have. To run them, check out commit d209da1, where ``make metal`` builds the
-metal revision with them; ``eco/metal/README.rst`` of that commit describes
-the stages.
+metal revision with them; *Metal revision* of that commit describes the
+stages.

@@ -36,22 +36,22 @@ pins. The 150 MHz grade and the low-power revision keep the outline, the SRAM
 places, the power grid and every pin, with a placement, spare groups and
 clock trees of their own. The four-lane derivative has an outline 136 um
 wider and 68 um taller, with lanes 2 and 3 mirrored on the south side.
-`doc/integration.rst` shows the three layouts.
+*Integration notes* show the three layouts.
 
 ## Targets and results
 
 Release 1.2 added `STATUS` bit 9, `UNCONVERGED`, set when a solve that ran
-ends without converging (`doc/interface.rst`, section *Registers*). Releases
+ends without converging (*Alabaster-PCG interface*, section *Registers*). Releases
 1.2 to 1.5 made it from spare cells of release 1.1's layout in six metal and
 via masks; since release 1.6 the metal revision is laid out by the base's flow
-from the patched sources (`eco/metal/README.rst`). Release 1.3 added the
+from the patched sources (*Metal revision*). Release 1.3 added the
 150 MHz grade, whose limits are the base's with clk_core at 6.666 ns and a
 step of at most 6,750 cycles or 45 us. Release 1.4 added the four-lane
 derivative, whose limits are the base's with an iteration of at most 460 +
 768 / 4 = 652 cycles, four lanes read by the bench and a die area of 2.75 to
 3.06 mm2. Release 1.5 added the low-power revision, whose limits are the
 base's, with the base's die-area window, three lanes read by the bench and at
-most 44.5 mW on the workload (`doc/specification.rst`, sections *Speed grade
+most 44.5 mW on the workload (*Alabaster-PCG specification*, sections *Speed grade
 at 150 MHz*, *Four-lane derivative* and *Low-power revision*). Release 1.6
 repairs the input unit's packet rules after a core reset and after a missing
 `tlast`, the bridge's response registers under a core reset and the timing of
@@ -146,7 +146,7 @@ every revision:
   begins the strobe's packet. A whole packet among dropped beats counts as
   the next strobe's packet. A malformed packet thus costs its own step, and
   the next step too only when the next packet is presented before its strobe
-  or the further beats go on past it (`doc/interface.rst`, *Input packet*).
+  or the further beats go on past it (*Alabaster-PCG interface*, *Input packet*).
   Two tests in the `resets` run, steps 7 to 12 of the `strobes` case and a
   test in the `strobes` run fail on release 1.5's input unit and pass on the
   new one (run 061); two more tests in the `resets` run and step 8 of the
@@ -166,7 +166,7 @@ every revision:
   patched copy, on the base's outline and pins; the ECO revision is built on
   it as before. The spare-cell stages and the digests of releases 1.1, 1.3 and
   1.4 stay in the tree, outside the build and CI, and run at commit d209da1
-  (`eco/metal/README.rst`).
+  (*Metal revision*).
 - The core is frozen at 2,254.56 x 1,130.22 um, so that the few flops that the
   input unit gained do not move the outline or the pins. The four-lane
   derivative fences its output skid buffer below the east column's northern
@@ -188,35 +188,35 @@ metal revision's `[frozen]` tables; it is not delivered, and `make
 base-signoff` signs it off on its own.
 
 Which revision and grade to take, the masks, the spare cells that remain and
-the hand-off views of each are described in `doc/integration.rst`. The metal
-revision's stages are in `eco/metal/README.rst`, the ECO stage and its
-derivation in `eco/README.rst`, and the grade's and the derivative's flows in
-`doc/specification.rst`, sections *Speed grade at 150 MHz* and *Four-lane
+the hand-off views of each are described in *Integration notes*. The metal
+revision's stages are in *Metal revision*, the ECO stage and its derivation
+in *ECO revision*, and the grade's and the derivative's flows in
+*Alabaster-PCG specification*, sections *Speed grade at 150 MHz* and *Four-lane
 derivative*.
 
 These weaknesses stay. Each is written down where the last column says.
 
 | Item | Revision | Why it stays | Recorded in |
 |---|---|---|---|
-| A malformed packet whose further beats are exactly one whole packet is taken for a faulty packet with the next packet presented behind it before its strobe, and a packet that a core reset cuts must present its next beat by the first edge after the reset; otherwise one more step loses its packet | all | the port marks no packet's start, so the two cannot be told apart; `doc/interface.rst` states both rules | runs 061 and 066, `doc/interface.rst` *Input packet* |
-| Further beats of a malformed packet that go on past the next strobe are taken as that strobe's packet. If the strobe starts a step, the step ends that packet early with `PACKET_ERROR`, the next packet waits for the strobe after it, and each later step solves the packet of the strobe before it until a core reset | all | the strobe's edge is the only mark between further beats and the next packet; the interface requires the further beats to end before the next strobe, and no test presents them past it | run 066, `doc/interface.rst` *Input packet* |
+| A malformed packet whose further beats are exactly one whole packet is taken for a faulty packet with the next packet presented behind it before its strobe, so one more step loses its packet; a packet that a core reset cuts must present its next beat by the first edge after the reset, otherwise every later step takes the packet of the strobe before it | all | the port marks no packet's start, so the two cannot be told apart; the interface states both rules | runs 061 and 066, *Alabaster-PCG interface*, *Input packet* |
+| Further beats of a malformed packet that go on past the next strobe are taken as that strobe's packet. If the strobe starts a step, the step ends that packet early with `PACKET_ERROR`, the next packet waits for the strobe after it, and each later step solves the packet of the strobe before it until a core reset | all | the strobe's edge is the only mark between further beats and the next packet; the interface requires the further beats to end by the next strobe's edge, and no test presents them past it | run 066, *Alabaster-PCG interface*, *Input packet* |
 | The sign-off rtl check leaves the multipliers' product bits to random cycles: 439 compare points of the three-lane revisions, 492 of the derivative | all | its proof does not decide them, and the equiv check and the equivalence checker prove the netlists | run 065 |
-| Default mutant draw: three survivors and one in control logic, the three-lane draw's under new numbers, none proved | four lanes | no port shows them in the bench's runs | run 065, `doc/verification.rst` *Four-lane derivative* |
+| Default mutant draw: three survivors and one in control logic, the three-lane draw's under new numbers, none proved | four lanes | no port shows them in the bench's runs | run 065, *Verification*, *Four-lane derivative* |
 | The second mutant draw catches 25 of 30, one under the bar, with the three-lane second draw's survivors | four lanes | each survivor has a listed reason that no port shows it, none proved | run 055 |
-| The second mutant draw catches 25 of 30 on every 137 MHz configuration, one under the bar, and was not run on the grade | metal, ECO, base | each survivor has a listed reason that no port shows it, none proved | run 035, `doc/verification.rst` *Coverage and mutants* |
+| The second mutant draw catches 25 of 30 on every 137 MHz configuration, one under the bar, and was not run on the grade | metal, ECO, base | each survivor has a listed reason that no port shows it, none proved | run 035, *Verification*, *Coverage and mutants* |
 | Mutants of the register block and sequencer alone leave two of eight draws under the bar (23 and 25 of 30) | metal | every survivor listed with its reason, none proved | run 035 |
 | The register block's read-back multiplexer over ten SRAMs' read registers keeps +0.153 ns, the least margin of the layouts | four lanes | it meets the target, and no class fails | run 049 |
 | Lane channel and gap widths rest on fixed shares of the tracks | four lanes | only the global route (no overflow) checks them | runs 047 and 048 |
-| The grade's clock tree stage reads the shared settings, not the calibrated ones | grade | the stage was kept as released in 1.3 when the grade was laid out again | run 048, `doc/specification.rst` *Four-lane derivative* |
-| The bench's checks ride in its twelve runs, and the same-cycle register sweeps reach the shared cycle through the phase window the bench picks, in zero-delay simulation | all | twelve runs are the most that sign-off takes, and the bench is locked | `doc/verification.rst` *Writes that meet a hardware event* |
+| The grade's clock tree stage reads the shared settings, not the calibrated ones | grade | the stage was kept as released in 1.3 when the grade was laid out again | run 048, *Alabaster-PCG specification*, *Four-lane derivative* |
+| The bench's checks ride in its twelve runs, and the same-cycle register sweeps reach the shared cycle through the phase window the bench picks, in zero-delay simulation | all | twelve runs are the most that sign-off takes, and the bench is locked | *Verification*, *Writes that meet a hardware event* |
 | Placement estimates read the worst paths about 0.5 ns pessimistic and some long nets up to 0.9 ns optimistic | grade | closure rests on the final repair on the calibrated extraction | run 043, grade RC correlation |
 | The final repair reads fast-corner hold on the slow corner's wire load | grade, four lanes | the 0.07 ns hold margin covers it (sign-off +0.071 and +0.091 ns) | runs 043 and 049 |
 | The path-class script reads the kit's Liberty, up to 0.08 ns below sign-off | grade, four lanes | it ranks classes, and sign-off judges them | run 040 |
 | No metal fill is drawn and density is not checked | all | the kit's decks as sign-off runs them report that density was not checked, and no fill step was written | run 005 |
-| The spare check cannot see dont_touch (the DEF does not carry it), does not judge which group's tie cells feed a spare, and takes a used flop's reset as sound when anything but a tie-low drives it | all | the DEF is the check's only input | `checks/README.rst` |
+| The spare check cannot see dont_touch (the DEF does not carry it), does not judge which group's tie cells feed a spare, and takes a used flop's reset as sound when anything but a tie-low drives it | all | the DEF is the check's only input | *Project checks* |
 | The placed-layout digest in CI covers placement only, and no digest holds the final layouts | base, all | the released layouts' digests hold release 1.5's layouts, which this release replaces | runs 036 and 063 |
 | The unit proofs take the multipliers' products as equal for equal operands, prove three lanes only, and the vector unit's holds the reset high after its first two edges | low power | z3 decided neither the reduction nor the vector unit with two copies of the 48-bit product cones | run 058 |
-| Default mutant draw at the bar, 26 of 30, with release 1.2's four survivors and a new one on the input unit's `new_state` hold path, none proved | low power | no port shows them in the bench's runs, and the bench is locked | run 058, `doc/verification.rst` *Low-power revision* |
+| Default mutant draw at the bar, 26 of 30, with release 1.2's four survivors and a new one on the input unit's `new_state` hold path, none proved | low power | no port shows them in the bench's runs, and the bench is locked | run 058, *Verification*, *Low-power revision* |
 | The SRAM input delay cells were counted again (669, the base 624), not reduced | low power | the power goal was met by the clock gates and leaf sizing alone | run 054 |
 | 428 leaf drivers stay `buf_8` | low power | a smaller driver would have let its sinks arrive after the latest sink of their clock, or passed the tree's slew aim | run 056 |
 
@@ -225,7 +225,7 @@ These weaknesses stay. Each is written down where the last column says.
 You need the sign-off command `signoff` (installed on the machine), OpenROAD,
 KLayout, Verilator and Python 3. Synthesis, place and route, the team's
 simulator and equivalence checking are called from the make include in
-`tools/`; `tools/README.rst` names them, their versions and the step each
+`tools/`; its page *Tools* names them, their versions and the step each
 one runs.
 
 ## Test
@@ -274,8 +274,8 @@ with `signoff run --only ... --record`. `make handoff` writes the five
 revisions' hand-off views (routed database, GDS, LEF, Liberty at three
 corners, netlist, SPEF, SDC by mode, the pin order and the spare list) into
 `build/handoff/metal/`, `build/handoff/eco/`, `build/handoff/grade150/`,
-`build/handoff/lanes4/` and `build/handoff/lowpower/`; `doc/integration.rst`
-describes them and which revision to take.
+`build/handoff/lanes4/` and `build/handoff/lowpower/`; *Integration notes*
+describe them and which revision to take.
 
 `make POWER=low TARGET` builds a flow target of the low-power revision in
 `build/lowpower` (`make lowpower-TARGET` does so after the base floorplan
