@@ -453,7 +453,9 @@ ci: model-test bench-ci bench-periods flow-ci equivalence early floorplan-check 
 # available. With 20 GB, three runs ran at a time and the target peaked at 45.8 GB (run 065), over the 40 GB
 # that the machine allows. With 30 GB the last runs waited until an earlier one had ended, so the queue would
 # have needed about six hours, while two runs in their DRC decks left 23 to 30 GB available (run 067). At 24 GB
-# a third run starts beside two in their decks, and should peak near 40 GB in use; no run has measured it yet.
+# two runs left 17 to 22 GB for their first 80 minutes; a third then started, and the machine kept at least
+# 10.4 GB available, about 37 GB in use (run 069). The runs of run 069 took 164 to 177 minutes, 156 to 160 in one
+# DRC deck on one core (120 in run 067), so five runs, at most three at a time, need over six hours there.
 # A sampler beside each run,
 # and one beside the whole target, writes its peak resident memory and time to build/signoff/*.memory. The project's own checks
 # follow, one revision after the other, since they share work folders. Every part runs even when an earlier

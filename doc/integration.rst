@@ -276,15 +276,45 @@ transition at the port. Every setup, hold and clock-to-output arc counts from
 the clock port, so it includes this delay. Do not add the block's insertion
 delay again, and balance the top's clock at the block's clock pins with this
 latency in view. Each revision's ``views.txt`` gives the figures of its own
-models, for a rising edge at zero input transition. The ECO revision keeps
-the metal revision's clock tree, so its models give the same figures.
+models, for a rising edge at zero input transition. The metal revision's
+models, timed on the sign-off parasitics of run 069, give:
 
-The metal revision's models of this release were not yet written (runs 065 and 067);
-``make handoff-metal`` writes them and gives their clock latency.
+.. list-table:: Clock tree delay of the metal revision's models (ns)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` early
+     - ``clk_core`` late
+     - ``hclk`` early
+     - ``hclk`` late
+   * - slow
+     - 1.272
+     - 1.562
+     - 0.687
+     - 0.729
+   * - typ
+     - 0.810
+     - 1.020
+     - 0.440
+     - 0.477
+   * - fast
+     - 0.555
+     - 0.716
+     - 0.299
+     - 0.330
+
+The ECO revision keeps the metal revision's clock tree: on sign-off's
+parasitics of run 069 the project's clock tree check reads the same insertion
+and skew on both (1.767 ns and 0.281 ns at slow). Its models of run 069 were
+timed on the router's own extraction, since its sign-off run had not written
+its report, and read up to 0.087 ns less (``clk_core`` 1.185 to 1.487 ns at
+slow, 0.523 to 0.669 ns at fast). Until they are written again from
+sign-off's parasitics, balance the ECO revision to the metal revision's
+figures above.
 
 The 150 MHz grade has a tree of its own, built on the flow's heavier
 slow-corner wires. Its figures, from the models timed on the sign-off
-parasitics of run 067:
+parasitics of run 069, equal to run 067's:
 
 .. list-table:: Clock tree delay of the grade's models (ns)
    :header-rows: 1
@@ -315,7 +345,7 @@ clock at the block's clock pins to the grade's own figures.
 
 The four-lane derivative's tree is its own too, built on the same calibrated
 wire load with ten SRAM clock pins. Its models, timed on the sign-off
-parasitics of run 067, give:
+parasitics of run 069, equal to run 067's, give:
 
 .. list-table:: Clock tree delay of the four-lane derivative's models (ns)
    :header-rows: 1

@@ -211,9 +211,9 @@ the metal revision's patched copy and on the low-power revision's copy.
        and 1,704
      - Taken from edge 0, ``L = 64``, output as the model's
 
-In the sign-off runs of run 067 the twelve runs reached 99.10% of lines and
-97.70% of branches on the grade and the four-lane derivative, against 99.5%
-and 98.5% before. Four of the twelve points left are in the new input unit.
+In the sign-off runs of run 069 the twelve runs reached 99.10% of lines and
+97.70% of branches on the metal revision, the grade and the four-lane
+derivative, as on the last two in run 067, against 99.5% and 98.5% before. Four of the twelve points left are in the new input unit.
 No run ends a drop of further beats at a strobe with no beat at the
 strobe's edge 0 or 1, so the branches of ``tail_cut`` without a transfer
 (``pcg_input.sv`` lines 224, 240 and 300) are not reached. The beat index is
@@ -221,8 +221,8 @@ still held one past beat 64 (line 299), which no input reaches any more,
 because every packet and drop now ends at its beat 64, so that hold is dead
 logic. Both stay as
 they are in this release, which was laid out and signed off with them. The
-default draws caught 27 of 30 mutants on both, and 19 of 20 (grade) and 18 of
-20 (four lanes) in control logic. Their survivors are the ones in the table
+default draws caught 27 of 30 mutants on all three, and 19 of 20 (metal,
+grade) and 18 of 20 (four lanes) in control logic. Their survivors are the ones in the table
 under *Coverage and mutants*, under new numbers: store A's read enable high
 during writes (5), ``rz`` taken in every cycle but the capture pulse (9),
 lane 2's patch entry register (20 or 22), store B's pass accesses left out of
@@ -631,9 +631,10 @@ and its ``bench`` and ``gatesim`` run the patched bench, with the bit's
 checks, on the patched RTL and the netlists. Its limits hold the step, first
 beat and iteration to the base's cycles.
 
-In run 065 the metal revision passed 30 of sign-off's checks and failed
-``record`` on a row of a goal that this release dropped, since removed; its
-own checks passed 8 of 8.
+In run 069 the metal revision passed all 31 of sign-off's checks that apply
+(SIGNOFF PASS), and its own checks passed 8 of 8. The ECO revision's run
+passed every check but the DRC decks, which had not ended when the run was
+stopped; its own checks passed 8 of 8.
 
 Releases 1.2 to 1.5 checked the spare-cell metal revision with the layout
 digest of release 1.1 (``checks/layout_digest.py``), the mask comparison

@@ -28,7 +28,7 @@ logic; its survivors are 5, 9 and 19 of this draw (``~write`` stuck at 1 in
 store A's wrapper, the scalar unit's ``rz_first | rz_next`` and lane 2's
 ``patch_slot_issue``) and 99 in control logic (the vector unit's
 ``b_pass_busy``), release 1.5's survivors under new numbers, whose reasons
-stand in *Alabaster-PCG verification notes*. The low-power revision's draw
+stand in *Verification*. The low-power revision's draw
 caught 26 of 30 and 19 of 20, with the same survivors and 29 (``new_state``
 bit 4 on its hold path), as in release 1.5. The low-power
 revision's unit proofs passed 5 of 5, and its bench on the placed netlist passed its twelve runs with the cycle counts checked. 1,063 s is

@@ -77,7 +77,7 @@ gate-level runs, IR drop and corners were not run on this layout, nor its
 own checks and views.
 
 Coverage fell to 99.10% of lines and 97.70% of branches: four points of the
-new input unit are not reached (*Alabaster-PCG verification notes*, section
+new input unit are not reached (*Verification*, section
 *Input rules and the bridge after a core reset*). The mutant draws kept their
 bars with the survivors listed there; the low-power revision's 26 of 30 is
 at the bar, as in run 057.

@@ -598,15 +598,6 @@ standard-cell area without fill (um2).
      - 1 to 9 in global route, 0 after detailed route
      - 0
      - 856,270 (metal)
-   * - 068
-     - 3c6964f, f23fee7
-     - CI from a clean checkout with an empty HOME: the base's spare reach failed at 205.0 um on 3c6964f; with the base's cover margin at 20 um make ci passed in 1,481 s beside make signoff
-     - as run 066
-     - 0
-     - as run 066
-     - as run 066
-     - 0
-     - as run 066
    * - 067
      - 3c6964f
      - make signoff of five revisions, stopped with the session: SIGNOFF PASS on four lanes, grade and low power; the metal run in its DRC decks and the ECO run started at 00:31, neither ended; own checks of the three ended revisions by hand, 7, 7 and 7 passed
@@ -616,3 +607,21 @@ standard-cell area without fill (um2).
      - as run 066
      - 0
      - 858,157 (grade)
+   * - 068
+     - 3c6964f, f23fee7
+     - CI from a clean checkout with an empty HOME: the base's spare reach failed at 205.0 um on 3c6964f; with the base's cover margin at 20 um make ci passed in 1,481 s beside make signoff
+     - as run 066
+     - 0
+     - as run 066
+     - as run 066
+     - 0
+     - as run 066
+   * - 069
+     - 0b50351
+     - make signoff of five, its queue finished by hand with the queue's command lines and rule: SIGNOFF PASS on four lanes, grade and metal (164 to 177 min a run); the ECO run passed every check but its DRC decks and was stopped in them; low power not run (run 067 on the same layout); own checks 8, 8, 7 and 7 passed; hand-off views of all five
+     - 0.427 / 2.934 (metal), 0.397 / 2.235 (grade), 0.759 / 2.899 (four lanes)
+     - 0
+     - 0.359 / 0.053 (metal), 0.371 / 0.069 (grade), 0.401 / 0.090 (four lanes)
+     - as run 066
+     - 0
+     - 856,270 (metal)

@@ -57,40 +57,41 @@ repairs the input unit's packet rules after a core reset and after a missing
 `tlast`, the bridge's response registers under a core reset and the timing of
 `hresetn`'s release, in every revision. The bench and cycle counts of all five
 are the metal revision's, and the RTL of all but the low-power revision.
-The grade's, the derivative's and the low-power revision's sign-off figures
-come from one `make signoff` from a clean checkout of commit 3c6964f (run
-067), the metal revision's from run 065 on the earlier layout, and the ECO
-revision's from the runs of run 066, as do the reset-timing figures. Other
-sources are named in the row.
+The metal revision's, the grade's and the derivative's sign-off figures
+come from run 069, a `make signoff` from a clean checkout of commit 0b50351
+whose queue was finished by hand; the low-power revision's from run 067, on
+the same layout; the ECO revision's from the record run of run 066, on the
+same layout, and from the checks of run 069. The reset-timing figures come
+from run 066. Other sources are named in the row.
 
 | Target (the specification's) | Limit | Metal revision | ECO revision | 150 MHz grade | Four lanes | Low power | Source |
 |---|---|---|---|---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C), 5% OCV | 7.299 ns (grade 6.666 ns), 0.22 ns uncertainty | slack +0.587 ns (+2.935 ns fast) | slack +0.427 ns (+2.201 ns fast), record run of run 066 | slack +0.397 ns (+2.235 ns fast) | slack +0.759 ns (+2.899 ns fast) | slack +0.635 ns (+2.796 ns fast) | sign-off |
-| Hold at slow and fast | 0.05 ns uncertainty | +0.351 ns slow, +0.062 ns fast | +0.359 ns slow, +0.053 ns fast, record run of run 066 | +0.371 ns slow, +0.069 ns fast | +0.401 ns slow, +0.090 ns fast | +0.337 ns slow, +0.082 ns fast | sign-off |
+| Core clock, setup at slow (1.08 V, 125 C), 5% OCV | 7.299 ns (grade 6.666 ns), 0.22 ns uncertainty | slack +0.427 ns (+2.934 ns fast) | slack +0.427 ns (+2.201 ns fast), record run of run 066 on this layout; passed in run 069 | slack +0.397 ns (+2.235 ns fast) | slack +0.759 ns (+2.899 ns fast) | slack +0.635 ns (+2.796 ns fast) | sign-off |
+| Hold at slow and fast | 0.05 ns uncertainty | +0.359 ns slow, +0.053 ns fast | +0.359 ns slow, +0.053 ns fast, record run of run 066 on this layout; passed in run 069 | +0.371 ns slow, +0.069 ns fast | +0.401 ns slow, +0.090 ns fast | +0.337 ns slow, +0.082 ns fast | sign-off |
 | Release of `hresetn` at the AHB slave, recovery and removal | against hclk, 5.6 ns AHB input delay | removal +0.781 ns slow, +0.096 ns fast | the same | +0.933 / +0.152 ns | +0.910 / +0.146 ns | +0.953 / +0.170 ns | sign-off, `make reset-timing` (run 066) |
 | Fabric clock, scan shift mode | 12.5 ns; 40 ns | met in both modes at both corners | met | met | met | met | sign-off |
 | Input and output stream budgets (west, east) | 2.9 and 3.3 ns, ECO 3.65 and 4.0 ns | met | met; worst west +0.761 ns, east +0.733 ns setup slow (ECO stage report, run 066) | met at 6.666 ns | met | met | sign-off, `eco/eco.tcl` report |
-| Clock insertion | at most 2.7 ns at three lanes, 3.0 ns at four | 1.804 ns slow, 0.791 ns fast | the same (tree frozen) | 1.770 ns slow, 0.810 ns fast | 1.888 ns slow, 0.841 ns fast | 1.945 ns slow, 0.876 ns fast | `checks/clock_tree.tcl` |
-| Clock skew over every register and SRAM clock pin, spare flops included | at most 0.6 ns | 0.251 ns slow, 0.136 ns fast | the same | 0.311 ns slow, 0.194 ns fast | 0.275 ns slow, 0.149 ns fast | 0.278 ns slow, 0.173 ns fast | `checks/clock_tree.tcl` |
-| Stream-port registers from the mean clock arrival | within 300 ps | 64 ps slow, 38 ps fast | the same | 75 ps slow, 37 ps fast | 51 ps slow, 26 ps fast | 128 ps slow, 67 ps fast | `checks/clock_tree.tcl` |
-| SRAM read paths (per SRAM, R30) | setup slack at slow not negative | +0.57 to +1.42 ns, read registers 0.17 to 0.20 ns after the SRAM, 625 delay cells (kit Liberty) | the same | +0.39 to +0.82 ns, read registers 0.16 to 0.23 ns after the SRAM, 681 delay cells (kit Liberty) | +0.95 to +1.34 ns for all ten, read registers 0.09 to 0.15 ns after the SRAM (kit Liberty) | +0.62 to +1.28 ns, read registers 0.09 ns before to 0.10 ns after the SRAM, 736 delay cells (kit Liberty) | `checks/clock_tree.tcl` |
-| Outline | about 2:1, 53% | die 2273.76 x 1145.34 um (2.604 mm2, locked window 2.47 to 2.63), core 2254.56 x 1130.22 um, frozen; 52.69% routed | same outline and pins; 52.57% (record run of run 066) | same outline, pins and pin order (sign-off `frozen`); 52.64% | die 2409.60 x 1213.38 um (2.924 mm2, locked window 2.75 to 3.06); 52.92% routed | same outline, pins and pin order (sign-off `frozen`); 52.64% | `checks/utilization.py`, band 52% to 54% |
-| Cells | about 30,000, three to four lanes (ceiling 60,000) | 50,361 routed (40,356 synthesized) | 67 moved, none added or resized (0.13%, limit 3%) | 50,514 routed (40,559 synthesized) | 54,711 routed (43,747 synthesized) | 50,949 routed (40,433 synthesized), 12 clock gates of its own | sign-off, `checks/eco_frozen.py` |
-| Spare cells | every flop within 200 um of a group | 50 groups, 1,002 cells, 16,097 um2, none used; 196.2 um | the metal revision's, none moved | 51 groups, 1,022 cells, 16,417 um2; 194.3 um | 53 groups, 1,062 cells, 17,055 um2; 192.4 um | 49 groups, 982 cells, 15,778 um2; 191.7 um | `checks/spares.py` |
+| Clock insertion | at most 2.7 ns at three lanes, 3.0 ns at four | 1.767 ns slow, 0.791 ns fast | the same (tree frozen) | 1.770 ns slow, 0.810 ns fast | 1.888 ns slow, 0.841 ns fast | 1.945 ns slow, 0.876 ns fast | `checks/clock_tree.tcl` |
+| Clock skew over every register and SRAM clock pin, spare flops included | at most 0.6 ns | 0.281 ns slow, 0.151 ns fast | the same | 0.311 ns slow, 0.194 ns fast | 0.275 ns slow, 0.149 ns fast | 0.278 ns slow, 0.173 ns fast | `checks/clock_tree.tcl` |
+| Stream-port registers from the mean clock arrival | within 300 ps | 49 ps slow, 25 ps fast | the same | 75 ps slow, 37 ps fast | 51 ps slow, 26 ps fast | 128 ps slow, 67 ps fast | `checks/clock_tree.tcl` |
+| SRAM read paths (per SRAM, R30) | setup slack at slow not negative | +0.41 to +1.41 ns, read registers 0.18 to 0.21 ns after the SRAM, 642 delay cells (kit Liberty) | the same | +0.39 to +0.82 ns, read registers 0.16 to 0.23 ns after the SRAM, 681 delay cells (kit Liberty) | +0.95 to +1.34 ns for all ten, read registers 0.09 to 0.15 ns after the SRAM (kit Liberty) | +0.62 to +1.28 ns, read registers 0.09 ns before to 0.10 ns after the SRAM, 736 delay cells (kit Liberty) | `checks/clock_tree.tcl` |
+| Outline | about 2:1, 53% | die 2273.76 x 1145.34 um (2.604 mm2, locked window 2.47 to 2.63), core 2254.56 x 1130.22 um, frozen; 52.57% routed | same outline and pins; 52.57% (record run of run 066) | same outline, pins and pin order (sign-off `frozen`); 52.64% | die 2409.60 x 1213.38 um (2.924 mm2, locked window 2.75 to 3.06); 52.92% routed | same outline, pins and pin order (sign-off `frozen`); 52.64% | `checks/utilization.py`, band 52% to 54% |
+| Cells | about 30,000, three to four lanes (ceiling 60,000) | 50,415 routed (40,402 synthesized) | 67 moved, none added or resized (0.13%, limit 3%) | 50,514 routed (40,559 synthesized) | 54,711 routed (43,747 synthesized) | 50,949 routed (40,433 synthesized), 12 clock gates of its own | sign-off, `checks/eco_frozen.py` |
+| Spare cells | every flop within 200 um of a group | 47 groups, 942 cells, 15,139 um2, none used; 192.8 um | the metal revision's, none moved | 51 groups, 1,022 cells, 16,417 um2; 194.3 um | 53 groups, 1,062 cells, 17,055 um2; 192.4 um | 49 groups, 982 cells, 15,778 um2; 191.7 um | `checks/spares.py` |
 | Iteration length | at most 460 + 768 / lanes: 716 cycles at three lanes, 652 at four | 608 | 608 | 608 | 608 (lanes 4) | 608 | bench `workload` |
-| First beat | at most 6,400 cycles | 6,400, every beat in the base's cycle | 6,400 (bench); the latency check against the metal revision not run on this layout | 6,400 | 6,400 | 6,400 | bench, `checks/eco_latency.py` |
+| First beat | at most 6,400 cycles | 6,400, every beat in the base's cycle | 6,400, every beat in the metal revision's cycle | 6,400 | 6,400 | 6,400 | bench, `checks/eco_latency.py` |
 | Step | at most 6,850 cycles (grade 6,750 cycles, 45 us) | 6,463 | 6,463 | 6,463 cycles, 43.08 us | 6,463 | 6,463 | bench `workload`, sign-off goals |
-| Static IR drop, block's share | at most 3% per rail | 0.063% VDD, 0.037% VSS | not run on this layout | 0.045% VDD, 0.059% VSS | 0.102% VDD, 0.056% VSS | 0.036% VDD, 0.053% VSS | sign-off |
+| Static IR drop, block's share | at most 3% per rail | 0.046% VDD, 0.037% VSS | passed in run 069, whose stopped run wrote no report with the figure | 0.045% VDD, 0.059% VSS | 0.102% VDD, 0.056% VSS | 0.036% VDD, 0.053% VSS | sign-off |
 | Layers | signals Metal1 to Metal5, supply on Metal5 and TopMetal1, no TopMetal2 | signals on Metal2 to Metal5 | same | same | same | same | sign-off |
-| DRC, LVS, antennas, router markers | none | none | router markers and antennas none (ECO stage); DRC and LVS not run on this layout | none | none | none | sign-off |
+| DRC, LVS, antennas, router markers | none | none | LVS, antennas and router markers none (run 069); DRC not ended when run 069 was stopped | none | none | none | sign-off |
 | Mutants, default draw | the sign-off's bars (85% of all, 70% in control logic) | 27 of 30, 19 of 20 | the same RTL | 27 of 30, 19 of 20 | 27 of 30, 18 of 20 | 26 of 30, 19 of 20 | sign-off |
-| Power on the workload, typical corner | at most 44.5 mW (low-power revision) | 52.39 mW | 52.16 mW (record run of run 066) | 56.72 mW at 150 MHz | 56.01 mW | 33.00 mW | sign-off `power` |
+| Power on the workload, typical corner | at most 44.5 mW (low-power revision) | 52.16 mW | 52.16 mW (record run of run 066) | 56.72 mW at 150 MHz | 56.01 mW | 33.00 mW | sign-off `power` |
 
 The low-power revision's power, split by unit and kind with `make
 power-table` on sign-off's power folder, against the metal revision's, on
 release 1.5's layouts (run 054 before any change, run 057 after). On this
-release's layouts the metal revision's record run gives 52.16 mW (run 066)
-and sign-off gives the low-power revision 33.00 mW (run 067). The split, in mW:
+release's layouts sign-off gives the metal revision 52.16 mW (run 069) and
+the low-power revision 33.00 mW (run 067). The split, in mW:
 
 | Kind | Metal revision | Low power |
 |---|---|---|
@@ -116,21 +117,25 @@ and sign-off gives the low-power revision 33.00 mW (run 067). The split, in mW:
 
 ## Status
 
-Release 1.6 is not yet signed off as a whole. One `make signoff` from a clean
-checkout of commit 3c6964f, beside the locked limits, built the six layouts
-and gave SIGNOFF PASS for the 150 MHz grade, the four-lane derivative and the
-low-power revision (31, 30 and 31 checks, run 067). The metal revision's run
-was still in its DRC decks, and the ECO revision's run had started only when
-memory allowed, when the session had to stop, so neither revision and none
-of the queue's own checks are signed off in that run. The metal column still
-gives release 1.6's earlier sign-off figures (run 065), on a layout that
-this one replaces. The ECO revision's new layout passed its stage's checks
-and a sign-off run of bench, layout, timing, power and goals (run 066). The
-own checks of the three ended revisions, run by hand in the same clone after
-their runs, passed (7, 7 and 7), and `make handoff` wrote and checked their
-views. One whole `make signoff` of all five is still to be run; the queue now
-lets a third run start beside two in their DRC decks, so that it should end
-in about five hours. CI passed from a clean checkout in 1,481 s (run 068).
+Release 1.6 is not yet signed off as a whole: no single `make signoff` has
+given SIGNOFF PASS for all five revisions. Run 069 ran `make signoff` from a
+clean checkout of commit 0b50351 beside the locked limits. It built the six
+layouts, whose five delivered final DEFs equal those of run 067 byte for
+byte, and gave SIGNOFF PASS for the four-lane derivative (30 checks), the
+150 MHz grade (31) and the metal revision (31). Its queue was stopped after
+the first two runs had started and was finished by hand with the queue's own
+command lines and rule, since the runs took 164 to 177 minutes each and five
+could not end within the session. The ECO revision's run passed all its
+checks but the DRC decks, which had not ended when the session had to stop,
+so the ECO revision is not signed off; the low-power revision's run was not
+started, and its SIGNOFF PASS is that of run 067 on the same layout (31
+checks). The own checks passed on the metal revision (8 of 8), the ECO
+revision (8 of 8), the grade (7 of 7) and the derivative (7 of 7), and run
+067's on the low-power revision (7 of 7). `make handoff` wrote and checked the
+views of all five (the ECO revision's on the router's extraction, since its
+sign-off report was not written). At these run times the queue of five needs
+over six hours, more than a session leaves, so one whole `make signoff` is
+still to be run. CI passed from a clean checkout in 1,481 s (run 068).
 `signoff/pending` is empty, since no check fails on the committed files.
 
 Release 1.6 repairs three faults at the ports and one in the constraints, in
@@ -200,6 +205,7 @@ These weaknesses stay. Each is written down where the last column says.
 |---|---|---|---|
 | A malformed packet whose further beats are exactly one whole packet is taken for a faulty packet with the next packet presented behind it before its strobe, so one more step loses its packet; a packet that a core reset cuts must present its next beat by the first edge after the reset, otherwise every later step takes the packet of the strobe before it | all | the port marks no packet's start, so the two cannot be told apart; the interface states both rules | runs 061 and 066, *Alabaster-PCG interface*, *Input packet* |
 | Further beats of a malformed packet that go on past the next strobe are taken as that strobe's packet. If the strobe starts a step, the step ends that packet early with `PACKET_ERROR`, the next packet waits for the strobe after it, and each later step solves the packet of the strobe before it until a core reset | all | the strobe's edge is the only mark between further beats and the next packet; the interface requires the further beats to end by the next strobe's edge, and no test presents them past it | run 066, *Alabaster-PCG interface*, *Input packet* |
+| One `make signoff` of the five revisions needs over six hours at run 069's run times (164 to 177 minutes a run, 160 of them in one DRC deck on one core), more than a session leaves, so the release's sign-off rests on runs 067 and 069 on the same layouts | all | the plan's bound of about 40 GB lets at most three runs go at a time, and the deck runs on one core | run 069 |
 | The sign-off rtl check leaves the multipliers' product bits to random cycles: 439 compare points of the three-lane revisions, 492 of the derivative | all | its proof does not decide them, and the equiv check and the equivalence checker prove the netlists | run 065 |
 | Default mutant draw: three survivors and one in control logic, the three-lane draw's under new numbers, none proved | four lanes | no port shows them in the bench's runs | run 065, *Verification*, *Four-lane derivative* |
 | The second mutant draw catches 25 of 30, one under the bar, with the three-lane second draw's survivors | four lanes | each survivor has a listed reason that no port shows it, none proved | run 055 |
@@ -261,12 +267,15 @@ the low-power revision).
 revision by the base's flow on the patched copy, the ECO revision on the metal
 revision, the 150 MHz grade, the four-lane derivative and the low-power
 revision, runs the five whole sign-offs on 7 threads each, longest first, each
-started once the last one has run 12 minutes and 30 GB are free, and then the
-project's own checks of each. A run peaks near 16 GB in its first quarter hour
-and then holds about 13 GB through its DRC decks, which run side by side, so
-three runs at a time fill the machine. In run 065, started with a bound of
-20 GB, three ran at a time, the target took 267 minutes (16,008 s) and peaked
-at 45.8 GB, over the 40 GB aim, so the bound is now 30 GB.
+started once the last one has run 12 minutes and 24 GB are available, and
+then the project's own checks of each. A run peaks near 16.5 GB in its first
+quarter hour and then holds about 13 GB through its DRC decks, which run side
+by side. In run 065, started with a bound of 20 GB, three ran at a time, the
+target took 267 minutes (16,008 s) and peaked at 45.8 GB, over the 40 GB aim.
+With 24 GB a third run started 80 minutes after the second, and the machine
+kept at least 10.4 GB available; but the runs of run 069 took 177 minutes
+each, 160 of them in one DRC deck on one core, so the five need over six
+hours there, more than a session leaves.
 Because two runs would write `runs/signoff.csv` at once, it refuses
 `--record`: record a revision with `make metal-signoff`, `make eco-signoff`,
 `make grade-signoff`, `make lanes4-signoff` or `make lowpower-signoff`, or
