@@ -53,7 +53,8 @@ grid, parasitics, electrical, slack, corners, frozen, coverage, clocks,
 exceptions, constrained, sdc, macros, routing, rtl, power, gatesim, ir, lvs,
 mutants), and was then in its DRC decks, the longest started at 05:32; by
 the metal run's 156 minutes for that deck it would have ended near 08:08,
-after the session had to stop. It was stopped there, so its report, its
+after the session had to stop. It was stopped at 08:00, 148 minutes into
+that deck, so its report, its
 ``goals`` and ``record`` and the verdict were not written, and the ECO
 revision is not signed off by this run.
 
@@ -114,3 +115,7 @@ steps in the metal revision's cycle.
 Every ended run reads the iteration at 608 cycles, the first beat at 6,400
 and the step at 6,463 cycles (the grade's 43.08 us), and the grade's and the
 derivative's figures equal run 067's to the last digit.
+
+``bash .ci/run`` passed in a clean clone of commit 23ee103, which adds this
+record and the documents' figures to 0b50351, with an empty HOME, from 07:17
+to 07:47 (about 1,825 s) beside the ECO run (``=== test: passed``).

@@ -135,7 +135,8 @@ revision (8 of 8), the grade (7 of 7) and the derivative (7 of 7), and run
 views of all five (the ECO revision's on the router's extraction, since its
 sign-off report was not written). At these run times the queue of five needs
 over six hours, more than a session leaves, so one whole `make signoff` is
-still to be run. CI passed from a clean checkout in 1,481 s (run 068).
+still to be run. CI passed from a clean checkout in 1,481 s (run 068), and
+in about 1,825 s beside a sign-off run at commit 23ee103 (run 069).
 `signoff/pending` is empty, since no check fails on the committed files.
 
 Release 1.6 repairs three faults at the ports and one in the constraints, in
