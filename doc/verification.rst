@@ -213,7 +213,8 @@ the metal revision's patched copy and on the low-power revision's copy.
 
 In the sign-off runs of run 069 the twelve runs reached 99.10% of lines and
 97.70% of branches on the metal revision, the grade and the four-lane
-derivative, as on the last two in run 067, against 99.5% and 98.5% before. Four of the twelve points left are in the new input unit.
+derivative, as on the last two in run 067, against 99.5% and 98.5% before.
+Four of the twelve points left are in the new input unit.
 No run ends a drop of further beats at a strobe with no beat at the
 strobe's edge 0 or 1, so the branches of ``tail_cut`` without a transfer
 (``pcg_input.sv`` lines 224, 240 and 300) are not reached. The beat index is
@@ -222,7 +223,8 @@ because every packet and drop now ends at its beat 64, so that hold is dead
 logic. Both stay as
 they are in this release, which was laid out and signed off with them. The
 default draws caught 27 of 30 mutants on all three, and 19 of 20 (metal,
-grade) and 18 of 20 (four lanes) in control logic. Their survivors are the ones in the table
+grade) and 18 of 20 (four lanes) in control logic. Their survivors are the
+ones in the table
 under *Coverage and mutants*, under new numbers: store A's read enable high
 during writes (5), ``rz`` taken in every cycle but the capture pulse (9),
 lane 2's patch entry register (20 or 22), store B's pass accesses left out of

@@ -206,7 +206,7 @@ These weaknesses stay. Each is written down where the last column says.
 |---|---|---|---|
 | A malformed packet whose further beats are exactly one whole packet is taken for a faulty packet with the next packet presented behind it before its strobe, so one more step loses its packet; a packet that a core reset cuts must present its next beat by the first edge after the reset, otherwise every later step takes the packet of the strobe before it | all | the port marks no packet's start, so the two cannot be told apart; the interface states both rules | runs 061 and 066, *Alabaster-PCG interface*, *Input packet* |
 | Further beats of a malformed packet that go on past the next strobe are taken as that strobe's packet. If the strobe starts a step, the step ends that packet early with `PACKET_ERROR`, the next packet waits for the strobe after it, and each later step solves the packet of the strobe before it until a core reset | all | the strobe's edge is the only mark between further beats and the next packet; the interface requires the further beats to end by the next strobe's edge, and no test presents them past it | run 066, *Alabaster-PCG interface*, *Input packet* |
-| One `make signoff` of the five revisions needs over six hours at run 069's run times (164 to 177 minutes a run, 160 of them in one DRC deck on one core), more than a session leaves, so the release's sign-off rests on runs 067 and 069 on the same layouts | all | the plan's bound of about 40 GB lets at most three runs go at a time, and the deck runs on one core | run 069 |
+| One `make signoff` of the five revisions needs over six hours at run 069's run times (see *Test*), more than a session leaves, so the release's sign-off rests on runs 067 and 069 on the same layouts | all | the plan's bound of about 40 GB lets at most three runs go at a time, and the deck runs on one core | run 069 |
 | The sign-off rtl check leaves the multipliers' product bits to random cycles: 439 compare points of the three-lane revisions, 492 of the derivative | all | its proof does not decide them, and the equiv check and the equivalence checker prove the netlists | run 065 |
 | Default mutant draw: three survivors and one in control logic, the three-lane draw's under new numbers, none proved | four lanes | no port shows them in the bench's runs | run 065, *Verification*, *Four-lane derivative* |
 | The second mutant draw catches 25 of 30, one under the bar, with the three-lane second draw's survivors | four lanes | each survivor has a listed reason that no port shows it, none proved | run 055 |
@@ -269,14 +269,14 @@ revision by the base's flow on the patched copy, the ECO revision on the metal
 revision, the 150 MHz grade, the four-lane derivative and the low-power
 revision, runs the five whole sign-offs on 7 threads each, longest first, each
 started once the last one has run 12 minutes and 24 GB are available, and
-then the project's own checks of each. A run peaks near 16.5 GB in its first
-quarter hour and then holds about 13 GB through its DRC decks, which run side
+then the project's own checks of each. A run peaks near 16.5 to 17 GB in its
+first quarter hour and then holds about 13 GB through its DRC decks, which run side
 by side. In run 065, started with a bound of 20 GB, three ran at a time, the
 target took 267 minutes (16,008 s) and peaked at 45.8 GB, over the 40 GB aim.
 With 24 GB a third run started 80 minutes after the second, and the machine
-kept at least 10.4 GB available; but the runs of run 069 took 177 minutes
-each, 160 of them in one DRC deck on one core, so the five need over six
-hours there, more than a session leaves.
+kept at least 10.4 GB available; but the runs of run 069 took 164 to 177
+minutes, 156 to 160 of them in one DRC deck on one core, so the five need
+over six hours there, more than a session leaves.
 Because two runs would write `runs/signoff.csv` at once, it refuses
 `--record`: record a revision with `make metal-signoff`, `make eco-signoff`,
 `make grade-signoff`, `make lanes4-signoff` or `make lowpower-signoff`, or
